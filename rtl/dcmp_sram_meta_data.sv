@@ -1,0 +1,21 @@
+// Metadata data array, 256 x 128
+
+module dcmp_sram_meta_data (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
