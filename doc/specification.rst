@@ -286,3 +286,356 @@ dcmp_top  scan_in[19] to scan_out[19]      cfg_clk
 The SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers sit
 behind wrapper modules (``dcmp_sram_*``, ``dcmp_clock_gate``,
 ``dcmp_clock_mux``, ``dcmp_sync``, ``dcmp_reset_sync``).
+
+Clock plan
+----------
+
+Latency
+~~~~~~~
+
+The transaction layer, the DRAM controllers and the AXI4-Lite master are
+clocked 600 ps after the edge at the block's clock pins. The block is held to
+the same figure as a cap, so no register or SRAM clock pin may be clocked
+more than 600 ps after the top's clock pin, scheduled offsets included. Every
+core_clk register, at either level, is built to one mean of 540 ps.
+
+========= ========================================== ==================
+clock     segment                                    latency
+========= ========================================== ==================
+core_clk  top pin to each partition's core_clk pin   150 +- 15 ps
+core_clk  partition pin to partition registers       390 +- 15 ps
+core_clk  top pin to top registers                   540 ps
+cfg_clk   top pin to CSR registers                   540 ps
+ch_clkn   top pin to partition n's ch_clk pin        at most 60 ps
+ch_clk    partition pin to registers and macros      at most 390 ps
+========= ========================================== ==================
+
+The partition tree is padded at its root to reach 390 ps. The top reads that
+figure from the partition's timing view and balances its route to each
+partition pin against it, so partition registers land on the top's 540 ps
+mean. cfg_clk is balanced to core_clk at the CSR boundary, where the two are
+timed as synchronous clocks. ch_clk has no mean target because its only
+crossing into core_clk is asynchronous. Its 60 ps and 390 ps caps keep it
+well under 600 ps.
+
+In mode shift, scan_clk enters through the clock muxes at the top's core_clk
+and cfg_clk roots, and each partition's ch_clk mux selects the partition's
+core_clk pin. Every register is then clocked through the balanced core_clk
+route, and shift needs no tree of its own.
+
+Why 540 ps
+~~~~~~~~~~
+
+The mean is squeezed from two sides. Sign-off counts port budgets from the
+mean arrival at the block's registers, while the outside logic is clocked at
+600 ps. The gap between the two is credit that an input does not have and
+hold margin that an output loses, and it must be written into the SDC (see
+Port budgets). With the earlier 450 ps mean the gap was 150 ps. From above,
+the 600 ps cap limits the latest register, not the mean. Registers spread by
+up to 100 ps of core_clk skew, so a mean of 540 ps leaves room for the late
+half of that spread with 10 ps to spare.
+
+The same arithmetic is why useful skew is taken only as early launch. A late
+capture offset would spend the 60 ps between the mean and the cap, so
+offsets are placed on launching registers (the metadata macros' clock pins
+and the decompressor's window registers) and never on capturing ones.
+
+The partition tree needs a floor as well as a cap. A partition tree shorter
+than planned puts every partition register early against the top. At 240 ps
+under a 450 ps top, partition registers ran 60 ps early, flat core_clk skew
+came to about 120 ps and the line ports needed about 4,000 hold buffers.
+With the floor, the two 15 ps tolerances add to at most 30 ps between a
+partition's mean and the top's.
+
+Skew and offsets
+~~~~~~~~~~~~~~~~
+
+=================================== =============================================
+quantity                            limit
+=================================== =============================================
+core_clk skew, flat hierarchy       100 ps, beyond scheduled offsets
+cfg_clk, ch_clk and scan_clk skew   80 ps, beyond scheduled offsets
+latest clock pin, offsets included  600 ps from the top's pin
+each scheduled offset after route   within 15 ps of its plan
+port registers                      no offset, within 30 ps of the mean
+=================================== =============================================
+
+The skew schedule is handed off with the views. It has one row for every
+endpoint that carries an offset and for every port register, giving the
+clock, the pin, the planned latency and the achieved latency after route at
+the slow and fast corners.
+
+SRAM clock pins are taken off the macro tree and hung on the register tree,
+so that a macro is balanced with the registers it exchanges data with. Clock
+wires are routed on M5 and above (M5 and M6 in a partition, M5 to M7 at the
+top).
+
+Port budgets
+------------
+
+Top budgets
+~~~~~~~~~~~
+
+=================== ======================= ========== ========== ==============
+interface           ports                   clock      budget     direction
+=================== ======================= ========== ========== ==============
+host request        req_valid, req_data     core_clk   450 ps     in
+host request        req_ready               core_clk   450 ps     out
+host response       rsp_valid, rsp_data,    core_clk   450 ps     out
+                    rsp_tag, rsp_status
+host response       rsp_ready               core_clk   450 ps     in
+controller request  mcn_req_valid, _addr,   core_clk   500 ps     out
+                    _len
+controller request  mcn_req_ready           core_clk   500 ps     in
+controller data     mcn_rd_valid, _data     ch_clkn    560 ps     in
+AXI4-Lite           axil_*                  cfg_clk    1,200 ps   in and out
+test (shift)        scan_in, scan_en,       scan_clk   2.0 ns     in and out
+                    test_mode, scan_out
+=================== ======================= ========== ========== ==============
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output loaded with 10 fF.
+
+Because sign-off counts a budget from the mean arrival at the registers and
+the outside register is clocked at 600 ps, the SDC adds 600 ps less the mean
+arrival to every input's -max and sets every output's -min to the negative of
+that difference. At the 540 ps mean of core_clk and cfg_clk the difference is
+60 ps. For example, req_data gets an input -max of 510 ps, and rsp_data gets
+an output -max of 450 ps and an output -min of -60 ps. Input -min stays at 0
+and output -max at the budget, since the difference would only relax them.
+The ch_clk difference is taken from the built tree. Note that a short ch_clk
+tree leaves less of the 1,250 ps cycle for mc_rd_data.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+A partition's outside registers are the DRAM controller behind the top's
+pass-through wire, the top's own registers on the command, line and control
+ports, and the tester in shift. Its budget on each port is the top's budget
+plus the top's share of the path. The partition SDC applies the same rule as
+the top, with the outside clock placed at the outside register's latency as
+seen from the partition's pin. It assumes the shortest top route (135 ps for
+core_clk, 0 ps for ch_clk), because a shorter route makes the outside clock
+later relative to the partition and so is the worse case for both input
+setup and output hold.
+
+=================== ============================ ========= =========== ======== ========= ============================
+group               ports                        clock     outside     outside  budget    derivation
+                                                           register    clock
+=================== ============================ ========= =========== ======== ========= ============================
+controller request  mc_req_valid, mc_req_addr,   core_clk  controller  465 ps   540 ps    top's 500 ps plus 40 ps of
+                    mc_req_len (out),                                                     port buffer and wire
+                    mc_req_ready (in)
+controller data     mc_rd_valid, mc_rd_data (in) ch_clk    controller  600 ps   600 ps    top's 560 ps plus 40 ps
+from the top        cmd_*, line_ready,           core_clk  top         405 ps   600 ps    top's register and up to
+                    ctl_enable (in)                                                       210 um of repeated wire
+to the top          cmd_ready, line_*,           core_clk  top         405 ps   600 ps    top's wire and setup
+                    sts_ch_reset (out)
+test (shift)        scan_in, scan_en, test_mode  scan_clk  tester      465 ps   2.5 ns    top's 2.0 ns plus 0.5 ns of
+                    (in), scan_out (out)                                                  wire from the west edge
+=================== ============================ ========= =========== ======== ========= ============================
+
+The outside clock is 600 ps less the 135 ps shortest route for the controller
+and test ports, and the top's 540 ps mean less the same 135 ps for the
+registered ports. With the partition's mean near 390 ps, the SDC adds about
+75 ps on the controller ports and about 15 ps on the registered ports.
+
+The 40 ps on the controller ports covers the top's port buffer and the 6 um
+strip between the partition's south edge and the die edge. The 600 ps on the
+registered ports covers the top's register and the repeated wire from the
+middle of the top to the farthest partition's north edge. That leaves the
+partition 476 ps of the 1,111 ps cycle (after 35 ps of uncertainty), which
+is more than a port buffer and a short wire to a register at the north edge
+need. The flat timing across the hierarchy checks these shares against the
+real wires.
+
+Resets
+------
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The interface page gives each reset's minimum length, 16 cycles of every
+clock of the domains that it resets, with every clock running. A reset is
+asserted asynchronously at its reset synchronizer, so every register of the
+domain clears at its next edge, and it is released through the
+synchronizer's two stages.
+
+The longest sequence that has to finish while a reset is held is four cycles
+of the slower clock of a pair. The source register clears at the first edge,
+and the two-stage synchronizer that carries its value into the other domain
+(the Gray write pointer, the ch_rst_n indication and the clear handshake)
+passes it in two or three more. Sixteen cycles are four times that, so a
+reset may begin in any cycle of a transfer between clocks.
+
+For ch_rst_n the length has one more purpose. The core side sees ch_rst_n
+only through a synchronizer, and the pulse must be long enough to be seen
+there, because a pulse that resets the ch side alone is the failure that the
+clear prevents. Once seen, the clear runs to its end and holds the ch side in
+reset until then, whatever the pulse length.
+
+The 64-cycle tag sweep starts when core_rst_n is released, and req_ready
+stays low until it ends. It needs no reset time.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+=========== ======================================== ======================================== ==========================
+reset       cleared                                  answered                                 unaffected
+=========== ======================================== ======================================== ==========================
+core_rst_n  every core_clk register of the top,      nothing, and requests in flight are      the AXI4-Lite slave and
+            both domains of every partition, the     discarded without a response             CTRL
+            miss registers, the replay and error
+            queues and the error counters, then
+            every tag by the sweep
+cfg_rst_n   the AXI4-Lite slave, and CTRL to every   no response to an AXI4-Lite transfer     host traffic and the
+            channel enabled with prefetch on         in progress                              error counters
+ch_rst_nn   partition n's scoreboard, slot           every waiter in partition n and every    the other partitions and
+            pointers, synchronized write pointer     command waiting in the top for it, with  the metadata cache
+            and ch side, and the top's command       UNAVAIL
+            register for partition n
+=========== ======================================== ======================================== ==========================
+
+On ch_rst_nn the partition withdraws mc_req_valid within four core cycles
+(two or three for the synchronizer, one for the register), which is the one
+case where a valid falls without a transfer. A metadata read withdrawn from
+the top's command register, or answered UNAVAIL by the partition, fails its
+miss register, and the requests that waited for it are answered UNAVAIL when
+they are looked up again. A line that is already in the partition's line
+register when the reset is seen keeps its status and leaves normally, since
+line_valid is never withdrawn. Until STATUS.chan_reset bit n clears, requests
+to channel n and to channel (n+3) mod 4 are answered UNAVAIL at lookup.
+
+Power grid and IR drop
+----------------------
+
+========= ========= ============================================================
+level     layers    use
+========= ========= ============================================================
+dcmp_chan M1, M2    standard-cell rails
+dcmp_chan M5, M6    straps, with the supply pins on M6
+dcmp_top  M7        straps that join the partitions' M6 pins and the top's own
+                    grid
+dcmp_top  M8, M9    straps, with the supply connections on M9
+========= ========= ============================================================
+
+The IR sources of the top stand for the chip's bumps. Each supply net has a
+connection on a 50 um grid on M9. A connection is modeled as its pad
+footprint, several source points on the M9 straps of its net that lie under
+the pad, because a single point concentrates the current in one strap and
+overstates the drop next to it.
+
+The drops of the two levels add, so the static limit of 3% per rail is
+shared out between them.
+
+========= ================= ================== ===================================
+level     share of supply   at 0.70 V          measured from
+========= ================= ================== ===================================
+dcmp_chan 0.5%              3.5 mV             the partition's M6 supply pins
+dcmp_top  2.5%              17.5 mV            the M9 supply connections
+total     3.0%              21.0 mV
+========= ================= ================== ===================================
+
+The IR runs take the cells' power from the workload run and add the macros
+as follows.
+
+======================= ============================================================
+instance                power for IR
+======================= ============================================================
+fakeram_256x128         2.0 mW each, all eight (16 mW)
+fakeram7_64x21          0.5 mW each (4 mW)
+fakeregfile_128x64      1.5 mW each (6 mW a partition)
+dcmp_chan, at the top   its own workload power, cells plus 6 mW of landing SRAM,
+                        drawn over its M6 supply pins
+======================= ============================================================
+
+The requirements count 2.0 mW only for active 256x128 macros. Counting all
+eight is stricter. The top's IR run must fail if any dcmp_chan instance has
+no power value, because without it the run leaves out most of the load
+below the top's grid.
+
+Sizes
+-----
+
+Estimates
+~~~~~~~~~
+
+============ ========= ===========================================================
+level        cells     macros
+============ ========= ===========================================================
+dcmp_chan    22,000    four fakeregfile_128x64
+dcmp_top     15,000    eight fakeram_256x128 and eight fakeram7_64x21
+block        103,000   32, counting the four partitions' own
+============ ========= ===========================================================
+
+The partition outline follows from these estimates. 22,000 cells at about
+0.15 um2 each after scan insertion take about 3,330 um2, and the four
+8.36 x 33.6 um macros take 1,124 um2. At 54% starting utilization the
+4,450 um2 need about 8,240 um2, which at 1.5:1 is about 74 x 111 um.
+
+The top's width is set by the row of partitions. Four 74 um partitions with
+three 12 um channels span 332 um, so the die is about 336 um wide. Its
+height is the 6 um pin strip, the 111 um partitions and about 103 um above
+them for the 84 um metadata macros and the north pin band, about 220 um.
+Both outlines are recomputed from the first synthesis.
+
+DECODE_WORDS
+~~~~~~~~~~~~
+
+DECODE_WORDS may be 4 to 8. After the first synthesis it is set to the value
+that brings the partition nearest 22,000 cells, among the values at which
+the workload run keeps 57.6 GB/s at the host port.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+This table has not been measured yet. It is filled from the first synthesis
+at every value and from the workload run at each.
+
+============= ======================== ===================== ==========
+DECODE_WORDS  dcmp_chan cells          host_gbps (workload)  chosen
+============= ======================== ===================== ==========
+4             to be measured           to be measured
+5             to be measured           to be measured
+6             to be measured           to be measured
+7             to be measured           to be measured
+8             to be measured           to be measured
+============= ======================== ===================== ==========
+
+Throughput
+----------
+
+=================================== ============================================= ==========
+case                                derivation                                    rate
+=================================== ============================================= ==========
+host port                           64 B x 900 MHz                                57.6 GB/s
+partition, DECODE_WORDS 8           16 words at 8 a cycle, a line every 2 cycles  28.8 GB/s
+partition, raw block                32 B a ch_clk cycle at 800 MHz, 2.25 core     25.6 GB/s
+                                    cycles a line
+partition, DECODE_WORDS 4           a line every 4 cycles                         14.4 GB/s
+four partitions, DECODE_WORDS 4     4 x 14.4 GB/s                                 57.6 GB/s
+=================================== ============================================= ==========
+
+The 28.8 GB/s holds for compressed blocks of up to 7 sectors with all four
+lines requested. Such a block's four lines take 8 core cycles (8.9 ns), and
+its 7 sectors arrive in 7 ch_clk cycles (8.75 ns), so the channel keeps up.
+A raw block's 8 sectors take 10 ns, which is 9 core cycles for four lines.
+The next block's header read and prefix sum overlap the current expansion
+and metadata lines bypass the extractors, so neither takes an extractor
+cycle. At DECODE_WORDS 4 the four partitions fill the host port only when
+nothing else takes an extractor cycle, such as a window refill for a line
+that is not adjacent to the previous one.
+
+The metadata cache must accept one request a cycle for a sequential stream.
+The stream changes channel every block, so its bank (key bit 0, which is
+channel bit 0) changes every four requests, and each bank is idle for four
+of every eight cycles. Each 16 KB region of 256 requests brings four
+metadata lines, one a channel. A fill is six writes (the victim's tag
+invalidated, four data rows, the new tag), so a region causes 24 writes,
+plus the prefetch probes. They all fit in the idle cycles of the other bank.
+Because a bank is never busy for more than four cycles in a row, a fill
+never reaches the 8-cycle wait that would give it priority over the
+lookup, and the stream keeps one request a cycle.
+
+An uncontended hit raises mc_req_valid 7 core cycles after the request is
+accepted (cycle by cycle in Lookup pipeline), one cycle inside the limit
+of 8.

@@ -1,0 +1,197 @@
+Kyllini-DCMP timing constraints
+===============================
+
+``dcmp_top`` and its channel partition ``dcmp_chan`` are each timed in two
+modes, ``func`` and ``shift``, from one SDC a mode. The SDC files are in ps
+and fF, the units of the ASAP7 libraries, while the sign-off configurations
+and design files give times in ns.
+
+=================================== ========= ======= ==========================
+file                                level     mode    read by
+=================================== ========= ======= ==========================
+constraints/dcmp_chan.func.sdc      dcmp_chan func    flow and sign-off
+constraints/dcmp_chan.shift.sdc     dcmp_chan shift   sign-off
+constraints/dcmp_top.func.sdc       dcmp_top  func    flow and sign-off
+constraints/dcmp_top.shift.sdc      dcmp_top  shift   sign-off
+=================================== ========= ======= ==========================
+
+Each file is self-contained, because the flow reads copies of it from its
+build folders. It sources the sign-off command's ``/opt/signoff/sdc.tcl`` for
+the mean clock arrival, and is laid out in the same order: clocks, mode,
+drivers and loads, derates, port budgets by interface, and exceptions.
+
+Clocks
+------
+
+========= ===== ========= ================================ ========== ===========
+level     mode  clock     defined on                       period     uncertainty
+                                                                      setup / hold
+========= ===== ========= ================================ ========== ===========
+dcmp_top  func  core_clk  port core_clk                    1,111 ps   35 / 8 ps
+dcmp_top  func  cfg_clk   port cfg_clk, rising edges       2,222 ps   70 / 8 ps
+                          aligned with core_clk
+dcmp_top  func  ch_clkn   port ch_clkn (n = 0 to 3)        1,250 ps   40 / 8 ps
+dcmp_top  shift scan_clk  port scan_clk                    10,000 ps  35 / 8 ps
+dcmp_chan func  core_clk  port core_clk                    1,111 ps   35 / 8 ps
+dcmp_chan func  ch_clk    port ch_clk                      1,250 ps   40 / 8 ps
+dcmp_chan shift scan_clk  port core_clk                    10,000 ps  35 / 8 ps
+========= ===== ========= ================================ ========== ===========
+
+core_clk and cfg_clk are timed together as synchronous clocks, with no clock
+group between them, so the CSR paths across the 2:1 boundary are timed
+cycle by cycle. Each ch_clk is asynchronous to core_clk and to the other
+channels. No clock group is declared for them either, since a group would
+remove the delay bound on the crossings. The only paths between them are
+the synchronizers listed under Exceptions, and any other path shows up as a
+timing failure.
+
+In ``shift`` the clock muxes at the top's core_clk and cfg_clk roots select
+scan_clk, and each partition's ch_clk mux selects the partition's core_clk
+pin. That is why the partition's scan_clk is defined on its core_clk pin,
+and why neither level defines core_clk, cfg_clk or ch_clk in that mode.
+
+Modes
+-----
+
+============ ============ =========== ==============================================
+mode         test_mode    scan_en     effect
+============ ============ =========== ==============================================
+func         0            0           functional clocks, scan muxes pass data
+shift        1            1           scan_clk everywhere, synchronized resets held
+                                      inactive, clock gates open
+============ ============ =========== ==============================================
+
+Both pins are held by set_case_analysis. Every other input is free in both
+modes.
+
+Drivers, loads and derates
+--------------------------
+
+Every input, clocks included, is driven by BUFx4_ASAP7_75t_R, and every
+output carries 10 fF. Every cell and net is derated by 5%, early and late,
+on clock and data paths. The fakeram_256x128, fakeram7_64x21 and
+fakeregfile_128x64 macros have a typical view only, so their cell delays are
+derated by 10% each way. The partition's timing views are written from a
+copy of its func SDC without set_driving_cell, because write_timing_model
+would add the clock driver's delay to every arc.
+
+Port budgets
+------------
+
+The budgets themselves are the specification's (Clock plan, Port budgets).
+This section gives how the SDC writes them. Sign-off counts a budget from
+the mean clock arrival at the block's registers, while the outside register
+is clocked later, at the outside clock given below. Every port delay is
+therefore set against the register nearest the mean (``at_mean_arrival``),
+and the difference between the outside clock and the mean is written in:
+
+================ ================================================
+delay            value
+================ ================================================
+input -max       budget + (outside clock - mean arrival)
+input -min       0
+output -max      budget
+output -min      -(outside clock - mean arrival)
+================ ================================================
+
+Input -min and output -max leave the difference out, since it would only
+relax them.
+
+=========== ================================ ========= ========== ========== ============
+level       ports                            clock     budget     outside    planned mean
+                                                                  clock
+=========== ================================ ========= ========== ========== ============
+dcmp_top    req_*, rsp_*                     core_clk  450 ps     600 ps     540 ps
+dcmp_top    mcn_req_*                        core_clk  500 ps     600 ps     540 ps
+dcmp_top    mcn_rd_*                         ch_clkn   560 ps     600 ps     0 ps
+dcmp_top    axil_*                           cfg_clk   1,200 ps   600 ps     540 ps
+dcmp_top    scan_in, scan_out (func)         chain's   450 ps     600 ps     540 ps, 0 on
+                                             clock                           ch_clk
+dcmp_top    every data port (shift)          scan_clk  2,000 ps   600 ps     540 ps
+dcmp_chan   cmd_*, ctl_enable, line_*,       core_clk  600 ps     405 ps     390 ps
+            sts_ch_reset
+dcmp_chan   mc_req_*                         core_clk  540 ps     465 ps     390 ps
+dcmp_chan   mc_rd_*                          ch_clk    600 ps     600 ps     390 ps
+dcmp_chan   scan_in, scan_out (func)         chain's   950 ps     465 ps,    390 ps
+                                             clock                600 ps on
+                                                                  ch_clk
+dcmp_chan   every data port (shift)          scan_clk  2,500 ps   465 ps     390 ps
+=========== ================================ ========= ========== ========== ============
+
+The top has no ch_clk register of its own, since every ch_clk register is
+inside a partition. Its ch_clk mean is therefore 0, and mcn_rd_* count from
+the pin edge with the full 600 ps added.
+
+The partition's scan ports in ``func`` are not in the specification's table.
+Their budget is the top's 450 ps plus the 500 ps that the specification
+allows for the wire from the top's west edge, which leaves the last register
+of a chain 126 ps of the cycle (1,111 ps less 35 ps of uncertainty). A
+chain must therefore end on a register next to its scan_out pin.
+
+The mean arrival
+~~~~~~~~~~~~~~~~
+
+Once the clock tree is built, the mean is measured by ``mean_clock_arrival``
+and the reference register is chosen by ``at_mean_arrival``, both from
+``/opt/signoff/sdc.tcl``. Before the tree, with ideal clocks, the planned
+mean in the table stands in, so that placement is not asked for input paths
+that are 540 ps shorter than they will be. When the flow has more than one
+corner loaded, setup takes the latest corner's mean and hold the earliest.
+
+A sign-off ``--early`` run reads the SDC as after the tree, but with ideal
+clocks the measured mean is 0. The full outside clock is then added, which
+is stricter than the built design and passes the early check's bounds.
+
+Exceptions
+----------
+
+Every exception is written right under the comment that gives its reason,
+and every crossing keeps a delay bound: set_max_delay with
+``-ignore_clock_latency`` for setup, and set_false_path ``-hold``. The
+bound is 1,000 ps, the specification's longest.
+
+=========== ============================== =============================== ==========================================
+level       from                           to                              reason
+=========== ============================== =============================== ==========================================
+dcmp_chan   ch_clk (write_gray)            u_landing Gray synchronizers,   one bit changes per ch_clk edge, and the
+                                           first stage                     bound is under one ch_clk period
+dcmp_chan   ch_clk (ch_up)                 u_ch_up_seen, first stage       a level that changes only around a reset
+dcmp_chan   core_clk (release_ch)          u_ch_reset, both stages         asserts the ch_clk reset asynchronously,
+                                                                           released through the synchronizer
+dcmp_chan   ports core_rst_n, ch_rst_n     reset synchronizers and         asynchronous resets, in both modes
+                                           u_ch_rst_seen
+dcmp_top    ports core_rst_n, cfg_rst_n,   reset synchronizers and the     asynchronous resets, in both modes
+            ch_rst_n0 to 3                 partitions' reset pins
+=========== ============================== =============================== ==========================================
+
+In ``shift`` both sides of every synchronizer run on scan_clk, so the
+crossing exceptions are left out of the shift SDCs and those paths are
+timed like any other.
+
+The flow
+--------
+
+The flow reads the func SDC of each level. After the clock tree is built it
+must set ``::clock_tree_built`` to 1 and source the SDC again, ahead of
+timing repair, so that the port delays move to the built tree's mean and
+gain their reference register. The reference register is kept by the SDC's
+own input delays, so a later session reads the SDC afresh rather than
+replacing those delays.
+
+Note that OpenSTA's check_setup lists the partition's ch_clk registers as
+having two clocks. The clock mux is mapped to NAND gates, and check_setup
+does not apply case analysis there. Timing does, so no path is timed
+against the blocked clock.
+
+Checking the constraints
+------------------------
+
+You can check a level's constraints before routing with the sign-off
+command, which reads every mode at every corner:
+
+.. code-block:: sh
+
+   signoff run signoff/dcmp_chan.toml --early build/dcmp_chan/place_global.odb --out build/check/early-chan
+   signoff run signoff/dcmp_top.toml --early build/dcmp_top/synth.v --out build/check/early-top
+
+CI runs both on every landing (``.ci/run``).

@@ -1,0 +1,222 @@
+Kyllini-DCMP design review
+==========================
+
+The plan was reviewed before any design work. Each fault below was shown
+with a concrete failing case worked through the plan, and the plan was
+changed to fix it. Rows R1 to R12 are the faults of that review. Rows L1 to
+L5 are later cases against the specification, and rows D1 and D2 are changes
+that the design made to the plan, reviewed the same way.
+
+The last column names the testbench run or the check that covers each row.
+The testbench runs named so far are ``workload`` and ``hit``. Where the run
+has no name yet, the column says so. None of these runs and checks has been
+run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 12 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A sequential stream enters a new 16 KB region every 256 host lines.
+       With prefetch only on a miss and four miss registers, every region
+       began with demand misses on all four channels, and the host got
+       about 49 GB/s.
+     - misses the 57.6 GB/s target
+     - Eight miss registers. The first lookup of entry 0 of a metadata line,
+       and every miss, prefetch the next line of the same channel unless it
+       is present or in flight.
+     - testbench ``workload`` over several regions, cold at the start of the
+       window's region (goal bench_host_gbps at least 57.6)
+   * - R2
+     - The per-block header read and prefix sum, and the neighbour's metadata
+       lines, took extractor cycles. That gave about 50 GB/s at the host at
+       DECODE_WORDS 4 and about 23 GB/s a partition at 8.
+     - misses throughput
+     - The next block's header work overlaps the current expansion, and
+       metadata lines bypass the extractors. The partition rate is stated
+       for compressed blocks of up to 7 sectors. DECODE_WORDS is chosen
+       among values that keep 57.6 GB/s.
+     - testbench ``workload`` at the chosen DECODE_WORDS, and testbench:
+       directed case, run to be named (back-to-back 7-sector blocks into one
+       partition, a line every two cycles at 8)
+   * - R3
+     - A command matched scoreboard entry A in the cycle in which the
+       decompressor latched A's waiter list. It was appended too late, the
+       entry was freed, and the request never got a response.
+     - host hang
+     - An entry takes no new waiter from the cycle in which its start strobe
+       is asserted. A matching command allocates a new entry.
+     - testbench: directed case, run to be named (a matching command in
+       that cycle and the cycles either side)
+   * - R4
+     - A fill wrote its set over several cycles and freed its miss register
+       with the tag write. A lookup of the same line one cycle later read the
+       old tag, found no miss register and sent a second metadata read.
+       Writing the tag first let a lookup hit rows still being written.
+     - wrong data or lost bandwidth
+     - Data rows first and the new tag last. The miss register keeps
+       matching until two cycles after the tag write.
+     - testbench: directed case, run to be named (lookups of the filled line
+       in every cycle of a fill), and the Murphi model of lookup and fill
+       (``make model``)
+   * - R5
+     - ch_rst_n alone reset the write pointer while the core side kept its
+       own. The Gray pointer jumped by several bits, stale slots looked
+       complete, beats still owed landed on live slots, and the partition
+       hung. A core reset alone let a late read land in a new block's slot.
+     - corruption and hang
+     - The partition is reset as a unit. On ch_rst_n the core side answers
+       every waiter UNAVAIL and clears before the ch side is released. The
+       DRAM controller shares both resets and drops its reads.
+     - testbench: directed case, run to be named (each reset alone in mid
+       traffic with reads outstanding, and an access in the first cycle
+       after each reset)
+   * - R6
+     - A disabled or resetting channel refused its neighbour's metadata
+       reads. Miss registers filled with lines that never came back, the
+       in-order lookup stalled, and all four channels stopped.
+     - deadlock
+     - The top answers UNAVAIL at lookup for a request whose channel or
+       metadata home is disabled or in reset. Such a request takes no
+       command and no miss register.
+     - testbench: directed case, run to be named (a stream to three channels
+       while the fourth is disabled, then held in reset)
+   * - R7
+     - From a cold cache, requests filled the 16-entry replay queue in about
+       20 cycles. The next miss held the lookup stage that the replays and
+       the fill needed, and nothing drained.
+     - deadlock
+     - A request is accepted only with a replay-queue credit, and a fill
+       cannot be held off the bank indefinitely (see D1).
+     - testbench: directed case, run to be named (more requests to one
+       metadata line than the replay queue holds, with the line's read
+       delayed)
+   * - R8
+     - In shift each partition took scan_clk at its own pin, on routes with
+       no latency budget. Partition line registers up to about 100 ps early
+       against the top gave about 2,100 hold misses at FF.
+     - blocks sign-off (hold, hold-buffer share)
+     - Only the top has scan_clk, entering at its core_clk and cfg_clk
+       roots. Each partition's ch_clk mux selects its core_clk pin in shift.
+     - sign-off slack in mode shift at the fast corner, own flat timing
+       script, own scan shift simulation through every chain
+   * - R9
+     - Error counters clocked by cfg_clk saw core_clk strobes only on every
+       other core edge and added at most one a cfg cycle, so counts read
+       low.
+     - wrong counts
+     - The counters count in core_clk at the response port and are read
+       across the synchronous 2:1 boundary.
+     - testbench: directed case, run to be named (errors on consecutive core
+       cycles from several partitions, counters checked against the
+       responses)
+   * - R10
+     - Port budgets counted from a 450 ps register mean while the outside
+       logic is clocked at 600 ps. Inputs had 150 ps of credit that does not
+       exist, and outputs changing at about 520 ps missed hold at the
+       receivers. Sign-off could not see it.
+     - breaks integration
+     - A 540 ps mean at every level. The SDC adds 600 ps less the mean to
+       every input -max and sets every output -min to its negative. Useful
+       skew is taken only as early launch.
+     - sign-off sdc, clocks and slack at both corners, and the own insertion
+       and port-register latency script
+   * - R11
+     - About 1.6 W/mm2 over the partition row, fed by one source point per
+       bump 50 um apart, gave about 2.7% at the top against a 2% share, 3.7%
+       in all.
+     - blocks sign-off
+     - The 3% shared as 0.5% in a partition and 2.5% at the top. Each supply
+       connection modeled as its pad footprint on the M9 straps. All eight
+       256x128 macros counted at 2.0 mW.
+     - sign-off ir at both levels
+   * - R12
+     - The partition tree had a 300 ps cap and no floor while the top was
+       fixed at 450 ps. A 240 ps tree put partition registers 60 ps early,
+       flat core_clk skew near 120 ps and about 4,000 hold buffers on the
+       line ports.
+     - blocks sign-off (skew, hold-buffer share)
+     - Partition tree 390 +- 15 ps, padded at its root and read from its
+       timing view. Top route 150 +- 15 ps, top registers 540 ps.
+     - own flat skew and insertion script, own hold-buffer share script at
+       the top
+   * - L1
+     - A sector read held on mc_req across a channel reset could be accepted
+       by the controller after its reset while the core side was still
+       answering waiters. Its data landed in slots the cleared pointers no
+       longer expected, and the landing buffer stayed misaligned.
+     - corruption
+     - On seeing ch_rst_n the partition withdraws mc_req_valid and stops
+       issue. The ch side stays in reset, writing nothing, until the core
+       side has answered every waiter and cleared its pointers.
+     - testbench: directed case, run to be named (ch_rst_n while a read is
+       held with mc_req_ready low, released while rsp_ready holds the
+       answers back)
+   * - L2
+     - A metadata read could coalesce in the scoreboard with a data block of
+       equal 29-bit index.
+     - wrong data
+     - The key includes cmd_kind. A metadata read's cmd_block is its 25-bit
+       line index, zero-extended.
+     - testbench: directed case, run to be named (a data block and a
+       metadata read of equal index in one partition at once)
+   * - L3
+     - Resetting one channel could stop host traffic to all four. Metadata
+       reads waiting in the top for a partition in reset held their miss
+       registers and the replay credits.
+     - deadlock
+     - A command waiting in the top for a disabled or resetting partition is
+       withdrawn. A data command is answered UNAVAIL. A metadata read fails
+       its miss register, and its replays are answered at lookup.
+     - testbench: directed case, run to be named (as R6, with metadata reads
+       in the top's command register when the reset arrives)
+   * - L4
+     - The top's IR analysis left out the partitions' current.
+     - blocks sign-off (drop understated)
+     - The top's IR run loads each dcmp_chan instance with its own workload
+       power (cells plus 6 mW of landing SRAM) over its supply pins, and
+       fails without it.
+     - sign-off ir at the top, also run once with a partition's power
+       missing to see it fail
+   * - L5
+     - A compressed block whose payload ran past its sectors returned another
+       block's data with status OKAY.
+     - wrong data
+     - Payload overrun (192 plus the field lengths more than 256 times the
+       sector count) is a decode error. Every waiter gets DECODE and no slot
+       beyond the block is read.
+     - testbench: directed case, run to be named (payloads that end on the
+       last bit of the block and one bit past it)
+   * - D1
+     - The plan gave a bank to a fill first, then a replay, then a new
+       request. A 16 KB region of 256 sequential requests brings 4 fills of
+       6 writes, so the stream lost 24 request cycles, 256 requests took
+       280 cycles and the host got about 52.7 GB/s.
+     - misses the 57.6 GB/s target
+     - A fill waits up to 8 cycles for a cycle in which the lookup does not
+       use its bank, and goes first after that. The stream's fills fit in the
+       other bank's idle cycles, and a fill is still never held off for
+       long, which keeps the R7 guarantee.
+     - testbench ``workload`` (goal bench_host_gbps), and the R7 directed
+       case
+   * - D2
+     - A fill rewrote the victim's rows while the victim's tag was still
+       valid, so a lookup of the old line could hit on half-rewritten rows.
+     - wrong data
+     - The fill writes the victim's tag with valid 0 first, then the four
+       data rows, then the new tag.
+     - the R4 directed case with lookups of the victim's line in every cycle
+       of the fill, and the Murphi model of lookup and fill
+
+Fixes not taken
+---------------
+
+A metadata home selectable by register was proposed for R6 and not taken,
+because the requirements fix the home as the next channel over. A floor of
+6 on DECODE_WORDS was proposed for R2 and replaced by the overlap and by
+choosing the value on the workload run, because the requirements accept 4.

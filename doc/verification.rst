@@ -1,0 +1,229 @@
+Kyllini-DCMP verification
+=========================
+
+The top-level testbench ``dcmp_tb`` instantiates ``dcmp_top`` once as
+``dut`` and tests the four partitions where they stand. It is written from
+the interface and specification pages alone. Every response is checked
+against the reference model in ``model/dcmp_model.py``, whose images and
+expected blocks ``model/gen_cases.py`` writes into ``tests/cases/``.
+
+Testbench
+---------
+
+============================ ================================================================
+file                         contents
+============================ ================================================================
+tb/dcmp_tb.sv                clocks, resets, the DUT, the agents and the common steps
+tb/dcmp_tb_tests.svh         the runs, one task each
+tb/dcmp_tb_host.sv           request driver with random reserved bits, rsp_ready policy
+tb/dcmp_tb_scoreboard.sv     host port monitor, expected responses, outcome windows, counts
+tb/dcmp_tb_controller.sv     DRAM controller model, one per channel
+tb/dcmp_tb_axil.sv           AXI4-Lite master
+tb/dcmp_tb_pkg.sv            record layouts and block classes shared with the generator
+============================ ================================================================
+
+The clock process raises ``core_clk`` and toggles ``cfg_clk`` on the same
+step, so the two keep their rising edges aligned. The four channel clocks run
+at 1.25 ns from phases of 0.17, 0.49, 0.83 and 1.07 ns and drift against
+``core_clk``. ``scan_clk`` stays low and ``test_mode`` and ``scan_en`` are
+0 in every run. The testbench drives its outputs 0.2 ns after the clock edge
+and samples the DUT at the falling edge, so zero-delay netlists see no race.
+
+Every run starts with all resets low together for their minimum lengths
+(20.1 ns for ``core_rst_n`` and ``ch_rst_n0-3``, 35.7 ns for ``cfg_rst_n``).
+In gate-level runs this is the reset from a random state. The checks are
+armed after three core cycles of reset and never judge an output earlier.
+
+Reference model and images
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model encodes each word with its shortest code, packs the header and
+payload, decodes blocks with the error rules of the interface page, and
+builds the metadata lines in their home channels. ``gen_cases.py`` decodes
+every block it wrote and stops if a status differs from the one it
+intended. Rebuild the images with::
+
+    python3 model/gen_cases.py
+
+=============== ============ =========================================================
+metadata lines  channels     blocks
+=============== ============ =========================================================
+0 to 5          all          workload: compressed blocks of 2 to 7 sectors, one in
+                             eight raw
+8 to 11         0            seven-sector blocks for the partition rate
+16              all          one block per entry: mixed codes, codes 0 to 4 alone,
+                             code 5 in three words of four, raw, exact fit, code 6,
+                             code 7 in word 63, overrun by 4 bits, all codes 5 in one
+                             sector, invalid entry, base sector 0xFFFFFFD (wraps),
+                             incompressible data
+17 to 20        all          pool: entries 0 to 11 mixed, 12 to 15 seven sectors
+32 to 34        0            equal-index and prefetch cases
+64 + 32k        2            five lines of one cache set, entries 0 to 3 valid
+=============== ============ =========================================================
+
+Invalid entries carry random count and base fields. Bits after the end of a
+payload are random. A request to a metadata line that is not in the images
+reads zero entries and expects META.
+
+Checks
+~~~~~~
+
+The scoreboard keeps every accepted request by tag and checks, for each
+response:
+
+* the tag belongs to an outstanding request, and it gets exactly one response;
+* the status matches the model, and ``rsp_data`` equals the model's line for
+  OKAY and is zero otherwise;
+* UNAVAIL is accepted only for a request to channel ``c`` or ``(c+3) mod 4``
+  while channel ``c`` is in reset, in its clear or disabled, or when such a
+  window opened while the request was outstanding;
+* a request accepted from 8 cycles after the fall of a channel reset or a
+  disable to 40 cycles before its end must get UNAVAIL;
+* ``req_ready`` is low from the second edge of ``core_rst_n`` until 64 cycles
+  after its release.
+
+A ``core_rst_n`` discards every outstanding request, and a response for one
+of them fails the run. At the end of every run the testbench waits up to 4,000
+cycles for the outstanding requests and fails if any remain.
+
+The controller model accepts requests in order, returns each read after a
+latency drawn from a per-run range of core cycles, one sector per ``ch_clk``
+cycle, with optional random gaps and no back-pressure. It checks that:
+
+* every read starts a valid block with that block's length, or is a
+  metadata read at an even sector from 0xC000000 with length 1;
+* a request is held unchanged until its transfer, except that
+  ``mc_req_valid`` may fall within four core cycles of ``ch_rst_n``;
+* a read named as forbidden after a channel reset is never taken.
+
+While either reset of its partition is low it accepts nothing, drops its
+reads and holds ``mc_rd_valid`` low.
+
+The AXI4-Lite master times out after 64 ``cfg_clk`` cycles. The testbench
+fails when a ready output is high from the second edge of ``cfg_rst_n`` or
+when a response appears with no transfer open.
+
+Runs
+----
+
+Each run is one plusargs entry. ``+period_ns`` sets the ``core_clk`` period
+(1.111 ns by default). ``+decode_words`` gives the DECODE_WORDS value that the
+rate run expects (8 by default).
+
+=================== =================================================================
+run                 what it checks
+=================== =================================================================
+test=workload       1,536 sequential lines over six 16 KB regions from a cold cache,
+                    one request offered each cycle, host always ready, controller
+                    latency 40 to 80 cycles with 5% gaps. Prints ``host_gbps``.
+test=hit            one warm metadata line per channel, then 16 single hits with
+                    idle gaps. Prints ``hit_issue_cycles``.
+test=codes          every block of line 16 in every channel with random
+                    ``rsp_ready``, coalescing, a second request swept across the
+                    start of decompression, equal index, all codes 5 in one sector
+test=registers      every register, unmapped addresses, an error burst, counters
+                    against the responses, clear by write, ``cfg_rst_n`` in traffic
+test=chreset        each ``ch_rst_nN`` alone in traffic, a sector read pending at
+                    a 200 ns ``ch_rst_n2`` with the host stalled for about 1 us
+test=isolation      channel 0 disabled and channel 2 held in reset during streams,
+                    ``ch_rst_n1`` held low while partition 1 blocks the lookup
+test=corereset      ``core_rst_n`` alone in traffic, all resets together from a
+                    random point three times, ``cfg_rst_n`` alone
+test=sweep          ``ch_rst_n`` swept over the landing of a seven-sector block and
+                    over its completion, ``core_rst_n`` over the landing
+test=fill           lookups during a fill, an eviction under lookups, replay queue
+                    overflow, all miss registers busy, prefetch disabled
+test=random +seed=1 2,400 random requests with back-pressure on both sides, random
+                    disables and prefetch changes
+test=rate           channel 0 alone with back-to-back seven-sector blocks
+=================== =================================================================
+
+The figures are measured as follows:
+
+* ``host_gbps`` counts the responses that leave between the acceptance of
+  the first request of the second region and that of the last request, and
+  divides lines x 64 bytes by the window's cycles x ``period_ns``. The
+  second region's metadata is never requested before the window, so only
+  prefetch can bring it in.
+* ``hit_issue_cycles`` is the largest number of cycles from the edge at
+  which a hit is accepted to the edge after which ``mc_req_valid`` of its
+  channel is high. The pipeline of the specification gives 7.
+
+When a check fails, the run prints ``ERROR`` lines with the core cycle,
+the tag, the address, the edge at which the request was accepted and the
+expected and seen values, and stops after 20 errors. The workload and rate
+runs also list every cycle of their window in which a port stalled.
+
+Directed cases
+--------------
+
+Each case below answers a fault found in the plan before design work, or a
+case that the sign-off rules name.
+
+================================================================ ==============
+case                                                             run
+================================================================ ==============
+A stream crossing a 16 KB region boundary keeps one line a       workload
+cycle, because the next line of every channel is prefetched
+The partition returns a line every ``ceil(16 / DECODE_WORDS)``   rate, workload
+cycles on seven-sector blocks, and the workload keeps 57.6 GB/s
+A request that meets a block in the cycle its decompression      codes
+starts is answered (second request swept over 49 offsets)
+A lookup in every cycle of a fill gets correct data and causes   fill
+no second metadata read, and a full set is evicted under
+lookups
+Each reset alone in traffic with reads outstanding, and an       chreset,
+access in the first cycle after each reset ends                  corereset,
+                                                                 registers
+A disabled or resetting channel does not stop the other          isolation
+channels, and its requests and those of its metadata client
+get UNAVAIL
+More requests to one missing line than the replay queue holds,   fill
+with that line's read delayed by 400 cycles
+Errors on consecutive cycles from all partitions, with the       registers
+counters compared with the responses during and after the burst
+A sector read pending when ``ch_rst_n`` falls is never taken     chreset
+later, the host stalls for about 1 us, and later blocks decode
+A metadata read and a data block of equal index in one           codes
+partition are not coalesced, in both orders
+Metadata reads wait in partition 1, which then stays in reset:   isolation
+channels 2 and 3 finish within 856 cycles
+A one-sector block with all codes 5 answers DECODE on every      codes
+line
+Resets at minimum length together from a random state, and       corereset,
+swept over every cycle of a landing and of a completion          sweep
+================================================================ ==============
+
+Request scripts
+~~~~~~~~~~~~~~~
+
+``test=script +script=NAME`` runs ``tests/cases/NAME.hex``. A script line
+holds an 8-bit operation and a 56-bit argument in hex:
+
+========= ========== ===========================================
+operation name       argument
+========= ========== ===========================================
+0x01      request    host address
+0x02      idle       cycles after the queued requests are sent
+0x03      drain      none
+0x04      rsp_ready  percentage of cycles with rsp_ready high
+0xFF      end        none
+========= ========== ===========================================
+
+The codes run starts with ``script_codes.hex``. Counterexamples of the
+protocol models are added as scripts and as runs of this kind, within the
+limit of twelve runs.
+
+Limits of the testbench
+-----------------------
+
+* Scan shift is not simulated here, and ``scan_out`` is not checked.
+* The counters are never taken to 0xFFFFFFFF, so saturation is not tested.
+* The rate run cannot read DECODE_WORDS from the DUT. Pass
+  ``+decode_words`` if the value differs from 8.
+* The strict UNAVAIL check leaves 8 cycles after a reset or disable starts
+  and 40 before it ends, in which either outcome passes.
+* Coalescing is checked by read counts only where the requests reach the
+  scoreboard well before the block's data can return (latency 80 cycles).
+* Whether a prefetch took place is not checked, only that none takes place
+  with ``prefetch_enable`` at 0. The workload figure shows its effect.

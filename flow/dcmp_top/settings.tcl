@@ -1,0 +1,86 @@
+# Top settings
+
+# Libraries
+set vt_list {L R SL}
+set macro_masters {fakeram_256x128 fakeram7_64x21}
+set block_masters {dcmp_chan}
+set block_lefs [list $build_dir/../dcmp_chan/dcmp_chan.lef]
+
+# Floorplan
+set utilization {}
+set core_margin {1.08 1.08}
+set macro_halo 2.0
+set row_min_width 14.0
+set tap_distance 25
+set partition_channel 10.8
+set controller_strip 4.86
+set partition_gap 8.1
+set pin_channel 8.0
+
+# Size the core from the partition row and the metadata macros above it
+proc derive_core_size { } {
+  global partition_channel controller_strip partition_gap
+  set db [ord::get_db]
+  set partition [$db findMaster dcmp_chan]
+  set memory [$db findMaster fakeram_256x128]
+  set width [expr {4 * [ord::dbu_to_microns [$partition getWidth]] + 3 * $partition_channel}]
+  set height [expr {$controller_strip + [ord::dbu_to_microns [$partition getHeight]] + $partition_gap + [ord::dbu_to_microns [$memory getHeight]]}]
+  return [list [expr {ceil($width / 0.054) * 0.054}] [expr {ceil($height / 0.27) * 0.27}]]
+}
+
+# Pin sides as {edge from to port patterns}, with from and to as fractions of the edge
+set pin_groups {
+  {top    0.30 0.70 {req_* rsp_*}}
+  {top    0.49 0.51 {core_clk}}
+  {top    0.45 0.55 {core_rst_n}}
+  {left   0.45 0.95 {axil_* cfg_clk cfg_rst_n}}
+  {left   0.05 0.40 {scan_* test_mode}}
+  {bottom 0.02 0.22 {mc0_* ch_clk0 ch_rst_n0}}
+  {bottom 0.27 0.47 {mc1_* ch_clk1 ch_rst_n1}}
+  {bottom 0.53 0.73 {mc2_* ch_clk2 ch_rst_n2}}
+  {bottom 0.78 0.98 {mc3_* ch_clk3 ch_rst_n3}}
+}
+set pin_layers {M4 M5}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_pin_layer M9
+
+# Power grid
+set pdn_rails {M1 M2}
+set pdn_straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.192 10.8 1.0}
+  {M8 1.6 0.8 25.0 2.0}
+  {M9 1.6 0.8 25.0 2.0}
+}
+# Cut pitches above M6 keep pdngen's via arrays inside the V6 and V8 spacing rules
+set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+
+# Macro grids as {name masters halo lower upper cut_pitch}
+set pdn_macro_grids {
+  {metadata {fakeram_256x128 fakeram7_64x21} 2.0 M4 M5 {}}
+  {partitions dcmp_chan 0.0 M6 M7 0.078}
+}
+
+# Scan
+set scan_enable_port scan_en
+set clock_ports {cfg_clk core_clk}
+set scan_chains {
+  {scan_in[16] scan_out[16] core_clk}
+  {scan_in[17] scan_out[17] core_clk}
+  {scan_in[18] scan_out[18] core_clk}
+  {scan_in[19] scan_out[19] cfg_clk}
+}
+set synchronizer_modules {dcmp_sync dcmp_reset_sync}
+
+# Chains through the partitions as {input output channel pin_in pin_out}
+set scan_passes {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend scan_passes [list "scan_in\[$bit\]" "scan_out\[$bit\]" [expr {$bit / 4}] "scan_in\[[expr {$bit % 4}]\]" "scan_out\[[expr {$bit % 4}]\]"]
+}
+
+# Placement
+set place_density 0.60

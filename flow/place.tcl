@@ -1,0 +1,34 @@
+# Repair and timing after placement
+
+source flow/common.tcl
+read_stage place_global
+read_constraints $::env(SDC_FILE)
+set_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize the new buffers
+detailed_placement
+check_placement
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+set report $build_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts "place: timing report in $report"
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $build_dir/placed.odb

@@ -1,0 +1,627 @@
+// Kyllini-DCMP testbench runs
+
+// Sustained sequential stream over six regions
+task automatic test_workload();
+  localparam int REGIONS = 6;
+  localparam int LINES = REGIONS * 256;
+  real rate;
+
+  set_controllers(40, 80, 5, 100);
+  u_host.ready_percent = 100;
+
+  $display("workload: %0d lines from a cold cache", LINES);
+  for (int line = 0; line < LINES; line++)
+    send(39'(line) << 6);
+  wait_sent(3 * LINES);
+  drain();
+
+  if (u_score.accept_edges.size() != LINES) begin
+    fail($sformatf("workload accepted %0d of %0d requests", u_score.accept_edges.size(), LINES));
+    return;
+  end
+  rate = window_rate(256, LINES - 1);
+  $display("FIGURE host_gbps %.3f", rate * 64.0 / period_ns);
+endtask
+
+// Uncontended metadata hits
+task automatic test_hit();
+  longint worst = 0;
+
+  set_controllers(40, 40, 0, 100);
+
+  $display("hit: warming one metadata line per channel");
+  for (int channel = 0; channel < 4; channel++)
+    send(line_address(channel, POOL_LINE, 0, 0));
+  drain();
+  cycles(300);
+
+  for (int channel = 0; channel < 4; channel++) begin
+    for (int entry = 1; entry <= 4; entry++) begin
+      int previous;
+      longint accept;
+      longint issue;
+
+      drain();
+      cycles(20);
+      if (mc_req_valid != 0)
+        fail("controller request present previous the hit request");
+      previous = u_score.accepted;
+      send(line_address(channel, POOL_LINE, entry, entry % 4));
+      do @(negedge core_clk); while (u_score.accepted == previous);
+      accept = u_score.accept_edges[$];
+
+      // Count from the accepting edge to the edge that raises mc_req_valid
+      do @(negedge core_clk); while (!mc_req_valid[channel] && cycle < accept + 200);
+      if (!mc_req_valid[channel]) begin
+        fail($sformatf("hit on channel %0d issued no read", channel));
+        continue;
+      end
+      issue = cycle - accept;
+      $display("hit: channel %0d entry %0d, read issued %0d cycles after acceptance", channel, entry, issue);
+      if (issue > worst)
+        worst = issue;
+    end
+  end
+  drain();
+  $display("FIGURE hit_issue_cycles %0d", worst);
+endtask
+
+// Codes, raw blocks, errors and coalescing
+task automatic test_codes();
+  logic [38:0] block;
+  logic [27:0] base;
+  int previous;
+
+  set_controllers(40, 80, 10, 100);
+  run_script("tests/cases/script_codes.hex");
+  check_counters();
+
+  u_host.ready_percent = 100;
+  $display("codes: warming pool lines");
+  for (int channel = 0; channel < 4; channel++)
+    for (int line = 0; line < 4; line++)
+      send(line_address(channel, POOL_LINE + line, 1, 0));
+  drain();
+
+  // Coalesce lines of one block
+  set_controllers(80, 80, 0, 100);
+  block = u_score.find_block(CLASS_SEVEN, 1, 0);
+  base = base_of(block);
+  $display("codes: coalescing on block %h", block);
+
+  previous = reads_of(1, base);
+  for (int line = 0; line < 4; line++)
+    send(block | (39'(line) << 6));
+  drain();
+  if (reads_of(1, base) - previous != 1)
+    fail($sformatf("four lines of one block took %0d reads", reads_of(1, base) - previous));
+
+  previous = reads_of(1, base);
+  send(block | (39'(2) << 6));
+  send(block | (39'(2) << 6));
+  drain();
+  if (reads_of(1, base) - previous != 1)
+    fail($sformatf("one line twice took %0d reads", reads_of(1, base) - previous));
+
+  previous = reads_of(1, base);
+  for (int k = 0; k < 6; k++)
+    send(block | (39'(k % 4) << 6));
+  drain();
+  if (reads_of(1, base) - previous != 2)
+    fail($sformatf("six requests to one block took %0d reads, expected 2", reads_of(1, base) - previous));
+
+  // Sweep a second request across the start of decompression
+  set_controllers(40, 40, 0, 100);
+  $display("codes: second request swept over the decompressor start");
+  for (int delay = 36; delay <= 84; delay++) begin
+    int channel = delay % 4;
+    block = u_score.find_block(CLASS_SEVEN, channel, (delay / 4) % 16);
+    send(block | (39'(delay % 4) << 6));
+    send(block | (39'((delay + 1) % 4) << 6), delay);
+    send(block | (39'((delay + 1) % 4) << 6));
+    drain();
+  end
+
+  // Metadata read and data block with equal index in one partition
+  $display("codes: metadata line and data block with equal index");
+  set_enables(4'hF, 0);
+  send(line_address(1, 2, 5, 0));
+  drain();
+  latency_min[1] = 100;
+  latency_max[1] = 100;
+  previous = reads_of(1, base_of(line_address(1, 2, 0, 0)));
+  send(line_address(1, 2, 0, 0));
+  send(line_address(0, EQUAL_LINE, 0, 0));
+  drain();
+  if (reads_of(1, base_of(line_address(1, 2, 0, 0))) - previous != 1 || reads_of(1, meta_sector(EQUAL_LINE)) != 1)
+    fail("data block and metadata line of equal index were not both read");
+  send(line_address(0, EQUAL_LINE + 1, 0, 1));
+  send(line_address(1, 2, 1, 1));
+  drain();
+  if (reads_of(1, meta_sector(EQUAL_LINE + 1)) != 1)
+    fail("metadata line 33 of channel 0 was not read exactly once");
+  set_enables(4'hF, 1);
+
+  // Single-sector block with all codes 5, every line
+  set_controllers(40, 80, 0, 100);
+  for (int channel = 0; channel < 4; channel++) begin
+    block = u_score.find_block(CLASS_ALL5, channel, 0);
+    for (int line = 0; line < 4; line++)
+      send(block | (39'(line) << 6));
+  end
+  drain();
+  check_counters();
+endtask
+
+// Registers and error counters
+task automatic test_registers();
+  logic [31:0] value;
+  logic [11:0] unmapped [5] = '{12'h00C, 12'h01C, 12'h020, 12'h400, 12'hFFC};
+
+  $display("registers: reset values and access");
+  u_axil.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+  u_axil.expect_read(REG_CTRL, 32'h1F, 32'h1F);
+  u_axil.expect_read(REG_STATUS, 32'h1F, 32'h00);
+  u_axil.expect_write(REG_CTRL, 32'hFFFF_FFEA);
+  u_axil.expect_read(REG_CTRL, 32'h1F, 32'h0A);
+  u_axil.data_first = 1;
+  u_axil.expect_write(REG_CTRL, 32'h0000_001F);
+  u_axil.data_first = 0;
+  u_axil.expect_read(REG_CTRL, 32'h1F, 32'h1F);
+  u_axil.expect_write(REG_ID, 32'h1234_5678);
+  u_axil.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+  u_axil.expect_write(REG_STATUS, 32'hFFFF_FFFF);
+  u_axil.expect_read(REG_STATUS, 32'h1F, 32'h00);
+  foreach (unmapped[i]) begin
+    u_axil.expect_read(unmapped[i], 32'hFFFF_FFFF, 32'h0, SLVERR);
+    u_axil.expect_write(unmapped[i], 32'hFFFF_FFFF, SLVERR);
+  end
+  u_axil.expect_read(REG_CTRL, 32'h1F, 32'h1F);
+  u_axil.expect_read(REG_ERR_DECODE, 32'hFFFF_FFFF, 32'h0);
+
+  // Errors on consecutive cycles from every partition
+  $display("registers: error burst");
+  set_controllers(40, 60, 0, 100);
+  clear_counters();
+  set_enables(4'hB);
+  fork
+    begin
+      for (int line = 0; line < 4; line++)
+        foreach (u_score.block_file[i]) begin
+          block_record_t record = u_score.block_file[i];
+          if (record.present == 4'h1 && record.address[38:14] == 25'(DIRECTED_LINE) && record.status != 0)
+            send(record.address[38:0] | (39'(line) << 6));
+        end
+      for (int channel = 0; channel < 4; channel++)
+        send(line_address(channel, POOL_LINE, 3, 1));
+    end
+    begin
+      logic [31:0] counted;
+      int low;
+      int high;
+      cycles(50);
+      repeat (8) begin
+        reg_read(REG_ERR_DECODE, counted);
+        low = u_score.count_at(u_axil.address_edge - 4, DECODE);
+        high = u_score.count_at(u_axil.data_edge, DECODE);
+        if (counted < 32'(low) || counted > 32'(high))
+          fail($sformatf("ERR_DECODE read %0d in traffic, outside %0d to %0d", counted, low, high));
+        else
+          $display("registers: ERR_DECODE %0d during the burst, within %0d to %0d", counted, low, high);
+        cycles(8);
+      end
+    end
+  join
+  drain();
+  set_enables(4'hF);
+  check_counters();
+  if (u_score.status_count[DECODE] < 16 || u_score.status_count[META] < 4 || u_score.status_count[UNAVAIL] < 4)
+    fail("error burst did not give every status");
+
+  // Clear by write
+  reg_write(REG_ERR_META, 32'h5A5A_5A5A);
+  u_score.status_count[META] = 0;
+  check_counters();
+
+  // Register reset in traffic
+  $display("registers: cfg_rst_n in traffic");
+  u_axil.expect_write(REG_CTRL, 32'h0F);
+  u_host.ready_percent = 70;
+  for (int k = 0; k < 160; k++)
+    send(line_address(k % 4, POOL_LINE + (k / 64), (k / 4) % 16, k % 4));
+  send(line_address(2, DIRECTED_LINE, 9, 0));
+  cycles(40);
+  fork
+    begin
+      logic [31:0] lost;
+      logic [1:0] response;
+      u_axil.read(REG_ERR_DECODE, lost, response);
+    end
+    begin
+      @(posedge cfg_clk);
+      #(0.9);
+      cfg_rst_n = 0;
+      #(CFG_RESET_NS);
+      cfg_rst_n = 1;
+    end
+  join
+  u_axil.expect_read(REG_CTRL, 32'h1F, 32'h1F);
+  drain();
+  u_host.ready_percent = 100;
+  check_counters();
+endtask
+
+// Each channel reset alone in traffic
+task automatic test_channel_reset();
+  logic [38:0] block;
+  logic [27:0] base;
+
+  set_controllers(60, 80, 10, 100);
+  u_host.ready_percent = 80;
+
+  for (int channel = 0; channel < 4; channel++) begin
+    $display("chreset: ch_rst_n%0d in traffic", channel);
+    for (int k = 0; k < 96; k++)
+      send(line_address((channel + k) % 4, POOL_LINE + (k / 32), (k / 4) % 16, (k + channel) % 4));
+    wait_sent();
+    cycles(30);
+    if (mc_pending[channel] == 0)
+      $display("chreset: note, no read outstanding on channel %0d at the reset", channel);
+    #($urandom_range(0, 1000) / 1000.0);
+    channel_reset(channel, CH_RESET_NS);
+
+    // Access in the first cycle after the release
+    send(line_address(channel, POOL_LINE + 1, 7, 2));
+    wait_channel(channel);
+    send(line_address(channel, POOL_LINE + 2, 12, 1));
+    send(line_address((channel + 3) % 4, POOL_LINE + 2, 12, 3));
+    drain();
+  end
+
+  // Sector read held pending across ch_rst_n with the host stalled
+  $display("chreset: pending sector read at ch_rst_n2, host stalled");
+  set_controllers(40, 60, 0, 100);
+  block = u_score.find_block(CLASS_SEVEN, 2, 5);
+  base = base_of(block);
+  send(line_address(2, POOL_LINE + 1, 0, 0));
+  drain();
+  stall[2] = 1;
+  send(block);
+  cycles(30);
+  if (!mc_req_valid[2])
+    fail("no read held pending on channel 2");
+  u_host.hold_response = 1;
+  forbid_addr[2] = base;
+  forbid_valid[2] = 1;
+  fork
+    channel_reset(2, 200.0);
+    begin
+      logic [31:0] status;
+      cycles(24);
+      reg_read(REG_STATUS, status);
+      if (!status[2])
+        fail("STATUS.chan_reset[2] low during ch_rst_n2");
+    end
+  join
+  cycles(720);
+  stall[2] = 0;
+  u_host.hold_response = 0;
+  wait_channel(2);
+  for (int k = 0; k < 4; k++)
+    for (int line = 0; line < 4; line++)
+      send(u_score.find_block(CLASS_SEVEN, 2, 8 + k) | (39'(line) << 6));
+  drain();
+  forbid_valid[2] = 0;
+endtask
+
+// Other channels keep going while one is disabled or held in reset
+task automatic test_isolation();
+  longint start;
+
+  set_controllers(40, 80, 5, 100);
+  u_host.ready_percent = 100;
+
+  $display("isolation: channel 0 disabled during a stream");
+  set_enables(4'hE);
+  start = cycle;
+  for (int line = 0; line < 512; line++)
+    send(39'(line) << 6);
+  drain();
+  $display("isolation: 512 lines in %0d cycles", cycle - start);
+  if (cycle - start > 512 + 400)
+    fail($sformatf("stream with channel 0 disabled took %0d cycles", cycle - start));
+  set_enables(4'hF);
+
+  $display("isolation: channel 2 held in reset during a stream");
+  permit_reset[2] = 1;
+  blocked_reset[2] = 1;
+  ch_rst_n[2] = 0;
+  start = cycle;
+  for (int line = 512; line < 1024; line++)
+    send(39'(line) << 6);
+  drain();
+  $display("isolation: 512 lines in %0d cycles", cycle - start);
+  if (cycle - start > 512 + 400)
+    fail($sformatf("stream with channel 2 in reset took %0d cycles", cycle - start));
+  ch_rst_n[2] = 1;
+  blocked_reset[2] = 0;
+  wait_channel(2);
+
+  // Metadata reads of channel 0 wait in partition 1, whose hits then hold the lookup
+  $display("isolation: channel 0 waits for partition 1, then ch_rst_n1 stays low");
+  stall[1] = 1;
+  for (int k = 0; k < 8; k++)
+    send(line_address(0, EQUAL_LINE + k % 2, k, 0));
+  for (int k = 0; k < 24; k++)
+    send(line_address(1, POOL_LINE + k / 12, k % 12, 0));
+  for (int k = 0; k < 16; k++)
+    send(line_address(2 + k % 2, POOL_LINE, k / 2, 0));
+  cycles(300);
+  if (u_score.outstanding.size() == 0)
+    fail("nothing waits for partition 1");
+  permit_reset[1] = 1;
+  blocked_reset[1] = 1;
+  ch_rst_n[1] = 0;
+  start = cycle;
+  for (int k = 0; k < 256; k++)
+    send(line_address(2 + k % 2, POOL_LINE + (k / 64), (k / 4) % 16, (k / 2) % 4));
+  drain();
+  $display("isolation: all requests answered in %0d cycles with ch_rst_n1 low", cycle - start);
+  if (cycle - start > 256 + 600)
+    fail($sformatf("channels 2 and 3 took %0d cycles with ch_rst_n1 low", cycle - start));
+  ch_rst_n[1] = 1;
+  blocked_reset[1] = 0;
+  stall[1] = 0;
+  wait_channel(1);
+  for (int k = 0; k < 64; k++)
+    send(line_address(k % 4, POOL_LINE + 3, (k / 4) % 16, k % 4));
+  drain();
+endtask
+
+// Core reset alone and all resets together
+task automatic test_core_reset();
+  logic [31:0] status;
+
+  set_controllers(60, 80, 10, 100);
+  u_host.ready_percent = 80;
+
+  $display("corereset: core_rst_n in traffic");
+  for (int k = 0; k < 200; k++)
+    send(line_address(k % 4, POOL_LINE + (k / 64), (k / 4) % 16, k % 4));
+  cycles(80);
+  if (u_score.outstanding.size() == 0)
+    fail("no request in flight at the core reset");
+  #($urandom_range(0, 1000) / 1000.0);
+  core_reset(CORE_RESET_NS);
+
+  // Access in the first cycle after the release
+  send(line_address(3, POOL_LINE, 2, 3));
+  reg_read(REG_STATUS, status);
+  if (!status[4])
+    fail("STATUS.tag_sweep low just after core reset");
+  drain();
+  check_counters();
+  for (int k = 0; k < 64; k++)
+    send(line_address(k % 4, POOL_LINE + 1, (k / 4) % 16, k % 4));
+  drain();
+
+  // All resets together at their minimum lengths from a random state
+  for (int round = 0; round < 3; round++) begin
+    $display("corereset: all resets together, round %0d", round);
+    u_host.ready_percent = 60;
+    for (int k = 0; k < 120; k++)
+      send(line_address($urandom_range(0, 3), POOL_LINE + $urandom_range(0, 3), $urandom_range(0, 15), $urandom_range(0, 3)));
+    cycles($urandom_range(20, 120));
+    #($urandom_range(0, 2000) / 1000.0);
+    fork
+      core_reset(CORE_RESET_NS);
+      begin
+        ch_rst_n = 4'h0;
+        #(CH_RESET_NS);
+        ch_rst_n = 4'hF;
+      end
+      begin
+        cfg_rst_n = 0;
+        #(CFG_RESET_NS);
+        cfg_rst_n = 1;
+      end
+      begin
+        #(CORE_RESET_NS);
+        send(line_address(round, DIRECTED_LINE, round, 1));
+      end
+    join
+    u_axil.expect_read(REG_CTRL, 32'h1F, 32'h1F);
+    drain();
+    u_host.ready_percent = 100;
+    check_counters();
+  end
+
+  $display("corereset: cfg_rst_n and ch_rst_n alone at minimum length");
+  for (int k = 0; k < 64; k++)
+    send(line_address(k % 4, POOL_LINE + 2, (k / 4) % 16, k % 4));
+  cycles(40);
+  cfg_rst_n = 0;
+  #(CFG_RESET_NS);
+  cfg_rst_n = 1;
+  u_axil.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+  drain();
+endtask
+
+// Channel and core resets swept over a sector landing and a block completing
+task automatic test_sweep();
+  logic [38:0] block;
+  int first;
+
+  set_controllers(40, 40, 0, 100);
+  u_host.ready_percent = 100;
+  for (int channel = 0; channel < 4; channel++)
+    for (int line = 0; line < 4; line++)
+      send(line_address(channel, POOL_LINE + line, 0, 0));
+  drain();
+
+  for (int step = 0; step < 24; step++) begin
+    int channel = step % 4;
+    bit completing = step >= 12;
+    int offset = completing ? step - 12 : step;
+    block = u_score.find_block(CLASS_SEVEN, channel, step % 16);
+    first = mc_beats[channel];
+    send(block | (39'(step % 4) << 6));
+
+    // Wait for the first sector, or for the last
+    while (mc_beats[channel] < first + (completing ? 7 : 1))
+      wait_ch_edges(channel, 1);
+    if (completing)
+      cycles(offset);
+    else
+      wait_ch_edges(channel, offset);
+    #((step * 0.37) - 1.25 * $floor(step * 0.37 / 1.25));
+    $display("sweep: ch_rst_n%0d %0d %s cycles after the %s sector", channel, offset, completing ? "core" : "ch", completing ? "last" : "first");
+    channel_reset(channel, CH_RESET_NS);
+    wait_channel(channel);
+    send(block | (39'((step + 1) % 4) << 6));
+    send(u_score.find_block(CLASS_POOL, channel, step));
+    drain();
+  end
+
+  for (int offset = 0; offset < 8; offset++) begin
+    int channel = offset % 4;
+    block = u_score.find_block(CLASS_SEVEN, channel, offset);
+    first = mc_beats[channel];
+    send(block);
+    while (mc_beats[channel] < first + 1)
+      wait_ch_edges(channel, 1);
+    wait_ch_edges(channel, offset);
+    $display("sweep: core_rst_n %0d ch cycles after the first sector", offset);
+    core_reset(CORE_RESET_NS);
+    wait_sweep();
+    send(block | (39'(1) << 6));
+    drain();
+  end
+endtask
+
+// Metadata cache fills, replay and miss registers
+task automatic test_fill();
+  localparam int HOME = (CONFLICT_CHANNEL + 1) % 4;
+  int previous;
+
+  set_controllers(40, 80, 0, 100);
+  u_host.ready_percent = 100;
+
+  // Lookups of a line in every cycle of its fill
+  $display("fill: lookups of line 64 during its own fill");
+  previous = reads_of(HOME, meta_sector(64));
+  for (int k = 0; k < 200; k++)
+    send(line_address(CONFLICT_CHANNEL, 64, k % 6, (k / 6) % 4));
+  drain();
+  if (reads_of(HOME, meta_sector(64)) - previous != 1)
+    fail($sformatf("line 64 of channel 2 read %0d times", reads_of(HOME, meta_sector(64)) - previous));
+
+  // Lookups of a set while a fifth line evicts one way
+  $display("fill: lookups of a full set during an eviction");
+  send(line_address(CONFLICT_CHANNEL, 96, 1, 0));
+  send(line_address(CONFLICT_CHANNEL, 128, 1, 0));
+  send(line_address(CONFLICT_CHANNEL, 160, 1, 0));
+  drain();
+  send(line_address(CONFLICT_CHANNEL, 192, 2, 0));
+  for (int k = 0; k < 150; k++)
+    send(line_address(CONFLICT_CHANNEL, 64 + 32 * (k % 5), k % 4, (k / 5) % 4));
+  drain();
+
+  // More requests to one missing line than the replay queue holds
+  $display("fill: replay queue burst on one delayed line");
+  latency_min[2] = 400;
+  latency_max[2] = 400;
+  for (int k = 0; k < 48; k++)
+    send(line_address(1, POOL_LINE + 2, k % 16, k / 16));
+  send(line_address(0, POOL_LINE + 2, 3, 0));
+  drain();
+  latency_min[2] = 40;
+  latency_max[2] = 80;
+
+  // Every miss register busy
+  $display("fill: twelve missing lines at once");
+  latency_min[0] = 300;
+  latency_max[0] = 300;
+  for (int k = 0; k < 12; k++)
+    send(line_address(3, 100 + k, k, 0));
+  for (int k = 0; k < 4; k++)
+    send(line_address(3, POOL_LINE + k, 5, 2));
+  drain();
+  latency_min[0] = 40;
+  latency_max[0] = 80;
+
+  // No prefetch when disabled
+  $display("fill: prefetch disabled");
+  set_enables(4'hF, 0);
+  send(line_address(0, PREFETCH_LINE, 0, 0));
+  drain();
+  cycles(200);
+  if (reads_of(1, meta_sector(PREFETCH_LINE + 1)) != 0)
+    fail("line 35 of channel 0 was read with prefetch disabled");
+  if (reads_of(1, meta_sector(PREFETCH_LINE)) != 1)
+    fail("line 34 of channel 0 was not read exactly once");
+  set_enables(4'hF, 1);
+endtask
+
+// Random traffic with back-pressure and disables
+task automatic test_random();
+  int lines [6] = '{0, 3, DIRECTED_LINE, POOL_LINE, POOL_LINE + 3, 50};
+
+  set_controllers(40, 80, 10, 80);
+  u_host.ready_percent = 75;
+
+  for (int round = 0; round < 6; round++) begin
+    $display("random: round %0d", round);
+    for (int k = 0; k < 400; k++) begin
+      int gap = ($urandom_range(0, 9) == 0) ? $urandom_range(1, 10) : 0;
+      logic [38:0] address = line_address($urandom_range(0, 3), lines[$urandom_range(0, 5)], $urandom_range(0, 15), $urandom_range(0, 3));
+      send(address, gap);
+      if ($urandom_range(0, 7) == 0)
+        send(address ^ (39'($urandom_range(0, 3)) << 6));
+    end
+    cycles(200);
+    if (round % 2 == 1) begin
+      int channel = $urandom_range(0, 3);
+      set_enables(4'hF & ~(4'b1 << channel), round != 3);
+      cycles(100);
+      set_enables(4'hF, 1);
+    end
+    wait_sent(8000);
+  end
+  drain();
+  check_counters();
+endtask
+
+// One partition with back-to-back seven-sector blocks
+task automatic test_rate();
+  real rate;
+  real expected;
+
+  set_controllers(40, 60, 0, 100);
+  u_host.ready_percent = 100;
+  $display("rate: channel 0 alone, seven-sector blocks");
+  for (int line = 0; line < 4; line++)
+    for (int entry = 0; entry < 16; entry++)
+      for (int part = 0; part < 4; part++)
+        send(line_address(0, RATE_LINE + line, entry, part));
+  wait_sent(4000);
+  drain();
+  if (u_score.accept_edges.size() != 256) begin
+    fail("rate run lost requests");
+    return;
+  end
+  rate = window_rate(64, 255);
+  expected = 1.0 / real'((16 + decode_words - 1) / decode_words);
+  $display("rate: one line every %.2f cycles, expected %.2f at DECODE_WORDS %0d", 1.0 / rate, 1.0 / expected, decode_words);
+  if (rate < 0.97 * expected)
+    fail($sformatf("partition gives a line every %.2f cycles", 1.0 / rate));
+endtask
+
+// Request script named by +script
+task automatic test_script();
+  string name = "script_codes";
+  void'($value$plusargs("script=%s", name));
+  set_controllers(40, 80, 10, 100);
+  run_script({"tests/cases/", name, ".hex"});
+  check_counters();
+endtask
