@@ -25,10 +25,10 @@ all: place-top views-chan
 
 FORCE:
 
-# Synthesis through ORFS: $(1) level
+# Synthesis through ORFS: $(1) level, $(2) hard macros among its modules
 define synthesis
 $(BUILD)/$(1)/synth.stamp: FORCE
-	@$$(STAMP) $$@ $$(call rtl_files,$(1)) flow/$(1)/config.mk constraints/$(1).func.sdc
+	@$$(STAMP) $$@ $$(call rtl_files,$(1)) flow/$(1)/config.mk constraints/$(1).func.sdc scripts/drop_block_parameters.py
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	rm -rf $(BUILD)/$(1)/orfs
@@ -40,7 +40,9 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	  $$(CURDIR)/$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
 	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/synth_stat.txt
 	$$(PYTHON) scripts/cell_count.py $(BUILD)/$(1)/synth_stat.txt
-	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/synth.tmp.v
+	$$(if $(2),$$(PYTHON) scripts/drop_block_parameters.py $(BUILD)/$(1)/synth.tmp.v $(2))
+	mv $(BUILD)/$(1)/synth.tmp.v $$@
 endef
 
 # One OpenROAD stage: $(1) level, $(2) stage script, $(3) database written,
@@ -92,7 +94,11 @@ $(CHAN)/dcmp_chan.lef: $(CHAN)/views.stamp
 	DESIGN=dcmp_chan BUILD_DIR=$(CHAN) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) VIEW=lef \
 	  SDC_FILE=$(CHAN)/views.sdc $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl 2>&1 | tee $(CHAN)/view_lef.log
 
-$(CHAN)/dcmp_chan_%.lib: $(CHAN)/views.stamp
+$(CHAN)/view_tree.odb: $(CHAN)/views.stamp
+	DESIGN=dcmp_chan BUILD_DIR=$(CHAN) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) VIEW=tree \
+	  SDC_FILE=$(CHAN)/views.sdc $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl 2>&1 | tee $(CHAN)/view_tree.log
+
+$(CHAN)/dcmp_chan_%.lib: $(CHAN)/view_tree.odb
 	DESIGN=dcmp_chan BUILD_DIR=$(CHAN) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) VIEW=lib CORNER=$* \
 	  SDC_FILE=$(CHAN)/views.sdc $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl 2>&1 | tee $(CHAN)/view_$*.log
 
@@ -100,7 +106,7 @@ $(CHAN)/dcmp_chan_%.lib: $(CHAN)/views.stamp
 TOP := $(BUILD)/dcmp_top
 TOP_SDC := constraints/dcmp_top.func.sdc
 
-$(eval $(call synthesis,dcmp_top))
+$(eval $(call synthesis,dcmp_top,dcmp_chan))
 $(eval $(call stage,dcmp_top,floorplan,floorplan,$(TOP)/synth.v $(TOP_SDC) $(CHAN_VIEWS)))
 $(eval $(call stage,dcmp_top,pdn,pdn,$(TOP)/floorplan.odb))
 $(eval $(call stage,dcmp_top,scan_swap,scan,$(TOP)/pdn.odb))

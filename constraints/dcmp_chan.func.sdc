@@ -81,13 +81,13 @@ set_input_delay {*}$ch -min 0 $read_in
 # Scan ports, each on its chain's clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$core -max [expr {950 + $core_late}] $core_scan_in
+set_input_delay {*}$core -max [expr {700 + $core_late}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 950 $core_scan_out
+set_output_delay {*}$core -max 700 $core_scan_out
 set_output_delay {*}$core -min [expr {-$core_early}] $core_scan_out
-set_input_delay {*}$ch -max [expr {950 + $ch_late}] [get_ports {scan_in[3]}]
+set_input_delay {*}$ch -max [expr {700 + $ch_late}] [get_ports {scan_in[3]}]
 set_input_delay {*}$ch -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$ch -max 950 [get_ports {scan_out[3]}]
+set_output_delay {*}$ch -max 700 [get_ports {scan_out[3]}]
 set_output_delay {*}$ch -min [expr {-$ch_early}] [get_ports {scan_out[3]}]
 
 # Bound the Gray write pointer into its core_clk synchronizers. Only one bit

@@ -61,8 +61,12 @@ shift        1            1           scan_clk everywhere, synchronized resets h
                                       inactive, clock gates open
 ============ ============ =========== ==============================================
 
-Both pins are held by set_case_analysis. Every other input is free in both
-modes.
+Both pins are held by set_case_analysis. In ``shift`` the top also holds
+ch_clk0 to ch_clk3 at 0, because each partition's ch_clk mux then selects
+its core_clk pin and the channel clocks reach no register. The partition's
+timing view cannot show that mux, so without the case analysis its ch_clk
+pins would count as unclocked register clocks. The partition's own shift
+run times its ch_clk registers on scan_clk.
 
 Drivers, loads and derates
 --------------------------
@@ -112,7 +116,7 @@ dcmp_chan   cmd_*, ctl_enable, line_*,       core_clk  600 ps     405 ps     390
             sts_ch_reset
 dcmp_chan   mc_req_*                         core_clk  540 ps     465 ps     390 ps
 dcmp_chan   mc_rd_*                          ch_clk    600 ps     600 ps     390 ps
-dcmp_chan   scan_in, scan_out (func)         chain's   950 ps     465 ps,    390 ps
+dcmp_chan   scan_in, scan_out (func)         chain's   700 ps     465 ps,    390 ps
                                              clock                600 ps on
                                                                   ch_clk
 dcmp_chan   every data port (shift)          scan_clk  2,500 ps   465 ps     390 ps
@@ -123,10 +127,21 @@ inside a partition. Its ch_clk mean is therefore 0, and mcn_rd_* count from
 the pin edge with the full 600 ps added.
 
 The partition's scan ports in ``func`` are not in the specification's table.
-Their budget is the top's 450 ps plus the 500 ps that the specification
-allows for the wire from the top's west edge, which leaves the last register
-of a chain 126 ps of the cycle (1,111 ps less 35 ps of uncertainty). A
-chain must therefore end on a register next to its scan_out pin.
+Their budget is the top's 450 ps plus 250 ps for the repeated wire from the
+top's west edge to the farthest partition, about 300 um. The scan ports are
+timed in ``func`` even though scan_en is 0, because the ASAP7 scan flops check
+setup at SI whatever the value of SE. The first register of a chain then has
+about 250 ps from its scan_in pin at the planned mean (1,111 ps less 35 ps of
+uncertainty, about 30 ps of setup and the 775 ps input delay), so every chain
+must start and end on a register near its pins. The 500 ps that the
+specification allows for the same wire in ``shift`` would leave nothing at
+the functional period.
+
+The ch_clk chain (scan_in[3] and scan_out[3]) counts from the ch_clk mean,
+which the clock plan only caps at 390 ps. A shorter ch_clk tree moves the
+outside clock further ahead of the registers and takes the difference from
+this chain and from mc_rd_*. A ch_clk tree built near 390 ps leaves both
+with the margins above.
 
 The mean arrival
 ~~~~~~~~~~~~~~~~
@@ -172,16 +187,51 @@ The flow
 --------
 
 The flow reads the func SDC of each level. After the clock tree is built it
-must set ``::clock_tree_built`` to 1 and source the SDC again, ahead of
-timing repair, so that the port delays move to the built tree's mean and
-gain their reference register. The reference register is kept by the SDC's
-own input delays, so a later session reads the SDC afresh rather than
-replacing those delays.
+must set ``::clock_tree_built`` to 1 and read the SDC again, ahead of timing
+repair, so that the port delays move to the built tree's mean and gain their
+reference register. Every later session must set the variable before it
+reads the SDC, or the port delays fall back to the planned mean with the
+clocks propagated, which is optimistic. Reading the SDC again in the same
+session is safe.
 
-Note that OpenSTA's check_setup lists the partition's ch_clk registers as
-having two clocks. The clock mux is mapped to NAND gates, and check_setup
-does not apply case analysis there. Timing does, so no path is timed
-against the blocked clock.
+Note that OpenSTA's check_setup lists two things that sign-off accepts. The
+partition's ch_clk registers are listed as having two clocks, because the
+clock mux is mapped to gates and check_setup does not apply case analysis
+there, while timing does. The first stage of the ch_rst_n synchronizer is
+listed as an unconstrained endpoint, although the set_max_delay from
+ch_rst_n bounds it (report_checks shows the path in group path delay).
+
+Sign-off configurations
+-----------------------
+
+signoff/dcmp_chan.toml and signoff/dcmp_top.toml include the locked limits
+of their level and add what follows the implementation.
+
+==================== =====================================================================
+entry                contents
+==================== =====================================================================
+files                the flow's netlist (build/NAME/synth.v), and final.odb and final.gds
+mode                 func and shift, each with its SDC
+timing.port          the partition's budgets from the table above (the top's are locked)
+macro                each SRAM with its model in rtl/models, and at the top dcmp_chan
+                     with the views of its own build (``chan`` under vars)
+inserted             scan ports, with scan_en and test_mode held at 0
+crossing             every synchronizer, the reset synchronizers in each mode, and at the
+                     top the partitions' reset pins, which each partition checks itself
+power (top)          the IR sources, in signoff/dcmp_top.power.toml, which the top includes
+==================== =====================================================================
+
+A partition is fed at its M6 supply pins, which needs no setting, and each
+dcmp_chan instance at the top is counted with its own run's power. The top's
+IR sources are written by scripts/power_sources.tcl from the top's power grid
+database. The script puts a 16 um pad footprint on the M9 straps at every
+bump site of each supply, on a 50 um grid with VDD and VSS staggered by half
+a pitch, and fails if a pad covers no strap of its net:
+
+.. code-block:: sh
+
+   ODB=build/dcmp_top/pdn.odb OUT=signoff/dcmp_top.power.toml \
+     openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 Checking the constraints
 ------------------------

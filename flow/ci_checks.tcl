@@ -8,9 +8,9 @@ set failures {}
 
 # Check that every endpoint and register is timed
 puts "ci checks: timing setup"
-tee -variable setup_messages {check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks}
+tee -variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 if { [string trim $setup_messages] != "" } {
-  lappend failures "check_setup reports problems"
+  lappend failures "check_setup: [string trim $setup_messages]"
 }
 
 # Check that macros are placed, on grid, inside the core and apart

@@ -74,6 +74,8 @@ module dcmp_decomp #(
   logic                 header_read_grant;
   logic                 header_capture;
   logic                 header_clk;
+  logic                 header_busy;
+  logic [7:0]           header_end;
   logic                 result_valid;
   logic                 take;
   logic                 result_kind;
@@ -100,7 +102,9 @@ module dcmp_decomp #(
   logic [7:0]           next_lines;
   logic [47:0]          next_tags;
   logic [3:0]           next_mask;
-  logic                 next_complete;
+  logic [7:0]           head_end;
+  logic                 head_taken;
+  logic                 head_complete;
 
   // Current block
   logic                 cur_valid;
@@ -206,6 +210,8 @@ module dcmp_decomp #(
     .read_grant    (header_read_grant),
     .read_data     (read_data),
     .capture       (header_capture),
+    .busy          (header_busy),
+    .busy_end      (header_end),
     .result_valid  (result_valid),
     .result_take   (take),
     .result_kind   (result_kind),
@@ -228,7 +234,11 @@ module dcmp_decomp #(
   // Move a decoded header into the next-block registers
   assign take = result_valid && !next_valid && !flush;
 
-  assign next_complete = (write_pointer - next_end) < 8'd128;
+  // The head block sits in the next-block registers or, before its header
+  // is decoded, in the header unit
+  assign head_end      = next_valid ? next_end : header_end;
+  assign head_taken    = next_valid || header_busy;
+  assign head_complete = head_taken && ((write_pointer - head_end) < 8'd128);
 
   // Close the head entry and take its waiters. The strobe is raised while
   // the current block has at most one waiter left to start, so the waiter
@@ -237,7 +247,7 @@ module dcmp_decomp #(
   assign strobe_next = !start
                     && !next_strobed
                     && (!cur_valid || pending_one)
-                    && (flush ? (sb_used != 5'd0) : (next_valid && next_complete));
+                    && (flush ? (sb_used != 5'd0) : head_complete);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,15 +261,16 @@ module dcmp_decomp #(
     if (!rst_n) begin
       next_valid   <= 1'b0;
       next_strobed <= 1'b0;
-    end else if (take) begin
-      next_valid   <= 1'b1;
-      next_strobed <= 1'b0;
-    end else if (start) begin
-      next_valid   <= 1'b1;
-      next_strobed <= 1'b1;
     end else if (switch_block) begin
       next_valid   <= 1'b0;
       next_strobed <= 1'b0;
+    end else begin
+      if (take || (start && flush)) begin
+        next_valid <= 1'b1;
+      end
+      if (start) begin
+        next_strobed <= 1'b1;
+      end
     end
   end
 

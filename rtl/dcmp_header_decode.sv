@@ -17,6 +17,8 @@ module dcmp_header_decode #(
   input  logic                          read_grant,
   input  logic [255:0]                  read_data,
   output logic                          capture,
+  output logic                          busy,
+  output logic [7:0]                    busy_end,
   output logic                          result_valid,
   input  logic                          result_take,
   output logic                          result_kind,
@@ -37,8 +39,7 @@ module dcmp_header_decode #(
     CAPTURE = 3'd2,
     CHUNK   = 3'd3,
     LINE    = 3'd4,
-    BASE    = 3'd5,
-    DONE    = 3'd6
+    DONE    = 3'd5
   } state_t;
 
   state_t      state;
@@ -89,8 +90,7 @@ module dcmp_header_decode #(
         end
         CAPTURE: state <= CHUNK;
         CHUNK:   state <= LINE;
-        LINE:    state <= BASE;
-        BASE:    state <= DONE;
+        LINE:    state <= DONE;
         DONE: begin
           if (result_take) begin
             state <= IDLE;
@@ -163,27 +163,35 @@ module dcmp_header_decode #(
     end
   end
 
-  // Offset each step within its line
+  // Total each line from its field lengths
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      total_next[l] = 8'd0;
+      for (int w = 0; w < 16; w++) begin
+        total_next[l] = total_next[l] + 8'(word_nibbles[16*l + w]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CHUNK) begin
+      line_total <= total_next;
+    end
+  end
+
+  // Offset each step within its line and place the lines after the header
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       offset_next[l][0] = 8'd0;
       for (int k = 1; k < STEPS; k++) begin
         offset_next[l][k] = offset_next[l][k-1] + 8'(chunk_sum[l][k-1]);
       end
-      total_next[l] = offset_next[l][STEPS-1] + 8'(chunk_sum[l][STEPS-1]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == LINE) begin
-      line_offset <= offset_next;
-      line_total  <= total_next;
-    end
-  end
-
-  // Place each line after the header
-  always_ff @(posedge clk) begin
-    if (state == BASE) begin
+      line_offset  <= offset_next;
       line_base[0] <= raw ? 9'd0 : 9'd48;
       line_base[1] <= (raw ? 9'd0 : 9'd48) + 9'(line_total[0]);
       line_base[2] <= (raw ? 9'd0 : 9'd48) + 9'(line_total[0]) + 9'(line_total[1]);
@@ -203,6 +211,8 @@ module dcmp_header_decode #(
 
   assign total         = {1'b0, line_base[3]} + {2'd0, last_total};
   assign capacity      = {1'b0, count + 3'd1, 6'd0};
+  assign busy          = state != IDLE;
+  assign busy_end      = result_end;
   assign result_valid  = state == DONE;
   assign result_kind   = kind;
   assign result_raw    = raw;

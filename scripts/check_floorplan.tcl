@@ -266,7 +266,7 @@ foreach {bit domain} $targets {
           incr synchronizers
         }
         set next [[$inst findITerm QN] getNet]
-      } elseif { $pin == "A" && [llength [$net getITerms]] <= 2 && [string match BUF* [[$inst getMaster] getName]] } {
+      } elseif { $pin == "A" && [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] == [$output getNet] } {
         set next [[$inst findITerm Y] getNet]
       }
     }

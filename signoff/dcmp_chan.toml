@@ -42,8 +42,8 @@ load_ff = 10.0
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.95]
-output_ns = [0.0, 0.95]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -1,4 +1,4 @@
-include = "signoff/dcmp_top.limits.toml"
+include = ["signoff/dcmp_top.limits.toml", "signoff/dcmp_top.power.toml"]
 design = "designs/dcmp_top.json"
 
 # Views of the partition, from its own build

@@ -50,13 +50,13 @@ task automatic test_hit();
       do @(negedge core_clk); while (u_score.accepted == previous);
       accept = u_score.accept_edges[$];
 
-      // Count from the accepting edge to the edge that raises mc_req_valid
+      // Count from the accepting edge to the edge that first samples mc_req_valid high
       do @(negedge core_clk); while (!mc_req_valid[channel] && cycle < accept + 200);
       if (!mc_req_valid[channel]) begin
         fail($sformatf("hit on channel %0d issued no read", channel));
         continue;
       end
-      issue = cycle - accept;
+      issue = cycle - accept + 1;
       $display("hit: channel %0d entry %0d, read issued %0d cycles after acceptance", channel, entry, issue);
       if (issue > worst)
         worst = issue;

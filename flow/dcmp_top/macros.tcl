@@ -19,6 +19,10 @@ proc instances_of { master } {
   return [lsort -dictionary $names]
 }
 
+# place_macro snaps each macro's pins to the routing tracks and may move it
+# by up to half a track, so every position keeps this much room
+set snap_room 0.1
+
 # Place partition c above the controller strip, in channel order from west
 # to east, found by the controller port that it drives
 set partition_width [ord::dbu_to_microns [[$db findMaster dcmp_chan] getWidth]]
@@ -35,7 +39,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   if { [llength $found] != 1 } {
     error "expected one partition on mc${channel}_req_valid, found [llength $found]"
   }
-  set x [format %.3f [expr {$core_x + $channel * ($partition_width + $partition_channel)}]]
+  set x [format %.3f [expr {$core_x + $snap_room + $channel * ($partition_width + $partition_channel)}]]
   place_macro -macro_name [lindex $found 0] -location [list $x $partition_y] -orientation R0
   puts "floorplan: partition $channel [lindex $found 0] at $x $partition_y"
 }
@@ -54,16 +58,17 @@ set data_width [ord::dbu_to_microns [$data_master getWidth]]
 set data_height [ord::dbu_to_microns [$data_master getHeight]]
 set tag_width [ord::dbu_to_microns [$tag_master getWidth]]
 set tag_height [ord::dbu_to_microns [$tag_master getHeight]]
-set data_y [expr {$core_top - $data_height}]
+set data_y [expr {$core_top - $snap_room - $data_height}]
 set step [expr {$data_width + $pin_channel}]
+set tag_step [expr {$tag_height + 2 * $snap_room}]
 for {set way 0} {$way < 4} {incr way} {
-  set west_x [format %.3f [expr {$core_x + $way * $step}]]
-  set east_x [format %.3f [expr {$core_right - $data_width - $way * $step}]]
+  set west_x [format %.3f [expr {$core_x + $snap_room + $way * $step}]]
+  set east_x [format %.3f [expr {$core_right - $snap_room - $data_width - $way * $step}]]
   place_macro -macro_name [lindex $data $way] -location [list $west_x $data_y] -orientation MY
   place_macro -macro_name [lindex $data [expr {4 + $way}]] -location [list $east_x $data_y] -orientation R0
-  set tag_y [format %.3f [expr {$core_top - ($way + 1) * $tag_height}]]
-  set west_tag_x [format %.3f [expr {$core_x + 4 * $step}]]
-  set east_tag_x [format %.3f [expr {$core_right - 4 * $step - $tag_width}]]
+  set tag_y [format %.3f [expr {$core_top - ($way + 1) * $tag_step}]]
+  set west_tag_x [format %.3f [expr {$core_x + $snap_room + 4 * $step}]]
+  set east_tag_x [format %.3f [expr {$core_right - $snap_room - 4 * $step - $tag_width}]]
   place_macro -macro_name [lindex $tags $way] -location [list $west_tag_x $tag_y] -orientation MY
   place_macro -macro_name [lindex $tags [expr {4 + $way}]] -location [list $east_tag_x $tag_y] -orientation R0
 }

@@ -17,14 +17,15 @@ set controller_strip 4.86
 set partition_gap 8.1
 set pin_channel 8.0
 
-# Size the core from the partition row and the metadata macros above it
+# Size the core from the partition row and the metadata macros above it,
+# with 0.2 um each way for the macros' snap to the tracks
 proc derive_core_size { } {
   global partition_channel controller_strip partition_gap
   set db [ord::get_db]
   set partition [$db findMaster dcmp_chan]
   set memory [$db findMaster fakeram_256x128]
-  set width [expr {4 * [ord::dbu_to_microns [$partition getWidth]] + 3 * $partition_channel}]
-  set height [expr {$controller_strip + [ord::dbu_to_microns [$partition getHeight]] + $partition_gap + [ord::dbu_to_microns [$memory getHeight]]}]
+  set width [expr {4 * [ord::dbu_to_microns [$partition getWidth]] + 3 * $partition_channel + 0.2}]
+  set height [expr {$controller_strip + [ord::dbu_to_microns [$partition getHeight]] + $partition_gap + [ord::dbu_to_microns [$memory getHeight]] + 0.2}]
   return [list [expr {ceil($width / 0.054) * 0.054}] [expr {ceil($height / 0.27) * 0.27}]]
 }
 
