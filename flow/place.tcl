@@ -10,6 +10,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 repair_design
 
+# Repair setup on the placed wires
+repair_timing -setup -setup_margin 0
+
 # Legalize the new buffers
 detailed_placement
 check_placement

@@ -265,7 +265,10 @@ module dcmp_decomp #(
       next_valid   <= 1'b0;
       next_strobed <= 1'b0;
     end else begin
-      if (take || (start && flush)) begin
+      // A head strobed before the flush may never get its header, because
+      // the flush freezes the header unit. Mark it taken so that its
+      // waiters are answered and the drain can finish.
+      if (take || (flush && (start || next_strobed))) begin
         next_valid <= 1'b1;
       end
       if (start) begin

@@ -40,6 +40,12 @@ module dcmp_rsp_merge (
   logic [3:0]             meta_bad;
   logic [3:0]             meta_pick;
   logic                   fill_load;
+  logic [1:0]             fill_head;
+  logic [1:0]             fill_tail;
+  logic [2:0]             fill_count;
+  logic [2:0]             fill_count_next;
+  logic [511:0]           fill_entry_data [4];
+  logic [2:0]             fill_entry_miss [4];
   logic [4:0]             requests;
   logic [4:0]             masked;
   logic [4:0]             candidates;
@@ -59,8 +65,6 @@ module dcmp_rsp_merge (
   logic [511:0]           second_data;
   logic [11:0]            second_tag;
   logic [1:0]             second_status;
-  logic                   fill_clk;
-  logic [511:0]           fill_data;
   logic [511:0]           meta_data;
   logic [2:0]             meta_miss;
 
@@ -109,7 +113,7 @@ module dcmp_rsp_merge (
   end
 
   assign meta_pick = meta_good & (~meta_good + 4'd1);
-  assign fill_load = !fill_valid & (|meta_good);
+  assign fill_load = (fill_count != 3'd4) & (|meta_good);
 
   // Round-robin over the partitions and the error queue
   assign requests = {error_valid, held_valid & ~held_kind};
@@ -197,22 +201,6 @@ module dcmp_rsp_merge (
     second_status <= merge_status;
   end
 
-  // Fill buffer
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_valid <= 1'b0;
-    end else begin
-      fill_valid <= fill_load | (fill_valid & !fill_release);
-    end
-  end
-
-  dcmp_clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (fill_load),
-    .test_enable (test_enable),
-    .gated_clk   (fill_clk)
-  );
-
   // Select the metadata line apart from the merge mux
   // Sharing the merge mux would cost an output cycle for every fill, which
   // a stream at one line a cycle cannot make up.
@@ -227,11 +215,49 @@ module dcmp_rsp_merge (
     end
   end
 
-  always_ff @(posedge fill_clk) begin
-    fill_data <= meta_data;
-    fill_miss <= meta_miss;
+  // Fill queue
+  // A metadata line leaves its partition's held register at once and waits
+  // here, because a line held for the fill would stop that partition's data
+  // lines for the length of every fill ahead of it. Four entries take one
+  // line from each partition.
+  assign fill_count_next = fill_count + {2'd0, fill_load} - {2'd0, fill_release};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_head <= 2'd0;
+      fill_tail <= 2'd0;
+      fill_count <= 3'd0;
+      fill_valid <= 1'b0;
+    end else begin
+      fill_head <= fill_head + {1'b0, fill_release};
+      fill_tail <= fill_tail + {1'b0, fill_load};
+      fill_count <= fill_count_next;
+      fill_valid <= fill_count_next != 3'd0;
+    end
   end
 
-  assign fill_row_data = fill_data[128 * fill_row +: 128];
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_fill
+    logic         entry_clk;
+    logic [511:0] data_q;
+    logic [2:0]   miss_q;
+
+    dcmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_load & (fill_tail == 2'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= meta_data;
+      miss_q <= meta_miss;
+    end
+
+    assign fill_entry_data[entry] = data_q;
+    assign fill_entry_miss[entry] = miss_q;
+  end
+
+  assign fill_miss = fill_entry_miss[fill_head];
+  assign fill_row_data = fill_entry_data[fill_head][128 * fill_row +: 128];
 
 endmodule

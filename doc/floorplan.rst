@@ -1,0 +1,285 @@
+Kyllini-DCMP floorplan
+======================
+
+``dcmp_top`` holds four copies of the channel partition ``dcmp_chan`` in a
+row along its south edge, with the metadata cache macros above them. Each
+level is built by ORFS synthesis followed by the project's own Tcl stages in
+``flow/``: floorplan, power grid, scan flop swap, global placement with scan
+stitching, and repair with a timing report. The stages find macros by master
+name and ports by name pattern, so the figures below follow from the netlist
+and the settings in ``flow/dcmp_chan/settings.tcl`` and
+``flow/dcmp_top/settings.tcl``.
+
+Running the flow
+----------------
+
+You build the levels from the project root:
+
+===================== ==================================================================
+target                result
+===================== ==================================================================
+``synth-chan``        ``build/dcmp_chan/synth.v`` and its cell count
+``floorplan-chan``    outline, landing macros, taps and pins (``floorplan.odb``)
+``pdn-chan``          power grid (``pdn.odb``)
+``scan-chan``         scan flops in place of the logic flops (``scan.odb``)
+``place-chan``        global placement, scan chains, repair, timing (``place_global.odb``,
+                      ``placed.odb``, ``place_timing.rpt``)
+``views-chan``        abstract LEF and SS and FF timing views of the placed partition
+``synth-top`` and on  the same stages for the top, ending in ``place-top``
+``ci-flow``           the partition through global placement, then its checks
+``check-chan``,       the floorplan and scan check on a placed level
+``check-top``
+===================== ==================================================================
+
+Every stage is rerun when the content of one of its inputs changes, not its
+date: ``scripts/stamp.py`` writes a hash of the inputs, and the stamp file
+changes only with it. ``NUM_CORES`` (4 by default) sets the threads of every
+tool. All output goes to ``build/dcmp_chan`` and ``build/dcmp_top``.
+
+The partition
+-------------
+
+Outline
+~~~~~~~
+
+The partition is 1.5:1, height to width, at 54% starting utilization. The
+floorplan stage sums the synthesized cell area, adds the growth of the scan
+swap (an SDFH flop is 0.27 um2 larger than the DFFHQN it replaces) and the
+four landing macros, and sizes the core from that sum. From the current
+netlist:
+
+============================== ==============
+item                           area (um2)
+============================== ==============
+standard cells after synthesis 4,442.0
+scan swap growth (5,497 flops) 400.7
+four fakeregfile_128x64        1,123.6
+total                          5,966.3
+core at 54%                    11,048.7
+============================== ==============
+
+A core of 11,048.7 um2 at 1.5:1 is 85.82 um wide, rounded up to 85.860 um
+(the 0.054 um site) and 128.790 um high (the 0.27 um row), which gives 53.95%.
+A margin of 1.08 um on each side makes the outline 88.020 x 130.950 um. The
+outline is derived again at each synthesis until RTL freeze, when you fix it
+with ``core_size`` in the settings, because the top is built around it.
+
+Landing macros
+~~~~~~~~~~~~~~
+
+The four landing macros stand upright on the south edge of the core, close to
+the ``mc_rd_data`` pins that feed them. Their pins are all on one edge on M4,
+so they are placed as two pairs whose pin edges face a shared logic channel:
+
+========= ============ ================ ======================================
+slice     orientation  x (um)           pin edge faces
+========= ============ ================ ======================================
+0         MY           core west edge   channel 0, to its east
+1         R0           0 + 8.36 + c     channel 0, to its west
+2         MY           back to back     channel 1, to its east
+                       with slice 1
+3         R0           core east edge   channel 1, to its west
+========= ============ ================ ======================================
+
+Each channel ``c`` is ``(85.860 - 4 x 8.36) / 2``, rounded down to the site,
+26.190 um. The outer slices are flush with the core edges and the middle two
+stand back to back, so no row beside a macro is shorter than 14 um and every
+row gets taps. The floorplan stops if the channel drops below 14 um plus both
+halos. A keep-out of 2 um around each macro removes the rows there.
+
+The write-side registers and the read multiplexers are placed in the two
+channels. The scoreboard and issue logic sit at the south-west, near the
+``mc_req`` pins, the decompressor fills the middle, and the line register
+lies along the north edge under the line and command pins. These follow from
+timing-driven placement and the pin sides; no region is fenced.
+
+Pins
+~~~~
+
+=============================================================== ====== ==============
+ports                                                           edge   stretch
+=============================================================== ====== ==============
+``line_*``, ``cmd_*``, ``ctl_enable``, ``sts_ch_reset``         north  5% to 95%
+``core_clk``                                                    north  middle
+``mc_req_*``                                                    south  2% to 22%
+``ch_clk``                                                      south  middle
+``mc_rd_*``                                                     south  25% to 98%
+``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,          west   20% to 80%
+``core_rst_n``, ``ch_rst_n``
+=============================================================== ====== ==============
+
+Pins are on M5 on the north and south edges and on M4 on the west edge, at
+least two tracks apart. The floorplan stops on a port that is in no group or
+in two.
+
+Power grid
+~~~~~~~~~~
+
+========= ============ =========== =========== ============ ====================
+layer     use          width (um)  pitch (um)  offset (um)  connects to
+========= ============ =========== =========== ============ ====================
+M1, M2    rails        0.018       0.54        0            each other, M5
+M5        straps       0.12        5.4         0.300        M2, M6, macro M4
+M6        straps, pins 0.288       5.4         0.513        M5
+========= ============ =========== =========== ============ ====================
+
+The M6 straps are the partition's supply pins, and the top joins them from
+M7. Signals route on M2 to M6.
+
+The top
+-------
+
+Outline
+~~~~~~~
+
+The top is sized from the partition row and the metadata macros rather than
+by utilization:
+
+=============================== ===================================================
+item                            figure (um)
+=============================== ===================================================
+core width                      4 x 88.020 + 3 x 10.8 channels + 0.2 = 384.696
+core height                     4.86 strip + 130.950 partition + 8.1 gap + 84.0
+                                data macro + 0.2 = 228.150
+outline                         386.856 x 230.310
+=============================== ===================================================
+
+The 0.2 um in each direction leaves room for ``place_macro``, which moves a
+macro by up to half a track to put its pins on the routing tracks. The
+outline is larger than the planned 336 x 220 um because the partition came
+out of synthesis at 162% of its planned cell count.
+
+Macro places
+~~~~~~~~~~~~
+
+The partitions stand 5.94 um above the south die edge, in channel order from
+west to east. Each is found by the controller port that it drives
+(``mc<c>_req_valid``), so partition ``c`` always sits over its own stretch of
+the south edge. The channels between them are 10.8 um, within the 12 um
+limit, and carry only routing, because rows that narrow are removed.
+
+The eight fakeram_256x128 data macros stand against the north edge of the
+core. Bank 0 (the first four by name) is at the west flank in orientation MY,
+and bank 1 at the east flank in R0, so every pin edge faces the middle. Each
+data macro is followed, toward the middle, by an 8 um pin channel that holds
+no rows. The four fakeram7_64x21 tag macros of each bank are stacked on the
+inner side of the bank, in the same orientation as its data macros, under the
+north edge. The middle region between the banks is 175.9 um wide and holds
+request intake, the lookup pipeline, dispatch and the response merge. The
+band of 8.1 um between the partitions and the data macros carries the command
+and line wiring toward each partition.
+
+Pins
+~~~~
+
+=============================================================== ====== ==============
+ports                                                           edge   stretch
+=============================================================== ====== ==============
+``req_*``, ``rsp_*``                                            north  30% to 70%
+``core_clk``                                                    north  middle
+``core_rst_n``                                                  north  45% to 55%
+``axil_*``, ``cfg_clk``, ``cfg_rst_n``                          west   45% to 95%
+``scan_*``, ``test_mode``                                       west   5% to 40%
+``mc<c>_*``, ``ch_clk<c>``, ``ch_rst_n<c>``                     south  under partition c
+=============================================================== ====== ==============
+
+Power grid
+~~~~~~~~~~
+
+========= ============ =========== =========== ============ ====================
+layer     use          width (um)  pitch (um)  offset (um)  connects to
+========= ============ =========== =========== ============ ====================
+M1, M2    rails        0.018       0.54        0            each other, M5
+M5        straps       0.12        5.4         0.300        M2, M6, macro M4
+M6        straps       0.288       5.4         0.513        M5, M7
+M7        straps       0.544       10.8        1.0          M6, partition M6, M8
+M8        straps       1.6         25.0        2.0          M7, M9
+M9        straps, pins 1.6         25.0        2.0          M8
+========= ============ =========== =========== ============ ====================
+
+Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9 a cut
+pitch of 0.114 um. pdngen's default arrays there break the via spacing rules
+of the ASAP7 deck. Signals route on M2 to M7, and M8 and M9 carry only power.
+The M9 straps are the top's supply pins.
+
+Scan
+----
+
+Synthesis maps every flop to DFFHQN with DFFHQx4 barred, since DFFHQx4 has no
+scan twin. After the power grid, each DFFHQN outside a synchronizer is
+replaced by the SDFH flop of the same drive, with its scan enable on
+``scan_en``. The stage stops on any other register type outside a
+synchronizer. Flops of ``dcmp_sync`` and ``dcmp_reset_sync`` are found from
+the netlist's module tree, marked in the database and never swapped or
+chained.
+
+After global placement each chain is stitched by location inside one clock
+domain. A domain's flops are split into horizontal stripes, one a chain, and
+each chain runs east through the lower half of its stripe and back west
+through the upper half, in 5.4 um columns of alternating direction. The
+flops nearest the chain's two ports open and close it, because the port
+budgets leave little time for wire. SDFH has only QN, so every chain inverts
+at each flop, and a buffer drives each ``scan_out`` port.
+
+========= ================================== ============ =========================
+level     chains                             domain       flops
+========= ================================== ============ =========================
+dcmp_chan ``scan_in[2:0]`` to ``scan_out[2:0]`` core_clk  about 1,740 each
+dcmp_chan ``scan_in[3]`` to ``scan_out[3]``  ch_clk       273
+dcmp_top  ``scan_in[18:16]`` to ``[18:16]``  core_clk     about 2,010 each
+dcmp_top  ``scan_in[19]`` to ``scan_out[19]`` cfg_clk     79
+dcmp_top  ``scan_in[4c+3:4c]``               partition c  through its own chains
+========= ================================== ============ =========================
+
+Partition views
+---------------
+
+``views-chan`` writes the abstract LEF of the placed partition and one
+Liberty view for each of the SS and FF corners, each in a session of its
+own. The views are written from the partition's functional SDC without its
+``set_driving_cell``, which would otherwise be counted into every arc. The
+model writer propagates clocks, and through the unbuffered clock nets of a
+placed database it gives an insertion delay of 400 to 600 ps. The timing
+views are therefore written from a copy with a provisional clock tree
+(``view_tree.odb``), and the top's timing across the partition boundary is an
+estimate until the partition has its own tree.
+
+Checks
+------
+
+``flow/ci_checks.tcl`` runs in ``ci-flow`` on the globally placed partition.
+It fails on an unconstrained endpoint or unclocked register
+(``check_setup``), a constraint that matches nothing (every stage reads its
+SDC this way), a macro that is not fixed, off the manufacturing grid, outside
+the core or overlapping another, an illegal standard cell, an unconnected
+supply pin, or a supply net that ``check_power_grid`` rejects.
+
+``scripts/check_floorplan.tcl`` holds a placed database and its settings to
+these targets, and fails on any miss or on a file that it cannot read:
+
+================================ =================================================
+target                           rule
+================================ =================================================
+routing layers                   signal pins and the signal layer limit at the
+                                 limits file's ``top_layer``; supply shapes and
+                                 supply pins at its ``top_supply_layer``
+utilization (partition)          setting 54%, and the recorded starting value
+                                 within one point of it
+outline (partition)              1.5:1 within 2%
+keep-outs                        halo of at least 2 um, no row inside a macro's
+                                 halo, no row shorter than 14 um
+pin sides                        each port group on its edge, as in the tables
+                                 above
+macro orientation                landing macros in facing pairs; metadata macros
+                                 with their pins toward the middle
+partition channels (top)         partitions found by their controller ports, in
+                                 channel order, at most 12 um apart
+scan chains                      the required count, each traced from its input
+                                 port to its output port inside its one domain,
+                                 with no synchronizer flop in it and no scan flop
+                                 left out; at the top, bits 15 to 0 through their
+                                 own partition
+================================ =================================================
+
+You run it with ``make check-chan`` or ``make check-top``. To judge another
+settings file, set ``CHECK_SETTINGS``.
