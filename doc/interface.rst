@@ -147,7 +147,8 @@ The status is decided in this order: UNAVAIL, META, DECODE, OKAY.
   A metadata read frees its miss register, and the requests that wait for
   it are looked up again, where the rule above answers them.
 - A request already held by a partition when its ``ch_rst_n`` falls is
-  answered UNAVAIL by that partition, unless its line has already left.
+  answered UNAVAIL by that partition, unless its line is already in the
+  partition's line register, from which it leaves with its own status.
 - A request accepted while none of this applies gets OKAY, META or DECODE
   as its block and metadata decide.
 

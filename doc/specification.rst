@@ -103,7 +103,13 @@ Credits
 A request is accepted only when the replay queue has more free entries than
 there are operations in stages 0 to 2 and the skid buffer. A miss or a
 replayed miss therefore always finds a replay entry, and a miss never holds
-the lookup stage. ``req_ready`` is a register output.
+the lookup stage. ``req_ready`` is a register output. The credit is kept as
+one counter of requests accepted and not yet answered or queued for replay,
+which is the same rule.
+
+A wait in stage 3 depends on the partition's ``cmd_ready``, so it drives only
+register enables. The macros' read enable follows the previous cycle's wait,
+so a wait costs the read in flight and one re-read.
 
 Miss registers and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,6 +121,10 @@ state, so a lookup never sees part of a fill and never starts a second read of
 a line in flight. A metadata read goes to the dispatch register of partition
 ``(channel + 1) mod 4`` in a cycle in which stage 3 does not load that
 register; the command carries the register's number in ``cmd_tag[2:0]``.
+
+A miss register allocated at the same edge by stage 3 or by a probe is
+forwarded to the compare in cycle 2. A probe that loses the last free
+register to stage 3 keeps its candidate and tries again.
 
 A replay entry holds the request and, if bound, its miss register. The head of
 the queue is eligible once its register has completed (filled, or failed as
@@ -140,13 +150,17 @@ no replay entry bound to it. Otherwise the candidate is dropped.
 Fill
 ~~~~
 
-``dcmp_rsp_merge`` passes metadata lines (``line_kind = 1``) to the fill path,
-one at a time, while data lines go on to the host. The fill chooses the
+``dcmp_rsp_merge`` passes metadata lines (``line_kind = 1``) to a fill queue
+of four lines, while data lines go on to the host. The queue takes a line in
+the cycle after it reaches the top, so a fill never holds a partition's line
+port, and the fills are written one at a time. The fill chooses the
 set's pseudo-LRU way and writes, in this order: the victim's tag with valid
 0, the four data rows, and the new tag with valid 1. Invalidating first keeps
 a lookup from hitting the old tag while its rows are rewritten. The miss
 register then holds for two more cycles and completes. The tree pseudo-LRU is
-updated on every fill and hit.
+updated on every fill and hit, through one update port: when a fill and a hit
+of one set update in the same cycle, the fill wins and the hit's update is
+lost, which changes only the victim order.
 
 After ``core_rst_n`` the tag sweep writes valid 0 to every set of every tag
 macro, one set a cycle in all eight tag macros at once, over 64 cycles.
@@ -160,7 +174,8 @@ disabled or shows ``sts_ch_reset``, the register is emptied instead of sent:
 a data command becomes an UNAVAIL answer in the error queue, and a metadata
 read fails its miss register.
 
-The error queue holds eight answers. ``dcmp_rsp_merge`` chooses round-robin
+The error queue holds eight answers and takes one a cycle, withdrawn
+commands ahead of stage-3 answers. ``dcmp_rsp_merge`` chooses round-robin
 among the four partitions' data lines and the error queue, one a cycle, into
 a two-entry output buffer, so that ``rsp_ready`` only enables registers. The
 error counters count the status of each response as it leaves the port.
@@ -193,12 +208,17 @@ scoreboard compares ``{cmd_kind, cmd_block}`` with every open entry (valid,
 not started, fewer than four waiters) and either appends the command's line
 and tag as a waiter or allocates a free entry. At most one open entry has a
 given key, because a new entry is allocated only when the old one is closed.
-``cmd_ready`` is a register output and is high when two or more entries are
-free, the partition is enabled and no reset or clear is in progress.
+``cmd_ready`` is a register output. It is high when the entries in use,
+counting the command being allocated, are at most 14, the partition is
+enabled and no reset or clear is in progress. An entry is freed at its start
+strobe, because its waiters are copied into the decompressor then.
 
 The decompressor asserts a start strobe for the entry whose waiter list it
 latches. From that cycle on, the entry takes no new waiter: a command that
-matches it in the same cycle allocates a new entry instead.
+matches it in the same cycle allocates a new entry instead. The strobe is
+raised once the head block is complete and the current block has at most one
+waiter left to start, so an entry closes a few cycles before its expansion
+begins.
 
 Issue and landing
 ~~~~~~~~~~~~~~~~~
@@ -207,8 +227,11 @@ Sector reads return in request order with no back-pressure, so each block
 reserves its landing slots when its read is issued. ``dcmp_issue`` takes the
 oldest entry not yet issued, reserves ``cmd_count + 1`` consecutive slots of
 the 128-slot ring when that many are free, and registers the read on
-``mc_req_*``. Slots are freed in order when the decompressor finishes the
-block.
+``mc_req_*``. Slots are freed in order, one cycle after the block's last
+step is planned. A block in error still waits until all its sectors have
+landed, so that its slots can be freed safely, but only sector 0 is read.
+
+Read data is registered in ``ch_clk`` before it is written to the macros.
 
 The write side counts sectors in ``ch_clk`` with an 8-bit pointer (slot and
 wrap bit), writes each sector at the pointer's slot, and passes the Gray code
@@ -225,8 +248,10 @@ checks for payload overrun. This header work for the next block overlaps the
 expansion of the current one. A raw block skips it, with word ``w`` at offset
 ``32w``.
 
-It then latches the entry's waiter list (the start strobe) and, for each
-waiter in turn, expands that waiter's line in steps of DECODE_WORDS words.
+It then latches the entry's waiter list (the start strobe) and expands the
+waiters' lines in ascending line order, waiters of one line in arrival order,
+in steps of DECODE_WORDS words. Waiters of the same line share one expansion,
+and each later one takes the line register's data again with its own tag.
 Each step takes the words' offsets from the prefix sum, shifts the 512-bit
 window of two consecutive sectors to the step's first field and extracts and
 expands each word. A step's fields span at most 256 bits, so the window
@@ -237,9 +262,16 @@ window. The bit-pointer update, which selects the next step's offset and
 window sector, is a one-cycle path.
 
 A block in error answers every waiter with DECODE and reads no slot beyond the
-block. A metadata line bypasses the extractors: its two sectors go straight
-to the line register. The extractors are clock-gated while the decompressor
-is idle.
+block. A metadata line bypasses the extractors: its two sectors go from the
+window straight to the line register. The window, the extractor and assembly
+registers, the three copies of sector 0 (header unit, next block, current
+block) and the line data register are behind seven clock gates, closed while
+their group is idle. Window reads take the landing read port ahead of header
+reads.
+
+Answers that need no expansion (a repeated line, DECODE, UNAVAIL) leave the
+line register at one every two cycles, because its stall looks only at
+registered state. Expanded lines are not slowed by this.
 
 DECODE_WORDS is a parameter of ``dcmp_chan`` from 4 to 8. A line takes
 ``ceil(16 / DECODE_WORDS)`` steps.
@@ -260,6 +292,14 @@ pointers and the synchronized write pointer, and signals the clear to the ch
 side. The ch side leaves reset when ``ch_rst_n`` is high and the clear has
 been seen, with its write pointer at 0. The core side waits until it sees the
 ch side out of reset, and then drops ``sts_ch_reset``.
+
+The drain ends only when the line register is empty too. A head block that
+was strobed before the reset is taken by the flush, so its waiters are
+answered UNAVAIL like the others. The ch side's reset synchronizer is also
+asserted by the core side's release register, which is a reset crossing from
+``core_clk``. After ``core_rst_n`` ends, ``sts_ch_reset`` stays high for about
+six cycles, until the core side sees the ch side out of reset. The core side
+ignores ``ch_rst_n`` while ``test_mode`` is high.
 
 Clocks, resets and scan
 -----------------------
