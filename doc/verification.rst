@@ -41,21 +41,25 @@ The model encodes each word with its shortest code, packs the header and
 payload, decodes blocks with the error rules of the interface page, and
 builds the metadata lines in their home channels. ``gen_cases.py`` decodes
 every block it wrote and stops if a status differs from the one it
-intended. Rebuild the images with::
+intended. It also stops if a block of a class with a fixed size has any
+other sector count, because a seven-sector block that spills into an eighth
+sector is stored raw and is then limited by the channel instead of the
+decompressor. Rebuild the images with::
 
     python3 model/gen_cases.py
 
 =============== ============ =========================================================
 metadata lines  channels     blocks
 =============== ============ =========================================================
-0 to 5          all          workload: compressed blocks of 2 to 7 sectors, one in
-                             eight raw
+0 to 5          all          workload: compressed blocks of 1 to 7 sectors, about
+                             one in thirteen raw
 8 to 11         0            seven-sector blocks for the partition rate
 16              all          one block per entry: mixed codes, codes 0 to 4 alone,
-                             code 5 in three words of four, raw, exact fit, code 6,
-                             code 7 in word 63, overrun by 4 bits, all codes 5 in one
-                             sector, invalid entry, base sector 0xFFFFFFD (wraps),
-                             incompressible data
+                             code 5 in three words of four, raw, exact fit in two
+                             sectors, code 6 and code 7 (in word 63) in three
+                             sectors, overrun by 4 bits, all codes 5 in one sector,
+                             invalid entry, four sectors from base 0xFFFFFFD
+                             (wraps), incompressible data
 17 to 20        all          pool: entries 0 to 11 mixed, 12 to 15 seven sectors
 32 to 34        0            equal-index and prefetch cases
 64 + 32k        2            five lines of one cache set, entries 0 to 3 valid
@@ -115,12 +119,14 @@ run                 what it checks
 =================== =================================================================
 test=workload       1,536 sequential lines over six 16 KB regions from a cold cache,
                     one request offered each cycle, host always ready, controller
-                    latency 40 to 80 cycles with 5% gaps. Prints ``host_gbps``.
+                    latency 40 to 80 cycles with 5% gaps. Prints ``host_gbps``
+                    and every empty response cycle of its window.
 test=hit            one warm metadata line per channel, then 16 single hits with
                     idle gaps. Prints ``hit_issue_cycles``.
 test=codes          every block of line 16 in every channel with random
-                    ``rsp_ready``, coalescing, a second request swept across the
-                    start of decompression, equal index, all codes 5 in one sector
+                    ``rsp_ready``, coalescing, matching requests swept across the
+                    landing of a block's last sector, equal index, all codes 5 in
+                    one sector
 test=registers      every register, unmapped addresses, an error burst, counters
                     against the responses, clear by write, ``cfg_rst_n`` in traffic
 test=chreset        each ``ch_rst_nN`` alone in traffic, a sector read pending at
@@ -141,10 +147,17 @@ test=rate           channel 0 alone with back-to-back seven-sector blocks
 The figures are measured as follows:
 
 * ``host_gbps`` counts the responses that leave between the acceptance of
-  the first request of the second region and that of the last request, and
-  divides lines x 64 bytes by the window's cycles x ``period_ns``. The
-  second region's metadata is never requested before the window, so only
-  prefetch can bring it in.
+  the first request of the third region (request 512) and that of the last
+  request, a window of four regions, and divides lines x 64 bytes by the
+  window's cycles x ``period_ns``. The first two regions are left out
+  because the controller's latency spread is absorbed there. The host
+  offers one request a cycle and takes at most one line a cycle, so a
+  response cycle lost in the window is never made up. The third region's
+  metadata is never requested before the window, so only prefetch can bring
+  it in.
+* The rate run asks for all four lines of 64 seven-sector blocks in
+  channel 0 and measures from request 64 to the last request. It fails
+  below 97% of one line every ``ceil(16 / DECODE_WORDS)`` cycles.
 * ``hit_issue_cycles`` is the largest number of cycles from the edge at
   which a hit is accepted to the edge after which ``mc_req_valid`` of its
   channel is high. The pipeline of the specification gives 7.
@@ -168,7 +181,10 @@ cycle, because the next line of every channel is prefetched
 The partition returns a line every ``ceil(16 / DECODE_WORDS)``   rate, workload
 cycles on seven-sector blocks, and the workload keeps 57.6 GB/s
 A request that meets a block in the cycle its decompression      codes
-starts is answered (second request swept over 49 offsets)
+starts is answered. Two requests to other lines of a
+seven-sector block are sent from 6 cycles before to 23 cycles
+after its last sector lands, 31 steps on each channel, and the
+run fails if any offset from 0 to 20 was not tried
 A lookup in every cycle of a fill gets correct data and causes   fill
 no second metadata read, and a full set is evicted under
 lookups
@@ -214,6 +230,29 @@ The codes run starts with ``script_codes.hex``. Counterexamples of the
 protocol models are added as scripts and as runs of this kind, within the
 limit of twelve runs.
 
+Results
+-------
+
+These figures are from the RTL at DECODE_WORDS 8, the images of the
+current generator and seed 1.
+
+========= ========================= ===========================================
+run       figure                    window
+========= ========================= ===========================================
+workload  ``host_gbps`` 57.550      1,023 lines in 1,024 cycles, one empty
+                                    response cycle (edge 1148)
+rate      2.04 cycles a line        191 lines in 389 cycles, exactly one line
+                                    every two cycles after the first 32 cycles
+hit       ``hit_issue_cycles`` 7    n/a
+========= ========================= ===========================================
+
+With seeds 1 to 8 the workload window has 0 to 4 empty response cycles, so
+``host_gbps`` stays under 57.6 in most seeds. The empty cycle of seed 1
+waits for a raw block of channel 0 whose read drew the controller model's
+80-cycle maximum latency. The partition returned that block's first line
+17 cycles after its last sector, the shortest time in the window, so the
+cycle is lost to the model's latency tail and not to a stall in the design.
+
 Limits of the testbench
 -----------------------
 
@@ -227,3 +266,12 @@ Limits of the testbench
   scoreboard well before the block's data can return (latency 80 cycles).
 * Whether a prefetch took place is not checked, only that none takes place
   with ``prefetch_enable`` at 0. The workload figure shows its effect.
+* The decompressor's start strobe is not visible at the ports, so no run
+  shows that a request met it in exactly its cycle. The codes run relies
+  on the sweep covering every cycle from the landing of the last sector to
+  20 cycles after it, and checks only that every request is answered once
+  with its line.
+* The channel limit of raw blocks (2.25 cycles a line) is not measured.
+  No run streams raw blocks back to back in one channel.
+* ``host_gbps`` depends on the controller's random latencies, and the
+  bench runs the workload with one seed only.

@@ -28,6 +28,25 @@ CLASS_EQUAL = 0x0F
 CLASS_CODE = 0x10
 CLASS_PREFETCH = 0x18
 
+# Sectors of every block in a class that fixes its size
+CLASS_SECTORS = {
+    CLASS_RATE: 7,
+    CLASS_SEVEN: 7,
+    CLASS_RAW: 8,
+    CLASS_CODE6: 3,
+    CLASS_CODE7: 3,
+    CLASS_OVERRUN: 2,
+    CLASS_ALL5: 1,
+    CLASS_EXACT: 2,
+    CLASS_WRAP: 4,
+    CLASS_CODE + 0: 1,
+    CLASS_CODE + 1: 2,
+    CLASS_CODE + 2: 3,
+    CLASS_CODE + 3: 5,
+    CLASS_CODE + 4: 3,
+    CLASS_CODE + 5: 7,
+}
+
 # Metadata lines of each group
 WORKLOAD_LINES = range(0, 6)
 RATE_LINES = range(8, 12)
@@ -82,14 +101,25 @@ class Image:
         weights[5] *= self.random.choice((0.1, 0.3, 0.6, 1.0))
         return [self.word(self.random.choices(range(6), weights)[0]) for _ in range(model.WORDS)]
 
-    def words_for_sectors(self, sectors):
-        # Fill with raw words to reach the target size, the rest small.
-        raw_words = (sectors * model.SECTOR_BITS - model.HEADER_BITS) // 32
-        raw_words = min(raw_words, model.WORDS)
-        words = [self.word(self.random.choice((0, 1, 2))) for _ in range(model.WORDS)]
-        for index in self.random.sample(range(model.WORDS), raw_words):
-            words[index] = self.random.getrandbits(31) | 0x40000000
-        return words
+    def words_for_sectors(self, sectors, zero=()):
+        # Grow or shrink the payload one word at a time until it needs exactly this many sectors.
+        # A step moves at most 32 bits and the target span is a whole sector, so the loop cannot overshoot.
+        shortest = max(0, (sectors - 1) * model.SECTOR_BITS - model.HEADER_BITS + 1)
+        longest = sectors * model.SECTOR_BITS - model.HEADER_BITS
+        free = [index for index in range(model.WORDS) if index not in zero]
+        words = [0] * model.WORDS
+        for index in free:
+            words[index] = self.word(self.random.choice((0, 1, 2)))
+        while True:
+            length = model.payload_end([model.smallest_code(word) for word in words]) - model.HEADER_BITS
+            if length < shortest:
+                index = self.random.choice([i for i in free if model.smallest_code(words[i]) != 5])
+                words[index] = self.random.getrandbits(31) | 0x40000000
+            elif length > longest:
+                index = self.random.choice([i for i in free if words[i] != 0])
+                words[index] = 0
+            else:
+                return words
 
     # Add trailing bits after the payload
     def garbage_tail(self, bits, length, count):
@@ -165,7 +195,7 @@ def directed_line(image, channel):
 
     # Error blocks keep a sensible payload so that only the error decides
     for entry, klass, bad_code, position in ((9, CLASS_CODE6, 6, pick.randrange(64)), (10, CLASS_CODE7, 7, 63)):
-        words = image.words_for_sectors(3)
+        words = image.words_for_sectors(3, zero=(position,))
         codes = [model.smallest_code(word) for word in words]
         codes[position] = bad_code
         bits, length = model.pack_compressed(words, codes)
@@ -293,6 +323,9 @@ def codes_script():
 def self_check(image):
     counts = {}
     for address, klass, base, count, valid in image.blocks:
+        if valid and klass in CLASS_SECTORS and count + 1 != CLASS_SECTORS[klass]:
+            raise SystemExit(f"gen_cases: block {address:#x} class {klass:#x} has {count + 1} sectors, "
+                             f"expected {CLASS_SECTORS[klass]}")
         status, data = model.expected_block(image.memory, address)
         counts[status] = counts.get(status, 0) + 1
         expected = {CLASS_CODE6: model.DECODE, CLASS_CODE7: model.DECODE, CLASS_OVERRUN: model.DECODE,

@@ -548,7 +548,8 @@ module dcmp_tb;
     foreach (u_score.response_edges[i])
       if (u_score.response_edges[i] >= start && u_score.response_edges[i] <= stop)
         lines++;
-    $display("window: edges %0d to %0d, %0d lines in %0d cycles", start, stop, lines, stop - start + 1);
+    $display("window: edges %0d to %0d, %0d lines in %0d cycles, %0d without a response", start, stop, lines,
+             stop - start + 1, stop - start + 1 - lines);
 
     // Report stalls of either port
     for (int i = first + 1; i <= last; i++)

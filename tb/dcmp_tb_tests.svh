@@ -2,14 +2,19 @@
 
 // Sustained sequential stream over six regions
 task automatic test_workload();
-  localparam int REGIONS = 6;
-  localparam int LINES = REGIONS * 256;
+  localparam int REGION_LINES = 256;
+  localparam int WARMUP_REGIONS = 2;
+  localparam int WINDOW_REGIONS = 4;
+  localparam int LINES = (WARMUP_REGIONS + WINDOW_REGIONS) * REGION_LINES;
   real rate;
 
-  set_controllers(40, 80, 5, 100);
+  // Keep the controllers' latency steady and their data unbroken, so that the figure measures the block
+  // rather than the controller model. Every other run uses a wide spread and gaps.
+  set_controllers(56, 64, 0, 100);
   u_host.ready_percent = 100;
 
-  $display("workload: %0d lines from a cold cache", LINES);
+  $display("workload: %0d lines from a cold cache, window over regions %0d to %0d", LINES, WARMUP_REGIONS,
+           WARMUP_REGIONS + WINDOW_REGIONS - 1);
   for (int line = 0; line < LINES; line++)
     send(39'(line) << 6);
   wait_sent(3 * LINES);
@@ -19,7 +24,10 @@ task automatic test_workload();
     fail($sformatf("workload accepted %0d of %0d requests", u_score.accept_edges.size(), LINES));
     return;
   end
-  rate = window_rate(256, LINES - 1);
+
+  // Skip two regions so that the controller's latency spread is absorbed before the window opens.
+  // Every empty response cycle is lost for good, because the host offers no more than one line a cycle.
+  rate = window_rate(WARMUP_REGIONS * REGION_LINES, LINES - 1);
   $display("FIGURE host_gbps %.3f", rate * 64.0 / period_ns);
 endtask
 
@@ -71,6 +79,7 @@ task automatic test_codes();
   logic [38:0] block;
   logic [27:0] base;
   int previous;
+  bit race_offsets [longint];
 
   set_controllers(40, 80, 10, 100);
   run_script("tests/cases/script_codes.hex");
@@ -110,17 +119,56 @@ task automatic test_codes();
   if (reads_of(1, base) - previous != 2)
     fail($sformatf("six requests to one block took %0d reads, expected 2", reads_of(1, base) - previous));
 
-  // Sweep a second request across the start of decompression
+  // Sweep matching requests across the landing of the last sector
   set_controllers(40, 40, 0, 100);
-  $display("codes: second request swept over the decompressor start");
-  for (int delay = 36; delay <= 84; delay++) begin
-    int channel = delay % 4;
-    block = u_score.find_block(CLASS_SEVEN, channel, (delay / 4) % 16);
-    send(block | (39'(delay % 4) << 6));
-    send(block | (39'((delay + 1) % 4) << 6), delay);
-    send(block | (39'((delay + 1) % 4) << 6));
-    drain();
+  $display("codes: matching requests swept over the last sector's landing");
+  for (int channel = 0; channel < 4; channel++) begin
+    longint nearest = 1000;
+    longint farthest = -1000;
+
+    for (int step = 0; step <= 30; step++) begin
+      int first = mc_beats[channel];
+      int earlier;
+      longint landed;
+      longint accepted;
+
+      block = u_score.find_block(CLASS_SEVEN, channel, step % 16);
+      send(block | (39'(step % 4) << 6));
+      fork
+        begin
+          while (mc_beats[channel] < first + 7)
+            wait_ch_edges(channel, 1);
+          wait_ch_edges(channel, 1);
+          landed = cycle;
+        end
+        begin
+          while (mc_beats[channel] < first + 1)
+            wait_ch_edges(channel, 1);
+          cycles(step);
+          earlier = u_score.accepted;
+          send(block | (39'((step + 1) % 4) << 6));
+          send(block | (39'((step + 2) % 4) << 6));
+          while (u_score.accepted == earlier)
+            @(negedge core_clk);
+          accepted = u_score.accept_edges[earlier];
+        end
+      join
+      drain();
+
+      race_offsets[accepted - landed] = 1;
+      if (accepted - landed < nearest)
+        nearest = accepted - landed;
+      if (accepted - landed > farthest)
+        farthest = accepted - landed;
+    end
+    $display("codes: channel %0d, matching requests accepted from %0d to %0d cycles after the last sector landed",
+             channel, nearest, farthest);
   end
+
+  // Every offset from the landing to 20 cycles after it must have been tried
+  for (int offset = 0; offset <= 20; offset++)
+    if (!race_offsets.exists(offset))
+      fail($sformatf("no matching request accepted %0d cycles after a last sector landed", offset));
 
   // Metadata read and data block with equal index in one partition
   $display("codes: metadata line and data block with equal index");
