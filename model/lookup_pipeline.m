@@ -6,7 +6,7 @@ const
   RowCount: 2;
   MissCount: 2;
   ReplayDepth: 2;
-  CandidateCount: 2;
+  CandidateCount: 1;
   EntryCount: 3;
   WaiterCount: 2;
 
@@ -40,7 +40,7 @@ type
   MissFill: 0..MissCount;
   Arrival: 0..NoArrival;
 
-  -- A row holds one line's entries; KeyCount marks a row never written
+  -- KeyCount marks a row never written
   RowContent: 0..KeyCount;
 
   Outcome: enum { OutcomeHit, OutcomeOwned, OutcomeMiss };

@@ -6,7 +6,7 @@ const
   MissCount: 2;
   ReplayDepth: 2;
   EntryCount: 2;
-  CandidateCount: 2;
+  CandidateCount: 1;
 
   DataChannel: 0;
   HomeChannel: 1;
@@ -20,7 +20,7 @@ type
   EntryId: 0..EntryCount-1;
   Channel: 0..1;
 
-  -- Rows hold a key's entries, or junk while a fill rewrites them
+  -- KeyCount marks rows never written
   RowContent: 0..KeyCount;
 
   RequestState: enum { Idle, InIntake, InReplay, InDispatch, InPartition };
