@@ -85,7 +85,6 @@ module dcmp_chan #(
   logic         line_load;
   logic [1:0]   line_source;
   logic [511:0] line_expanded;
-  logic [511:0] line_window;
   logic [11:0]  next_tag;
   logic         next_kind;
   logic [1:0]   next_status;
@@ -230,7 +229,6 @@ module dcmp_chan #(
     .line_load     (line_load),
     .line_source   (line_source),
     .line_expanded (line_expanded),
-    .line_window   (line_window),
     .line_tag      (next_tag),
     .line_kind     (next_kind),
     .line_status   (next_status),
@@ -244,7 +242,6 @@ module dcmp_chan #(
     .load        (line_load),
     .source      (line_source),
     .expanded    (line_expanded),
-    .window      (line_window),
     .tag         (next_tag),
     .kind        (next_kind),
     .status      (next_status),

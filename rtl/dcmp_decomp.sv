@@ -27,7 +27,6 @@ module dcmp_decomp #(
   output logic         line_load,
   output logic [1:0]   line_source,
   output logic [511:0] line_expanded,
-  output logic [511:0] line_window,
   output logic [11:0]  line_tag,
   output logic         line_kind,
   output logic [1:0]   line_status,
@@ -59,6 +58,7 @@ module dcmp_decomp #(
     logic [2:0]      op;
     logic            last;
     logic [1:0]      win;
+    logic            generation;
     logic            read;
     logic [6:0]      slot;
     logic [5:0]      nibble;
@@ -102,9 +102,12 @@ module dcmp_decomp #(
   logic [7:0]           next_lines;
   logic [47:0]          next_tags;
   logic [3:0]           next_mask;
+  logic                 next_is_head;
   logic [7:0]           head_end;
   logic                 head_taken;
   logic                 head_complete;
+  logic                 next_one;
+  logic                 strobe_room;
 
   // Current block
   logic                 cur_valid;
@@ -116,6 +119,10 @@ module dcmp_decomp #(
   logic [STARTS*9-1:0]  cur_starts;
   logic [255:0]         cur_sector;
   logic                 cur_clk;
+  logic                 cur_generation;
+  logic                 sector_lag;
+  logic                 sector_lag_next;
+  logic                 sector_load;
   logic [7:0]           cur_lines;
   logic [47:0]          cur_tags;
   logic [3:0]           cur_pending;
@@ -153,7 +160,8 @@ module dcmp_decomp #(
   logic [3*DW-1:0]      step_codes;
   logic [3*DW-1:0]      chunk_codes [STEPS];
   logic                 after_done;
-  logic                 hazard;
+  logic                 load_any;
+  logic                 load_old;
   logic                 switch_block;
   logic                 strobe_next;
   logic                 pending_one;
@@ -180,9 +188,11 @@ module dcmp_decomp #(
   logic                 window_clk;
   logic [32*DW-1:0]     aligned;
   logic [32*DW-1:0]     aligned_next;
+  logic [32*DW-1:0]     aligned_in;
   logic                 aligned_clk;
   logic [32*DW-1:0]     words;
   logic [32*ASM_WORDS-1:0] assembly;
+  logic [32*ASM_WORDS-1:0] assembly_in;
   logic                 assembly_clk;
 
   // Decode the next block's header
@@ -231,22 +241,29 @@ module dcmp_decomp #(
   assign read_enable       = (fetch_read && !stall) || header_read_grant;
   assign read_slot         = fetch_read ? f_step.slot : header_read_slot;
 
-  // Move a decoded header into the next-block registers
-  assign take = result_valid && !next_valid && !flush;
+  // Move a decoded header into the next-block registers, also in the cycle
+  // that empties them. next_sector must hold while a lagging block still
+  // reads it.
+  assign take = result_valid
+             && !flush
+             && (next_valid ? (switch_block && !load_any) : !(sector_lag && load_old));
 
-  // The head block sits in the next-block registers or, before its header
-  // is decoded, in the header unit
-  assign head_end      = next_valid ? next_end : header_end;
-  assign head_taken    = next_valid || header_busy;
+  // Find the head block. It sits in the next-block registers until it is
+  // strobed, and before that in the header unit.
+  assign next_is_head  = next_valid && !next_strobed;
+  assign head_end      = next_is_head ? next_end : header_end;
+  assign head_taken    = next_is_head || header_busy;
   assign head_complete = head_taken && ((write_pointer - head_end) < 8'd128);
 
   // Close the head entry and take its waiters. The strobe is raised while
-  // the current block has at most one waiter left to start, so the waiter
-  // list is ready when the current block ends.
+  // the block that is current in the next cycle has at most one waiter left
+  // to start, so the waiter list is ready when that block ends. A strobed
+  // block in the next-block registers allows a strobe only as it moves on.
   assign pending_one = (cur_pending & (cur_pending - 4'd1)) == 4'd0;
+  assign next_one    = (next_mask & (next_mask - 4'd1)) == 4'd0;
+  assign strobe_room = next_strobed ? (switch_block && next_one) : (!cur_valid || pending_one);
   assign strobe_next = !start
-                    && !next_strobed
-                    && (!cur_valid || pending_one)
+                    && strobe_room
                     && (flush ? (sb_used != 5'd0) : head_complete);
 
   always_ff @(posedge clk) begin
@@ -262,7 +279,7 @@ module dcmp_decomp #(
       next_valid   <= 1'b0;
       next_strobed <= 1'b0;
     end else if (switch_block) begin
-      next_valid   <= 1'b0;
+      next_valid   <= take;
       next_strobed <= 1'b0;
     end else begin
       // A head strobed before the flush may never get its header, because
@@ -343,7 +360,7 @@ module dcmp_decomp #(
   assign sector    = start_sel[8:6];
 
   // Gather the codes of the step's words
-  assign line_codes = cur_sector[48*line_sel +: 48];
+  assign line_codes = sector_lag ? next_sector[48*line_sel +: 48] : cur_sector[48*line_sel +: 48];
 
   always_comb begin
     for (int k = 0; k < STEPS; k++) begin
@@ -377,6 +394,7 @@ module dcmp_decomp #(
     plan.tag          = act_valid ? act_tag : pick_tag;
     plan.kind         = cur_kind;
     plan.status       = STATUS_OKAY;
+    plan.generation   = cur_generation;
 
     if (cur_valid && !stall) begin
       if (act_valid && fail) begin
@@ -397,6 +415,7 @@ module dcmp_decomp #(
           plan.op = OP_REPEAT;
         end else begin
           plan.op         = OP_META;
+          plan.codes      = {DW{3'd5}};
           plan.win        = WIN_LOAD0;
           plan.read       = 1'b1;
           plan.slot       = cur_base + 7'd1;
@@ -452,29 +471,46 @@ module dcmp_decomp #(
     end
   end
 
-  // Switch blocks once the last op of the current one is planned. A
-  // sector-0 load still ahead of the window reads cur_sector, so the
-  // switch waits until that load has been captured.
+  // Switch blocks once the last op of the current one is planned. A block
+  // strobed in this cycle moves straight from the scoreboard.
   assign after_done   = !act_valid_next && (pending_next == 4'd0);
-  assign hazard       = (cur_valid && !window_valid && !fail)
-                     || (f_valid && (f_step.win == WIN_LOAD0))
-                     || (d_valid && (d_step.win == WIN_LOAD0) && stall);
-  assign switch_block = next_valid && next_strobed && (!cur_valid || after_done) && !hazard;
+  assign switch_block = next_valid
+                     && (next_strobed || start)
+                     && !sector_lag
+                     && (!cur_valid || after_done);
+
+  // Keep cur_sector while a sector-0 load of the block before is still
+  // ahead of the window, and read the new block's codes from next_sector
+  // meanwhile. The switch does not wait, so a metadata block costs only
+  // its own cycle. At a switch every such load belongs to the block that
+  // ends, and afterwards its generation tells it apart.
+  assign load_any = (cur_valid && !window_valid && !fail)
+                 || (f_valid && (f_step.win == WIN_LOAD0))
+                 || (d_valid && (d_step.win == WIN_LOAD0) && stall);
+  assign load_old = (f_valid && (f_step.win == WIN_LOAD0) && (f_step.generation != cur_generation))
+                 || (d_valid && (d_step.win == WIN_LOAD0) && (d_step.generation != cur_generation) && stall);
+
+  assign sector_lag_next = switch_block ? load_any : (sector_lag && load_old);
+  assign sector_load     = switch_block ? !load_any : (sector_lag && !load_old);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cur_valid    <= 1'b0;
-      act_valid    <= 1'b0;
-      prev_valid   <= 1'b0;
-      window_valid <= 1'b0;
-      free_valid   <= 1'b0;
+      cur_valid      <= 1'b0;
+      act_valid      <= 1'b0;
+      prev_valid     <= 1'b0;
+      window_valid   <= 1'b0;
+      free_valid     <= 1'b0;
+      sector_lag     <= 1'b0;
+      cur_generation <= 1'b0;
     end else begin
       free_valid <= cur_valid && after_done;
+      sector_lag <= sector_lag_next;
       if (switch_block) begin
-        cur_valid    <= 1'b1;
-        act_valid    <= 1'b0;
-        prev_valid   <= 1'b0;
-        window_valid <= 1'b0;
+        cur_valid      <= 1'b1;
+        act_valid      <= 1'b0;
+        prev_valid     <= 1'b0;
+        window_valid   <= 1'b0;
+        cur_generation <= !cur_generation;
       end else begin
         cur_valid    <= cur_valid && !after_done;
         act_valid    <= act_valid_next;
@@ -493,9 +529,9 @@ module dcmp_decomp #(
       cur_count   <= next_count;
       cur_base    <= next_base;
       cur_starts  <= next_starts;
-      cur_lines   <= next_lines;
-      cur_tags    <= next_tags;
-      cur_pending <= next_mask;
+      cur_lines   <= start ? head_lines : next_lines;
+      cur_tags    <= start ? head_tags : next_tags;
+      cur_pending <= start ? head_mask : next_mask;
     end else begin
       cur_pending <= pending_next;
       act_line    <= act_line_next;
@@ -508,7 +544,7 @@ module dcmp_decomp #(
 
   dcmp_clock_gate u_cur_gate (
     .clk         (clk),
-    .enable      (switch_block),
+    .enable      (sector_load),
     .test_enable (test_enable),
     .gated_clk   (cur_clk)
   );
@@ -585,15 +621,21 @@ module dcmp_decomp #(
     .data_out (aligned_next)
   );
 
+  // Park a metadata line in the aligned and assembly registers, whose
+  // 32 x DECODE_WORDS x steps bits always cover 512. The window cannot hold
+  // it until the last stage, because the next block loads its window one
+  // cycle behind.
+  assign aligned_in = (a_step.op == OP_META) ? (32*DW)'(window >> (32 * ASM_WORDS)) : aligned_next;
+
   dcmp_clock_gate u_aligned_gate (
     .clk         (clk),
-    .enable      (a_valid && (a_step.op == OP_STEP) && !stall),
+    .enable      (a_valid && ((a_step.op == OP_STEP) || (a_step.op == OP_META)) && !stall),
     .test_enable (test_enable),
     .gated_clk   (aligned_clk)
   );
 
   always_ff @(posedge aligned_clk) begin
-    aligned <= aligned_next;
+    aligned <= aligned_in;
   end
 
   // Extract and expand the step's words
@@ -611,35 +653,34 @@ module dcmp_decomp #(
   // Collect the words of a line's earlier steps
   dcmp_clock_gate u_assembly_gate (
     .clk         (clk),
-    .enable      (x_valid && (x_step.op == OP_STEP) && !x_step.last && !stall),
+    .enable      (((x_valid && (x_step.op == OP_STEP) && !x_step.last)
+                   || (a_valid && (a_step.op == OP_META))) && !stall),
     .test_enable (test_enable),
     .gated_clk   (assembly_clk)
   );
 
   if (STEPS == 2) begin : g_assembly_one
-    always_ff @(posedge assembly_clk) begin
-      assembly <= words;
-    end
+    assign assembly_in = words;
   end else begin : g_assembly_shift
-    always_ff @(posedge assembly_clk) begin
-      assembly <= {words, assembly[32*ASM_WORDS-1:32*DW]};
-    end
+    assign assembly_in = {words, assembly[32*ASM_WORDS-1:32*DW]};
+  end
+
+  always_ff @(posedge assembly_clk) begin
+    assembly <= (a_step.op == OP_META) ? window[32*ASM_WORDS-1:0] : assembly_in;
   end
 
   // Hand finished lines and answers to the line register
   assign line_load     = x_valid && x_step.last && !line_full;
   assign line_expanded = {words[32*LAST_WORDS-1:0], assembly};
-  assign line_window   = window;
   assign line_tag      = x_step.tag;
   assign line_kind     = x_step.kind;
   assign line_status   = x_step.status;
 
   always_comb begin
     case (x_step.op)
-      OP_STEP:   line_source = 2'd1;
-      OP_META:   line_source = 2'd2;
-      OP_REPEAT: line_source = 2'd3;
-      default:   line_source = 2'd0;
+      OP_STEP, OP_META: line_source = 2'd1;
+      OP_REPEAT:        line_source = 2'd3;
+      default:          line_source = 2'd0;
     endcase
   end
 

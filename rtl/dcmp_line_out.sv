@@ -7,7 +7,6 @@ module dcmp_line_out (
   input  logic         load,
   input  logic [1:0]   source,
   input  logic [511:0] expanded,
-  input  logic [511:0] window,
   input  logic [11:0]  tag,
   input  logic         kind,
   input  logic [1:0]   status,
@@ -21,9 +20,8 @@ module dcmp_line_out (
 );
 
   // Source 0 loads zero data
-  localparam logic [1:0] SOURCE_LINE   = 2'd1;
-  localparam logic [1:0] SOURCE_WINDOW = 2'd2;
-  localparam logic [1:0] SOURCE_KEEP   = 2'd3;
+  localparam logic [1:0] SOURCE_LINE = 2'd1;
+  localparam logic [1:0] SOURCE_KEEP = 2'd3;
 
   logic         data_clk;
   logic [511:0] data_next;
@@ -57,8 +55,7 @@ module dcmp_line_out (
     .gated_clk   (data_clk)
   );
 
-  assign data_next = ({512{source == SOURCE_LINE}} & expanded)
-                   | ({512{source == SOURCE_WINDOW}} & window);
+  assign data_next = {512{source == SOURCE_LINE}} & expanded;
 
   always_ff @(posedge data_clk) begin
     line_data <= data_next;
