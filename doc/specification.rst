@@ -122,13 +122,18 @@ a line in flight. A metadata read goes to the dispatch register of partition
 ``(channel + 1) mod 4`` in a cycle in which stage 3 does not load that
 register; the command carries the register's number in ``cmd_tag[2:0]``.
 
-A miss register allocated at the same edge by stage 3 or by a probe is
-forwarded to the compare in cycle 2. A probe that loses the last free
+A miss register allocated by stage 3 or by a probe after a lookup's cycle-2
+compare is forwarded to that lookup, so stage 3 joins it instead of
+allocating a second register for the same line. A probe also compares with
+the register that stage 3 allocates in the same cycle. A probe that loses the last free
 register to stage 3 keeps its candidate and tries again.
 
 A replay entry holds the request and, if bound, its miss register. The head of
-the queue is eligible once its register has completed (filled, or failed as
-below), or, when unbound, once some miss register is free. Replays go through
+the queue is eligible from its register's tag write (or its failure, as
+below), or, when unbound, once some miss register is free. It does not wait
+for the two-cycle hold, which serves only new lookups: a replay that waited
+through the hold could lose its line to the next fill of the set and read it
+again, which the lookup pipeline model showed as a livelock. Replays go through
 stages 1 to 3 again and may miss again.
 
 A metadata read fails when its line comes back with status UNAVAIL, or when
