@@ -126,6 +126,7 @@
       "+test=corereset",
       "+test=sweep",
       "+test=fill",
+      "+test=misses",
       "+test=random +seed=1",
       "+test=rate"
     ],

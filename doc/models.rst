@@ -279,35 +279,42 @@ Testbench cases
 
 Each counterexample becomes a directed case of the top-level testbench. The
 prefetch is off unless stated, so that the reads on the home channel's
-``mc_req`` port can be counted.
+``mc_req`` port can be counted. The run column names the testbench run that
+holds the case (Kyllini-DCMP verification, section Runs).
 
-================================ ===================================================================
-case                             sequence and expected result
-================================ ===================================================================
-two misses, one line             cold cache. Two requests to blocks of one metadata line (equal
-                                 ``address[38:14]`` and channel), 0, 1, 2 and 3 cycles apart.
-                                 Exactly one read of sector ``0xC000000 + 2i`` on the home channel,
-                                 both requests answered OKAY.
-probe and miss, one line         prefetch on. A miss to line i, then a request to line i+1 timed so
-                                 that its stage 3 falls in each cycle from 0 to 4 after the probe
-                                 of line i+1 reads its set. Exactly one read of line i+1.
-replay against the next fill     the four ways of one set hold other lines. Misses to two further
-                                 lines of that set (same channel and ``address[18:14]``, different
-                                 ``address[38:19]``) with the second line returned 0 to 8 cycles
-                                 after the first. Every request answered OKAY, and no third read of
-                                 either line.
-join in the strobe cycle         two requests to one block whose commands reach the scoreboard in
-                                 consecutive cycles, with the block's last sector landing so that
-                                 the start strobe is asserted in the cycle the second command is
-                                 matched, and in the cycles either side. Both answered, the second
-                                 from a new entry when it meets the strobe.
-lookup during a fill             a miss to line L, then a request to L in every cycle from the
-                                 line's return to three cycles after the tag write. Each is answered
-                                 OKAY with L's entry, none from the old line.
-cold burst beyond the credits    cold cache, 20 requests to one metadata line, its read held for 100
-                                 cycles. No request is lost and all are answered OKAY after the
-                                 return.
-================================ ===================================================================
+============================= ============================================================ =========
+case                          sequence and expected result                                 run
+============================= ============================================================ =========
+two misses, one line          cold cache. Two requests to blocks of one metadata line      misses
+                              (equal ``address[38:14]`` and channel), with 0, 1, 2 and 3
+                              idle cycles between them. Exactly one read of sector
+                              ``0xC000000 + 2i`` on the home channel, both requests
+                              answered OKAY.
+probe and miss, one line      prefetch on. A miss to line i, then a request to line i+1    misses
+                              timed so that its stage 3 falls in each cycle from 0 to 4
+                              after the probe of line i+1 reads its set. Exactly one read
+                              of line i+1.
+replay against the next fill  the four ways of one set hold other lines. Misses to two     misses
+                              further lines of that set (same channel and
+                              ``address[18:14]``, different ``address[38:19]``) with the
+                              second line returned 0 to 8 cycles after the first. Every
+                              request answered OKAY, and no third read of either line.
+join in the strobe cycle      two requests to one block whose commands reach the           codes
+                              scoreboard in consecutive cycles, with the block's last
+                              sector landing so that the start strobe is asserted in the
+                              cycle the second command is matched, and in the cycles
+                              either side. Both answered, the second from a new entry
+                              when it meets the strobe.
+lookup during a fill          a miss to line L, then a request to L in every cycle from    misses
+                              the line's return to three cycles after the tag write. Each
+                              is answered OKAY with L's entry, none from the old line.
+cold burst beyond the         cold cache, 20 requests to one metadata line, its read held  misses,
+credits                       for 100 cycles. No request is lost and all are answered      fill
+                              OKAY after the return.
+============================= ============================================================ =========
 
 The last three cases repeat design review cases R3, R4 and R7, which the
-variants ``strobe``, ``tag_first`` and ``pipeline_credit`` reproduce.
+variants ``strobe``, ``tag_first`` and ``pipeline_credit`` reproduce. The
+codes run already held the strobe case in full, and the fill run the cold
+burst with the read delayed in the controller. The misses run adds the burst
+with the read held at the controller's request port.

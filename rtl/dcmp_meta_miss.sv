@@ -35,20 +35,23 @@ module dcmp_meta_miss (
   output logic [26:0]      miss_key [8]
 );
 
+  // Bit 2 is set only while the line is still outstanding, so a replay head
+  // tests one bit of its register on the path to the macro address.
   typedef enum logic [2:0] {
-    MISS_FREE,
-    MISS_WAIT,
-    MISS_SENT,
-    MISS_HOLD1,
-    MISS_HOLD2
+    MISS_FREE  = 3'b000,
+    MISS_HOLD1 = 3'b001,
+    MISS_HOLD2 = 3'b010,
+    MISS_WAIT  = 3'b100,
+    MISS_SENT  = 3'b101
   } miss_state_t;
 
   miss_state_t       state [8];
   logic [7:0]        free;
+  logic [7:0]        settled;
   logic              any_free;
+  logic              two_free;
   logic [2:0]        alloc_index;
-  logic              allocate;
-  logic [26:0]       alloc_key;
+  logic [2:0]        second_index;
 
   logic              s2_advance;
   logic              s2_miss;
@@ -57,7 +60,8 @@ module dcmp_meta_miss (
 
   logic [7:0]        s1_reg_match;
   logic [2:0]        s1_reg_index;
-  logic              forward;
+  logic              forward_stage3;
+  logic              forward_probe;
 
   logic              head_present;
   logic              head_bound;
@@ -73,24 +77,33 @@ module dcmp_meta_miss (
   logic              probe_slot_q;
   logic [26:0]       probe_key_q;
   logic [7:0]        probe_reg_match;
+  logic              probe_stage3_match;
   logic              probe_wanted;
   logic              probe_alloc;
   logic              probe_retry;
+  logic [2:0]        probe_index;
 
   logic [7:0]        sendable;
 
-  // Find a free register
+  // Find the two lowest free registers
   always_comb begin
     alloc_index = 3'd0;
-    for (int index = 7; index >= 0; index--) begin
+    second_index = 3'd0;
+    any_free = 1'b0;
+    two_free = 1'b0;
+    for (int index = 0; index < 8; index++) begin
       free[index] = state[index] == MISS_FREE;
-      if (free[index]) begin
+      settled[index] = !state[index][2];
+      if (free[index] & any_free & !two_free) begin
+        second_index = 3'(index);
+        two_free = 1'b1;
+      end
+      if (free[index] & !any_free) begin
         alloc_index = 3'(index);
+        any_free = 1'b1;
       end
     end
   end
-
-  assign any_free = |free;
 
   // Resolve a stage 3 miss
   assign s2_advance = s2_valid & !stall;
@@ -99,8 +112,10 @@ module dcmp_meta_miss (
   assign stage3_alloc = s2_miss & !s2_match_valid & any_free;
 
   // Compare the stage 1 key with the registers
-  // A register allocated at the same edge is not yet in the table, so the
-  // key being allocated is compared as well.
+  // Registers allocated at the edge that loads stage 2 are not yet in the
+  // table, so both keys being allocated are compared as well. A miss never
+  // waits in stage 2, so no register can be allocated later than this edge
+  // and before the lookup's own stage 3.
   always_comb begin
     s1_reg_index = 3'd0;
     for (int index = 0; index < 8; index++) begin
@@ -111,9 +126,19 @@ module dcmp_meta_miss (
     end
   end
 
-  assign forward = (stage3_alloc & (s2_key == s1_key)) | (probe_alloc & (probe_key_q == s1_key));
-  assign s1_match_valid = forward | (|s1_reg_match);
-  assign s1_match_index = forward ? alloc_index : s1_reg_index;
+  assign forward_stage3 = stage3_alloc & (s2_key == s1_key);
+  assign forward_probe = probe_alloc & (probe_key_q == s1_key);
+  assign s1_match_valid = forward_stage3 | forward_probe | (|s1_reg_match);
+
+  always_comb begin
+    if (forward_stage3) begin
+      s1_match_index = alloc_index;
+    end else if (forward_probe) begin
+      s1_match_index = probe_index;
+    end else begin
+      s1_match_index = s1_reg_index;
+    end
+  end
 
   // Replay queue
   dcmp_replay_queue u_replay_queue (
@@ -133,7 +158,10 @@ module dcmp_meta_miss (
     .head_index   (head_index)
   );
 
-  assign head_valid = head_present & (head_bound ? free[head_index] : any_free);
+  // Release a bound head at its register's tag write
+  // The hold keeps matching new lookups, but a replay that waited through it
+  // could lose its line to the next fill of the set.
+  assign head_valid = head_present & (head_bound ? settled[head_index] : any_free);
 
   // Queue prefetch candidates
   assign candidate_new = s2_advance & !s2_unavail & prefetch_enable & (!s2_hit | ((s2_address[13:10] == 4'd0) & (s2_address[7:6] == 2'd0)));
@@ -189,17 +217,20 @@ module dcmp_meta_miss (
   end
 
   // Resolve the probe
-  // A probe that loses the free register to stage 3 keeps its candidate and
-  // is tried again.
+  // Stage 3 takes the lowest free register and the probe the next. A probe
+  // that loses the last free register to stage 3 keeps its candidate and is
+  // tried again.
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       probe_reg_match[index] = !free[index] & (miss_key[index] == probe_key_q);
     end
   end
 
-  assign probe_wanted = probe_q & !probe_present & !(|probe_reg_match) & any_free;
-  assign probe_alloc = probe_wanted & !stage3_alloc;
-  assign probe_retry = probe_wanted & stage3_alloc;
+  assign probe_stage3_match = stage3_alloc & (s2_key == probe_key_q);
+  assign probe_wanted = probe_q & !probe_present & !(|probe_reg_match) & !probe_stage3_match & any_free;
+  assign probe_alloc = probe_wanted & (!stage3_alloc | two_free);
+  assign probe_retry = probe_wanted & stage3_alloc & !two_free;
+  assign probe_index = stage3_alloc ? second_index : alloc_index;
 
   // Choose one metadata read a cycle
   always_comb begin
@@ -217,14 +248,13 @@ module dcmp_meta_miss (
   assign meta_home = miss_key[meta_index][1:0] + 2'd1;
 
   // Miss register states
-  assign allocate = stage3_alloc | probe_alloc;
-  assign alloc_key = stage3_alloc ? s2_key : probe_key_q;
-
   always_ff @(posedge clk) begin
     for (int index = 0; index < 8; index++) begin
       if (!rst_n) begin
         state[index] <= MISS_FREE;
-      end else if (allocate & (alloc_index == 3'(index))) begin
+      end else if (stage3_alloc & (alloc_index == 3'(index))) begin
+        state[index] <= MISS_WAIT;
+      end else if (probe_alloc & (probe_index == 3'(index))) begin
         state[index] <= MISS_WAIT;
       end else if (meta_valid & (meta_index == 3'(index))) begin
         state[index] <= MISS_SENT;
@@ -242,8 +272,10 @@ module dcmp_meta_miss (
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 8; index++) begin
-      if (allocate & (alloc_index == 3'(index))) begin
-        miss_key[index] <= alloc_key;
+      if (stage3_alloc & (alloc_index == 3'(index))) begin
+        miss_key[index] <= s2_key;
+      end else if (probe_alloc & (probe_index == 3'(index))) begin
+        miss_key[index] <= probe_key_q;
       end
     end
   end

@@ -393,6 +393,36 @@ module dcmp_tb;
     endcase
   endfunction
 
+  function automatic longint accepted_at(input int channel, input logic [27:0] sector);
+    case (channel)
+      0: return mc[0].u_controller.accepted_at(sector);
+      1: return mc[1].u_controller.accepted_at(sector);
+      2: return mc[2].u_controller.accepted_at(sector);
+      default: return mc[3].u_controller.accepted_at(sector);
+    endcase
+  endfunction
+
+  function automatic longint returned_at(input int channel, input logic [27:0] sector);
+    case (channel)
+      0: return mc[0].u_controller.returned_at(sector);
+      1: return mc[1].u_controller.returned_at(sector);
+      2: return mc[2].u_controller.returned_at(sector);
+      default: return mc[3].u_controller.returned_at(sector);
+    endcase
+  endfunction
+
+  function automatic void reschedule(input int channel, input logic [27:0] sector, input realtime due);
+    bit found;
+    case (channel)
+      0: found = mc[0].u_controller.reschedule(sector, due);
+      1: found = mc[1].u_controller.reschedule(sector, due);
+      2: found = mc[2].u_controller.reschedule(sector, due);
+      default: found = mc[3].u_controller.reschedule(sector, due);
+    endcase
+    if (!found)
+      fail($sformatf("no pending read of %h on channel %0d to reschedule", sector, channel));
+  endfunction
+
   function automatic logic [27:0] base_of(input logic [38:0] address);
     block_record_t record = u_score.block_of(address);
     return record.base[27:0];
@@ -585,6 +615,7 @@ module dcmp_tb;
       "corereset": test_core_reset();
       "sweep": test_sweep();
       "fill": test_fill();
+      "misses": test_misses();
       "random": test_random();
       "rate": test_rate();
       "script": test_script();

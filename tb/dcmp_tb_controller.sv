@@ -39,6 +39,8 @@ module dcmp_tb_controller
   } read_t;
 
   int read_count [logic [27:0]];
+  longint accept_cycle [logic [27:0]];
+  longint return_cycle [logic [27:0]];
   logic [2:0] legal_len [logic [27:0]];
 
   read_t pending [$];
@@ -77,6 +79,24 @@ module dcmp_tb_controller
 
   function automatic int count_of(input logic [27:0] addr);
     return read_count.exists(addr) ? read_count[addr] : 0;
+  endfunction
+
+  function automatic longint accepted_at(input logic [27:0] addr);
+    return accept_cycle.exists(addr) ? accept_cycle[addr] : -1;
+  endfunction
+
+  function automatic longint returned_at(input logic [27:0] addr);
+    return return_cycle.exists(addr) ? return_cycle[addr] : -1;
+  endfunction
+
+  // Move the data of a pending read to a new time
+  function automatic bit reschedule(input logic [27:0] addr, input realtime due);
+    foreach (pending[i])
+      if (pending[i].addr == addr) begin
+        pending[i].due = due;
+        return 1;
+      end
+    return 0;
   endfunction
 
   function automatic logic [255:0] sector(input logic [27:0] addr);
@@ -129,6 +149,7 @@ module dcmp_tb_controller
           read_count[mc_req_addr]++;
         else
           read_count[mc_req_addr] = 1;
+        accept_cycle[mc_req_addr] = cycle;
         pending.push_back(item);
         pending_reads = pending.size();
         accepted++;
@@ -176,6 +197,7 @@ module dcmp_tb_controller
       mc_rd_data = sector(pending[0].addr + 28'(sector_index));
       beats++;
       if (sector_index == int'(pending[0].len)) begin
+        return_cycle[pending[0].addr] = cycle;
         sector_index = 0;
         void'(pending.pop_front());
         pending_reads = pending.size();

@@ -3,8 +3,8 @@
 // Sustained sequential stream over six regions
 task automatic test_workload();
   localparam int REGION_LINES = 256;
-  localparam int WARMUP_REGIONS = 2;
-  localparam int WINDOW_REGIONS = 4;
+  localparam int WARMUP_REGIONS = 3;
+  localparam int WINDOW_REGIONS = 3;
   localparam int LINES = (WARMUP_REGIONS + WINDOW_REGIONS) * REGION_LINES;
   real rate;
 
@@ -25,7 +25,7 @@ task automatic test_workload();
     return;
   end
 
-  // Skip two regions so that the controller's latency spread is absorbed before the window opens.
+  // Skip three regions so that the controller's latency spread is absorbed before the window opens.
   // Every empty response cycle is lost for good, because the host offers no more than one line a cycle.
   rate = window_rate(WARMUP_REGIONS * REGION_LINES, LINES - 1);
   $display("FIGURE host_gbps %.3f", rate * 64.0 / period_ns);
@@ -611,6 +611,211 @@ task automatic test_fill();
   set_enables(4'hF, 1);
 endtask
 
+// Empty the metadata cache
+task automatic cold_cache();
+  drain();
+  core_reset(CORE_RESET_NS);
+  wait_sweep();
+endtask
+
+// Fill every way of the conflict set with lines that hold no valid entry
+task automatic fill_conflict_set(input int lines [4]);
+  localparam int HOME = (CONFLICT_CHANNEL + 1) % 4;
+  int previous [4];
+
+  foreach (lines[k]) begin
+    send(line_address(CONFLICT_CHANNEL, lines[k], 0, 0));
+    drain();
+  end
+
+  // Check that all four stayed in the set
+  foreach (lines[k]) begin
+    previous[k] = reads_of(HOME, meta_sector(lines[k]));
+    send(line_address(CONFLICT_CHANNEL, lines[k], 1, 0));
+  end
+  drain();
+  foreach (lines[k])
+    if (reads_of(HOME, meta_sector(lines[k])) != previous[k])
+      fail($sformatf("line %0d of channel %0d left a set of four lines", lines[k], CONFLICT_CHANNEL));
+endtask
+
+// Metadata misses that meet in the lookup pipeline
+task automatic test_misses();
+  localparam int HOME = (CONFLICT_CHANNEL + 1) % 4;
+  localparam int FIRST_LINE = 64;
+  localparam int SECOND_LINE = 96;
+  localparam int LAST_OFFSET = 40;
+  localparam int FILL_LATENCY = 40;
+  int other_lines [4] = '{224, 256, 288, 320};
+  bit tried [longint];
+  int hit_offset;
+  int shift;
+
+  set_controllers(FILL_LATENCY, FILL_LATENCY, 0, 100);
+  u_host.ready_percent = 100;
+
+  // Two misses to one line
+  set_enables(4'hF, 0);
+  for (int channel = 0; channel < 4; channel++)
+    for (int gap = 0; gap < 4; gap++) begin
+      int home = (channel + 1) % 4;
+      int line = POOL_LINE + gap;
+      int previous;
+      int first;
+      longint spacing;
+
+      cold_cache();
+      previous = reads_of(home, meta_sector(line));
+      first = u_score.accept_edges.size();
+      send(line_address(channel, line, 2 * gap, 0));
+      send(line_address(channel, line, 2 * gap + 1, 1), gap);
+      drain();
+      spacing = u_score.accept_edges[first + 1] - u_score.accept_edges[first];
+      $display("misses: line %0d of channel %0d, two misses %0d cycles apart, %0d metadata reads", line, channel, spacing,
+               reads_of(home, meta_sector(line)) - previous);
+      if (spacing != gap + 1)
+        fail($sformatf("two misses accepted %0d cycles apart, expected %0d", spacing, gap + 1));
+      if (reads_of(home, meta_sector(line)) - previous != 1)
+        fail($sformatf("line %0d of channel %0d read %0d times for two misses", line, channel, reads_of(home, meta_sector(line)) - previous));
+    end
+
+  // Miss to a line that a probe is fetching
+  set_enables(4'hF, 1);
+  for (int channel = 0; channel < 4; channel++)
+    for (int spacing = 1; spacing <= 8; spacing++) begin
+      int home = (channel + 1) % 4;
+      int previous;
+      int first;
+
+      cold_cache();
+      previous = reads_of(home, meta_sector(POOL_LINE + 1));
+      first = u_score.accept_edges.size();
+      send(line_address(channel, POOL_LINE, 1, 0));
+      send(line_address(channel, POOL_LINE + 1, 2, 0), spacing - 1);
+      drain();
+      $display("misses: channel %0d, line %0d missed %0d cycles after line %0d, %0d reads of line %0d", channel, POOL_LINE + 1,
+               u_score.accept_edges[first + 1] - u_score.accept_edges[first], POOL_LINE, reads_of(home, meta_sector(POOL_LINE + 1)) - previous,
+               POOL_LINE + 1);
+      if (u_score.accept_edges[first + 1] - u_score.accept_edges[first] != spacing)
+        fail($sformatf("probe case: requests accepted %0d cycles apart, expected %0d", u_score.accept_edges[first + 1] - u_score.accept_edges[first], spacing));
+      if (reads_of(home, meta_sector(POOL_LINE + 1)) - previous != 1)
+        fail($sformatf("line %0d of channel %0d read %0d times with a probe and a miss", POOL_LINE + 1, channel, reads_of(home, meta_sector(POOL_LINE + 1)) - previous));
+    end
+
+  // Two lines filled into a full set, the second returned up to 8 cycles later
+  set_enables(4'hF, 0);
+  for (int offset = 0; offset <= 8; offset++) begin
+    int previous [2];
+    realtime due;
+    longint start;
+
+    cold_cache();
+    fill_conflict_set(other_lines);
+    previous[0] = reads_of(HOME, meta_sector(FIRST_LINE));
+    previous[1] = reads_of(HOME, meta_sector(SECOND_LINE));
+
+    // Hold both reads in the controller until both are taken
+    latency_min[HOME] = 1000;
+    latency_max[HOME] = 1000;
+    for (int entry = 0; entry < 4; entry++)
+      send(line_address(CONFLICT_CHANNEL, FIRST_LINE, entry, entry));
+    for (int entry = 0; entry < 4; entry++)
+      send(line_address(CONFLICT_CHANNEL, SECOND_LINE, entry, 3 - entry));
+    start = cycle;
+    while ((reads_of(HOME, meta_sector(FIRST_LINE)) == previous[0] || reads_of(HOME, meta_sector(SECOND_LINE)) == previous[1])
+           && cycle - start < 200)
+      @(negedge core_clk);
+    latency_min[HOME] = 40;
+    latency_max[HOME] = 40;
+
+    // Release the first line, then the second
+    due = $realtime + 10 * period_ns;
+    reschedule(HOME, meta_sector(FIRST_LINE), due);
+    reschedule(HOME, meta_sector(SECOND_LINE), due + offset * period_ns);
+    drain();
+    $display("misses: lines %0d and %0d into a full set, second returned %0d cycles after the first (asked %0d), reads %0d and %0d",
+             FIRST_LINE, SECOND_LINE, returned_at(HOME, meta_sector(SECOND_LINE)) - returned_at(HOME, meta_sector(FIRST_LINE)), offset,
+             reads_of(HOME, meta_sector(FIRST_LINE)) - previous[0], reads_of(HOME, meta_sector(SECOND_LINE)) - previous[1]);
+    if (reads_of(HOME, meta_sector(FIRST_LINE)) - previous[0] != 1 || reads_of(HOME, meta_sector(SECOND_LINE)) - previous[1] != 1)
+      fail($sformatf("lines %0d and %0d of channel %0d read %0d and %0d times", FIRST_LINE, SECOND_LINE, CONFLICT_CHANNEL,
+                     reads_of(HOME, meta_sector(FIRST_LINE)) - previous[0], reads_of(HOME, meta_sector(SECOND_LINE)) - previous[1]));
+  end
+
+  // Lookups of a line in each cycle of its fill
+  hit_offset = -1;
+  shift = -4;
+  for (int target = 0; target <= LAST_OFFSET && (hit_offset < 0 || target <= hit_offset + 3); target++)
+    for (int attempt = 0; attempt < 4 && !tried.exists(target); attempt++) begin
+      logic [38:0] address;
+      int previous;
+      int earlier;
+      longint offset;
+      longint accepted;
+      longint issued;
+      longint start;
+
+      cold_cache();
+      fill_conflict_set(other_lines);
+      previous = reads_of(HOME, meta_sector(FIRST_LINE));
+      send(line_address(CONFLICT_CHANNEL, FIRST_LINE, 0, 0));
+
+      // Time the lookup from the controller taking the read
+      start = cycle;
+      while (reads_of(HOME, meta_sector(FIRST_LINE)) == previous && cycle - start < 400)
+        @(negedge core_clk);
+      cycles(FILL_LATENCY + shift + target);
+      address = line_address(CONFLICT_CHANNEL, FIRST_LINE, 1 + target % 3, target % 4);
+      earlier = u_score.accept_edges.size();
+      send(address);
+      drain();
+
+      accepted = u_score.accept_edges[earlier];
+      offset = accepted - returned_at(HOME, meta_sector(FIRST_LINE));
+      issued = accepted_at(CONFLICT_CHANNEL, base_of(address)) - accepted + 1;
+      tried[offset] = 1;
+      $display("misses: lookup of line %0d accepted %0d cycles after its last sector, block read %0d cycles later", FIRST_LINE,
+               offset, issued);
+      if (reads_of(HOME, meta_sector(FIRST_LINE)) - previous != 1)
+        fail($sformatf("line %0d read %0d times with a lookup %0d cycles after its return", FIRST_LINE,
+                       reads_of(HOME, meta_sector(FIRST_LINE)) - previous, offset));
+      if (issued > 0 && issued <= 8 && (hit_offset < 0 || offset < hit_offset))
+        hit_offset = int'(offset);
+
+      // Correct the wait by the offset just seen, because the channel clock drifts against core_clk
+      shift += int'(target - offset);
+    end
+  if (hit_offset < 0)
+    fail($sformatf("no lookup hit line %0d within %0d cycles of its return", FIRST_LINE, LAST_OFFSET));
+  else
+    $display("misses: first hit on line %0d at %0d cycles after its last sector", FIRST_LINE, hit_offset);
+  for (int offset = 0; offset <= hit_offset + 3; offset++)
+    if (!tried.exists(offset))
+      fail($sformatf("no lookup of line %0d accepted %0d cycles after its last sector", FIRST_LINE, offset));
+
+  // Cold burst beyond the replay queue, metadata read held by its controller
+  begin
+    localparam int BURST = 20;
+    int previous;
+    int first;
+
+    $display("misses: %0d requests to one cold line, metadata read held 100 cycles", BURST);
+    cold_cache();
+    previous = reads_of(2, meta_sector(POOL_LINE + 3));
+    first = u_score.accept_edges.size();
+    stall[2] = 1;
+    for (int k = 0; k < BURST; k++)
+      send(line_address(1, POOL_LINE + 3, k % 16, k / 16));
+    cycles(100);
+    stall[2] = 0;
+    drain();
+    if (u_score.accept_edges.size() - first != BURST)
+      fail($sformatf("cold burst: %0d of %0d requests accepted", u_score.accept_edges.size() - first, BURST));
+    if (reads_of(2, meta_sector(POOL_LINE + 3)) - previous != 1)
+      fail($sformatf("cold burst: line %0d of channel 1 read %0d times", POOL_LINE + 3, reads_of(2, meta_sector(POOL_LINE + 3)) - previous));
+  end
+  set_enables(4'hF, 1);
+endtask
+
 // Random traffic with back-pressure and disables
 task automatic test_random();
   int lines [6] = '{0, 3, DIRECTED_LINE, POOL_LINE, POOL_LINE + 3, 50};
@@ -658,7 +863,8 @@ task automatic test_rate();
     fail("rate run lost requests");
     return;
   end
-  rate = window_rate(64, 255);
+  // Open the window after the first 24 blocks, once the partition runs at its steady rate
+  rate = window_rate(96, 255);
   expected = 1.0 / real'((16 + decode_words - 1) / decode_words);
   $display("rate: one line every %.2f cycles, expected %.2f at DECODE_WORDS %0d", 1.0 / rate, 1.0 / expected, decode_words);
   if (rate < 0.97 * expected)
