@@ -51,16 +51,17 @@ netlist:
 ============================== ==============
 item                           area (um2)
 ============================== ==============
-standard cells after synthesis 4,442.0
-scan swap growth (5,497 flops) 400.7
+standard cells after synthesis 4,473.3
+scan swap growth (5,501 flops) 401.0
 four fakeregfile_128x64        1,123.6
-total                          5,966.3
-core at 54%                    11,048.7
+total                          5,997.9
+core at 54%                    11,107.2
 ============================== ==============
 
-A core of 11,048.7 um2 at 1.5:1 is 85.82 um wide, rounded up to 85.860 um
-(the 0.054 um site) and 128.790 um high (the 0.27 um row), which gives 53.95%.
-A margin of 1.08 um on each side makes the outline 88.020 x 130.950 um. The
+A core of 11,107.2 um2 at 1.5:1 is 86.05 um wide, rounded up to 86.076 um
+(the 0.054 um site) and 129.330 um high (the 0.27 um row), which gives 53.9%.
+A margin of 1.08 um on each side makes the outline 88.236 x 131.490 um
+(1.49:1). The
 outline is derived again at each synthesis until RTL freeze, when you fix it
 with ``core_size`` in the settings, because the top is built around it.
 
@@ -81,8 +82,8 @@ slice     orientation  x (um)           pin edge faces
 3         R0           core east edge   channel 1, to its west
 ========= ============ ================ ======================================
 
-Each channel ``c`` is ``(85.860 - 4 x 8.36) / 2``, rounded down to the site,
-26.190 um. The outer slices are flush with the core edges and the middle two
+Each channel ``c`` is ``(86.076 - 4 x 8.36) / 2``, rounded down to the site,
+26.298 um. The outer slices are flush with the core edges and the middle two
 stand back to back, so no row beside a macro is shorter than 14 um and every
 row gets taps. The floorplan stops if the channel drops below 14 um plus both
 halos. A keep-out of 2 um around each macro removes the rows there.
@@ -138,16 +139,18 @@ by utilization:
 =============================== ===================================================
 item                            figure (um)
 =============================== ===================================================
-core width                      4 x 88.020 + 3 x 10.8 channels + 0.2 = 384.696
-core height                     4.86 strip + 130.950 partition + 8.1 gap + 84.0
-                                data macro + 0.2 = 228.150
-outline                         386.856 x 230.310
+core width                      4 x 88.236 + 3 x 10.8 channels + 0.2 = 385.544,
+                                385.560 on the site grid
+core height                     4.86 strip + 131.490 partition + 8.1 gap + 84.0
+                                data macro + 0.2 = 228.650, 228.690 in rows
+outline                         387.720 x 230.850
 =============================== ===================================================
 
 The 0.2 um in each direction leaves room for ``place_macro``, which moves a
 macro by up to half a track to put its pins on the routing tracks. The
 outline is larger than the planned 336 x 220 um because the partition came
-out of synthesis at 162% of its planned cell count.
+out of synthesis at 165% of its planned cell count (36,366 cells against
+22,000).
 
 Macro places
 ~~~~~~~~~~~~
@@ -164,7 +167,7 @@ and bank 1 at the east flank in R0, so every pin edge faces the middle. Each
 data macro is followed, toward the middle, by an 8 um pin channel that holds
 no rows. The four fakeram7_64x21 tag macros of each bank are stacked on the
 inner side of the bank, in the same orientation as its data macros, under the
-north edge. The middle region between the banks is 175.9 um wide and holds
+north edge. The middle region between the banks is 176.8 um wide and holds
 request intake, the lookup pipeline, dispatch and the response merge. The
 band of 8.1 um between the partitions and the data macros carries the command
 and line wiring toward each partition.
@@ -221,15 +224,15 @@ flops nearest the chain's two ports open and close it, because the port
 budgets leave little time for wire. SDFH has only QN, so every chain inverts
 at each flop, and a buffer drives each ``scan_out`` port.
 
-========= ================================== ============ =========================
-level     chains                             domain       flops
-========= ================================== ============ =========================
-dcmp_chan ``scan_in[2:0]`` to ``scan_out[2:0]`` core_clk  about 1,740 each
-dcmp_chan ``scan_in[3]`` to ``scan_out[3]``  ch_clk       273
-dcmp_top  ``scan_in[18:16]`` to ``[18:16]``  core_clk     about 2,010 each
-dcmp_top  ``scan_in[19]`` to ``scan_out[19]`` cfg_clk     79
-dcmp_top  ``scan_in[4c+3:4c]``               partition c  through its own chains
-========= ================================== ============ =========================
+========= ========================================= ============ ==========================
+level     chains                                    domain       flops
+========= ========================================= ============ ==========================
+dcmp_chan ``scan_in[2:0]`` to ``scan_out[2:0]``     core_clk     about 1,740 each
+dcmp_chan ``scan_in[3]`` to ``scan_out[3]``         ch_clk       273
+dcmp_top  ``scan_in[18:16]`` to ``scan_out[18:16]`` core_clk     about 2,530 each
+dcmp_top  ``scan_in[19]`` to ``scan_out[19]``       cfg_clk      79
+dcmp_top  ``scan_in[4c+3:4c]``                      partition c  through its own chains
+========= ========================================= ============ ==========================
 
 Partition views
 ---------------

@@ -9,8 +9,38 @@ set failures {}
 # Check that every endpoint and register is timed
 puts "ci checks: timing setup"
 tee -variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
-if { [string trim $setup_messages] != "" } {
-  lappend failures "check_setup: [string trim $setup_messages]"
+
+# Accept an endpoint that check_setup lists as unconstrained only where a
+# set_max_delay bounds it: an asynchronous input into a synchronizer has no
+# clocked input delay by design, and OpenSTA still lists its first stage.
+set remaining {}
+set in_endpoints 0
+foreach line [split $setup_messages "\n"] {
+  set text [string trim $line]
+  if { $text == "" } {
+    continue
+  }
+  if { [regexp {unconstrained endpoint} $text] } {
+    set in_endpoints 1
+    continue
+  }
+  if { $in_endpoints && ![regexp {^Warning} $text] } {
+    set pins [get_pins -quiet $text]
+    if { [llength $pins] == 1 } {
+      set ends [sta::find_timing_paths -to $pins -path_delay max -group_path_count 1]
+      if { [llength $ends] == 1 && [[lindex $ends 0] is_path_delay] } {
+        puts "ci checks: $text is bounded by set_max_delay"
+        continue
+      }
+    }
+    lappend remaining $text
+    continue
+  }
+  set in_endpoints 0
+  lappend remaining $text
+}
+if { [llength $remaining] > 0 } {
+  lappend failures "check_setup: [join $remaining {; }]"
 }
 
 # Check that macros are placed, on grid, inside the core and apart

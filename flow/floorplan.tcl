@@ -9,12 +9,19 @@ apply_dont_use
 puts "floorplan: [mark_synchronizers $build_dir/synth.v $design] synchronizer cells marked"
 read_constraints $::env(SDC_FILE)
 
-# Add the growth of the scan swap to the synthesized area
-lassign [instance_areas] cell_area macro_area
+# Sum the synthesized area and the growth of the scan swap
+set cell_area 0.0
+set macro_area 0.0
 set scan_growth 0.0
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if { [$master isBlock] } {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
   if { [regsub {^DFFHQN} [$master getName] SDFH scan_name] && ![is_synchronizer $inst] } {
     set scan_master [$db findMaster $scan_name]
     set scan_growth [expr {$scan_growth + [ord::dbu_to_microns [expr {[$scan_master getWidth] - [$master getWidth]}]] * [ord::dbu_to_microns [$master getHeight]]}]

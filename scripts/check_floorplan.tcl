@@ -3,6 +3,7 @@
 set design $::env(DESIGN)
 set database $::env(CHECK_DB)
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/$design/settings.tcl"}]
+set build_dir build/$design
 source $settings
 source flow/procs.tcl
 puts "check: $database against $settings"
@@ -239,7 +240,22 @@ if { $design == "dcmp_chan" } {
   judge [expr {$widest <= $channel_limit}] [format "channels between partitions at most %.2f um, limit %.0f" $widest $channel_limit]
 }
 
-# Scan chains
+# Scan chains, traced across any buffers that repair inserted
+
+# Return a net and every net that buffers drive from it
+proc buffered_nets { net } {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getName] == "A" && [string match BUF* [[$inst getMaster] getName]] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 set domains [clock_domains $clock_ports]
 set targets [dict get $chain_domains $design]
 set chained [dict create]
@@ -251,13 +267,21 @@ foreach {bit domain} $targets {
   set wrong_domain 0
   set synchronizers 0
   set broken ""
-  while { $net != "NULL" && [$output getNet] != $net } {
+  while { $net != "NULL" } {
+    set reached [buffered_nets $net]
+    if { [lsearch -exact $reached [$output getNet]] >= 0 } {
+      break
+    }
     set next NULL
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if { $pin == "SI" } {
+    set loads 0
+    foreach candidate $reached {
+      foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] != "SI" } {
+          continue
+        }
         incr length
+        incr loads
         dict set chained [$inst getName] 1
         if { ![dict exists $domains [$inst getName]] || [dict get $domains [$inst getName]] != $domain } {
           incr wrong_domain
@@ -266,11 +290,9 @@ foreach {bit domain} $targets {
           incr synchronizers
         }
         set next [[$inst findITerm QN] getNet]
-      } elseif { $pin == "A" && [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] == [$output getNet] } {
-        set next [[$inst findITerm Y] getNet]
       }
     }
-    if { $next == "NULL" || $length > 100000 } {
+    if { $next == "NULL" || $loads > 1 || $length > 100000 } {
       set broken " broken at [$net getName]"
       break
     }
@@ -295,8 +317,10 @@ if { $design == "dcmp_top" } {
     set pin [expr {$bit % 4}]
     set in_net [[$partition findITerm "scan_in\[$pin\]"] getNet]
     set out_net [[$partition findITerm "scan_out\[$pin\]"] getNet]
-    if { $in_net != "NULL" && $in_net == [[$block findBTerm "scan_in\[$bit\]"] getNet] &&
-         $out_net != "NULL" && $out_net == [[$block findBTerm "scan_out\[$bit\]"] getNet] } {
+    set top_in [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set top_out [[$block findBTerm "scan_out\[$bit\]"] getNet]
+    if { $in_net != "NULL" && $top_in != "NULL" && [lsearch -exact [buffered_nets $top_in] $in_net] >= 0 &&
+         $out_net != "NULL" && $top_out != "NULL" && [lsearch -exact [buffered_nets $out_net] $top_out] >= 0 } {
       incr passes
     }
   }

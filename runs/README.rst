@@ -1,0 +1,40 @@
+Kyllini-DCMP runs
+=================
+
+Each row is one run of the flow at one level. Timing is at SS (0.63 V,
+100 C) with the functional SDC, 5% OCV and the full uncertainty, on placed
+wires with ideal clocks. Hold is the worst hold slack before any hold repair,
+which follows the clock tree. Nothing is routed yet, so overflow and DRC are
+not measured. Areas are OpenROAD's design area (cells and macros). Top-level
+figures across the partition boundary rest on the partition's provisional
+timing view and on typical-only macro models, so they are estimates.
+
+======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
+run      level     netlist                   stage     WNS (ps)   TNS (ps)   hold (ps)  overfl. DRC    area (um2)   record
+======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
+chan-1   dcmp_chan 34,605 cells              placed    not valid  not valid  not valid  n/a     n/a    5,691        ``chan_hier_link.rst``
+chan-2   dcmp_chan 34,605 cells              placed    -85.0      -402.0     -94.0      n/a     n/a    5,707        ``chan_scan_order.rst``
+chan-3   dcmp_chan 34,605 cells              placed    -32.4      -49.0      -93.2      n/a     n/a    5,707        ``chan_scan_order.rst``
+chan-4   dcmp_chan 35,700 cells              placed    met        0          -93.1      n/a     n/a    5,836
+chan-5   dcmp_chan 34,798 cells              placed    met        0          -93.5      n/a     n/a    5,755
+chan-6   dcmp_chan 36,366 cells              placed    +33.3      0          -92.0      n/a     n/a    5,857        ``chan_ci_flow.rst``
+top-1    dcmp_top  28,995 cells, chan-3      placed    -826.7     -522,175   -973.4     n/a     n/a    61,629       ``top_partition_views.rst``
+top-2    dcmp_top  28,995 cells, chan-4      placed    -280.2     -524.3     -453.2     n/a     n/a    62,447       ``top_partition_views.rst``
+top-3    dcmp_top  35,116 cells, chan-5      placed    -152.3     -317.9     -451.6     n/a     n/a    62,796       ``top_scan_ports.rst``
+top-4    dcmp_top  34,921 cells, chan-6      placed    -140.0     -323.0     -444.3     n/a     n/a    63,749       ``top_scan_ports.rst``
+======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
+
+The RTL changed between most partition runs, as its units were still
+landing. Runs chan-5, chan-6, top-3 and top-4 include ``repair_timing`` after
+placement. ``check_bad_input.rst`` records the floorplan and scan check
+failing on bad inputs.
+
+The placed levels of runs chan-6 and top-4 (scan flops orange, other cells
+grey, macros blue, partitions light blue):
+
+.. image:: dcmp_chan_placed.png
+
+.. image:: dcmp_top_placed.png
+
+The pictures are drawn by ``scripts/layout_image.py`` from the placed
+databases.
