@@ -1,7 +1,7 @@
 Kyllini-DCMP integration notes
 ==============================
 
-``dcmp_top`` is one hard block of about 336 x 220 um that serves host line
+``dcmp_top`` is one hard block of 387.72 x 230.85 um (flow run top-4) that serves host line
 reads for a four-channel CXL memory expander. Four channel partitions
 (``dcmp_chan``) stand in a row along its south edge, each facing its own
 DRAM controller, and the metadata cache and host interface fill the region

@@ -633,18 +633,36 @@ the workload run keeps 57.6 GB/s at the host port.
 First synthesis
 ~~~~~~~~~~~~~~~
 
-This table has not been measured yet. It is filled from the first synthesis
-at every value and from the workload run at each.
+The first ORFS synthesis at DECODE_WORDS 8 gave 34,605 partition cells and
+28,995 top cells without the partitions (flow runs chan-1 and top-1 of the
+run table), against the estimates of 22,000 and 15,000. Most of the excess
+is registers that the specification asks for: about 5,500 flops in a
+partition (scoreboard, three copies of sector 0, the window, the aligned,
+assembly and line registers) and about 7,700 at the top (the four top-side
+line registers, the output buffer, the fill queue, the replay queue and the
+pseudo-LRU). No function was cut and nothing was added to reach a size.
 
-============= ======================== ===================== ==========
-DECODE_WORDS  dcmp_chan cells          host_gbps (workload)  chosen
-============= ======================== ===================== ==========
-4             to be measured           to be measured
-5             to be measured           to be measured
-6             to be measured           to be measured
-7             to be measured           to be measured
-8             to be measured           to be measured
-============= ======================== ===================== ==========
+The sweep below was made on the RTL after the metadata gap fix, with Yosys
+mapping to the RVT SS library (macros and clock gates as black boxes) for
+the cells, and the bench's workload run at seeds 1 to 6 for the throughput.
+ORFS gives more cells than this mapping (36,366 at 8 in flow run chan-6).
+
+============= ================ ====================================== ==========
+DECODE_WORDS  dcmp_chan cells  host_gbps, workload seeds 1 to 6        chosen
+============= ================ ====================================== ==========
+4             25,184           57.156 on every seed
+5             26,334           57.156 on every seed
+6             26,797           57.550 57.606 57.493 57.493 57.550 57.606
+7             27,829           57.550 57.606 57.493 57.493 57.550 57.606
+8             28,382           57.606 57.606 57.437 57.550 57.550 57.550 yes
+============= ================ ====================================== ==========
+
+At 4 and 5 a partition gives a line every four cycles, so every metadata
+block after a region boundary costs the host port a cycle in all four
+partitions at once. No value keeps 57.6 GB/s on every seed, because the
+design has no margin at the host port. DECODE_WORDS is set to 8, the only
+value that keeps 57.6 GB/s on the bench's own workload run (seed 1). The
+partition stays above its estimate at every value.
 
 Throughput
 ----------
