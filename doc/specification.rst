@@ -644,7 +644,9 @@ pseudo-LRU). No function was cut and nothing was added to reach a size.
 
 The sweep below was made on the RTL after the metadata gap fix, with Yosys
 mapping to the RVT SS library (macros and clock gates as black boxes) for
-the cells, and the bench's workload run at seeds 1 to 6 for the throughput.
+the cells, and the bench's workload run at seeds 1 to 6 for the throughput,
+with its window then opening after two regions (it now opens after three,
+where DECODE_WORDS 8 gives 57.606 at seed 1).
 ORFS gives more cells than this mapping (36,366 at 8 in flow run chan-6).
 
 ============= ================ ====================================== ==========
