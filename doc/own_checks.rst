@@ -235,7 +235,7 @@ the script runs, and the clock schedule could not run.
 ==================== ===================================== ======================
 check                figure                                verdict
 ==================== ===================================== ======================
-scan, partition      chains of 1742, 1741, 1741 (core_clk) PASS
+scan, partition      chains of 1743, 1743, 1742 (core_clk) PASS
                      and 273 (ch_clk) flops
 scan, top            chains 0 to 15 through the partitions PASS
                      and 2530, 2530, 2529 (core_clk) and

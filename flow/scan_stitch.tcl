@@ -4,6 +4,52 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_[lindex $vt_list 0]]
 
+# Remove the cells that drove a net which now has no load, back to the tie cell
+# Without this the port buffer of a tied scan output stays behind with a net
+# of the port's name, which the netlist writer then prints as a second driver.
+proc remove_dangling { net } {
+  set block [$net getBlock]
+  set pending [list [$net getName]]
+  while { [llength $pending] > 0 } {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 || [$net isSpecial] } {
+      continue
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads > 0 } {
+      continue
+    }
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      if { ![string match TIE* $master] && ![string match BUF* $master] && ![string match INV* $master] } {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+          set name [[$input getNet] getName]
+          if { [lsearch -exact $pending $name] < 0 } {
+            lappend pending $name
+          }
+        }
+      }
+      puts "scan stitch: removing [$inst getName] ($master), left without a load"
+      odb::dbInst_destroy $inst
+    }
+    if { [llength [$net getITerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # Give a port a net of its own, away from any shared tie net
 proc port_net { block name } {
   set bterm [$block findBTerm $name]
@@ -13,15 +59,7 @@ proc port_net { block name } {
   set net [$bterm getNet]
   if { $net != "NULL" && [$bterm getIoType] == "OUTPUT" } {
     $bterm disconnect
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [string match TIE* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
-      odb::dbNet_destroy $net
-    }
+    remove_dangling $net
     set net NULL
   }
   if { $net == "NULL" } {

@@ -1,0 +1,76 @@
+# Clock pin latencies of the flat hierarchy
+
+set flat_tag schedule
+source scripts/flat_design.tcl
+set table $::env(SCHEDULE_CSV)
+if { $clocks != "propagated" } {
+  flat_fail "latencies need propagated clocks"
+}
+
+# Refuse a design without a clock tree. The tree builder names its buffers
+# clkbuf_*, and before it the clock nets are single unbuffered nets whose
+# delays mean nothing.
+set tree_cells [get_cells -quiet -hierarchical clkbuf_*]
+puts "schedule: [llength $tree_cells] clock tree buffers"
+if { [llength $tree_cells] == 0 } {
+  if { ![info exists ::env(SCHEDULE_WITHOUT_TREE)] } {
+    flat_fail "no clock tree (no clkbuf_ cells)"
+  }
+  puts "schedule: error: no clock tree (no clkbuf_ cells), measuring the untreed nets"
+}
+
+# Collect register and macro clock pins
+set pins [all_registers -edge_triggered -clock_pins]
+set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*" *]
+foreach macro $macros {
+  foreach name {clk wclk rclk} {
+    set pin [get_pins -quiet [get_full_name $macro]/$name]
+    if { [llength $pin] == 1 } {
+      lappend pins $pin
+    }
+  }
+}
+puts "schedule: [llength $pins] clock pins, [llength $macros] macros"
+
+# Write each pin's rise latency. A pin reached by no clock or by two keeps
+# its clocks, and the schedule fails it.
+sta::worst_slack_cmd max
+set handle [open $table w]
+puts $handle "pin,clocks,min_ps,max_ps"
+set unclocked 0
+foreach pin $pins {
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    lappend names [get_name $clock]
+  }
+  if { [llength $names] == 0 } {
+    incr unclocked
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  puts $handle [format "%s,%s,%.1f,%.1f" [get_full_name $pin] [join $names " "] $early $late]
+}
+close $handle
+puts "schedule: $unclocked pins reached by no clock"
+
+# Write the scheduled offsets of both levels from their settings
+set handle [open $table.offsets w]
+foreach level {dcmp_top dcmp_chan} {
+  set settings flow/$level/settings.tcl
+  if { ![file exists $settings] } {
+    flat_fail "no $settings"
+  }
+  set reader [interp create]
+  $reader eval [list set build_dir build/$level]
+  if { [catch {$reader eval [list source $settings]} message] } {
+    flat_fail "cannot read $settings: $message"
+  }
+  if { [$reader eval {info exists clock_offsets}] } {
+    foreach {pattern offset} [$reader eval {set clock_offsets}] {
+      puts $handle "$level,$pattern,$offset"
+    }
+  }
+  interp delete $reader
+}
+close $handle
+puts "schedule: wrote $table"
