@@ -4,13 +4,14 @@ Kyllini-DCMP design review
 The plan was reviewed before any design work. Each fault below was shown
 with a concrete failing case worked through the plan, and the plan was
 changed to fix it. Rows R1 to R12 are the faults of that review. Rows L1 to
-L5 are later cases against the specification, and rows D1 and D2 are changes
-that the design made to the plan, reviewed the same way.
+L5 are later cases against the specification, rows D1 and D2 are changes
+that the design made to the plan, reviewed the same way, and rows M1 and M2
+are faults that the protocol models found in the specification.
 
-The last column names the testbench run or the check that covers each row.
-The testbench runs named so far are ``workload`` and ``hit``. Where the run
-has no name yet, the column says so. None of these runs and checks has been
-run yet.
+The last column names the testbench run or the check that covers each row,
+and says whether it has been run. Testbench runs are those of
+``signoff run signoff/dcmp_top.toml --only bench``, which pass 12 of 12 on
+the landed RTL. Sign-off checks of the layout have not been run in full yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,9 @@ run yet.
      - Eight miss registers. The first lookup of entry 0 of a metadata line,
        and every miss, prefetch the next line of the same channel unless it
        is present or in flight.
-     - testbench ``workload`` over several regions, cold at the start of the
-       window's region (goal bench_host_gbps at least 57.6)
+     - run, passes: testbench ``workload`` over six regions, cold at the
+       start of the window's region (57.606 GB/s at seed 1; four of eight
+       seeds give 57.531)
    * - R2
      - The per-block header read and prefix sum, and the neighbour's metadata
        lines, took extractor cycles. That gave about 50 GB/s at the host at
@@ -41,9 +43,9 @@ run yet.
        metadata lines bypass the extractors. The partition rate is stated
        for compressed blocks of up to 7 sectors. DECODE_WORDS is chosen
        among values that keep 57.6 GB/s.
-     - testbench ``workload`` at the chosen DECODE_WORDS, and testbench:
-       directed case, run to be named (back-to-back 7-sector blocks into one
-       partition, a line every two cycles at 8)
+     - run, passes: testbench ``workload`` at DECODE_WORDS 8 (57.606 GB/s)
+       and ``rate`` (back-to-back 7-sector blocks into one partition, a line
+       every 2.00 cycles)
    * - R3
      - A command matched scoreboard entry A in the cycle in which the
        decompressor latched A's waiter list. It was appended too late, the
@@ -51,8 +53,9 @@ run yet.
      - host hang
      - An entry takes no new waiter from the cycle in which its start strobe
        is asserted. A matching command allocates a new entry.
-     - testbench: directed case, run to be named (a matching command in
-       that cycle and the cycles either side)
+     - run, passes: testbench ``codes`` (matching requests swept from 6
+       cycles before to 23 after the block's last sector lands, on every
+       channel)
    * - R4
      - A fill wrote its set over several cycles and freed its miss register
        with the tag write. A lookup of the same line one cycle later read the
@@ -61,7 +64,7 @@ run yet.
      - wrong data or lost bandwidth
      - Data rows first and the new tag last. The miss register keeps
        matching until two cycles after the tag write.
-     - testbench: directed case, run to be named (lookups of the filled line
+     - run, passes: testbench ``misses`` and ``fill`` (lookups of the filled line
        in every cycle of a fill), and the Murphi model of lookup and fill
        (``make model``)
    * - R5
@@ -73,7 +76,7 @@ run yet.
      - The partition is reset as a unit. On ch_rst_n the core side answers
        every waiter UNAVAIL and clears before the ch side is released. The
        DRAM controller shares both resets and drops its reads.
-     - testbench: directed case, run to be named (each reset alone in mid
+     - run, passes: testbench ``chreset``, ``corereset``, ``sweep`` (each reset alone in mid
        traffic with reads outstanding, and an access in the first cycle
        after each reset)
    * - R6
@@ -84,7 +87,7 @@ run yet.
      - The top answers UNAVAIL at lookup for a request whose channel or
        metadata home is disabled or in reset. Such a request takes no
        command and no miss register.
-     - testbench: directed case, run to be named (a stream to three channels
+     - run, passes: testbench ``isolation`` (a stream to three channels
        while the fourth is disabled, then held in reset)
    * - R7
      - From a cold cache, requests filled the 16-entry replay queue in about
@@ -93,7 +96,7 @@ run yet.
      - deadlock
      - A request is accepted only with a replay-queue credit, and a fill
        cannot be held off the bank indefinitely (see D1).
-     - testbench: directed case, run to be named (more requests to one
+     - run, passes: testbench ``fill`` and ``misses`` (more requests to one
        metadata line than the replay queue holds, with the line's read
        delayed)
    * - R8
@@ -103,7 +106,8 @@ run yet.
      - blocks sign-off (hold, hold-buffer share)
      - Only the top has scan_clk, entering at its core_clk and cfg_clk
        roots. Each partition's ch_clk mux selects its core_clk pin in shift.
-     - sign-off slack in mode shift at the fast corner, own flat timing
+     - not yet run: sign-off slack in mode shift at the fast corner, own flat
+       timing (run on placed estimates only: shift hold -13 ps at FF)
        script, own scan shift simulation through every chain
    * - R9
      - Error counters clocked by cfg_clk saw core_clk strobes only on every
@@ -112,7 +116,7 @@ run yet.
      - wrong counts
      - The counters count in core_clk at the response port and are read
        across the synchronous 2:1 boundary.
-     - testbench: directed case, run to be named (errors on consecutive core
+     - run, passes: testbench ``registers`` (errors on consecutive core
        cycles from several partitions, counters checked against the
        responses)
    * - R10
@@ -124,7 +128,8 @@ run yet.
      - A 540 ps mean at every level. The SDC adds 600 ps less the mean to
        every input -max and sets every output -min to its negative. Useful
        skew is taken only as early launch.
-     - sign-off sdc, clocks and slack at both corners, and the own insertion
+     - partly run: sign-off sdc passes in ``--early`` at both levels; clocks,
+       slack and the own insertion
        and port-register latency script
    * - R11
      - About 1.6 W/mm2 over the partition row, fed by one source point per
@@ -134,7 +139,7 @@ run yet.
      - The 3% shared as 0.5% in a partition and 2.5% at the top. Each supply
        connection modeled as its pad footprint on the M9 straps. All eight
        256x128 macros counted at 2.0 mW.
-     - sign-off ir at both levels
+     - not yet run: sign-off ir at both levels
    * - R12
      - The partition tree had a 300 ps cap and no floor while the top was
        fixed at 450 ps. A 240 ps tree put partition registers 60 ps early,
@@ -143,7 +148,8 @@ run yet.
      - blocks sign-off (skew, hold-buffer share)
      - Partition tree 390 +- 15 ps, padded at its root and read from its
        timing view. Top route 150 +- 15 ps, top registers 540 ps.
-     - own flat skew and insertion script, own hold-buffer share script at
+     - not yet run after a clock tree: own flat skew and insertion script,
+       own hold-buffer share script at
        the top
    * - L1
      - A sector read held on mc_req across a channel reset could be accepted
@@ -154,7 +160,7 @@ run yet.
      - On seeing ch_rst_n the partition withdraws mc_req_valid and stops
        issue. The ch side stays in reset, writing nothing, until the core
        side has answered every waiter and cleared its pointers.
-     - testbench: directed case, run to be named (ch_rst_n while a read is
+     - run, passes: testbench ``chreset`` (ch_rst_n while a read is
        held with mc_req_ready low, released while rsp_ready holds the
        answers back)
    * - L2
@@ -163,7 +169,7 @@ run yet.
      - wrong data
      - The key includes cmd_kind. A metadata read's cmd_block is its 25-bit
        line index, zero-extended.
-     - testbench: directed case, run to be named (a data block and a
+     - run, passes: testbench ``codes`` (a data block and a
        metadata read of equal index in one partition at once)
    * - L3
      - Resetting one channel could stop host traffic to all four. Metadata
@@ -173,7 +179,7 @@ run yet.
      - A command waiting in the top for a disabled or resetting partition is
        withdrawn. A data command is answered UNAVAIL. A metadata read fails
        its miss register, and its replays are answered at lookup.
-     - testbench: directed case, run to be named (as R6, with metadata reads
+     - run, passes: testbench ``isolation`` (as R6, with metadata reads
        in the top's command register when the reset arrives)
    * - L4
      - The top's IR analysis left out the partitions' current.
@@ -181,8 +187,8 @@ run yet.
      - The top's IR run loads each dcmp_chan instance with its own workload
        power (cells plus 6 mW of landing SRAM) over its supply pins, and
        fails without it.
-     - sign-off ir at the top, also run once with a partition's power
-       missing to see it fail
+     - not yet run: sign-off ir at the top, also run once with a
+       partition's power missing to see it fail
    * - L5
      - A compressed block whose payload ran past its sectors returned another
        block's data with status OKAY.
@@ -190,8 +196,8 @@ run yet.
      - Payload overrun (192 plus the field lengths more than 256 times the
        sector count) is a decode error. Every waiter gets DECODE and no slot
        beyond the block is read.
-     - testbench: directed case, run to be named (payloads that end on the
-       last bit of the block and one bit past it)
+     - run, passes: testbench ``codes`` (a one-sector block of all codes 5,
+       DECODE on every line)
    * - D1
      - The plan gave a bank to a fill first, then a replay, then a new
        request. A 16 KB region of 256 sequential requests brings 4 fills of
@@ -202,16 +208,38 @@ run yet.
        use its bank, and goes first after that. The stream's fills fit in the
        other bank's idle cycles, and a fill is still never held off for
        long, which keeps the R7 guarantee.
-     - testbench ``workload`` (goal bench_host_gbps), and the R7 directed
-       case
+     - run, passes: testbench ``workload`` (no lookup stall in the
+       window), and the R7 cases of ``fill`` and ``misses``
    * - D2
      - A fill rewrote the victim's rows while the victim's tag was still
        valid, so a lookup of the old line could hit on half-rewritten rows.
      - wrong data
      - The fill writes the victim's tag with valid 0 first, then the four
        data rows, then the new tag.
-     - the R4 directed case with lookups of the victim's line in every cycle
-       of the fill, and the Murphi model of lookup and fill
+     - run, passes: the ``tag_first`` variant of the lookup pipeline model
+       fails and the model passes; testbench ``misses`` looks up in every
+       cycle of a fill
+   * - M1
+     - Found by the lookup pipeline model: requests to one missing line
+       accepted one cycle apart compared with the miss registers before the
+       first had allocated one, so the second allocated another register
+       and the line was read twice. A probe had the same gap.
+     - lost bandwidth, two fills of one line
+     - A register allocated after a lookup's compare is forwarded to it,
+       and a probe compares with stage 3's allocation of the same cycle.
+     - run, passes: the ``plan_allocation`` model variant fails and the
+       model passes; testbench ``misses`` (two misses 0 to 3 idle cycles
+       apart, probe and miss 1 to 8 cycles apart, one read each)
+   * - M2
+     - Found by the lookup pipeline model: a replay that waited through the
+       two-cycle hold after its fill lost the line to the next fill of the
+       set and read it again, a livelock with one way.
+     - livelock, lost bandwidth
+     - A bound replay is eligible from its register's tag write; the hold
+       serves only new lookups.
+     - run, passes: the ``plan_replay`` model variant fails and the model
+       passes; testbench ``misses`` (full set, two more lines released 0 to
+       8 cycles apart, no third read)
 
 Fixes not taken
 ---------------
