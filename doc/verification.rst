@@ -101,7 +101,18 @@ cycle, with optional random gaps and no back-pressure. It checks that:
 * a read named as forbidden after a channel reset is never taken.
 
 While either reset of its partition is low it accepts nothing, drops its
-reads and holds ``mc_rd_valid`` low. The model records the core cycle in which
+reads and holds ``mc_rd_valid`` low.
+
+The read data behave as a real controller's outputs would at the partition's
+registers. ``mc_rd_valid`` and ``mc_rd_data`` carry random values from 0.2 ns
+to 0.7 ns after each rising edge of ``ch_clk`` and settle to the sector only
+then, holding it until 0.2 ns after the next rising edge. This follows from the
+port budgets of the specification: the controller's register is clocked
+600 ps after the pin and may take 560 ps more, so with a partition tree near
+390 ps the data may settle up to 770 ps after the partition's own edge, later
+than its falling edge. A partition that sampled on the falling edge would take
+the random values. The scramble has its own generator, so the run's random
+sequence and its figures do not change. The model records the core cycle in which
 it took each read and the cycle in which it drove the read's last sector, and
 a run can move the data of a pending read to a chosen time.
 
@@ -126,9 +137,10 @@ test=workload       1,536 sequential lines over six 16 KB regions from a cold ca
 test=hit            one warm metadata line per channel, then 16 single hits with
                     idle gaps. Prints ``hit_issue_cycles``.
 test=codes          every block of line 16 in every channel with random
-                    ``rsp_ready``, coalescing, matching requests swept across the
-                    landing of a block's last sector, equal index, all codes 5 in
-                    one sector
+                    ``rsp_ready``, coalescing in every partition and in each of its
+                    16 scoreboard entries, matching requests swept across the
+                    landing of a block's last sector, equal index in every
+                    partition, all codes 5 in one sector
 test=registers      every register, unmapped addresses, an error burst, counters
                     against the responses, clear by write, ``cfg_rst_n`` in traffic
 test=chreset        each ``ch_rst_nN`` alone in traffic, a sector read pending at
@@ -140,12 +152,14 @@ test=corereset      ``core_rst_n`` alone in traffic, all resets together from a
 test=sweep          ``ch_rst_n`` swept over the landing of a seven-sector block and
                     over its completion, ``core_rst_n`` over the landing
 test=fill           lookups during a fill, an eviction under lookups, replay queue
-                    overflow, all miss registers busy, prefetch disabled
+                    overflow, all miss registers busy, prefetch disabled, a replay
+                    queue of bound and unbound entries behind a held prefetch
 test=misses         the counterexamples of the protocol models, each step from a
                     cache emptied by ``core_rst_n``: two misses to one line, a
                     miss behind a probe of its line, two fills into a full set,
                     lookups in each cycle of a fill, a cold burst with its
-                    metadata read held
+                    metadata read held, prefetch of an absent line and none of a
+                    present one, the pseudo-LRU victim after hits
 test=random +seed=1 2,400 random requests with back-pressure on both sides, random
                     disables and prefetch changes
 test=rate           channel 0 alone with back-to-back seven-sector blocks
@@ -212,7 +226,21 @@ counters compared with the responses during and after the burst
 A sector read pending when ``ch_rst_n`` falls is never taken     chreset
 later, the host stalls for about 1 us, and later blocks decode
 A metadata read and a data block of equal index in one           codes
-partition are not coalesced, in both orders
+partition are not coalesced, in both orders, in every partition
+Two lines of one block sent 1 to 8 cycles apart take one read,   codes
+in 16 consecutive blocks of every partition, so that each of
+the 16 scoreboard entries coalesces once
+A miss prefetches the next line once, and a hit on entry 0 and   misses
+line 0 does not read a next line that is present. Before each
+case line 18 takes the last free miss register and leaves its
+key there, so a probe that compared with a free register would
+drop the prefetch
+Fills of A, B, C and D into one set, then hits on A, C and B:    misses
+the fifth line evicts A, where an exact LRU would evict D
+A prefetch is held in partition 1, seven misses take the other   fill
+registers and 13 more queue unbound. Every request is answered
+within 1,500 cycles while partition 1 is stalled, and the held
+line is read once after it
 Metadata reads wait in partition 1, which then stays in reset:   isolation
 channels 2 and 3 finish within 856 cycles
 A one-sector block with all codes 5 answers DECODE on every      codes
@@ -297,7 +325,7 @@ workload  ``host_gbps`` 57.606      768 lines in 768 cycles, no empty
 rate      2.00 cycles a line        one line every two cycles
 hit       ``hit_issue_cycles`` 7    n/a
 misses    first hit 26 cycles       lookups at every offset from 0 to 29
-          after the last sector of  cycles, 45 steps
+          after the last sector of  cycles, 50 steps
           line 64
 ========= ========================= ===========================================
 
@@ -320,9 +348,15 @@ Limits of the testbench
 * The strict UNAVAIL check leaves 8 cycles after a reset or disable starts
   and 40 before it ends, in which either outcome passes.
 * Coalescing is checked by read counts only where the requests reach the
-  scoreboard well before the block's data can return (latency 80 cycles).
-* Whether a prefetch took place is not checked, only that none takes place
-  with ``prefetch_enable`` at 0. The workload figure shows its effect.
+  scoreboard well before the block's data can return (latency 40 or 80
+  cycles).
+* A prefetch is checked only from a quiet cache, where the probe finds an
+  idle bank. Under a stream a candidate may be dropped, which the
+  specification allows, so the workload figure is the only evidence there.
+* The scoreboard's landing reservation is not checked at its limit. The
+  ring holds 128 sectors and a block at most 8, so the limit is reached
+  only with 16 blocks unfreed, and how many a stalled host leaves unfreed
+  depends on the decompressor's pipeline, which the ports do not show.
 * The decompressor's start strobe is not visible at the ports, so no run
   shows that a request met it in exactly its cycle. The codes run relies
   on the sweep covering every cycle from the landing of the last sector to
@@ -337,3 +371,24 @@ Limits of the testbench
   at 0 to 4 cycles after the probe only if the probe reads its set 1 to 4
   cycles after the miss's stage 3. A probe in the miss's own stage-3 cycle
   leaves offsets 1 to 4.
+
+Behaviour that the ports cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check draws some changes that no port can ever show.
+They are listed here so that you do not write a test for them.
+
+* The pseudo-LRU state left over after ``core_rst_n``. The tag sweep
+  invalidates every way, and the victim rule treats the four ways alike, so
+  any starting state gives the same order of lines, only in other ways.
+* The stage-2 copy of the miss-register match while stage 1 does not
+  advance. Stage 2 then holds either no operation or one that stalls, and
+  stage 3 stalls only on a hit or an answer, which never use the match. A
+  miss always leaves stage 2 in the cycle after it entered.
+* The ``ch_rst_n`` term of a partition's ch-side reset. Without it the ch
+  side still enters reset when the core side sees ``ch_rst_n`` and is held
+  there until the clear ends. In between the controller holds
+  ``mc_rd_valid`` low, as the interface requires, so nothing can land.
+* Which free miss register a probe takes when stage 3 allocates in the same
+  cycle. The choice shows only in the order of metadata reads, which the
+  interface leaves free.

@@ -176,7 +176,16 @@ module dcmp_tb_controller
   end
 
   // Read data side
+  // Scramble the outputs from 0.2 ns to 0.7 ns after each rising edge. The
+  // controller register is clocked 600 ps after the pin and may take 560 ps
+  // more, so a partition whose ch_clk tree is near 390 ps sees its read data
+  // settle after its own falling edge. The scramble uses its own xorshift,
+  // because $random also advances the run's $urandom sequence.
+  localparam real SETTLE_DELAY = 0.5;
   int sector_index = 0;
+  logic [31:0] scramble_state = 32'h9E37_79B9 + CHANNEL;
+  logic next_valid;
+  logic [255:0] next_data;
 
   initial begin
     mc_rd_valid = 0;
@@ -184,27 +193,45 @@ module dcmp_tb_controller
     forever begin
       @(posedge ch_clk);
       #(DRIVE_DELAY);
-      mc_rd_valid = 0;
+      next_valid = 0;
+      next_data = mc_rd_data;
       if (in_reset) begin
+        mc_rd_valid = 0;
         sector_index = 0;
         continue;
       end
-      if (pending.size() == 0 || pending[0].due > $realtime)
-        continue;
-      if (gap_percent > 0 && $urandom_range(0, 99) < gap_percent)
-        continue;
-      mc_rd_valid = 1;
-      mc_rd_data = sector(pending[0].addr + 28'(sector_index));
-      beats++;
-      if (sector_index == int'(pending[0].len)) begin
-        return_cycle[pending[0].addr] = cycle;
-        sector_index = 0;
-        void'(pending.pop_front());
-        pending_reads = pending.size();
-      end else begin
-        sector_index++;
-      end
+      mc_rd_valid = scramble()[0];
+      for (int word = 0; word < 8; word++)
+        mc_rd_data[32 * word +: 32] = scramble();
+      if (pending.size() != 0 && pending[0].due <= $realtime
+          && !(gap_percent > 0 && $urandom_range(0, 99) < gap_percent))
+        settle_sector();
+      #(SETTLE_DELAY);
+      mc_rd_valid = next_valid && !in_reset;
+      mc_rd_data = next_data;
     end
   end
+
+  function automatic logic [31:0] scramble();
+    scramble_state ^= scramble_state << 13;
+    scramble_state ^= scramble_state >> 17;
+    scramble_state ^= scramble_state << 5;
+    return scramble_state;
+  endfunction
+
+  // Take the next sector of the oldest read
+  function automatic void settle_sector();
+    next_valid = 1;
+    next_data = sector(pending[0].addr + 28'(sector_index));
+    beats++;
+    if (sector_index == int'(pending[0].len)) begin
+      return_cycle[pending[0].addr] = cycle;
+      sector_index = 0;
+      void'(pending.pop_front());
+      pending_reads = pending.size();
+    end else begin
+      sector_index++;
+    end
+  endfunction
 
 endmodule

@@ -92,32 +92,52 @@ task automatic test_codes();
       send(line_address(channel, POOL_LINE + line, 1, 0));
   drain();
 
-  // Coalesce lines of one block
+  // Coalesce lines of one block in every partition
   set_controllers(80, 80, 0, 100);
-  block = u_score.find_block(CLASS_SEVEN, 1, 0);
-  base = base_of(block);
-  $display("codes: coalescing on block %h", block);
+  for (int channel = 0; channel < 4; channel++) begin
+    block = u_score.find_block(CLASS_SEVEN, channel, 1);
+    base = base_of(block);
+    $display("codes: coalescing on block %h of channel %0d", block, channel);
 
-  previous = reads_of(1, base);
-  for (int line = 0; line < 4; line++)
-    send(block | (39'(line) << 6));
-  drain();
-  if (reads_of(1, base) - previous != 1)
-    fail($sformatf("four lines of one block took %0d reads", reads_of(1, base) - previous));
+    previous = reads_of(channel, base);
+    for (int line = 0; line < 4; line++)
+      send(block | (39'(line) << 6));
+    drain();
+    if (reads_of(channel, base) - previous != 1)
+      fail($sformatf("four lines of one block took %0d reads on channel %0d", reads_of(channel, base) - previous, channel));
 
-  previous = reads_of(1, base);
-  send(block | (39'(2) << 6));
-  send(block | (39'(2) << 6));
-  drain();
-  if (reads_of(1, base) - previous != 1)
-    fail($sformatf("one line twice took %0d reads", reads_of(1, base) - previous));
+    previous = reads_of(channel, base);
+    send(block | (39'(2) << 6));
+    send(block | (39'(2) << 6));
+    drain();
+    if (reads_of(channel, base) - previous != 1)
+      fail($sformatf("one line twice took %0d reads on channel %0d", reads_of(channel, base) - previous, channel));
 
-  previous = reads_of(1, base);
-  for (int k = 0; k < 6; k++)
-    send(block | (39'(k % 4) << 6));
-  drain();
-  if (reads_of(1, base) - previous != 2)
-    fail($sformatf("six requests to one block took %0d reads, expected 2", reads_of(1, base) - previous));
+    previous = reads_of(channel, base);
+    for (int k = 0; k < 6; k++)
+      send(block | (39'(k % 4) << 6));
+    drain();
+    if (reads_of(channel, base) - previous != 2)
+      fail($sformatf("six requests to one block took %0d reads on channel %0d, expected 2", reads_of(channel, base) - previous, channel));
+  end
+
+  // Coalesce two lines 1 to 8 cycles apart in each of the 16 scoreboard entries
+  set_controllers(40, 40, 0, 100);
+  for (int channel = 0; channel < 4; channel++) begin
+    int extra = 0;
+    for (int round = 0; round < 16; round++) begin
+      block = u_score.find_block(CLASS_SEVEN, channel, round);
+      base = base_of(block);
+      previous = reads_of(channel, base);
+      send(block | (39'(round % 4) << 6));
+      send(block | (39'((round + 1) % 4) << 6), round % 8);
+      drain();
+      extra += reads_of(channel, base) - previous - 1;
+    end
+    $display("codes: channel %0d, 16 blocks of two lines, %0d reads beyond one a block", channel, extra);
+    if (extra != 0)
+      fail($sformatf("two lines of one block took more than one read in %0d blocks of channel %0d", extra, channel));
+  end
 
   // Sweep matching requests across the landing of the last sector
   set_controllers(40, 40, 0, 100);
@@ -170,24 +190,38 @@ task automatic test_codes();
     if (!race_offsets.exists(offset))
       fail($sformatf("no matching request accepted %0d cycles after a last sector landed", offset));
 
-  // Metadata read and data block with equal index in one partition
-  $display("codes: metadata line and data block with equal index");
+  // Metadata read and data block with equal index in every partition
   set_enables(4'hF, 0);
-  send(line_address(1, 2, 5, 0));
-  drain();
-  latency_min[1] = 100;
-  latency_max[1] = 100;
-  previous = reads_of(1, base_of(line_address(1, 2, 0, 0)));
-  send(line_address(1, 2, 0, 0));
-  send(line_address(0, EQUAL_LINE, 0, 0));
-  drain();
-  if (reads_of(1, base_of(line_address(1, 2, 0, 0))) - previous != 1 || reads_of(1, meta_sector(EQUAL_LINE)) != 1)
-    fail("data block and metadata line of equal index were not both read");
-  send(line_address(0, EQUAL_LINE + 1, 0, 1));
-  send(line_address(1, 2, 1, 1));
-  drain();
-  if (reads_of(1, meta_sector(EQUAL_LINE + 1)) != 1)
-    fail("metadata line 33 of channel 0 was not read exactly once");
+  for (int channel = 0; channel < 4; channel++) begin
+    int client = (channel + 3) % 4;
+    logic [27:0] data_base [2];
+    int data_reads [2];
+    int meta_reads [2];
+
+    $display("codes: metadata line and data block with equal index in partition %0d", channel);
+    send(line_address(channel, 2, 5, 0));
+    drain();
+    latency_min[channel] = 100;
+    latency_max[channel] = 100;
+    data_base[0] = base_of(line_address(channel, 2, 0, 0));
+    data_base[1] = base_of(line_address(channel, 2, 1, 0));
+    for (int k = 0; k < 2; k++) begin
+      data_reads[k] = reads_of(channel, data_base[k]);
+      meta_reads[k] = reads_of(channel, meta_sector(EQUAL_LINE + k));
+    end
+
+    send(line_address(channel, 2, 0, 0));
+    send(line_address(client, EQUAL_LINE, 0, 0));
+    drain();
+    send(line_address(client, EQUAL_LINE + 1, 0, 1));
+    send(line_address(channel, 2, 1, 1));
+    drain();
+    for (int k = 0; k < 2; k++)
+      if (reads_of(channel, data_base[k]) - data_reads[k] != 1 || reads_of(channel, meta_sector(EQUAL_LINE + k)) - meta_reads[k] != 1)
+        fail($sformatf("partition %0d: data block and metadata line %0d of equal index were not both read once", channel, EQUAL_LINE + k));
+    latency_min[channel] = 40;
+    latency_max[channel] = 40;
+  end
   set_enables(4'hF, 1);
 
   // Single-sector block with all codes 5, every line
@@ -609,6 +643,38 @@ task automatic test_fill();
   if (reads_of(1, meta_sector(PREFETCH_LINE)) != 1)
     fail("line 34 of channel 0 was not read exactly once");
   set_enables(4'hF, 1);
+
+  // Replay queue deeper than the miss registers, one register held by a prefetch
+  // The prefetch of line 18 of channel 0 waits in partition 1 and binds no
+  // request. Seven misses take the other registers and the rest queue
+  // unbound, so every request must be answered while partition 1 is stalled.
+  begin
+    int previous;
+
+    $display("fill: replay queue with bound and unbound entries behind a held prefetch");
+    drain();
+    core_reset(CORE_RESET_NS);
+    wait_sweep();
+    set_enables(4'hF, 0);
+    send(line_address(0, POOL_LINE, 1, 0));
+    drain();
+    previous = reads_of(1, meta_sector(POOL_LINE + 1));
+    stall[1] = 1;
+    set_enables(4'hF, 1);
+    send(line_address(0, POOL_LINE, 0, 0));
+    cycles(30);
+    if (!mc_req_valid[1])
+      fail("no prefetch of line 18 of channel 0 held in partition 1");
+    set_enables(4'hF, 0);
+    for (int k = 0; k < 20; k++)
+      send(line_address(2 + k % 2, (k / 2 < 6) ? k / 2 : POOL_LINE + k / 2 - 6, k % 16, k % 4));
+    drain(1500);
+    stall[1] = 0;
+    cycles(200);
+    if (reads_of(1, meta_sector(POOL_LINE + 1)) - previous != 1)
+      fail($sformatf("held prefetch of line %0d of channel 0 read %0d times", POOL_LINE + 1, reads_of(1, meta_sector(POOL_LINE + 1)) - previous));
+    set_enables(4'hF, 1);
+  end
 endtask
 
 // Empty the metadata cache
@@ -702,6 +768,41 @@ task automatic test_misses();
         fail($sformatf("line %0d of channel %0d read %0d times with a probe and a miss", POOL_LINE + 1, channel, reads_of(home, meta_sector(POOL_LINE + 1)) - previous));
     end
 
+  // Prefetch of an absent line, and none of a present one
+  // Line 18 first takes the last miss register and then leaves its key there,
+  // so a probe must not compare with a register that is free.
+  for (int channel = 3; channel >= 0; channel--) begin
+    int home = (channel + 1) % 4;
+    int lines [8] = '{0, 1, 2, 3, 4, 5, POOL_LINE + 3, POOL_LINE + 1};
+    int previous [2];
+
+    cold_cache();
+    set_enables(4'hF, 0);
+    foreach (lines[k])
+      send(line_address(channel, lines[k], k, 0));
+    drain();
+    set_enables(4'hF, 1);
+
+    cold_cache();
+    previous[0] = reads_of(home, meta_sector(POOL_LINE));
+    previous[1] = reads_of(home, meta_sector(POOL_LINE + 1));
+    send(line_address(channel, POOL_LINE, 4, 2));
+    drain();
+    cycles(60);
+    $display("misses: channel %0d, a miss to line %0d, reads of lines %0d and %0d: %0d and %0d", channel, POOL_LINE, POOL_LINE,
+             POOL_LINE + 1, reads_of(home, meta_sector(POOL_LINE)) - previous[0], reads_of(home, meta_sector(POOL_LINE + 1)) - previous[1]);
+    if (reads_of(home, meta_sector(POOL_LINE)) - previous[0] != 1 || reads_of(home, meta_sector(POOL_LINE + 1)) - previous[1] != 1)
+      fail($sformatf("a miss to line %0d of channel %0d did not read it and prefetch line %0d once each", POOL_LINE, channel, POOL_LINE + 1));
+
+    // Hit entry 0 and line 0, which queues the present next line
+    send(line_address(channel, POOL_LINE, 0, 0));
+    send(line_address(channel, POOL_LINE + 1, 6, 1));
+    drain();
+    cycles(60);
+    if (reads_of(home, meta_sector(POOL_LINE)) - previous[0] != 1 || reads_of(home, meta_sector(POOL_LINE + 1)) - previous[1] != 1)
+      fail($sformatf("a present line of channel %0d was read again after a hit on entry 0", channel));
+  end
+
   // Two lines filled into a full set, the second returned up to 8 cycles later
   set_enables(4'hF, 0);
   for (int offset = 0; offset <= 8; offset++) begin
@@ -791,6 +892,41 @@ task automatic test_misses();
   for (int offset = 0; offset <= hit_offset + 3; offset++)
     if (!tried.exists(offset))
       fail($sformatf("no lookup of line %0d accepted %0d cycles after its last sector", FIRST_LINE, offset));
+
+  // Victim order of the tree pseudo-LRU
+  // After fills of A, B, C and D and hits on A, C and B, the tree points at A,
+  // where an exact LRU would take D.
+  begin
+    int order [3] = '{0, 2, 1};
+    int kept [3] = '{3, 1, 2};
+    int previous [4];
+    int evicted;
+
+    $display("misses: victim order in a full set after hits");
+    cold_cache();
+    fill_conflict_set(other_lines);
+    foreach (order[k]) begin
+      send(line_address(CONFLICT_CHANNEL, other_lines[order[k]], 2, 0));
+      drain();
+    end
+    send(line_address(CONFLICT_CHANNEL, FIRST_LINE, 0, 0));
+    drain();
+    foreach (other_lines[k])
+      previous[k] = reads_of(HOME, meta_sector(other_lines[k]));
+    foreach (kept[k]) begin
+      send(line_address(CONFLICT_CHANNEL, other_lines[kept[k]], 3, 0));
+      drain();
+    end
+    send(line_address(CONFLICT_CHANNEL, other_lines[0], 3, 0));
+    drain();
+    evicted = -1;
+    foreach (other_lines[k])
+      if (reads_of(HOME, meta_sector(other_lines[k])) != previous[k])
+        evicted = (evicted == -1) ? k : 4;
+    $display("misses: line %0d evicted line %0d", FIRST_LINE, evicted < 0 || evicted > 3 ? -1 : other_lines[evicted]);
+    if (evicted != 0)
+      fail($sformatf("line %0d did not evict line %0d alone", FIRST_LINE, other_lines[0]));
+  end
 
   // Cold burst beyond the replay queue, metadata read held by its controller
   begin
