@@ -61,6 +61,7 @@ metadata lines  channels     blocks
                              invalid entry, four sectors from base 0xFFFFFFD
                              (wraps), incompressible data
 17 to 20        all          pool: entries 0 to 11 mixed, 12 to 15 seven sectors
+21 and 22       all          raw blocks in every entry, for the landing ring
 32 to 34        0            equal-index and prefetch cases
 64 + 32k        2            five lines of one cache set, entries 0 to 3 valid
 =============== ============ =========================================================
@@ -140,7 +141,9 @@ test=codes          every block of line 16 in every channel with random
                     ``rsp_ready``, coalescing in every partition and in each of its
                     16 scoreboard entries, matching requests swept across the
                     landing of a block's last sector, equal index in every
-                    partition, all codes 5 in one sector
+                    partition, all codes 5 in one sector, the landing ring
+                    filled under a host stall at two ring positions, a strobed
+                    block held behind a stalled host with a metadata read next
 test=registers      every register, unmapped addresses, an error burst, counters
                     against the responses, clear by write, ``cfg_rst_n`` in traffic
 test=chreset        each ``ch_rst_nN`` alone in traffic, a sector read pending at
@@ -245,6 +248,14 @@ Metadata reads wait in partition 1, which then stays in reset:   isolation
 channels 2 and 3 finish within 856 cycles
 A one-sector block with all codes 5 answers DECODE on every      codes
 line
+With the host stalled, every partition issues reads of raw       codes
+blocks until its 128-slot ring is full, takes the same number
+of reads when its ring pointers stand one slot further on, and
+takes at least 16
+A block that has been strobed and waits behind a stalled host,   codes
+with a metadata read as the next scoreboard entry, is answered
+to the host with its own tag, and the metadata read fills the
+cache
 Resets at minimum length together from a random state, and       corereset,
 swept over every cycle of a landing and of a completion          sweep
 ================================================================ ==============
@@ -338,6 +349,10 @@ request stream shows as one empty cycle. With the controllers at a spread of
 40 to 80 cycles and 5% data gaps, seed 1 loses one to four cycles in the
 window.
 
+The sign-off mutant check catches 26 of the 30 mutants drawn over all
+modules and 18 of the 20 drawn in the control logic. Every survivor is one
+of the changes listed under Behaviour that the ports cannot show.
+
 Limits of the testbench
 -----------------------
 
@@ -353,10 +368,12 @@ Limits of the testbench
 * A prefetch is checked only from a quiet cache, where the probe finds an
   idle bank. Under a stream a candidate may be dropped, which the
   specification allows, so the workload figure is the only evidence there.
-* The scoreboard's landing reservation is not checked at its limit. The
-  ring holds 128 sectors and a block at most 8, so the limit is reached
-  only with 16 blocks unfreed, and how many a stalled host leaves unfreed
-  depends on the decompressor's pipeline, which the ports do not show.
+* The landing reservation is checked at its limit only by comparison. How
+  many blocks a stalled host leaves unfreed depends on the decompressor's
+  pipeline, which the ports do not show, so the codes run fills the ring
+  twice with the pointers one slot apart and requires equal read counts
+  (20, 20, 19 and 19 in partitions 0 to 3 with the current RTL). A rule
+  that lost one slot at every pointer position would pass.
 * The decompressor's start strobe is not visible at the ports, so no run
   shows that a request met it in exactly its cycle. The codes run relies
   on the sweep covering every cycle from the landing of the last sector to
@@ -392,3 +409,11 @@ They are listed here so that you do not write a test for them.
 * Which free miss register a probe takes when stage 3 allocates in the same
   cycle. The choice shows only in the order of metadata reads, which the
   interface leaves free.
+* The step plan's valid bit while the current block has no active line and
+  no waiter left. The extra operation is a bubble with no read and no
+  window load, and it is dropped before the extractors.
+* The wrap bit of the header unit's entry pointer. The pointer is compared
+  with the scoreboard tail, and the two can differ by 16 only with 16
+  entries in use, while at most 14 can be. When the header
+  unit has caught up, a wrong wrap bit makes it wait for a sector 0 that
+  lands only after the entry is allocated, so it decodes the same block.

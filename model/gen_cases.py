@@ -56,6 +56,7 @@ EQUAL_LINES = (32, 33)
 PREFETCH_LINE = 34
 CONFLICT_LINES = (64, 96, 128, 160, 192)
 CONFLICT_CHANNEL = 2
+RAW_LINES = (21, 22)
 
 # Script operations
 OP_REQUEST = 0x01
@@ -273,6 +274,13 @@ def build(seed):
                 image.compressed(CONFLICT_CHANNEL, line, entry, CLASS_CONFLICT, image.words_for_sectors(pick.randint(1, 2)))
             else:
                 image.place(CONFLICT_CHANNEL, line, entry, CLASS_CONFLICT, 0, [], valid=False)
+
+    # Raw blocks that fill the landing ring
+    for channel in range(4):
+        for line in RAW_LINES:
+            for entry in range(16):
+                words = [pick.getrandbits(32) for _ in range(model.WORDS)]
+                image.place(channel, line, entry, CLASS_RAW, model.RAW_COUNT, model.encode_raw(words))
 
     image.write_meta_lines()
     return image

@@ -51,6 +51,8 @@ package dcmp_tb_pkg;
   localparam int EQUAL_LINE = 32;
   localparam int PREFETCH_LINE = 34;
   localparam int CONFLICT_CHANNEL = 2;
+  localparam int RAW_LINE = 21;
+  localparam int ABSENT_LINE = 512;
 
   // Script operations
   localparam logic [7:0] OP_REQUEST = 8'h01;

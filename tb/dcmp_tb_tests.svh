@@ -233,6 +233,87 @@ task automatic test_codes();
   end
   drain();
   check_counters();
+
+  landing_ring();
+  mixed_kinds();
+  check_counters();
+endtask
+
+// Fill the landing ring of every partition under a host stall
+task automatic ring_round(input string name, output int taken [4]);
+  localparam int BLOCKS = 32;
+  int previous [4];
+
+  for (int channel = 0; channel < 4; channel++)
+    previous[channel] = mc_accepted[channel];
+  u_host.hold_response = 1;
+  for (int block = 0; block < BLOCKS; block++)
+    for (int channel = 0; channel < 4; channel++)
+      send(line_address(channel, RAW_LINE + block / 16, block % 16, block % 4));
+  cycles(700);
+  for (int channel = 0; channel < 4; channel++)
+    taken[channel] = mc_accepted[channel] - previous[channel];
+  $display("codes: ring %s, reads taken during the stall: %0d %0d %0d %0d", name, taken[0], taken[1], taken[2], taken[3]);
+  u_host.hold_response = 0;
+  drain();
+endtask
+
+// Reads must not depend on where the ring pointers stand
+task automatic landing_ring();
+  int first [4];
+  int second [4];
+
+  set_controllers(40, 40, 0, 100);
+  set_enables(4'hF, 0);
+  u_host.ready_percent = 100;
+  for (int channel = 0; channel < 4; channel++) begin
+    send(line_address(channel, RAW_LINE, 0, 1));
+    send(line_address(channel, RAW_LINE + 1, 0, 1));
+  end
+  drain();
+
+  ring_round("at the first position", first);
+
+  // Move every ring pointer by one slot with a one-sector block
+  for (int channel = 0; channel < 4; channel++)
+    send(u_score.find_block(CLASS_CODE, channel, 0));
+  drain();
+
+  ring_round("one slot later", second);
+
+  for (int channel = 0; channel < 4; channel++) begin
+    if (first[channel] != second[channel])
+      fail($sformatf("partition %0d took %0d and %0d reads in two equal stalls one ring slot apart", channel, first[channel], second[channel]));
+    if (first[channel] < 16)
+      fail($sformatf("partition %0d took only %0d raw block reads while its host stalled", channel, first[channel]));
+  end
+  set_enables(4'hF, 1);
+endtask
+
+// A block held strobed behind a stalled host, with a metadata read next
+task automatic mixed_kinds();
+  set_controllers(40, 40, 0, 100);
+  set_enables(4'hF, 0);
+  u_host.ready_percent = 100;
+  for (int variant = 0; variant < 8; variant++) begin
+    $display("codes: strobed block behind a stalled host, variant %0d", variant);
+    u_host.hold_response = 1;
+    for (int channel = 0; channel < 4; channel++) begin
+      logic [38:0] first = u_score.find_block(CLASS_CODE, channel, 0);
+      logic [38:0] second = line_address(channel, POOL_LINE + variant % 4, 2 * (variant / 4), 0);
+      logic [38:0] third = line_address(channel, POOL_LINE + variant % 4, 2 * (variant / 4) + 1, 0);
+      for (int line = 0; line <= variant % 2; line++)
+        send(first | (39'(line) << 6));
+      for (int line = 0; line <= variant / 2 % 4; line++)
+        send(second | (39'(line) << 6));
+      send(third);
+      send(line_address((channel + 3) % 4, ABSENT_LINE + 4 * variant + channel % 2, 0, 0));
+    end
+    cycles(300);
+    u_host.hold_response = 0;
+    drain();
+  end
+  set_enables(4'hF, 1);
 endtask
 
 // Registers and error counters
