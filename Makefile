@@ -57,6 +57,45 @@ $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp
 	  $$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(3).log
 endef
 
+# Scripts that the back-end stages source
+BACKEND_TCL := flow/report.tcl
+
+# Platform views for streaming
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
+
+# GDS through KLayout with the platform's layer map: $(1) level, $(2) macro
+# LEFs, $(3) GDS of hardened blocks. The macros without layout stay empty
+# cells, which GDS_ALLOW_EMPTY accepts.
+define stream
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(3)
+	$$(PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(ASAP7)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) --lef-files $$(STREAM_LEFS) $(2)
+	GDS_ALLOW_EMPTY='fake.*' $$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$$(STREAM_GDS) $(3)" -rd seal_file= -rd layer_map= -rd out_file=$(BUILD)/$(1)/final.tmp.gds \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(1)/gds.log
+	mv $(BUILD)/$(1)/final.tmp.gds $$@
+endef
+
+# Views of a final level: $(1) level, $(2) its functional SDC
+define views
+$(BUILD)/$(1)/views.sdc: $(2)
+	grep -v set_driving_cell $$< > $$@
+
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views.sdc FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views.sdc flow/views.tcl flow/common.tcl
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lef \
+	  SDC_FILE=$(BUILD)/$(1)/views.sdc $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(BUILD)/$(1)/view_lef.log
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lib CORNER=$$* \
+	  SDC_FILE=$(BUILD)/$(1)/views.sdc $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(BUILD)/$(1)/view_$$*.log
+endef
+
 # Partition
 CHAN := $(BUILD)/dcmp_chan
 CHAN_SDC := constraints/dcmp_chan.func.sdc
@@ -78,29 +117,30 @@ check-chan: $(CHAN)/placed.odb
 	DESIGN=dcmp_chan CHECK_DB=$(CHAN)/placed.odb $(OPENROAD) -no_init -no_splash -exit \
 	  scripts/check_floorplan.tcl 2>&1 | tee $(CHAN)/check_floorplan.log
 
-# Partition views: an abstract and one timing view per corner, each corner in
-# a session of its own. The views' SDC drops set_driving_cell, which would
-# otherwise be counted into every arc.
-CHAN_VIEWS := $(CHAN)/dcmp_chan.lef $(CHAN)/dcmp_chan_ss.lib $(CHAN)/dcmp_chan_ff.lib
+# Partition back end: tree, global route, detailed route, an optional ECO on
+# the routed database (make final-chan CHAN_ROUTED=eco), fill and GDS
+CORNERS_ENV := CORNERS="ss ff"
+CHAN_ROUTED ?= routed
+$(eval $(call stage,dcmp_chan,cts,cts,$(CHAN)/placed.odb $(CHAN_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
+$(eval $(call stage,dcmp_chan,global_route,grt,$(CHAN)/cts.odb $(CHAN_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
+$(eval $(call stage,dcmp_chan,route,routed,$(CHAN)/grt.odb,,flow/backend/dcmp_chan.tcl))
+$(eval $(call stage,dcmp_chan,eco,eco,$(CHAN)/routed.odb $(CHAN_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
+$(eval $(call stage,dcmp_chan,finish,final,$(CHAN)/$(CHAN_ROUTED).odb $(CHAN_SDC),$(CORNERS_ENV) ROUTED_STAGE=$(CHAN_ROUTED),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
+$(eval $(call stream,dcmp_chan,,))
+
+.PHONY: cts-chan grt-chan route-chan eco-chan final-chan
+cts-chan: $(CHAN)/cts.odb
+grt-chan: $(CHAN)/grt.odb
+route-chan: $(CHAN)/routed.odb
+eco-chan: $(CHAN)/eco.odb
+final-chan: $(CHAN)/final.gds
+
+# Partition views of the final database: an abstract and one timing view per
+# corner, each corner in a session of its own. The views' SDC drops
+# set_driving_cell, which would otherwise be counted into every arc.
+CHAN_VIEWS := $(CHAN)/dcmp_chan.lef $(CHAN)/dcmp_chan_ss.lib $(CHAN)/dcmp_chan_tt.lib $(CHAN)/dcmp_chan_ff.lib
+$(eval $(call views,dcmp_chan,$(CHAN_SDC)))
 views-chan: $(CHAN_VIEWS)
-
-$(CHAN)/views.sdc: $(CHAN_SDC)
-	grep -v set_driving_cell $< > $@
-
-$(CHAN)/views.stamp: $(CHAN)/placed.odb $(CHAN)/views.sdc FORCE
-	@$(STAMP) $@ $(CHAN)/placed.odb $(CHAN)/views.sdc flow/abstract.tcl
-
-$(CHAN)/dcmp_chan.lef: $(CHAN)/views.stamp
-	DESIGN=dcmp_chan BUILD_DIR=$(CHAN) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) VIEW=lef \
-	  SDC_FILE=$(CHAN)/views.sdc $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl 2>&1 | tee $(CHAN)/view_lef.log
-
-$(CHAN)/view_tree.odb: $(CHAN)/views.stamp
-	DESIGN=dcmp_chan BUILD_DIR=$(CHAN) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) VIEW=tree \
-	  SDC_FILE=$(CHAN)/views.sdc $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl 2>&1 | tee $(CHAN)/view_tree.log
-
-$(CHAN)/dcmp_chan_%.lib: $(CHAN)/view_tree.odb
-	DESIGN=dcmp_chan BUILD_DIR=$(CHAN) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) VIEW=lib CORNER=$* \
-	  SDC_FILE=$(CHAN)/views.sdc $(OPENROAD) -no_init -no_splash -exit flow/abstract.tcl 2>&1 | tee $(CHAN)/view_$*.log
 
 # Top
 TOP := $(BUILD)/dcmp_top
@@ -123,6 +163,62 @@ check-top: $(TOP)/placed.odb
 	DESIGN=dcmp_top CHECK_DB=$(TOP)/placed.odb $(OPENROAD) -no_init -no_splash -exit \
 	  scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
 
+# Top back end, on the routed partition's views
+TOP_ROUTED ?= routed
+TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
+$(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,global_route,grt,$(TOP)/cts.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,route,routed,$(TOP)/grt.odb,,flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,eco,eco,$(TOP)/routed.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,finish,final,$(TOP)/$(TOP_ROUTED).odb $(TOP_SDC),$(CORNERS_ENV) ROUTED_STAGE=$(TOP_ROUTED),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stream,dcmp_top,$(TOP_BLOCK_LEFS),$(CHAN)/final.gds))
+TOP_VIEWS := $(TOP)/dcmp_top.lef $(TOP)/dcmp_top_ss.lib $(TOP)/dcmp_top_tt.lib $(TOP)/dcmp_top_ff.lib
+$(eval $(call views,dcmp_top,$(TOP_SDC)))
+
+.PHONY: cts-top grt-top route-top eco-top final-top views-top
+cts-top: $(TOP)/cts.odb
+grt-top: $(TOP)/grt.odb
+route-top: $(TOP)/routed.odb
+eco-top: $(TOP)/eco.odb
+final-top: $(TOP)/final.gds
+views-top: $(TOP_VIEWS)
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+SKEW_SCHEDULE ?= $(BUILD)/own/dcmp_top.skew_schedule.csv
+.PHONY: views
+views: $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
+	mkdir -p $(HANDOFF)
+	for level in dcmp_chan dcmp_top; do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_ss.lib $(BUILD)/$$level/$${level}_tt.lib \
+	    $(BUILD)/$$level/$${level}_ff.lib $(HANDOFF)/; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+	  for corner in ss tt ff; do cp $(BUILD)/$$level/final.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done
+	if [ -f $(SKEW_SCHEDULE) ]; then cp $(SKEW_SCHEDULE) $(HANDOFF)/; fi
+	ls -l $(HANDOFF)
+
+# Sign-off of both levels, partition first, then the project's own checks.
+# With a build folder other than build/, each configuration is read from a
+# copy whose build paths point there.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+.PHONY: signoff
+signoff: $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP)/final.gds
+	mkdir -p $(BUILD)/signoff_config
+	for level in dcmp_chan dcmp_top; do \
+	  sed 's|"build/|"$(BUILD)/|g' signoff/$$level.toml > $(BUILD)/signoff_config/$$level.toml; \
+	done
+	status=0; \
+	for level in dcmp_chan dcmp_top; do \
+	  echo "signoff: $$level into $(SIGNOFF_OUT)/$$level"; \
+	  signoff run $(if $(filter build,$(BUILD)),signoff,$(BUILD)/signoff_config)/$$level.toml \
+	    --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) -f Makefile -f scripts/checks.mk own-checks BUILD=$(BUILD) || status=1; \
+	exit $$status
+
 # CI: the partition through global placement, with its checks
 .PHONY: ci-flow
 ci-flow: $(CHAN)/place_global.odb
@@ -139,3 +235,6 @@ model:
 .PHONY: clean
 clean:
 	rm -rf $(CHAN) $(TOP)
+
+# Own sign-off scripts
+include scripts/checks.mk

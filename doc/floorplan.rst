@@ -24,7 +24,7 @@ target                result
 ``scan-chan``         scan flops in place of the logic flops (``scan.odb``)
 ``place-chan``        global placement, scan chains, repair, timing (``place_global.odb``,
                       ``placed.odb``, ``place_timing.rpt``)
-``views-chan``        abstract LEF and SS and FF timing views of the placed partition
+``views-chan``        abstract LEF and SS, TT and FF timing views of the final partition
 ``synth-top`` and on  the same stages for the top, ending in ``place-top``
 ``ci-flow``           the partition through global placement, then its checks
 ``check-chan``,       the floorplan and scan check on a placed level
@@ -237,15 +237,12 @@ dcmp_top  ``scan_in[4c+3:4c]``                      partition c  through its own
 Partition views
 ---------------
 
-``views-chan`` writes the abstract LEF of the placed partition and one
-Liberty view for each of the SS and FF corners, each in a session of its
-own. The views are written from the partition's functional SDC without its
-``set_driving_cell``, which would otherwise be counted into every arc. The
-model writer propagates clocks, and through the unbuffered clock nets of a
-placed database it gives an insertion delay of 400 to 600 ps. The timing
-views are therefore written from a copy with a provisional clock tree
-(``view_tree.odb``), and the top's timing across the partition boundary is an
-estimate until the partition has its own tree.
+``views-chan`` writes the abstract LEF of the final, routed partition and
+one Liberty view for each of the SS, TT and FF corners, each in a session of
+its own, on the extracted parasitics. The views are written from the
+partition's functional SDC without its ``set_driving_cell``, which would
+otherwise be counted into every arc. The top is therefore placed only after
+the partition has been routed, as the Kyllini-DCMP back end guide describes.
 
 Checks
 ------

@@ -20,20 +20,28 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
-# Read timing views of one corner
-set corner_tag [dict get {ss SS tt TT ff FF} $corner]
+# Read timing views of one corner, or of each corner that CORNERS lists
+set corners $corner
+if { [info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1 } {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+}
 suppress_message STA 1212
-foreach vt $vt_list {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib.gz] 0]
+foreach lib_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  set corner_tag [dict get {ss SS tt TT ff FF} $lib_corner]
+  foreach vt $vt_list {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$corner_option [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib.gz] 0]
+    }
+    read_liberty {*}$corner_option [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_*.lib] 0]
   }
-  read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_*.lib] 0]
-}
-foreach master $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$master.lib
-}
-foreach block $block_masters {
-  read_liberty $build_dir/../$block/${block}_$corner.lib
+  foreach master $macro_masters {
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$master.lib
+  }
+  foreach block $block_masters {
+    read_liberty {*}$corner_option $build_dir/../$block/${block}_$lib_corner.lib
+  }
 }
 
 # Keep repair off the cells that the platform bars
@@ -51,33 +59,17 @@ proc read_stage { name } {
 # Read constraints, failing on any object that matches nothing
 proc read_constraints { sdc } {
   tee -variable messages [list read_sdc $sdc]
-  set unmatched [regexp -all -line -inline {^.*(not found|no matching|matched nothing).*$} $messages]
+  set unmatched [regexp -all -line -inline {^.*(?:not found|no valid objects|no matching).*$} $messages]
   if { [llength $unmatched] > 0 } {
     error "constraints in $sdc match nothing:\n[join $unmatched \n]"
   }
 }
 
-# Set wire parasitics; clock wires use M5 and above
+# Set wire parasitics, with clock wires on M5
 proc set_parasitics { } {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
-}
-
-# Sum the area of standard cells and of macros
-proc instance_areas { } {
-  set cells 0.0
-  set macros 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if { [$master isBlock] } {
-      set macros [expr {$macros + $area}]
-    } else {
-      set cells [expr {$cells + $area}]
-    }
-  }
-  return [list $cells $macros]
 }
 
 source flow/procs.tcl

@@ -22,7 +22,19 @@ top-1    dcmp_top  28,995 cells, chan-3      placed    -826.7     -522,175   -97
 top-2    dcmp_top  28,995 cells, chan-4      placed    -280.2     -524.3     -453.2     n/a     n/a    62,447       ``top_partition_views.rst``
 top-3    dcmp_top  35,116 cells, chan-5      placed    -152.3     -317.9     -451.6     n/a     n/a    62,796       ``top_scan_ports.rst``
 top-4    dcmp_top  34,921 cells, chan-6      placed    -140.0     -323.0     -444.3     n/a     n/a    63,749       ``top_scan_ports.rst``
+chan-7   dcmp_chan chan-6                    GDS       -39.6      -166.1     -446.7     0       0      6,340        ``chan_route.rst``
+top-5    dcmp_top  top-4, chan-6 views       tree      -266.5     -65,159    -415.6     n/a     n/a    63,989       ``top_clock_tree.rst``
+top-6    dcmp_top  top-4, chan-7 views       tree      -464.2     -141,550   -436.8     n/a     n/a    64,727       ``top_clock_tree.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
+
+Rows chan-7, top-5 and top-6 come from the back end and are read
+differently. Run chan-7's timing is sign-off's on extracted wires with
+propagated clocks (WNS and TNS of setup in mode func at SS, hold as the worst
+of every mode and corner, output hold at FF), its overflow is global
+routing's and its DRC count is sign-off's judged markers. Runs top-5 and
+top-6 give the top's figures after the tree on placement estimates, top-5
+before repair and on provisional views of the placed partition, top-6 after
+repair and on the views of chan-7.
 
 The RTL changed between most partition runs, as its units were still
 landing. Runs chan-5, chan-6, top-3 and top-4 include ``repair_timing`` after
@@ -36,5 +48,9 @@ grey, macros blue, partitions light blue):
 
 .. image:: dcmp_top_placed.png
 
-The pictures are drawn by ``scripts/layout_image.py`` from the placed
-databases.
+The routed partition of run chan-7, with fill:
+
+.. image:: dcmp_chan_route.png
+
+The pictures are drawn by ``scripts/layout_image.py`` from the placed and
+final databases.

@@ -1,0 +1,137 @@
+Kyllini-DCMP back end
+=====================
+
+Each level continues from its placed database (``placed.odb``) through the
+clock tree, global route, detailed route, fill and GDS, and ends in the views
+that the next level and the hand-off need. The stages are Tcl scripts in
+``flow/`` that share the loading code of the earlier stages, and the settings
+of each level are in ``flow/backend/dcmp_chan.tcl`` and
+``flow/backend/dcmp_top.tcl``. The top is built on the views of the routed
+partition, so you finish the partition first.
+
+Running the back end
+--------------------
+
+=================== ==============================================================
+target              result
+=================== ==============================================================
+``cts-chan``        clock tree, root padding, setup and hold repair (``cts.odb``)
+``grt-chan``        global route with repair on routed wires (``grt.odb``)
+``route-chan``      detailed route and antenna check (``routed.odb``)
+``eco-chan``        repair on extracted wires with an incremental route
+                    (``eco.odb``), used by ``final-chan CHAN_ROUTED=eco``
+``final-chan``      fill, ``final.odb``, DEF, netlist, SPEF and ``final.gds``
+``views-chan``      abstract LEF and Liberty at SS, TT and FF of the final partition
+``cts-top`` and on  the same stages for the top, ending in ``final-top``
+``views``           both levels' hand-off files in ``build/handoff``
+``signoff``         ``signoff run`` on both levels, then ``own-checks``
+=================== ==============================================================
+
+Every stage is redone when the content of one of its inputs changes, as in
+the earlier stages. The tree and the repair stages load the SS and FF
+libraries together (``CORNERS="ss ff"``), while each timing view is written
+in a session that holds its own corner alone, because with several corners
+loaded every view gets the slow corner's clock-to-output.
+
+You can build into another folder with ``BUILD=build/NAME``. The ``signoff``
+target then reads copies of ``signoff/*.toml`` whose build paths point into
+that folder, and writes its runs to ``BUILD/signoff`` unless you give
+``SIGNOFF_OUT``.
+
+Clock tree
+----------
+
+The tree follows the Clock plan of the specification. Before the tree is
+built, the SRAM clock pins (``wclk`` and ``rclk`` of the landing macros,
+``clk`` of the metadata macros) are disconnected, because the tree builder
+would otherwise put them on a macro tree of their own that is clocked about
+150 ps before the registers. After the tree, each pin is connected to the
+nearest leaf net of its own clock's register tree.
+
+The mean register arrival is then brought to its target at the slow corner
+by buffers in series at the root (``clkpad_*`` cells). Each buffer is put
+between the root net and the previous one, and padding stops at the buffer
+count that leaves the mean closest to the target. The targets are in the
+level's settings:
+
+========= ========= ==================================== ==============
+level     clock     measured at                          target at SS
+========= ========= ==================================== ==============
+dcmp_chan core_clk  partition registers                  390 ps
+dcmp_top  core_clk  top registers                        540 ps
+dcmp_top  cfg_clk   CSR registers                        540 ps
+dcmp_top  core_clk  each partition's ``core_clk`` pin    150 ps
+========= ========= ==================================== ==============
+
+At the top, the partitions' ``core_clk`` pins are taken off the net before
+the tree as well. Afterwards they are fed from the root through a branch of
+their own (``clkblock_*`` cells): a trunk buffer between the partitions, one
+buffer for each neighbouring pair of pins, and a repeater every 100 um from
+the root to the trunk. A metadata macro clock pin farther than 20 um from its
+leaf driver gets a buffer of its own beside it. ch_clk is not padded, since
+only its 390 ps cap applies.
+
+Clock nets are routed on M5 and M6 in the partition and on M5 to M7 at the
+top, and are estimated with the M5 resistance before routing. The tree uses
+LVT buffers (BUFx12, BUFx8 and BUFx4).
+
+After the tree, the SDC is read again with ``clock_tree_built`` set, so that
+the port delays count from the measured mean. The scan enable is then freed
+from its case analysis, because ``repair_design`` leaves a net under case
+analysis unbuffered and ``scan_en`` reaches every scan flop. Setup is then repaired with a
+margin of 5 ps and hold with a margin of 12 ps in the partition and 8 ps at
+the top. The partition keeps the larger hold margin because hold inside a
+block reads 4 to 6 ps worse in flat timing than alone. When hold repair runs
+out of buffers (RSZ-0060), the stage prints the message and still writes its
+database, so that the misses can be read.
+
+Output ports and hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow leaves output ports out of hold repair with
+``set_false_path -hold -to [all_outputs]``, which stands only in the flow
+sessions and never in the SDC. The SDC places the outside capture registers
+at one time after the clock edge at every corner (465 ps for the partition's
+core_clk outputs), while the partition's own tree runs at about 210 ps at
+FF. Every output would then need about 250 ps of hold delay at FF, and a
+first run stopped with RSZ-0060 after 7,369 hold buffers. Sign-off still
+checks output hold at both corners.
+
+Routing
+-------
+
+Global routing uses a layer adjustment of 0.25 on every signal layer (M2 to
+M6 in the partition, M2 to M7 at the top) and fails on overflow. Repair
+after global routing works on the routed wires and reroutes only the nets
+that it changed. Judge a run at this stage: detailed routing is worth
+starting only without overflow and with setup within a few tens of ps.
+
+Detailed routing runs up to 64 iterations. ASAP7 has no antenna rules, so
+the antenna repair loop normally does nothing. Each antenna check still
+takes minutes on a partition, and a check with a report file runs on one
+thread (18 minutes in run chan-7), so the stage asks for the count alone.
+
+Fill and GDS
+------------
+
+Fill uses the ``FILLER`` and ``FILLERxp5`` cells of every threshold voltage
+in the level, because each implant needs fillers of its own. Decap cells
+placed after routing can break spacing to the wires, so none are placed.
+The final database and the DEF are written before extraction, which drops
+the router's patches.
+
+The GDS is streamed by KLayout with ORFS's ``def2stream.py`` and a run-time
+copy of the platform's ``asap7.lyt`` in the level's build folder, since the
+LEF paths of a ``.lyt`` count from the DEF's folder. The fakeram and
+fakeregfile macros have no layout and stay empty cells
+(``GDS_ALLOW_EMPTY='fake.*'``). At the top, the partition's ``final.gds`` is
+merged in.
+
+Hand-off
+--------
+
+``make views`` copies, for each level, the GDS, the abstract LEF, the
+Liberty views at SS, TT and FF, the netlist (``final.v``), the SPEF for each
+corner and the functional and shift SDC into ``build/handoff``, together
+with the skew schedule when ``own-clock`` has written it. ASAP7 has one set
+of extraction rules, so the three SPEF files have the same content.

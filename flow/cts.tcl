@@ -1,0 +1,358 @@
+# Clock tree and repair
+
+source flow/common.tcl
+source flow/backend/$design.tcl
+source flow/report.tcl
+read_stage placed
+read_constraints $::env(SDC_FILE)
+set_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set block [ord::get_db_block]
+
+# Return the clock pins of every instance of the given masters
+proc clock_pins { masters pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [lsearch -exact $masters [[$inst getMaster] getName]] < 0 } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [string match -nocase $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Take the SRAM and partition clock pins off the net before the tree. The
+# tree builder would put them on a macro tree of their own, clocked about
+# 150 ps ahead of the registers that they exchange data with.
+set detached {}
+foreach iterm [clock_pins $macro_masters *clk] {
+  lappend detached [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+set block_pins {}
+foreach target $block_clock_targets {
+  lassign $target pin_name clock target_ps
+  foreach iterm [clock_pins $block_masters $pin_name] {
+    lappend block_pins [list $iterm [[$iterm getNet] getName] $clock $target_ps]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $detached] macro and [llength $block_pins] partition clock pins detached"
+
+# Build the tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Return the nets of the tree below a net that drive register clock pins
+proc leaf_nets { net } {
+  set leaves {}
+  set queue [list $net]
+  set seen {}
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [lsearch -exact $seen $net] >= 0 } {
+      continue
+    }
+    lappend seen $net
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif { [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] } {
+        incr registers
+      }
+    }
+    if { $registers > 0 } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Return the driver of a net
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Return a point in the core next to a port or pin
+proc core_point_near { x y } {
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {int(min(max($x, [$core xMin]), [$core xMax]))}]
+  set y [expr {int(min(max($y, [$core yMin]), [$core yMax]))}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Hang each SRAM clock pin on the nearest leaf of its own clock's register tree
+foreach entry $detached {
+  lassign $entry iterm net_name
+  set net [$block findNet $net_name]
+  set leaves [leaf_nets $net]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best $net
+  set best_distance 1e12
+  foreach leaf $leaves {
+    set driver [net_driver $leaf]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if { $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  set distance [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
+  puts [format "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], %.1f um from its driver" $distance]
+
+  # Give a far pin a buffer of its own beside it, so that the long wire
+  # carries one small load. The buffer is made in odb, because
+  # insert_buffer crashes on a pin that was connected in this session.
+  if { [info exists macro_buffer_distance] && $distance > $macro_buffer_distance } {
+    set name clkmacro_[llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf
+    [$buffer findITerm Y] connect $leaf
+    [$buffer findITerm A] connect $best
+    lassign [core_point_near $pin_x $pin_y] x y
+    $buffer setLocation [expr {int($x * [$block getDbUnitsPerMicron])}] [expr {int($y * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# Return the slow corner's mean register arrival of a clock, in ps
+proc register_mean { clock } {
+  estimate_parasitics -placement
+  return [mean_clock_arrival $clock ss]
+}
+
+# Return the slow corner's mean arrival at a list of clock pins, in ps
+proc pin_mean { clock iterms } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times {}
+  foreach iterm $iterms {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend times [sta::time_sta_ui [dict get $found $clock ss]]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Return the input pins of a net's loads
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Return the net to pad for a clock port: the port's net, or the output of
+# the single gate that the port drives, such as the root clock mux
+proc root_net { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while { 1 } {
+    set loads [net_loads $net]
+    if { [llength $loads] != 1 || [string match clk* [[[lindex $loads 0] getInst] getName]] } {
+      return $net
+    }
+    set output NULL
+    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set output [$iterm getNet]
+      }
+    }
+    if { $output == "NULL" } {
+      return $net
+    }
+    set net $output
+  }
+}
+
+# Put buffers in series ahead of some loads of a net until the measured mean
+# reaches its target. Each new buffer goes between the net and the previous
+# one, so the chain grows back toward the net's driver.
+proc pad_chain { net loads prefix target_ps measure } {
+  global clock_pad_cell
+  set driver [net_driver $net]
+  if { $driver == "NULL" } {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set location [core_point_near [$box xCenter] [$box yCenter]]
+  } else {
+    lassign [$driver getAvgXY] found x y
+    set location [core_point_near $x $y]
+  }
+  set mean [{*}$measure]
+  set step 0.0
+  set count 0
+  puts [format "cts: $prefix mean %.1f ps before padding, target %.0f" $mean $target_ps]
+  while { $mean + $step / 2 < $target_ps } {
+    set pins {}
+    foreach iterm $loads {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set name ${prefix}_$count
+    insert_buffer -buffer_cell $clock_pad_cell -net [$net getName] -load_pins $pins \
+      -location $location -buffer_name $name
+    set buffer [[net_driver [[lindex $loads 0] getNet]] getInst]
+    set loads [list [$buffer findITerm A]]
+    incr count
+    set previous $mean
+    set mean [{*}$measure]
+    set step [expr {$mean - $previous}]
+    if { $step <= 0 || $count > 40 } {
+      error "cts: padding $prefix does not converge ($count buffers, last step $step ps)"
+    }
+  }
+  puts [format "cts: $prefix mean %.1f ps after %d pad buffers" $mean $count]
+  return [lindex $loads 0]
+}
+
+# Feed the partitions' clock pins from the root through a branch of their
+# own, and pad that branch to its target
+set branch_heads {}
+foreach entry $block_pins {
+  lassign $entry iterm net_name clock target_ps
+  $iterm connect [$block findNet $net_name]
+}
+foreach target $block_clock_targets {
+  lassign $target pin_name clock target_ps
+  set iterms {}
+  foreach entry $block_pins {
+    if { [lindex $entry 2] == $clock } {
+      lappend iterms [lindex $entry 0]
+    }
+  }
+  set root [[lindex $iterms 0] getNet]
+
+  # Sort the pins from west to east
+  set ordered {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend ordered [list $x $y $iterm]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set xs [lmap item $ordered {lindex $item 0}]
+  set ys [lmap item $ordered {lindex $item 1}]
+  set pins [lmap item $ordered {set iterm [lindex $item 2]; string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+
+  # Drive the pins from a trunk buffer between them, then each neighbouring
+  # pair from a buffer midway between the two. A buffer beside each pin was
+  # 16 ps slower, because a BUFx12 stage costs more than the wire it saves.
+  set trunk_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set trunk_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  insert_buffer -buffer_cell $clock_root_buffer -net [$root getName] -load_pins $pins \
+    -location [core_point_near $trunk_x $trunk_y] -buffer_name clkblock_${clock}_trunk
+  set trunk [[net_driver [[lindex $iterms 0] getNet]] getInst]
+  set trunk_net [[$trunk findITerm Y] getNet]
+  for {set index 0} {$index < [llength $pins]} {incr index 2} {
+    set pair [lrange $pins $index [expr {$index + 1}]]
+    set pair_xs [lrange $xs $index [expr {$index + 1}]]
+    set pair_x [expr {[tcl::mathop::+ {*}$pair_xs] / [llength $pair_xs]}]
+    insert_buffer -buffer_cell $clock_root_buffer -net [$trunk_net getName] -load_pins $pair \
+      -location [core_point_near $pair_x $trunk_y] -buffer_name clkblock_${clock}_$index
+  }
+
+  # Repeat a long wire from the root to the trunk every 100 um
+  set driver [net_driver $root]
+  if { $driver == "NULL" } {
+    set box [[lindex [$root getBTerms] 0] getBBox]
+    set root_x [$box xCenter]
+    set root_y [$box yCenter]
+  } else {
+    lassign [$driver getAvgXY] found root_x root_y
+  }
+  lassign [[$trunk findITerm A] getAvgXY] found head_x head_y
+  set length [expr {double(abs($head_x - $root_x) + abs($head_y - $root_y)) / [$block getDbUnitsPerMicron]}]
+  set repeaters [expr {int($length / 100)}]
+  set head [$trunk findITerm A]
+  for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set x [expr {$root_x + $fraction * ($head_x - $root_x)}]
+    set y [expr {$root_y + $fraction * ($head_y - $root_y)}]
+    insert_buffer -buffer_cell $clock_root_buffer -net [$root getName] \
+      -load_pins [list [[$head getInst] getName]/[[$head getMTerm] getName]] \
+      -location [core_point_near $x $y] -buffer_name clkblock_${clock}_repeater_$index
+    set head [[[net_driver [$head getNet]] getInst] findITerm A]
+  }
+  puts [format "cts: %d repeaters over %.0f um from the root to the partition trunk" $repeaters $length]
+
+  set head [pad_chain $root [list $head] \
+    clkblock_pad_$clock $target_ps [list pin_mean $clock $iterms]]
+  lappend branch_heads $head
+}
+
+# Pad each register tree at its root to the planned mean
+foreach target $clock_root_targets {
+  lassign $target port clock target_ps
+  set net [root_net $port]
+  set loads {}
+  foreach iterm [net_loads $net] {
+    if { [lsearch -exact $branch_heads $iterm] < 0 } {
+      lappend loads $iterm
+    }
+  }
+  pad_chain $net $loads clkpad_$clock $target_ps [list register_mean $clock]
+}
+
+# Legalize the tree
+detailed_placement
+check_placement
+
+# Read the constraints again now that the tree is built, so that the port
+# delays count from the measured mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage cts_tree
+
+# Leave the output ports out of hold repair in the flow. The SDC clocks the
+# outside capture registers at their SS time at every corner, so at FF the
+# outputs would ask for about 250 ps of hold delay, several thousand buffers.
+set_false_path -hold -to [all_outputs]
+
+# Repair setup and hold at both corners. The scan enable is freed first,
+# since repair_design leaves a net under case analysis unbuffered, and
+# scan_en reaches every scan flop.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -verbose
+# Keep going when hold repair runs out of buffers (RSZ-0060), so that the
+# stage still writes a database whose misses can be read
+if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
+  puts "cts: hold repair stopped: $message"
+}
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+write_db $build_dir/cts.odb

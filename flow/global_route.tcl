@@ -1,0 +1,42 @@
+# Global route and repair
+
+source flow/common.tcl
+source flow/backend/$design.tcl
+source flow/report.tcl
+read_stage cts
+set_parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# Leave the output ports out of hold repair in the flow. The SDC clocks the
+# outside capture registers at their SS time at every corner, so at FF the
+# outputs would ask for about 250 ps of hold delay, several thousand buffers.
+set_false_path -hold -to [all_outputs]
+
+# Route globally, failing on overflow
+pin_access
+global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_unrepaired
+
+# Repair on the routed wires, then reroute the moved cells
+repair_design
+repair_timing -setup -setup_margin $setup_margin -verbose
+# Keep going when hold repair runs out of buffers (RSZ-0060), so that the
+# stage still writes a database whose misses can be read
+if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
+  puts "grt: hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage grt
+write_db $build_dir/grt.odb
