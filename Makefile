@@ -28,7 +28,7 @@ FORCE:
 # Synthesis through ORFS: $(1) level, $(2) hard macros among its modules
 define synthesis
 $(BUILD)/$(1)/synth.stamp: FORCE
-	@$$(STAMP) $$@ $$(call rtl_files,$(1)) flow/$(1)/config.mk constraints/$(1).func.sdc scripts/drop_block_parameters.py
+	@$$(STAMP) $$@ $$(call rtl_files,$(1)) flow/$(1)/config.mk flow/synth_arrays.tcl constraints/$(1).func.sdc constraints/outside_clock.tcl scripts/drop_block_parameters.py
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	rm -rf $(BUILD)/$(1)/orfs
@@ -49,7 +49,7 @@ endef
 # $(4) inputs, $(5) extra environment, $(6) scripts that the stage sources
 define stage
 $(BUILD)/$(1)/$(3).stamp: $(4) FORCE
-	@$$(STAMP) $$@ $(4) flow/$(2).tcl flow/common.tcl flow/procs.tcl $(6) $$(wildcard flow/$(1)/*.tcl)
+	@$$(STAMP) $$@ $(4) flow/$(2).tcl flow/common.tcl flow/procs.tcl constraints/outside_clock.tcl $(6) $$(wildcard flow/$(1)/*.tcl)
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) \
@@ -85,7 +85,7 @@ $(BUILD)/$(1)/views.sdc: $(2)
 	grep -v set_driving_cell $$< > $$@
 
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views.sdc FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views.sdc flow/views.tcl flow/common.tcl
+	@$$(STAMP) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views.sdc constraints/outside_clock.tcl flow/views.tcl flow/common.tcl
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lef \
@@ -196,6 +196,7 @@ views: $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
 	  for corner in ss tt ff; do cp $(BUILD)/$$level/final.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	  mkdir -p $(HANDOFF)/constraints; cp constraints/outside_clock.tcl $(HANDOFF)/constraints/; \
 	done
 	if [ -f $(SKEW_SCHEDULE) ]; then cp $(SKEW_SCHEDULE) $(HANDOFF)/; fi
 	ls -l $(HANDOFF)

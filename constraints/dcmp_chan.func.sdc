@@ -2,20 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-# Return the outside clock's lead over the mean register arrival, in ps.
-# Before the tree the planned mean stands in for the measured one. With
-# several corners loaded, setup takes the latest mean and hold the earliest.
-proc outside_offset {clock outside planned side} {
-  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    return [expr {$outside - $planned}]
-  }
-  set means {}
-  foreach scene [sta::scenes] {
-    lappend means [mean_clock_arrival $clock $scene]
-  }
-  set mean [expr {$side eq "max" ? [tcl::mathfunc::max {*}$means] : [tcl::mathfunc::min {*}$means]}]
-  return [expr {$outside - $mean}]
-}
+source constraints/outside_clock.tcl
 
 # Define the clocks
 create_clock -name core_clk -period 1111 [get_ports core_clk]
@@ -43,52 +30,53 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Place the outside registers
-# Seen from the partition's pins, the top's registers are clocked at 405 ps
-# and the controllers at 465 ps after the core_clk edge (540 ps and 600 ps
-# less the shortest top route of 135 ps). The controllers are at 600 ps after
-# the ch_clk edge, since the top's ch_clk route may be as short as 0 ps.
+# Seen from the partition's pins, the top's registers are clocked at 285 ps
+# and the controllers at 345 ps after the core_clk edge at SS (540 ps and
+# 600 ps less the shortest top route of 255 ps). The controllers are at
+# 600 ps after the ch_clk edge, since the top's ch_clk route may be as short
+# as 0 ps.
 set core [at_mean_arrival core_clk]
 set ch [at_mean_arrival ch_clk]
-set top_late [outside_offset core_clk 405 390 max]
-set top_early [outside_offset core_clk 405 390 min]
-set core_late [outside_offset core_clk 465 390 max]
-set core_early [outside_offset core_clk 465 390 min]
-set ch_late [outside_offset ch_clk 600 390 max]
-set ch_early [outside_offset ch_clk 600 390 min]
+set top_setup [outside_offset core_clk 285 270 setup]
+set top_hold [outside_offset core_clk 285 270 hold]
+set controller_setup [outside_offset core_clk 345 270 setup]
+set controller_hold [outside_offset core_clk 345 270 hold]
+set ch_setup [outside_offset ch_clk 600 240 setup]
+set ch_hold [outside_offset ch_clk 600 240 hold]
 
 # Commands and control from the top
 set command_in [get_ports {cmd_valid cmd_kind cmd_block* cmd_base* cmd_count* cmd_line* cmd_tag* ctl_enable line_ready}]
-set_input_delay {*}$core -max [expr {600 + $top_late}] $command_in
+set_input_delay {*}$core -max [expr {600 + $top_setup}] $command_in
 set_input_delay {*}$core -min 0 $command_in
 
 # Lines and status to the top
 set line_out [get_ports {cmd_ready line_valid line_data* line_tag* line_kind line_status* sts_ch_reset}]
 set_output_delay {*}$core -max 600 $line_out
-set_output_delay {*}$core -min [expr {-$top_early}] $line_out
+set_output_delay {*}$core -min [expr {-$top_hold}] $line_out
 
 # Controller request
-set_input_delay {*}$core -max [expr {540 + $core_late}] [get_ports mc_req_ready]
+set_input_delay {*}$core -max [expr {540 + $controller_setup}] [get_ports mc_req_ready]
 set_input_delay {*}$core -min 0 [get_ports mc_req_ready]
 set request_out [get_ports {mc_req_valid mc_req_addr* mc_req_len*}]
 set_output_delay {*}$core -max 540 $request_out
-set_output_delay {*}$core -min [expr {-$core_early}] $request_out
+set_output_delay {*}$core -min [expr {-$controller_hold}] $request_out
 
 # Controller read data
 set read_in [get_ports {mc_rd_valid mc_rd_data*}]
-set_input_delay {*}$ch -max [expr {600 + $ch_late}] $read_in
+set_input_delay {*}$ch -max [expr {600 + $ch_setup}] $read_in
 set_input_delay {*}$ch -min 0 $read_in
 
 # Scan ports, each on its chain's clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$core -max [expr {700 + $core_late}] $core_scan_in
+set_input_delay {*}$core -max [expr {700 + $controller_setup}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 700 $core_scan_out
-set_output_delay {*}$core -min [expr {-$core_early}] $core_scan_out
-set_input_delay {*}$ch -max [expr {700 + $ch_late}] [get_ports {scan_in[3]}]
+set_output_delay {*}$core -min [expr {-$controller_hold}] $core_scan_out
+set_input_delay {*}$ch -max [expr {700 + $ch_setup}] [get_ports {scan_in[3]}]
 set_input_delay {*}$ch -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$ch -max 700 [get_ports {scan_out[3]}]
-set_output_delay {*}$ch -min [expr {-$ch_early}] [get_ports {scan_out[3]}]
+set_output_delay {*}$ch -min [expr {-$ch_hold}] [get_ports {scan_out[3]}]
 
 # Bound the Gray write pointer into its core_clk synchronizers. Only one bit
 # changes per ch_clk edge, and a bound under one ch_clk period keeps each code

@@ -2,20 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-# Return the outside clock's lead over the mean register arrival, in ps.
-# Before the tree the planned mean stands in for the measured one. With
-# several corners loaded, setup takes the latest mean and hold the earliest.
-proc outside_offset {clock outside planned side} {
-  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    return [expr {$outside - $planned}]
-  }
-  set means {}
-  foreach scene [sta::scenes] {
-    lappend means [mean_clock_arrival $clock $scene]
-  }
-  set mean [expr {$side eq "max" ? [tcl::mathfunc::max {*}$means] : [tcl::mathfunc::min {*}$means]}]
-  return [expr {$outside - $mean}]
-}
+source constraints/outside_clock.tcl
 
 # Define scan_clk on the core_clk pin, where it arrives from the top's core_clk root mux
 create_clock -name scan_clk -period 10000 [get_ports core_clk]
@@ -40,18 +27,18 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Place the tester side 465 ps after the core_clk pin edge, which is 600 ps less the shortest top route
+# Place the tester side 345 ps after the core_clk pin edge at SS, which is 600 ps less the shortest top route
 set scan [at_mean_arrival scan_clk]
-set scan_late [outside_offset scan_clk 465 390 max]
-set scan_early [outside_offset scan_clk 465 390 min]
+set scan_setup [outside_offset scan_clk 345 270 setup]
+set scan_hold [outside_offset scan_clk 345 270 hold]
 
 # Budget every data port
 set data_in [get_ports {cmd_valid cmd_kind cmd_block* cmd_base* cmd_count* cmd_line* cmd_tag* ctl_enable line_ready mc_req_ready mc_rd_valid mc_rd_data* scan_in*}]
-set_input_delay {*}$scan -max [expr {2500 + $scan_late}] $data_in
+set_input_delay {*}$scan -max [expr {2500 + $scan_setup}] $data_in
 set_input_delay {*}$scan -min 0 $data_in
 set data_out [all_outputs]
 set_output_delay {*}$scan -max 2500 $data_out
-set_output_delay {*}$scan -min [expr {-$scan_early}] $data_out
+set_output_delay {*}$scan -min [expr {-$scan_hold}] $data_out
 
 # Bound the reset pins into their synchronizers. test_mode holds every
 # synchronized reset inactive, but the raw pins still reach the synchronizer

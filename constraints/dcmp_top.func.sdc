@@ -2,20 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-# Return the outside clock's lead over the mean register arrival, in ps.
-# Before the tree the planned mean stands in for the measured one. With
-# several corners loaded, setup takes the latest mean and hold the earliest.
-proc outside_offset {clock outside planned side} {
-  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    return [expr {$outside - $planned}]
-  }
-  set means {}
-  foreach scene [sta::scenes] {
-    lappend means [mean_clock_arrival $clock $scene]
-  }
-  set mean [expr {$side eq "max" ? [tcl::mathfunc::max {*}$means] : [tcl::mathfunc::min {*}$means]}]
-  return [expr {$outside - $mean}]
-}
+source constraints/outside_clock.tcl
 
 # Define the clocks
 create_clock -name core_clk -period 1111 [get_ports core_clk]
@@ -50,70 +37,71 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x21}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x21}]
 
-# Place the outside registers 600 ps after the pin edge
+# Place the outside registers 600 ps after the pin edge at SS
 set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]
-set core_late [outside_offset core_clk 600 540 max]
-set core_early [outside_offset core_clk 600 540 min]
-set cfg_late [outside_offset cfg_clk 600 540 max]
-set cfg_early [outside_offset cfg_clk 600 540 min]
+set core_setup [outside_offset core_clk 600 540 setup]
+set core_hold [outside_offset core_clk 600 540 hold]
+set cfg_setup [outside_offset cfg_clk 600 540 setup]
+set cfg_hold [outside_offset cfg_clk 600 540 hold]
 
 # Host request and response (north)
 set host_in [get_ports {req_valid req_data* rsp_ready}]
-set_input_delay {*}$core -max [expr {450 + $core_late}] $host_in
+set_input_delay {*}$core -max [expr {450 + $core_setup}] $host_in
 set_input_delay {*}$core -min 0 $host_in
 set host_out [get_ports {req_ready rsp_valid rsp_data* rsp_tag* rsp_status*}]
 set_output_delay {*}$core -max 450 $host_out
-set_output_delay {*}$core -min [expr {-$core_early}] $host_out
+set_output_delay {*}$core -min [expr {-$core_hold}] $host_out
 
 # Controller requests (south)
 set request_in [get_ports {mc0_req_ready mc1_req_ready mc2_req_ready mc3_req_ready}]
-set_input_delay {*}$core -max [expr {500 + $core_late}] $request_in
+set_input_delay {*}$core -max [expr {500 + $core_setup}] $request_in
 set_input_delay {*}$core -min 0 $request_in
 set request_out [get_ports {mc*_req_valid mc*_req_addr* mc*_req_len*}]
 set_output_delay {*}$core -max 500 $request_out
-set_output_delay {*}$core -min [expr {-$core_early}] $request_out
+set_output_delay {*}$core -min [expr {-$core_hold}] $request_out
 
 # Controller read data (south)
 # The top has no ch_clk register of its own, so these ports count from the pin edge.
 foreach channel {0 1 2 3} {
   set ch [at_mean_arrival ch_clk$channel]
-  set ch_late [outside_offset ch_clk$channel 600 0 max]
+  set ch_setup [outside_offset ch_clk$channel 600 0 setup]
+  set ch_hold [outside_offset ch_clk$channel 600 0 hold]
   set read_in [get_ports [list mc${channel}_rd_valid mc${channel}_rd_data*]]
-  set_input_delay {*}$ch -max [expr {560 + $ch_late}] $read_in
+  set_input_delay {*}$ch -max [expr {560 + $ch_setup}] $read_in
   set_input_delay {*}$ch -min 0 $read_in
 }
 
 # AXI4-Lite (west)
 set axil_in [get_ports -filter {direction == input} axil_*]
-set_input_delay {*}$cfg -max [expr {1200 + $cfg_late}] $axil_in
+set_input_delay {*}$cfg -max [expr {1200 + $cfg_setup}] $axil_in
 set_input_delay {*}$cfg -min 0 $axil_in
 set axil_out [get_ports -filter {direction == output} axil_*]
 set_output_delay {*}$cfg -max 1200 $axil_out
-set_output_delay {*}$cfg -min [expr {-$cfg_early}] $axil_out
+set_output_delay {*}$cfg -min [expr {-$cfg_hold}] $axil_out
 
 # Scan ports (west), each on its chain's clock
 set core_chains {0 1 2 4 5 6 8 9 10 12 13 14 16 17 18}
 foreach bit $core_chains {
-  set_input_delay {*}$core -max [expr {450 + $core_late}] [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$core -max [expr {450 + $core_setup}] [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$core -min 0 [get_ports "scan_in\[$bit\]"]
   set_output_delay {*}$core -max 450 [get_ports "scan_out\[$bit\]"]
-  set_output_delay {*}$core -min [expr {-$core_early}] [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$core -min [expr {-$core_hold}] [get_ports "scan_out\[$bit\]"]
 }
 foreach channel {0 1 2 3} {
   set bit [expr {4 * $channel + 3}]
   set ch [at_mean_arrival ch_clk$channel]
-  set ch_late [outside_offset ch_clk$channel 600 0 max]
-  set ch_early [outside_offset ch_clk$channel 600 0 min]
-  set_input_delay {*}$ch -max [expr {450 + $ch_late}] [get_ports "scan_in\[$bit\]"]
+  set ch_setup [outside_offset ch_clk$channel 600 0 setup]
+  set ch_hold [outside_offset ch_clk$channel 600 0 hold]
+  set_input_delay {*}$ch -max [expr {450 + $ch_setup}] [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$ch -min 0 [get_ports "scan_in\[$bit\]"]
   set_output_delay {*}$ch -max 450 [get_ports "scan_out\[$bit\]"]
-  set_output_delay {*}$ch -min [expr {-$ch_early}] [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$ch -min [expr {-$ch_hold}] [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$cfg -max [expr {450 + $cfg_late}] [get_ports {scan_in[19]}]
+set_input_delay {*}$cfg -max [expr {450 + $cfg_setup}] [get_ports {scan_in[19]}]
 set_input_delay {*}$cfg -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$cfg -max 450 [get_ports {scan_out[19]}]
-set_output_delay {*}$cfg -min [expr {-$cfg_early}] [get_ports {scan_out[19]}]
+set_output_delay {*}$cfg -min [expr {-$cfg_hold}] [get_ports {scan_out[19]}]
 
 # Bound the reset pins into the reset synchronizers, here and in each
 # partition. They are asserted asynchronously and have no clock to be timed

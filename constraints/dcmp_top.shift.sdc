@@ -2,20 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-# Return the outside clock's lead over the mean register arrival, in ps.
-# Before the tree the planned mean stands in for the measured one. With
-# several corners loaded, setup takes the latest mean and hold the earliest.
-proc outside_offset {clock outside planned side} {
-  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    return [expr {$outside - $planned}]
-  }
-  set means {}
-  foreach scene [sta::scenes] {
-    lappend means [mean_clock_arrival $clock $scene]
-  }
-  set mean [expr {$side eq "max" ? [tcl::mathfunc::max {*}$means] : [tcl::mathfunc::min {*}$means]}]
-  return [expr {$outside - $mean}]
-}
+source constraints/outside_clock.tcl
 
 # Define scan_clk, which reaches every register through the core_clk and cfg_clk root muxes
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -48,17 +35,17 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # Place the tester side 600 ps after the pin edge, like the functional logic
 set scan [at_mean_arrival scan_clk]
-set scan_late [outside_offset scan_clk 600 540 max]
-set scan_early [outside_offset scan_clk 600 540 min]
+set scan_setup [outside_offset scan_clk 600 540 setup]
+set scan_hold [outside_offset scan_clk 600 540 hold]
 
 # Budget every data port
 set data_in [get_ports {req_valid req_data* rsp_ready mc*_req_ready mc*_rd_valid mc*_rd_data* scan_in*}]
 lappend data_in {*}[get_ports -filter {direction == input} axil_*]
-set_input_delay {*}$scan -max [expr {2000 + $scan_late}] $data_in
+set_input_delay {*}$scan -max [expr {2000 + $scan_setup}] $data_in
 set_input_delay {*}$scan -min 0 $data_in
 set data_out [all_outputs]
 set_output_delay {*}$scan -max 2000 $data_out
-set_output_delay {*}$scan -min [expr {-$scan_early}] $data_out
+set_output_delay {*}$scan -min [expr {-$scan_hold}] $data_out
 
 # Bound the reset pins into the reset synchronizers, here and in each
 # partition. test_mode holds every synchronized reset inactive, but the raw

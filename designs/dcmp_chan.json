@@ -73,7 +73,16 @@
     "seconds": 40,
     "instance": "dut.u_chan0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hit",
+      "+test=codes",
+      "+test=registers",
+      "+test=chreset",
+      "+test=isolation",
+      "+test=corereset",
+      "+test=sweep",
+      "+test=random +seed=1",
+      "+test=rate"
     ],
     "timescale": "1ns/1ps"
   },

@@ -57,10 +57,11 @@ level's settings:
 ========= ========= ==================================== ==============
 level     clock     measured at                          target at SS
 ========= ========= ==================================== ==============
-dcmp_chan core_clk  partition registers                  390 ps
+dcmp_chan core_clk  partition registers                  270 ps
+dcmp_chan ch_clk    partition registers, below the mux    240 ps
 dcmp_top  core_clk  top registers                        540 ps
 dcmp_top  cfg_clk   CSR registers                        540 ps
-dcmp_top  core_clk  each partition's ``core_clk`` pin    150 ps
+dcmp_top  core_clk  each partition's ``core_clk`` pin    270 ps
 ========= ========= ==================================== ==============
 
 At the top, the partitions' ``core_clk`` pins are taken off the net before
@@ -68,8 +69,19 @@ the tree as well. Afterwards they are fed from the root through a branch of
 their own (``clkblock_*`` cells): a trunk buffer between the partitions, one
 buffer for each neighbouring pair of pins, and a repeater every 100 um from
 the root to the trunk. A metadata macro clock pin farther than 20 um from its
-leaf driver gets a buffer of its own beside it. ch_clk is not padded, since
-only its 390 ps cap applies.
+leaf driver gets a buffer of its own beside it. The leaves are listed
+before any macro is joined, since a macro hung on another macro's buffer
+starts a chain (run top-6 clocked a tag macro through six such buffers at
+1,354 ps).
+
+In the partition, the ch_clk mux's shift input (the core_clk pin, through
+``u_ch_clk_mux``) is taken off the core_clk net before the tree and joined
+again once both trees are padded, through a buffer beside the port. Joined
+straight to the port net, its wire slowed every core_clk register by 40 ps
+(run chan-8). Left on, the tree builder
+balanced it as a gate of core_clk and put twelve delay buffers ahead of it,
+so that ch_clk registers were clocked at 690 ps in shift (run chan-7). The
+ch_clk pad then sits between the mux and its tree, so both modes pass it.
 
 Clock nets are routed on M5 and M6 in the partition and on M5 to M7 at the
 top, and are estimated with the M5 resistance before routing. The tree uses
@@ -85,17 +97,18 @@ block reads 4 to 6 ps worse in flat timing than alone. When hold repair runs
 out of buffers (RSZ-0060), the stage prints the message and still writes its
 database, so that the misses can be read.
 
-Output ports and hold
-~~~~~~~~~~~~~~~~~~~~~
+Ports
+~~~~~
 
-The flow leaves output ports out of hold repair with
-``set_false_path -hold -to [all_outputs]``, which stands only in the flow
-sessions and never in the SDC. The SDC places the outside capture registers
-at one time after the clock edge at every corner (465 ps for the partition's
-core_clk outputs), while the partition's own tree runs at about 210 ps at
-FF. Every output would then need about 250 ps of hold delay at FF, and a
-first run stopped with RSZ-0060 after 7,369 hold buffers. Sign-off still
-checks output hold at both corners.
+Before repair at placement, every input port that meets logic directly gets
+a BUFx4 beside it. The scan stitcher joins scan inputs straight to flops,
+and synthesis leaves the reset pins on their synchronizers, so these would
+otherwise have none.
+
+Output hold is repaired like any other hold check. The outside clocks of the
+SDC scale with the corner (see the constraints document, Outside clocks at
+each corner), so the outputs no longer ask for hold delay at FF that the
+outside logic does not need.
 
 Routing
 -------

@@ -112,14 +112,14 @@ dcmp_top    axil_*                           cfg_clk   1,200 ps   600 ps     540
 dcmp_top    scan_in, scan_out (func)         chain's   450 ps     600 ps     540 ps, 0 on
                                              clock                           ch_clk
 dcmp_top    every data port (shift)          scan_clk  2,000 ps   600 ps     540 ps
-dcmp_chan   cmd_*, ctl_enable, line_*,       core_clk  600 ps     405 ps     390 ps
+dcmp_chan   cmd_*, ctl_enable, line_*,       core_clk  600 ps     285 ps     270 ps
             sts_ch_reset
-dcmp_chan   mc_req_*                         core_clk  540 ps     465 ps     390 ps
-dcmp_chan   mc_rd_*                          ch_clk    600 ps     600 ps     390 ps
-dcmp_chan   scan_in, scan_out (func)         chain's   700 ps     465 ps,    390 ps
-                                             clock                600 ps on
-                                                                  ch_clk
-dcmp_chan   every data port (shift)          scan_clk  2,500 ps   465 ps     390 ps
+dcmp_chan   mc_req_*                         core_clk  540 ps     345 ps     270 ps
+dcmp_chan   mc_rd_*                          ch_clk    600 ps     600 ps     240 ps
+dcmp_chan   scan_in, scan_out (func)         chain's   700 ps     345 ps,    270 ps,
+                                             clock                600 ps on  240 ps on
+                                                                  ch_clk     ch_clk
+dcmp_chan   every data port (shift)          scan_clk  2,500 ps   345 ps     270 ps
 =========== ================================ ========= ========== ========== ============
 
 The top has no ch_clk register of its own, since every ch_clk register is
@@ -137,11 +137,30 @@ must start and end on a register near its pins. The 500 ps that the
 specification allows for the same wire in ``shift`` would leave nothing at
 the functional period.
 
-The ch_clk chain (scan_in[3] and scan_out[3]) counts from the ch_clk mean,
-which the clock plan only caps at 390 ps. A shorter ch_clk tree moves the
-outside clock further ahead of the registers and takes the difference from
-this chain and from mc_rd_*. A ch_clk tree built near 390 ps leaves both
-with the margins above.
+The ch_clk chain (scan_in[3] and scan_out[3]) counts from the ch_clk mean.
+A shorter ch_clk tree moves the outside clock further ahead of the registers
+and takes the difference from this chain and from mc_rd_*. In run chan-7 the
+unpadded ch_clk tree came to 145 ps, and scan_in[3] missed setup by 39.6 ps
+with no wire at all between its pin and the first flop. The tree is now
+padded to 240 ps, which leaves this chain about 85 ps.
+
+Outside clocks at each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outside latencies above are SS figures. ``constraints/outside_clock.tcl``,
+which every SDC sources, scales them at the other corners by the ratio at
+which this block's own tree scales: 0.72 at TT and 0.56 at FF (run chan-7).
+It reads the corner from ``SIGNOFF_ROLE`` in a sign-off session and from the
+scene name in a flow session. Where the flow loads SS and FF together,
+input setup takes the larger lead (SS) and output hold the smaller (FF).
+Every path scales with the corner, so hold met at FF with the FF lead is met
+at SS with the SS lead to within a few ps, while the SS lead at FF would ask
+for delay that breaks setup. A lead below zero is taken as zero, so that no budget
+falls under the specification's. With constant outside latencies, run chan-7
+asked every output for about 250 ps of hold delay at FF, and the flow had to
+leave the outputs out of hold repair (output hold -447 ps at FF, and -329 ps
+at SS on scan_out[3], whose 455 ps lead over the short ch_clk tree was never
+repaired). The flow now repairs output hold like any other.
 
 The mean arrival
 ~~~~~~~~~~~~~~~~

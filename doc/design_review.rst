@@ -4,7 +4,7 @@ Kyllini-DCMP design review
 The plan was reviewed before any design work. Each fault below was shown
 with a concrete failing case worked through the plan, and the plan was
 changed to fix it. Rows R1 to R12 are the faults of that review. Rows L1 to
-L5 are later cases against the specification, rows D1 and D2 are changes
+L5 are later cases against the specification, rows D1 to D5 are changes
 that the design made to the plan, reviewed the same way, and rows M1 and M2
 are faults that the protocol models found in the specification.
 
@@ -219,6 +219,46 @@ the landed RTL. Sign-off checks of the layout have not been run in full yet.
      - run, passes: the ``tag_first`` variant of the lookup pipeline model
        fails and the model passes; testbench ``misses`` looks up in every
        cycle of a fill
+   * - D3
+     - The clock plan split core_clk into a 150 +- 15 ps top route and a
+       390 +- 15 ps partition tree. Core_clk enters at the middle of the
+       north edge and passes the root clock mux (about 100 ps at SS) before
+       it turns south, and the outer partitions' pins lie about 240 um
+       away. Run top-6 reached the partition pins at 254.6 ps at the
+       earliest, which put partition registers at about 618 ps, over the
+       600 ps cap, and 65 ps late against the top's registers.
+     - breaks the insertion cap, hold across the boundary
+     - The split moves to 270 +- 15 ps for the top route and 270 +- 15 ps
+       for the partition tree (252.5 ps unpadded in run chan-7), which still
+       sum to the 540 ps mean. The partition SDC places the outside clocks
+       from the shortest route of 255 ps (285 ps for the top's registers,
+       345 ps for the controllers).
+     - run, not yet judged: the clock schedule over the flat hierarchy on
+       the routed levels (partition run chan-8, top run top-7)
+   * - D4
+     - The SDCs placed the outside registers at their SS latency at every
+       corner. At FF the block's own tree runs at about 0.56 of its SS
+       insertion, so every output asked for about 250 ps of hold delay that
+       the outside logic, whose tree scales alike, does not need. Run
+       chan-7 had to leave outputs out of hold repair and missed output
+       hold by 447 ps at FF.
+     - outputs unrepaired, false hold misses
+     - The outside latencies scale with the corner (0.72 at TT, 0.56 at FF,
+       ratios of run chan-7), and the flow repairs output hold.
+     - run, not yet judged: sign-off output hold at SS and FF of runs
+       chan-8 and top-7
+   * - D5
+     - The ch_clk tree was left unpadded (145 ps in run chan-7). The
+       controller is clocked at 600 ps, so scan_in[3] had 37 ps from its pin
+       to the first flop in func and missed setup by 39.6 ps with no wire.
+       In shift the ch_clk mux's core_clk input got twelve delay buffers
+       from the tree builder, the ch_clk registers were clocked at 690 ps,
+       and the chain and the reset crossing missed hold by up to 319 ps.
+     - setup and hold misses in func and shift, shift insertion over the cap
+     - The ch_clk tree is padded below its mux to 240 ps, and the mux's shift
+       input is kept out of the tree builder and joined at the core_clk port.
+     - run, not yet judged: sign-off setup in func and hold in shift of run
+       chan-8
    * - M1
      - Found by the lookup pipeline model: requests to one missing line
        accepted one cycle apart compared with the miss registers before the

@@ -347,21 +347,35 @@ core_clk register, at either level, is built to one mean of 540 ps.
 ========= ========================================== ==================
 clock     segment                                    latency
 ========= ========================================== ==================
-core_clk  top pin to each partition's core_clk pin   150 +- 15 ps
-core_clk  partition pin to partition registers       390 +- 15 ps
+core_clk  top pin to each partition's core_clk pin   270 +- 15 ps
+core_clk  partition pin to partition registers       270 +- 15 ps
 core_clk  top pin to top registers                   540 ps
 cfg_clk   top pin to CSR registers                   540 ps
 ch_clkn   top pin to partition n's ch_clk pin        at most 60 ps
-ch_clk    partition pin to registers and macros      at most 390 ps
+ch_clk    partition pin to registers and macros      240 +- 15 ps
 ========= ========================================== ==================
 
-The partition tree is padded at its root to reach 390 ps. The top reads that
-figure from the partition's timing view and balances its route to each
-partition pin against it, so partition registers land on the top's 540 ps
-mean. cfg_clk is balanced to core_clk at the CSR boundary, where the two are
-timed as synchronous clocks. ch_clk has no mean target because its only
-crossing into core_clk is asynchronous. Its 60 ps and 390 ps caps keep it
-well under 600 ps.
+The partition tree is padded at its root to reach 270 ps. The top pads its
+route to each partition pin to 270 ps as well, so partition registers land on
+the top's 540 ps mean. cfg_clk is balanced to core_clk at the CSR boundary,
+where the two are timed as synchronous clocks.
+
+The split between the top's route and the partition tree follows from the
+top's floorplan. Core_clk enters at the middle of the north edge and passes
+the root clock mux (about 100 ps at SS with the port's driver) before it
+turns south, and the outer partitions' pins lie about 240 um away. Run top-6
+measured 254.6 ps to the partition pins with one buffer stage for each pair
+of pins, so the 150 ps route of the first plan cannot be built. The
+partition tree, 252.5 ps before padding in run chan-7, takes the rest of the
+540 ps.
+
+ch_clk crosses into core_clk only through synchronizers, so its mean has no
+bound from the core side. It is padded below the partition's ch_clk mux to
+240 ps for two reasons. In mode shift the core_clk pin reaches the mux
+through a buffer and one more gate (about 30 ps), and the ch_clk registers
+then meet the core_clk registers at their 270 ps mean. In mode func, the controller is clocked at
+600 ps, and the shorter the ch_clk tree, the less of the 1,250 ps cycle is
+left for mc_rd_data and the ch_clk scan chain (see Port budgets).
 
 In mode shift, scan_clk enters through the clock muxes at the top's core_clk
 and cfg_clk roots, and each partition's ch_clk mux selects the partition's
@@ -450,6 +464,14 @@ and output -max at the budget, since the difference would only relax them.
 The ch_clk difference is taken from the built tree. Note that a short ch_clk
 tree leaves less of the 1,250 ps cycle for mc_rd_data.
 
+The 600 ps is the outside logic's latency at SS. Its trees are built from the
+same cells as the block's, so at the other corners it is scaled as the
+block's own tree scales: by 0.72 at TT and 0.56 at FF, the ratios of the
+partition's core_clk insertion in run chan-7 (261 ps and 203 ps against
+363 ps). At FF the outside register is therefore clocked at 336 ps. A
+constant 600 ps would ask every output for about 250 ps of hold delay at FF,
+where the block's own registers sit near 300 ps.
+
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -458,7 +480,7 @@ pass-through wire, the top's own registers on the command, line and control
 ports, and the tester in shift. Its budget on each port is the top's budget
 plus the top's share of the path. The partition SDC applies the same rule as
 the top, with the outside clock placed at the outside register's latency as
-seen from the partition's pin. It assumes the shortest top route (135 ps for
+seen from the partition's pin. It assumes the shortest top route (255 ps for
 core_clk, 0 ps for ch_clk), because a shorter route makes the outside clock
 later relative to the partition and so is the worse case for both input
 setup and output hold.
@@ -467,21 +489,21 @@ setup and output hold.
 group               ports                        clock     outside     outside  budget    derivation
                                                            register    clock
 =================== ============================ ========= =========== ======== ========= ============================
-controller request  mc_req_valid, mc_req_addr,   core_clk  controller  465 ps   540 ps    top's 500 ps plus 40 ps of
+controller request  mc_req_valid, mc_req_addr,   core_clk  controller  345 ps   540 ps    top's 500 ps plus 40 ps of
                     mc_req_len (out),                                                     port buffer and wire
                     mc_req_ready (in)
 controller data     mc_rd_valid, mc_rd_data (in) ch_clk    controller  600 ps   600 ps    top's 560 ps plus 40 ps
-from the top        cmd_*, line_ready,           core_clk  top         405 ps   600 ps    top's register and up to
+from the top        cmd_*, line_ready,           core_clk  top         285 ps   600 ps    top's register and up to
                     ctl_enable (in)                                                       210 um of repeated wire
-to the top          cmd_ready, line_*,           core_clk  top         405 ps   600 ps    top's wire and setup
+to the top          cmd_ready, line_*,           core_clk  top         285 ps   600 ps    top's wire and setup
                     sts_ch_reset (out)
-test (shift)        scan_in, scan_en, test_mode  scan_clk  tester      465 ps   2.5 ns    top's 2.0 ns plus 0.5 ns of
+test (shift)        scan_in, scan_en, test_mode  scan_clk  tester      345 ps   2.5 ns    top's 2.0 ns plus 0.5 ns of
                     (in), scan_out (out)                                                  wire from the west edge
 =================== ============================ ========= =========== ======== ========= ============================
 
-The outside clock is 600 ps less the 135 ps shortest route for the controller
-and test ports, and the top's 540 ps mean less the same 135 ps for the
-registered ports. With the partition's mean near 390 ps, the SDC adds about
+The outside clock is 600 ps less the 255 ps shortest route for the controller
+and test ports, and the top's 540 ps mean less the same 255 ps for the
+registered ports. With the partition's mean near 270 ps, the SDC adds about
 75 ps on the controller ports and about 15 ps on the registered ports.
 
 The 40 ps on the controller ports covers the top's port buffer and the 6 um

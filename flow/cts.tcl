@@ -43,6 +43,23 @@ foreach target $block_clock_targets {
 }
 puts "cts: [llength $detached] macro and [llength $block_pins] partition clock pins detached"
 
+# Take the shift inputs of the inner clock muxes off their clock net. The
+# tree builder would balance each as a gate of that clock and string delay
+# buffers ahead of it. They are joined again at the root once the trees are
+# padded.
+set mux_inputs {}
+foreach entry $clock_mux_inputs {
+  lassign $entry port pattern
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if { [string match $pattern [[$iterm getInst] getName]] } {
+      lappend mux_inputs [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $mux_inputs] clock mux inputs detached"
+
 # Build the tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
@@ -101,11 +118,20 @@ proc core_point_near { x y } {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its own clock's register tree
+# Hang each SRAM clock pin on the nearest leaf of its own clock's register
+# tree. The leaves are listed before any macro joins, so that no macro hangs
+# on another macro's buffer.
+set register_leaves [dict create]
+foreach entry $detached {
+  set net_name [lindex $entry 1]
+  if { ![dict exists $register_leaves $net_name] } {
+    dict set register_leaves $net_name [leaf_nets [$block findNet $net_name]]
+  }
+}
 foreach entry $detached {
   lassign $entry iterm net_name
   set net [$block findNet $net_name]
-  set leaves [leaf_nets $net]
+  set leaves [dict get $register_leaves $net_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best $net
   set best_distance 1e12
@@ -321,6 +347,26 @@ foreach target $clock_root_targets {
   pad_chain $net $loads clkpad_$clock $target_ps [list register_mean $clock]
 }
 
+# Join the clock mux shift inputs at their port, through a buffer beside
+# the port. Put straight on the port net, their wire slowed every core_clk
+# register by 40 ps (run chan-8).
+foreach entry $mux_inputs {
+  lassign $entry iterm net
+  set name clkmux_[[$iterm getInst] getName]
+  set name [regsub -all {[/\[\]]} $name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pad_cell] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  lassign [core_point_near [$box xCenter] [$box yCenter]] x y
+  $buffer setLocation [expr {int($x * [$block getDbUnitsPerMicron])}] [expr {int($y * [$block getDbUnitsPerMicron])}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joined to [$net getName] through $name"
+}
+
 # Legalize the tree
 detailed_placement
 check_placement
@@ -334,10 +380,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts_tree
 
-# Leave the output ports out of hold repair in the flow. The SDC clocks the
-# outside capture registers at their SS time at every corner, so at FF the
-# outputs would ask for about 250 ps of hold delay, several thousand buffers.
-set_false_path -hold -to [all_outputs]
+# Leave the ports that the level lists out of hold repair
+if { [llength $hold_exempt_ports] > 0 } {
+  set_false_path -hold -from [get_ports $hold_exempt_ports]
+}
 
 # Repair setup and hold at both corners. The scan enable is freed first,
 # since repair_design leaves a net under case analysis unbuffered, and
@@ -350,6 +396,36 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
   puts "cts: hold repair stopped: $message"
 }
+# Buffer each input port that still meets logic directly, as the stitched
+# scan inputs and the reset pins do when repair leaves them alone. Done at
+# placement in run chan-8, 344 inputs got one, and global routing ended with
+# 46 overflows where run chan-7 had none. Clock ports keep their nets.
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [string match *clk* [$bterm getName]] } {
+    continue
+  }
+  set pins {}
+  set direct 0
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set direct 1
+    }
+  }
+  if { !$direct } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($units)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($units)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -load_pins $pins \
+    -location [list $x $y] -buffer_name [regsub -all {[\[\]]} [$bterm getName] _]port
+  puts "cts: buffer on input [$bterm getName], [llength $pins] loads"
+}
+
 detailed_placement
 check_placement
 

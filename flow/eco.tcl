@@ -20,8 +20,10 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_stage eco_before
 
-# Leave the output ports out of hold repair, as in the earlier stages
-set_false_path -hold -to [all_outputs]
+# Leave the ports that the level lists out of hold repair
+if { [llength $hold_exempt_ports] > 0 } {
+  set_false_path -hold -from [get_ports $hold_exempt_ports]
+}
 
 # Repair the last misses and reroute only what changed
 global_route -start_incremental

@@ -13,10 +13,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
-# Leave the output ports out of hold repair in the flow. The SDC clocks the
-# outside capture registers at their SS time at every corner, so at FF the
-# outputs would ask for about 250 ps of hold delay, several thousand buffers.
-set_false_path -hold -to [all_outputs]
+# Leave the ports that the level lists out of hold repair
+if { [llength $hold_exempt_ports] > 0 } {
+  set_false_path -hold -from [get_ports $hold_exempt_ports]
+}
 
 # Route globally, failing on overflow
 pin_access

@@ -29,12 +29,19 @@ foreach connect $pdn_connects {
 
 # Join the macros' own supply pins
 foreach grid $pdn_macro_grids {
-  lassign $grid name masters halo lower upper cut_pitch
+  lassign $grid name masters halo lower upper cut_pitch straps
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters -halo [list $halo $halo $halo $halo]
   if { $cut_pitch == "" } {
     add_pdn_connect -grid $name -layers [list $lower $upper]
   } else {
     add_pdn_connect -grid $name -layers [list $lower $upper] -cut_pitch $cut_pitch
+  }
+
+  # Strap the macro and tie its straps to the core grid above
+  foreach strap $straps {
+    lassign $strap layer width spacing pitch offset above
+    add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    add_pdn_connect -grid $name -layers [list $layer $above]
   }
 }
 

@@ -15,9 +15,18 @@ set clock_root_targets {{core_clk core_clk 540} {cfg_clk cfg_clk 540}}
 set clock_tolerance 15
 
 # Arrival at each partition's clock pin, in ps, as {pin clock target}
-set block_clock_targets {{core_clk core_clk 150}}
+set block_clock_targets {{core_clk core_clk 270}}
+
+# Shift inputs of inner clock muxes, as {port instance pattern}
+set clock_mux_inputs {}
 
 # Timing repair
+# The top has no ch_clk register, so sign-off counts the hold of the read
+# data from the pin edge, while the controller launches at 600 ps. With the
+# 560 ps budget that leaves 90 ps at the top's pins for the partitions'
+# setup, hold and uncertainty, and repair would only add buffers that break
+# setup. Flat timing, which sees the partitions' registers, holds them.
+set hold_exempt_ports {mc*_rd_*}
 set setup_margin 5
 set hold_margin 8
 

@@ -9,6 +9,9 @@ export SDC_FILE         = $(PROJECT_DIR)/constraints/dcmp_chan.func.sdc
 
 export SYNTH_HDL_FRONTEND = slang
 
+# Keep register arrays as named flops
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_arrays.tcl
+
 # Landing buffer macro, typical view only
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

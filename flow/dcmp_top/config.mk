@@ -9,6 +9,9 @@ export SDC_FILE         = $(PROJECT_DIR)/constraints/dcmp_top.func.sdc
 
 export SYNTH_HDL_FRONTEND = slang
 
+# Keep register arrays as named flops
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_arrays.tcl
+
 # The partitions are hard macros here
 export SYNTH_BLACKBOXES = dcmp_chan
 
