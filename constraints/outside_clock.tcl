@@ -21,10 +21,10 @@ proc outside_scale { scene } {
 # Return the outside clock's lead over the mean register arrival, in ps, for
 # an outside register clocked at the given SS latency. Before the tree the
 # planned mean stands in for the measured one. With several corners loaded,
-# setup takes the largest lead and hold the smallest, which is the FF
-# corner's. Every path scales with the corner, so hold met at FF with the FF
-# lead is met at SS with the SS lead to within a few ps, while the SS lead at
-# FF would ask for delay that breaks setup. A lead below zero is taken as
+# setup takes the largest lead (SS) and hold the smallest (FF). The SS lead
+# at FF asked scan_out[3] for more hold delay than setup left, and repair
+# gave up on it (run chan-10), while the FF lead leaves SS hold short, which
+# the flow's ECO stage repairs at SS alone. A lead below zero is taken as
 # zero, so that no budget shrinks.
 proc outside_offset { clock outside planned side } {
   if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {

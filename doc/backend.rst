@@ -18,8 +18,9 @@ target              result
 ``cts-chan``        clock tree, root padding, setup and hold repair (``cts.odb``)
 ``grt-chan``        global route with repair on routed wires (``grt.odb``)
 ``route-chan``      detailed route and antenna check (``routed.odb``)
-``eco-chan``        repair on extracted wires with an incremental route
-                    (``eco.odb``), used by ``final-chan CHAN_ROUTED=eco``
+``eco-chan``        repair at SS on extracted wires with an incremental route
+                    (``eco.odb``), which ``final-chan CHAN_ROUTED=eco`` builds
+                    on
 ``final-chan``      fill, ``final.odb``, DEF, netlist, SPEF and ``final.gds``
 ``views-chan``      abstract LEF and Liberty at SS, TT and FF of the final partition
 ``cts-top`` and on  the same stages for the top, ending in ``final-top``
@@ -105,6 +106,16 @@ a BUFx4 beside it. The scan stitcher joins scan inputs straight to flops,
 and synthesis leaves the reset pins on their synchronizers, so these would
 otherwise have none.
 
+At the top, the ch_clk ports (``mcn_rd_*`` and the scan bits 3, 7, 11 and
+15) stay out of hold repair in the flow sessions. The top has no ch_clk
+register of its own, and sign-off leaves hardened partitions out when it
+finds a clock's mean arrival, so these ports count their budgets from the
+pin edge, while the controller is clocked 600 ps after it. The read data
+then have 90 ps at the top's pins for the partitions' setup, hold and
+uncertainty, and the ch_clk scan outputs 152 ps for that and the wire to the
+west edge. Repair would only add buffers that break setup. Flat timing, which
+sees the partitions' registers, checks these paths.
+
 Output hold is repaired like any other hold check. The outside clocks of the
 SDC scale with the corner (see the constraints document, Outside clocks at
 each corner), so the outputs no longer ask for hold delay at FF that the
@@ -123,6 +134,28 @@ Detailed routing runs up to 64 iterations. ASAP7 has no antenna rules, so
 the antenna repair loop normally does nothing. Each antenna check still
 takes minutes on a partition, and a check with a report file runs on one
 thread (18 minutes in run chan-7), so the stage asks for the count alone.
+
+ECO
+---
+
+The ECO stage reads the routed database, extracts it with the platform's
+rules, reads the SDC with SS alone loaded, and repairs setup and then hold
+with no margin. Only the moved and new cells are placed again, and only
+their nets are routed again, incrementally. SS alone is loaded so that the
+outside clocks of the SDC are exact for that corner (see Ports). The output
+hold that the tree and global-route stages leave short at SS is repaired
+here, and the added delay only helps hold at FF.
+
+The stage does not yet run through. In run chan-11 it found no setup miss
+and two hold misses at SS, inserted one buffer, and then detailed routing
+stopped with a segmentation fault after reporting pins that no guide
+reached on nets that the repair had not touched (``checkConnectivity
+break``). The likely cause, not yet confirmed, is that the incremental
+global route leaves guides only for the nets that it routes again, while
+detailed routing reads every net. Until the stage
+also destroys and reroutes the untouched nets that it reports, ``final-chan``
+and ``final-top`` build on the routed database (``CHAN_ROUTED`` and
+``TOP_ROUTED`` default to ``routed``).
 
 Fill and GDS
 ------------

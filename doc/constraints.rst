@@ -152,11 +152,14 @@ which every SDC sources, scales them at the other corners by the ratio at
 which this block's own tree scales: 0.72 at TT and 0.56 at FF (run chan-7).
 It reads the corner from ``SIGNOFF_ROLE`` in a sign-off session and from the
 scene name in a flow session. Where the flow loads SS and FF together,
-input setup takes the larger lead (SS) and output hold the smaller (FF).
-Every path scales with the corner, so hold met at FF with the FF lead is met
-at SS with the SS lead to within a few ps, while the SS lead at FF would ask
-for delay that breaks setup. A lead below zero is taken as zero, so that no budget
-falls under the specification's. With constant outside latencies, run chan-7
+setup takes the larger lead (SS) and hold the smaller (FF). The SS lead at FF
+asked scan_out[3] for 155 ps more hold delay than the outside logic needs,
+more than its setup slack, and repair gave up on it (run chan-10). The FF
+lead leaves SS hold short on the same port (20 ps in the flow in run chan-9,
+more against the whole SS lead), so the ECO stage runs at SS alone, where
+the lead is exact, and repairs what is left. Added hold delay only helps at
+FF. A lead below zero is
+taken as zero, so that no budget falls under the specification's. With constant outside latencies, run chan-7
 asked every output for about 250 ps of hold delay at FF, and the flow had to
 leave the outputs out of hold repair (output hold -447 ps at FF, and -329 ps
 at SS on scan_out[3], whose 455 ps lead over the short ch_clk tree was never

@@ -120,12 +120,25 @@ Power grid
 layer     use          width (um)  pitch (um)  offset (um)  connects to
 ========= ============ =========== =========== ============ ====================
 M1, M2    rails        0.018       0.54        0            each other, M5
-M5        straps       0.12        5.4         0.300        M2, M6, macro M4
+M5        straps       0.12        5.4         2.42         M2, M6, macro M4
+M5        macro straps 0.12        2.7         1.2          macro M4, M6
 M6        straps, pins 0.288       5.4         0.513        M5
 ========= ============ =========== =========== ============ ====================
 
 The M6 straps are the partition's supply pins, and the top joins them from
 M7. Signals route on M2 to M6.
+
+Each landing macro draws about 9 mA in sign-off's power (its Liberty's
+power and the 1.5 mW that the specification gives it for IR), all through
+its M4 pins, and only M5 reaches them. With the core straps alone one or two
+M5 pairs crossed each macro, and run chan-7 dropped 0.65% on VDD and 0.68% on
+VSS at macro 1 against the partition's 0.5%. Each macro therefore has a grid
+of three M5 pairs of its own, with no halo, joined to the M6 straps. The core
+M5 straps moved to an offset of 2.42 um, which puts a pair within 3 um of
+each end of the M2 rails in the two channels beside the macros, where the
+rails had ended 5 um past the last strap. Rebuilt this way on chan-7's
+routed database (signal wires left as they were), the grid read 0.392% on
+VDD and 0.362% on VSS, for about 23 more M5 tracks.
 
 The top
 -------
@@ -207,6 +220,14 @@ The M9 straps are the top's supply pins.
 
 Scan
 ----
+
+Register arrays (the scoreboard's entries, the header unit's line bases and
+the top's miss registers) are mapped to flops before Yosys's memory passes,
+by ``flow/synth_arrays.tcl``. Otherwise memory_share widened the scoreboard's
+16 x 29 block array into 2 x 232 words, the flops took the merged words'
+names, and sign-off's comparison with the RTL paired the wrong registers
+(1,533 of 5,121 differed in run chan-7). On a trial synthesis of the
+partition, this cost 48 cells (0.6% of cell area) and the comparison passed.
 
 Synthesis maps every flop to DFFHQN with DFFHQx4 barred, since DFFHQx4 has no
 scan twin. After the power grid, each DFFHQN outside a synchronizer is

@@ -154,9 +154,20 @@ foreach entry $detached {
   # Give a far pin a buffer of its own beside it, so that the long wire
   # carries one small load. The buffer is made in odb, because
   # insert_buffer crashes on a pin that was connected in this session.
+  # Feed that buffer from higher up the tree by macro_tap_levels stages, so
+  # that the long wire and the buffer take the place of the stages skipped.
+  # Fed from the leaf itself through a BUFx4, a data macro of run top-8 was
+  # clocked at 824 ps against the registers' 552 ps.
   if { [info exists macro_buffer_distance] && $distance > $macro_buffer_distance } {
+    for {set level 0} {$level < $macro_tap_levels} {incr level} {
+      set driver [net_driver $best]
+      if { $driver == "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set best [[[$driver getInst] findITerm A] getNet]
+    }
     set name clkmacro_[llength [$block getInsts]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
     set leaf [odb::dbNet_create $block ${name}_net]
     $leaf setSigType CLOCK
     $iterm disconnect
@@ -247,6 +258,7 @@ proc pad_chain { net loads prefix target_ps measure } {
     insert_buffer -buffer_cell $clock_pad_cell -net [$net getName] -load_pins $pins \
       -location $location -buffer_name $name
     set buffer [[net_driver [[lindex $loads 0] getNet]] getInst]
+    set previous_loads $loads
     set loads [list [$buffer findITerm A]]
     incr count
     set previous $mean
@@ -255,6 +267,24 @@ proc pad_chain { net loads prefix target_ps measure } {
     if { $step <= 0 || $count > 40 } {
       error "cts: padding $prefix does not converge ($count buffers, last step $step ps)"
     }
+  }
+
+  # Take the last buffer out again when it overshoots by more than the mean
+  # fell short before it. Run top-7's first branch pad stepped 55 ps, from
+  # 18 ps short of the target to 36 ps over it.
+  if { $count > 0 && abs($mean - $target_ps) > abs($previous - $target_ps) } {
+    set buffer [[lindex $loads 0] getInst]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm $previous_loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    set loads $previous_loads
+    incr count -1
+    set mean [{*}$measure]
   }
   puts [format "cts: $prefix mean %.1f ps after %d pad buffers" $mean $count]
   return [lindex $loads 0]
@@ -381,8 +411,12 @@ estimate_parasitics -placement
 report_stage cts_tree
 
 # Leave the ports that the level lists out of hold repair
-if { [llength $hold_exempt_ports] > 0 } {
-  set_false_path -hold -from [get_ports $hold_exempt_ports]
+foreach port [get_ports -quiet $hold_exempt_ports] {
+  if { [get_property $port direction] == "input" } {
+    set_false_path -hold -from $port
+  } else {
+    set_false_path -hold -to $port
+  }
 }
 
 # Repair setup and hold at both corners. The scan enable is freed first,

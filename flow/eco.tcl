@@ -1,5 +1,8 @@
 # Timing ECO on the routed database
 
+# The stage runs at SS alone, so that the SDC places the outside clocks
+# exactly for that corner. With FF loaded as well, output hold takes the FF
+# lead, which leaves SS short. Added hold delay only helps at FF.
 source flow/common.tcl
 source flow/backend/$design.tcl
 source flow/report.tcl
@@ -11,9 +14,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_before.spef
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $build_dir/eco_before.spef
-}
+read_spef $build_dir/eco_before.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -21,8 +22,12 @@ set_propagated_clock [all_clocks]
 report_stage eco_before
 
 # Leave the ports that the level lists out of hold repair
-if { [llength $hold_exempt_ports] > 0 } {
-  set_false_path -hold -from [get_ports $hold_exempt_ports]
+foreach port [get_ports -quiet $hold_exempt_ports] {
+  if { [get_property $port direction] == "input" } {
+    set_false_path -hold -from $port
+  } else {
+    set_false_path -hold -to $port
+  }
 }
 
 # Repair the last misses and reroute only what changed

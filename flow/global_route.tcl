@@ -14,8 +14,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # Leave the ports that the level lists out of hold repair
-if { [llength $hold_exempt_ports] > 0 } {
-  set_false_path -hold -from [get_ports $hold_exempt_ports]
+foreach port [get_ports -quiet $hold_exempt_ports] {
+  if { [get_property $port direction] == "input" } {
+    set_false_path -hold -from $port
+  } else {
+    set_false_path -hold -to $port
+  }
 }
 
 # Route globally, failing on overflow

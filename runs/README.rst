@@ -25,10 +25,17 @@ top-4    dcmp_top  34,921 cells, chan-6      placed    -140.0     -323.0     -44
 chan-7   dcmp_chan chan-6                    GDS       -39.6      -166.1     -446.7     0       0      6,340        ``chan_route.rst``
 top-5    dcmp_top  top-4, chan-6 views       tree      -266.5     -65,159    -415.6     n/a     n/a    63,989       ``top_clock_tree.rst``
 top-6    dcmp_top  top-4, chan-7 views       tree      -464.2     -141,550   -436.8     n/a     n/a    64,727       ``top_clock_tree.rst``
+chan-8   dcmp_chan chan-6 RTL, clock plan    grt       n/a        n/a        n/a        46      n/a    6,360        ``chan_clock_split.rst``
+chan-9   dcmp_chan chan-8, two fixes         GDS       +17.2      0          -20.1      0       0      6,416        ``chan_clock_split.rst``
+chan-10  dcmp_chan chan-9, SS hold lead      grt       +5.2       0          -231.0     29, 0   n/a    6,434        ``chan_clock_split.rst``
+chan-11  dcmp_chan 36,410 cells              GDS       +11.3      0          -89.2      0       0      6,428        ``chan_signoff.rst``
+top-7    dcmp_top  on chan-9 views           grt       -354.0     n/a        -269.1     3,931   n/a    64,683       ``top_congestion.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
-Rows chan-7, top-5 and top-6 come from the back end and are read
-differently. Run chan-7's timing is sign-off's on extracted wires with
+Rows chan-7 to chan-11 and top-5 to top-7 come from the back end and are
+read differently. Runs chan-9 and chan-10 give the flow's own figures on
+global-route or extracted wires (setup and hold WNS over SS and FF); runs
+chan-7 and chan-11 give sign-off's. Run chan-7's timing is sign-off's on extracted wires with
 propagated clocks (WNS and TNS of setup in mode func at SS, hold as the worst
 of every mode and corner, output hold at FF), its overflow is global
 routing's and its DRC count is sign-off's judged markers. Runs top-5 and

@@ -17,7 +17,7 @@ SKEW_LIMIT_PS = {"core_clk": 100.0}
 OTHER_SKEW_LIMIT_PS = 80.0
 
 # Planned mean of the core_clk and cfg_clk registers at every level: the
-# partition's 390 ps tree plus the top's 150 ps route, or the top's own 540 ps
+# partition's 270 ps tree plus the top's 270 ps route, or the top's own 540 ps
 PLANNED_MEAN_PS = {"core_clk": 540.0, "cfg_clk": 540.0}
 CORNERS = ["ss", "ff"]
 

@@ -23,4 +23,6 @@ set setup_margin 5
 set hold_margin 12
 
 # Routing
-set routing_adjustment 0.25
+# A quarter of each layer held back left one track short in a few gcells
+# along the mc_rd_data pins at the south edge (29 overflows in run chan-10)
+set routing_adjustment 0.20

@@ -29,13 +29,16 @@ proc derive_core_size { } {
   return [list [expr {ceil($width / 0.054) * 0.054}] [expr {ceil($height / 0.27) * 0.27}]]
 }
 
-# Pin sides as {edge from to port patterns}, with from and to as fractions of the edge
+# Pin sides as {edge from to port patterns}, with from and to as fractions of the edge.
+# The west pins stand above the partition row, which ends at about 0.61 of the
+# height. Beside partition 0 their wires had only the strip at the die edge,
+# and global routing of run top-7 overflowed by about 3,900 there.
 set pin_groups {
   {top    0.30 0.70 {req_* rsp_*}}
   {top    0.49 0.51 {core_clk}}
   {top    0.45 0.55 {core_rst_n}}
-  {left   0.45 0.95 {axil_* cfg_clk cfg_rst_n}}
-  {left   0.05 0.40 {scan_* test_mode}}
+  {left   0.80 0.99 {axil_* cfg_clk cfg_rst_n}}
+  {left   0.64 0.78 {scan_* test_mode}}
   {bottom 0.02 0.22 {mc0_* ch_clk0 ch_rst_n0}}
   {bottom 0.27 0.47 {mc1_* ch_clk1 ch_rst_n1}}
   {bottom 0.53 0.73 {mc2_* ch_clk2 ch_rst_n2}}
