@@ -233,8 +233,9 @@ the landed RTL. Sign-off checks of the layout have not been run in full yet.
        sum to the 540 ps mean. The partition SDC places the outside clocks
        from the shortest route of 255 ps (285 ps for the top's registers,
        345 ps for the controllers).
-     - run, not yet judged: the clock schedule over the flat hierarchy on
-       the routed levels (partition run chan-8, top run top-7)
+     - run, partly met: the partition tree came to 253.6 ps at SS after
+       route (run chan-11), 1.4 ps under the tolerance; the routed top
+       route and the flat clock schedule are not yet measured
    * - D4
      - The SDCs placed the outside registers at their SS latency at every
        corner. At FF the block's own tree runs at about 0.56 of its SS
@@ -245,8 +246,9 @@ the landed RTL. Sign-off checks of the layout have not been run in full yet.
      - outputs unrepaired, false hold misses
      - The outside latencies scale with the corner (0.72 at TT, 0.56 at FF,
        ratios of run chan-7), and the flow repairs output hold.
-     - run, not yet judged: sign-off output hold at SS and FF of runs
-       chan-8 and top-7
+     - run, partly met: sign-off output hold of run chan-11 is +7.0 ps at
+       SS and -13.6 ps at FF, on scan_out[3] only (was -329 ps and
+       -447 ps in run chan-7)
    * - D5
      - The ch_clk tree was left unpadded (145 ps in run chan-7). The
        controller is clocked at 600 ps, so scan_in[3] had 37 ps from its pin
@@ -257,8 +259,10 @@ the landed RTL. Sign-off checks of the layout have not been run in full yet.
      - setup and hold misses in func and shift, shift insertion over the cap
      - The ch_clk tree is padded below its mux to 240 ps, and the mux's shift
        input is kept out of the tree builder and joined at the core_clk port.
-     - run, not yet judged: sign-off setup in func and hold in shift of run
-       chan-8
+     - run, partly met: in run chan-11 func setup is met (+11.3 ps at SS)
+       and scan_in[3] no longer limits it, but in shift the ch_clk
+       registers sit 100 ps after the core_clk ones, and hold misses by
+       70.2 ps and removal by 89.2 ps at SS
    * - M1
      - Found by the lookup pipeline model: requests to one missing line
        accepted one cycle apart compared with the miss registers before the
