@@ -671,15 +671,15 @@ with its window then opening after two regions (it now opens after three,
 where DECODE_WORDS 8 gives 57.606 at seed 1).
 ORFS gives more cells than this mapping (36,366 at 8 in flow run chan-6).
 
-============= ================ ====================================== ==========
-DECODE_WORDS  dcmp_chan cells  host_gbps, workload seeds 1 to 6        chosen
-============= ================ ====================================== ==========
+============= ================ ========================================== ==========
+DECODE_WORDS  dcmp_chan cells  host_gbps, workload seeds 1 to 6           chosen
+============= ================ ========================================== ==========
 4             25,184           57.156 on every seed
 5             26,334           57.156 on every seed
 6             26,797           57.550 57.606 57.493 57.493 57.550 57.606
 7             27,829           57.550 57.606 57.493 57.493 57.550 57.606
-8             28,382           57.606 57.606 57.437 57.550 57.550 57.550 yes
-============= ================ ====================================== ==========
+8             28,382           57.606 57.606 57.437 57.550 57.550 57.550  yes
+============= ================ ========================================== ==========
 
 At 4 and 5 a partition gives a line every four cycles, so every metadata
 block after a region boundary costs the host port a cycle in all four
