@@ -49,11 +49,27 @@ would otherwise put them on a macro tree of their own that is clocked about
 150 ps before the registers. After the tree, each pin is connected to the
 nearest leaf net of its own clock's register tree.
 
+Leaf clusters of the partition's tree are at most 30 um across
+(``clock_tree_options``). With the tool's default a ch_clk leaf of run
+chan-11 drove 63 fF, and its pins' slew reached 62.8 ps at TT, over the
+60 ps limit.
+
+At the top, the gate that each clock port drives (the root clock mux) is
+moved beside its port once the tree is built (``clock_gates_at_port``). The
+placer had put the core_clk mux 80 um below its port, and the tree builder
+moved it 80 um further west, toward the scan_clk pin, so that the port's
+wire took 86 ps and the branch to the partitions reached 334 ps in the first
+tree of run top-9; beside the port, 281 ps.
+
 The mean register arrival is then brought to its target at the slow corner
 by buffers in series at the root (``clkpad_*`` cells). Each buffer is put
 between the root net and the previous one, and padding stops at the buffer
-count that leaves the mean closest to the target. The targets are in the
-level's settings:
+count that leaves the mean closest to the target. At the top the pads stand
+beside the tree's root buffer (``clock_pad_at_load``), so that the mux drives
+the long wire and each pad a short one; beside the mux, one BUFx4 pad took
+88 ps. In the partition the ch_clk pads stand on the port's net, ahead of the
+ch_clk mux's functional input, so that mode shift does not pass them (see
+below). The targets are in the level's settings:
 
 ========= ========= ==================================== ==============
 level     clock     measured at                          target at SS
@@ -82,7 +98,19 @@ straight to the port net, its wire slowed every core_clk register by 40 ps
 (run chan-8). Left on, the tree builder
 balanced it as a gate of core_clk and put twelve delay buffers ahead of it,
 so that ch_clk registers were clocked at 690 ps in shift (run chan-7). The
-ch_clk pad then sits between the mux and its tree, so both modes pass it.
+joining buffer is a BUFx12: a BUFx4 took 52 ps into the 93 um wire to the
+mux in run chan-11.
+
+In run chan-11 the ch_clk pads sat between the mux and its tree, so both
+modes passed them. The shift path (the buffer, its wire and the mux's test
+gate) takes about 130 ps to the mux output, against the 30 ps that the plan
+assumed, and in shift the ch_clk registers were clocked about 100 ps after
+the core_clk ones: 153 hold misses in shift and two removal misses at
+sign-off. The pads now stand ahead of the mux on the functional input only.
+After the tree of run chan-12 the ch_clk registers are clocked at 268 ps in
+shift against a scan_clk mean of 275 ps, and the removal check of the
+ch_clk reset synchronizer and the hold check from ``scan_in[3]`` that
+failed by 89 and 70 ps pass by 77 and 71 ps on placement estimates.
 
 Clock nets are routed on M5 and M6 in the partition and on M5 to M7 at the
 top, and are estimated with the M5 resistance before routing. The tree uses
@@ -124,10 +152,13 @@ outside logic does not need.
 Routing
 -------
 
-Global routing uses a layer adjustment of 0.25 on every signal layer (M2 to
-M6 in the partition, M2 to M7 at the top) and fails on overflow. Repair
-after global routing works on the routed wires and reroutes only the nets
-that it changed. Judge a run at this stage: detailed routing is worth
+Global routing uses a layer adjustment of 0.25 at the top and 0.20 in the
+partition on every signal layer (M2 to M7 at the top, M2 to M6 in the
+partition) and fails on overflow. Repair after global routing works on the
+routed wires and reroutes only the nets that it changed. It keeps a margin
+of 10% on slew and capacitance, since detailed routing adds to the global
+route's estimate: without it, 34 pins of run chan-11 were over the 320 ps
+slew limit at sign-off. Judge a run at this stage: detailed routing is worth
 starting only without overflow and with setup within a few tens of ps.
 
 Detailed routing runs up to 64 iterations. ASAP7 has no antenna rules, so

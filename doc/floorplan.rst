@@ -152,12 +152,15 @@ by utilization:
 =============================== ===================================================
 item                            figure (um)
 =============================== ===================================================
-core width                      4 x 88.236 + 3 x 10.8 channels + 0.2 = 385.544,
-                                385.560 on the site grid
-core height                     4.86 strip + 131.490 partition + 8.1 gap + 84.0
-                                data macro + 0.2 = 228.650, 228.690 in rows
-outline                         387.720 x 230.850
+core width                      4 x 88.506 + 3 x 10.8 channels + 0.2 = 386.624,
+                                386.640 on the site grid
+core height                     4.86 strip + 131.760 partition + 21.6 band + 84.0
+                                data macro + 0.2 = 242.420, 242.460 in rows
+outline                         388.800 x 244.620
 =============================== ===================================================
+
+The figures are those of the floorplan stage of run top-9, on the partition
+outline of run chan-11.
 
 The 0.2 um in each direction leaves room for ``place_macro``, which moves a
 macro by up to half a track to put its pins on the routing tracks. The
@@ -180,10 +183,24 @@ and bank 1 at the east flank in R0, so every pin edge faces the middle. Each
 data macro is followed, toward the middle, by an 8 um pin channel that holds
 no rows. The four fakeram7_64x21 tag macros of each bank are stacked on the
 inner side of the bank, in the same orientation as its data macros, under the
-north edge. The middle region between the banks is 176.8 um wide and holds
-request intake, the lookup pipeline, dispatch and the response merge. The
-band of 8.1 um between the partitions and the data macros carries the command
-and line wiring toward each partition.
+north edge. The middle region between the banks is 177.9 um wide and holds
+request intake, the lookup pipeline, dispatch and the response merge.
+
+The band of 21.6 um between the partitions and the data macros carries the
+command and line wiring of each partition toward the middle, and the west
+pins. Partitions 0 and 3 stand under the banks, where the macros block M1 to
+M4 and leave only M6 for horizontal wires, and a partition blocks M1 to M6
+over its whole outline. Each partition's 512 line wires and about 80
+command wires therefore run horizontally in the band, up to 100 um for the
+outer two. At 8.1 um the band held about 390 horizontal tracks on M2, M4 and
+M6 after the quarter held back, fewer than partition 0's wires and the west
+pins need together; global routing of runs top-7 and top-8 overflowed there
+and over bank 0 (records ``top_congestion.rst``). At 21.6 um, a trial global
+route of run top-9's placement (three congestion iterations) ended with 1,282
+overflows, against 9,453 for run top-8's tree in the same trial. Of the
+trial's 942 overflowing gcells, 765 lay over the partitions on three rows,
+where nets to the partitions' west pins cross them, 64 in the band and 113
+in the macro row.
 
 Pins
 ~~~~
@@ -194,8 +211,8 @@ ports                                                           edge   stretch
 ``req_*``, ``rsp_*``                                            north  30% to 70%
 ``core_clk``                                                    north  middle
 ``core_rst_n``                                                  north  45% to 55%
-``axil_*``, ``cfg_clk``, ``cfg_rst_n``                          west   45% to 95%
-``scan_*``, ``test_mode``                                       west   5% to 40%
+``axil_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_*``,              west   the band, less
+``test_mode``                                                          1 um each end
 ``mc<c>_*``, ``ch_clk<c>``, ``ch_rst_n<c>``                     south  under partition c
 =============================================================== ====== ==============
 

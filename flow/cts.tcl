@@ -25,6 +25,35 @@ proc clock_pins { masters pattern } {
   return $found
 }
 
+# Return the driver of a net
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Return a point in the core next to a port or pin
+proc core_point_near { x y } {
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {int(min(max($x, [$core xMin]), [$core xMax]))}]
+  set y [expr {int(min(max($y, [$core yMin]), [$core yMax]))}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Return the input pins of a net's loads
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # Take the SRAM and partition clock pins off the net before the tree. The
 # tree builder would put them on a macro tree of their own, clocked about
 # 150 ps ahead of the registers that they exchange data with.
@@ -61,8 +90,11 @@ foreach entry $clock_mux_inputs {
 puts "cts: [llength $mux_inputs] clock mux inputs detached"
 
 # Build the tree
+if { ![info exists clock_tree_options] } {
+  set clock_tree_options {}
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
 # Return the nets of the tree below a net that drive register clock pins
@@ -100,28 +132,36 @@ proc leaf_nets { net } {
   return $leaves
 }
 
-# Return the driver of a net
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
+# Move the gate that a clock port drives, such as the root clock mux, beside
+# the port, so that the port's driver sees a short wire and the gate drives
+# the tree. The placer put the top's core_clk mux 80 um below its port, and
+# the tree builder moved it 80 um further west, toward the scan_clk pin: the
+# port's wire took 86 ps in run top-9's first tree. The gate is therefore
+# moved once the tree is built.
+if { ![info exists clock_gates_at_port] } {
+  set clock_gates_at_port {}
 }
-
-# Return a point in the core next to a port or pin
-proc core_point_near { x y } {
-  set core [[ord::get_db_block] getCoreArea]
-  set x [expr {int(min(max($x, [$core xMin]), [$core xMax]))}]
-  set y [expr {int(min(max($y, [$core yMin]), [$core yMax]))}]
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+foreach port $clock_gates_at_port {
+  set loads [net_loads [[$block findBTerm $port] getNet]]
+  if { [llength $loads] != 1 } {
+    error "cts: clock port $port drives [llength $loads] pins, expected one gate"
+  }
+  set gate [[lindex $loads 0] getInst]
+  set box [[$block findBTerm $port] getBBox]
+  lassign [core_point_near [$box xCenter] [$box yCenter]] x y
+  $gate setLocation [expr {int($x * [$block getDbUnitsPerMicron])}] [expr {int($y * [$block getDbUnitsPerMicron])}]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: [$gate getName] moved beside port $port at %.1f %.1f" $x $y]
+}
+if { [llength $clock_gates_at_port] } {
+  detailed_placement
 }
 
 # Hang each SRAM clock pin on the nearest leaf of its own clock's register
 # tree. The leaves are listed before any macro joins, so that no macro hangs
 # on another macro's buffer.
 set register_leaves [dict create]
+set macro_buffers {}
 foreach entry $detached {
   set net_name [lindex $entry 1]
   if { ![dict exists $register_leaves $net_name] } {
@@ -166,17 +206,102 @@ foreach entry $detached {
       }
       set best [[[$driver getInst] findITerm A] getNet]
     }
-    set name clkmacro_[llength [$block getInsts]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
-    set leaf [odb::dbNet_create $block ${name}_net]
-    $leaf setSigType CLOCK
+    if { [info exists macro_buffer_at_tap] && $macro_buffer_at_tap } {
+      # A chain of buffers from beside the tap's driver to the macro, one
+      # every macro_repeater_distance um, so that the tap sees one small load
+      # and no wire is long. With one buffer, beside the macro and fed over
+      # the whole wire by the tap's own buffer, a data macro of run top-9's
+      # second tree was clocked 100 ps after the registers' mean, and with
+      # one beside the tap 200 ps: the clock wires' RC grows with the square
+      # of their length, about 1.7 ps a um at 180 um.
+      lassign [[net_driver $best] getAvgXY] found tap_x tap_y
+      set length [expr {double(abs($pin_x - $tap_x) + abs($pin_y - $tap_y)) / [$block getDbUnitsPerMicron]}]
+      set count [expr {max(1, int(ceil($length / $macro_repeater_distance)))}]
+      set points {}
+      for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {double($index) / $count}]
+        lappend points [core_point_near [expr {$tap_x + $fraction * ($pin_x - $tap_x)}] \
+          [expr {$tap_y + $fraction * ($pin_y - $tap_y)}]]
+      }
+    } else {
+      set points [list [core_point_near $pin_x $pin_y]]
+    }
     $iterm disconnect
-    $iterm connect $leaf
-    [$buffer findITerm Y] connect $leaf
-    [$buffer findITerm A] connect $best
-    lassign [core_point_near $pin_x $pin_y] x y
-    $buffer setLocation [expr {int($x * [$block getDbUnitsPerMicron])}] [expr {int($y * [$block getDbUnitsPerMicron])}]
-    $buffer setPlacementStatus PLACED
+    set input $best
+    set first {}
+    foreach point $points {
+      lassign $point x y
+      set name clkmacro_[llength [$block getInsts]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {int($x * [$block getDbUnitsPerMicron])}] [expr {int($y * [$block getDbUnitsPerMicron])}]
+      $buffer setPlacementStatus PLACED
+      if { $first == "" } {
+        set first $buffer
+      }
+      set input $output
+    }
+    $iterm connect $input
+    lappend macro_buffers [list $first $iterm]
+  }
+}
+
+# Return the slow corner's arrival of each clock at a pin, in ps, as a dict
+proc pin_arrivals { iterm } {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set times [dict create]
+  dict for {clock corners} $found {
+    dict set times $clock [sta::time_sta_ui [dict get $corners ss]]
+  }
+  return $times
+}
+
+# Feed each late macro buffer from one tree stage higher until the macro is
+# clocked within the tolerance of its clock's register mean, or the tap is
+# the root. Measured before padding, which delays registers and macros alike.
+if { [info exists macro_tap_balance] && $macro_tap_balance && [llength $macro_buffers] } {
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set means [dict create]
+    set raised 0
+    foreach entry $macro_buffers {
+      lassign $entry buffer iterm
+      dict for {clock arrival} [pin_arrivals $iterm] {
+        if { ![dict exists $means $clock] } {
+          dict set means $clock [mean_clock_arrival $clock ss]
+        }
+        set mean [dict get $means $clock]
+        set tap [[$buffer findITerm A] getNet]
+        set driver [net_driver $tap]
+        if { $arrival > $mean + $clock_tolerance && $driver != "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+          set upper [[[$driver getInst] findITerm A] getNet]
+          [$buffer findITerm A] disconnect
+          [$buffer findITerm A] connect $upper
+          lassign [[net_driver $upper] getAvgXY] found x y
+          if { [net_driver $upper] != "NULL" } {
+            $buffer setLocation $x $y
+          }
+          incr raised
+          puts [format "cts: [[$iterm getInst] getName] at %.1f ps against a %s mean of %.1f, fed from [$upper getName]" $arrival $clock $mean]
+        }
+      }
+    }
+    if { $raised == 0 } {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach entry $macro_buffers {
+    lassign $entry buffer iterm
+    dict for {clock arrival} [pin_arrivals $iterm] {
+      puts [format "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at %.1f ps before padding" $arrival]
+    }
   }
 }
 
@@ -197,17 +322,6 @@ proc pin_mean { clock iterms } {
     lappend times [sta::time_sta_ui [dict get $found $clock ss]]
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Return the input pins of a net's loads
-proc net_loads { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
 }
 
 # Return the net to pad for a clock port: the port's net, or the output of
@@ -236,9 +350,14 @@ proc root_net { port } {
 # reaches its target. Each new buffer goes between the net and the previous
 # one, so the chain grows back toward the net's driver.
 proc pad_chain { net loads prefix target_ps measure } {
-  global clock_pad_cell
+  global clock_pad_cell clock_pad_at_load
   set driver [net_driver $net]
-  if { $driver == "NULL" } {
+  if { [info exists clock_pad_at_load] && $clock_pad_at_load && [llength $loads] == 1 } {
+    # Beside the single load, so that the net's driver takes the long wire
+    # and each pad drives a short one
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set location [core_point_near $x $y]
+  } elseif { $driver == "NULL" } {
     set box [[lindex [$net getBTerms] 0] getBBox]
     set location [core_point_near [$box xCenter] [$box yCenter]]
   } else {
@@ -335,7 +454,7 @@ foreach target $block_clock_targets {
       -location [core_point_near $pair_x $trunk_y] -buffer_name clkblock_${clock}_$index
   }
 
-  # Repeat a long wire from the root to the trunk every 100 um
+  # Repeat a long wire from the root to the trunk every block_repeater_distance um
   set driver [net_driver $root]
   if { $driver == "NULL" } {
     set box [[lindex [$root getBTerms] 0] getBBox]
@@ -346,7 +465,7 @@ foreach target $block_clock_targets {
   }
   lassign [[$trunk findITerm A] getAvgXY] found head_x head_y
   set length [expr {double(abs($head_x - $root_x) + abs($head_y - $root_y)) / [$block getDbUnitsPerMicron]}]
-  set repeaters [expr {int($length / 100)}]
+  set repeaters [expr {int($length / $block_repeater_distance)}]
   set head [$trunk findITerm A]
   for {set index $repeaters} {$index >= 1} {incr index -1} {
     set fraction [expr {double($index) / ($repeaters + 1)}]
@@ -364,10 +483,16 @@ foreach target $block_clock_targets {
   lappend branch_heads $head
 }
 
-# Pad each register tree at its root to the planned mean
+# Pad each register tree at its root to the planned mean. A fourth field
+# of port pads the port's own net, ahead of any gate that it drives, such as
+# the functional input of a clock mux.
 foreach target $clock_root_targets {
-  lassign $target port clock target_ps
-  set net [root_net $port]
+  lassign $target port clock target_ps place
+  if { $place == "port" } {
+    set net [[$block findBTerm $port] getNet]
+  } else {
+    set net [root_net $port]
+  }
   set loads {}
   foreach iterm [net_loads $net] {
     if { [lsearch -exact $branch_heads $iterm] < 0 } {
@@ -379,12 +504,13 @@ foreach target $clock_root_targets {
 
 # Join the clock mux shift inputs at their port, through a buffer beside
 # the port. Put straight on the port net, their wire slowed every core_clk
-# register by 40 ps (run chan-8).
+# register by 40 ps (run chan-8). The buffer is the tree's root buffer: a
+# BUFx4 took 52 ps into the 93 um wire to the mux in run chan-11.
 foreach entry $mux_inputs {
   lassign $entry iterm net
   set name clkmux_[[$iterm getInst] getName]
   set name [regsub -all {[/\[\]]} $name _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pad_cell] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
   set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $net

@@ -87,9 +87,16 @@ foreach group $pin_groups {
   if { [llength $pins] == 0 } {
     error "pin group $patterns matches no port"
   }
-  set length [expr {$edge == "top" || $edge == "bottom" ? $die_width : $die_height}]
-  set start [format %.3f [expr {$from * $length}]]
-  set end [format %.3f [expr {$to * $length}]]
+  if { $from == "band" } {
+    # The level's macro script sets pin_band, in um from the die's origin
+    lassign $pin_band start end
+    set start [format %.3f $start]
+    set end [format %.3f $end]
+  } else {
+    set length [expr {$edge == "top" || $edge == "bottom" ? $die_width : $die_height}]
+    set start [format %.3f [expr {$from * $length}]]
+    set end [format %.3f [expr {$to * $length}]]
+  }
   set_io_pin_constraint -region $edge:$start-$end -pin_names $pins
 }
 

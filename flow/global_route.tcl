@@ -28,8 +28,11 @@ global_route -congestion_report_file $build_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_unrepaired
 
-# Repair on the routed wires, then reroute the moved cells
-repair_design
+# Repair on the routed wires, then reroute the moved cells. Slew and
+# capacitance keep a margin, since detailed routing adds to the global
+# route's estimate: without it, 34 pins of run chan-11 were over the 320 ps
+# limit at sign-off.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -verbose
 # Keep going when hold repair runs out of buffers (RSZ-0060), so that the
 # stage still writes a database whose misses can be read

@@ -6,13 +6,23 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_pad_cell BUFx4_ASAP7_75t_R
 
-# Mean register arrival at SS from the clock pin, in ps, as {port clock target}.
-# The ch_clk tree is padded below its mux to 30 ps short of core_clk, the
-# delay of the shift input's buffer and the mux's test gate, so that both
-# meet in shift.
-set clock_root_targets {{core_clk core_clk 270} {ch_clk ch_clk 240}}
+# Leaf clusters at most 30 um across. With the tool's default, a ch_clk
+# leaf of run chan-11 drove 63 fF and its pins' slew reached 62.8 ps at TT,
+# over the 60 ps limit.
+set clock_tree_options {-sink_clustering_max_diameter 30}
+
+# Mean register arrival at SS from the clock pin, in ps, as {port clock
+# target}, with a fourth field of port to pad the port's own net.
+# The ch_clk pads stand ahead of the ch_clk mux, on its functional input
+# only. Below the mux, as in run chan-11, they delayed the shift path too:
+# its buffer, wire and test gate take about 130 ps to the mux output, and
+# the ch_clk registers were clocked about 100 ps after the core_clk ones in
+# shift. Ahead of the mux, the shift path meets core_clk's 270 ps mean
+# through the unpadded tree.
+set clock_root_targets {{core_clk core_clk 270} {ch_clk ch_clk 240 port}}
 set clock_tolerance 15
 set block_clock_targets {}
+set block_repeater_distance 200
 
 # Shift inputs of inner clock muxes, as {port instance pattern}
 set clock_mux_inputs {{core_clk u_ch_clk_mux/*}}

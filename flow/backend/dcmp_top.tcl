@@ -6,12 +6,28 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_pad_cell BUFx4_ASAP7_75t_R
 
+# The root clock muxes stand beside their ports, and the pads beside the
+# tree's root buffer. In the first tree of run top-9 the core_clk mux stood
+# 143 um from its port (86 ps on the port's wire), and the pad beside the mux
+# drove the wire to the tree's root, a step of 88 ps.
+set clock_gates_at_port {core_clk cfg_clk}
+set clock_pad_at_load 1
+
 # Metadata macro clock pins farther than this from their leaf driver, in um,
 # get a buffer of their own
 set macro_buffer_distance 20
 
-# Tree stages above the nearest leaf from which such a buffer is fed
+# Tree stages above the nearest leaf from which such a buffer is fed at
+# first. The buffer stands beside that tap's driver, and a macro clocked
+# later than its clock's register mean plus the tolerance is then fed from
+# higher up, stage by stage.
 set macro_tap_levels 2
+set macro_buffer_at_tap 1
+set macro_tap_balance 1
+
+# Spacing of the buffers from the tap to a far macro, in um: about the
+# length at which a BUFx12 stage (25 ps) equals the RC delay that it saves
+set macro_repeater_distance 70
 
 # Mean register arrival at SS from the clock pin, in ps, as {port clock target}
 set clock_root_targets {{core_clk core_clk 540} {cfg_clk cfg_clk 540}}
@@ -19,6 +35,13 @@ set clock_tolerance 15
 
 # Arrival at each partition's clock pin, in ps, as {pin clock target}
 set block_clock_targets {{core_clk core_clk 270}}
+
+# Repeaters on the wire from the root to the partition trunk, one for every
+# this many um. A BUFx12 stage costs about 25 ps, and cutting a 122 um clock
+# wire in two saves about 14 ps of its RC delay at M5's resistance: with one
+# repeater there, the first tree of run top-9 reached the partition pins at
+# 334 ps, against 271 ps over 91 um without one in run top-8.
+set block_repeater_distance 200
 
 # Shift inputs of inner clock muxes, as {port instance pattern}
 set clock_mux_inputs {}

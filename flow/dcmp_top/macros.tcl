@@ -72,4 +72,9 @@ for {set way 0} {$way < 4} {incr way} {
   place_macro -macro_name [lindex $tags $way] -location [list $west_tag_x $tag_y] -orientation MY
   place_macro -macro_name [lindex $tags [expr {4 + $way}]] -location [list $east_tag_x $tag_y] -orientation R0
 }
+# The band between the partition row and the data macros, less 1 um at each
+# end, is where the west pins stand
+set partition_top [expr {$partition_y + [ord::dbu_to_microns [[$db findMaster dcmp_chan] getHeight]]}]
+set pin_band [list [expr {$partition_top + $snap_room + 1.0}] [expr {$data_y - 1.0}]]
+puts [format "floorplan: band from %.2f to %.2f um" $partition_top $data_y]
 puts [format "floorplan: middle region %.2f um wide" [expr {$core_right - $core_x - 2 * (4 * $step + $tag_width)}]]

@@ -14,7 +14,12 @@ set row_min_width 14.0
 set tap_distance 25
 set partition_channel 10.8
 set controller_strip 4.86
-set partition_gap 8.1
+# The band between the partition row and the data macros carries each
+# partition's 512 line wires and its command wires toward the middle, and the
+# west pins. Partitions 0 and 3 stand under the banks, where the macros leave
+# only M6 for horizontal wires, so their line wires run in the band. At 8.1 um
+# global routing overflowed there (run top-8).
+set partition_gap 21.6
 set pin_channel 8.0
 
 # Size the core from the partition row and the metadata macros above it,
@@ -29,16 +34,16 @@ proc derive_core_size { } {
   return [list [expr {ceil($width / 0.054) * 0.054}] [expr {ceil($height / 0.27) * 0.27}]]
 }
 
-# Pin sides as {edge from to port patterns}, with from and to as fractions of the edge.
-# The west pins stand above the partition row, which ends at about 0.61 of the
-# height. Beside partition 0 their wires had only the strip at the die edge,
-# and global routing of run top-7 overflowed by about 3,900 there.
+# Pin sides as {edge from to port patterns}, with from and to as fractions of
+# the edge, or the word band for the west edge of the band above the partition
+# row. The west pins stand in the band: beside partition 0 their wires had only
+# the strip at the die edge (run top-7), and beside bank 0 they had to cross
+# four data macros on M6 (run top-8).
 set pin_groups {
   {top    0.30 0.70 {req_* rsp_*}}
   {top    0.49 0.51 {core_clk}}
   {top    0.45 0.55 {core_rst_n}}
-  {left   0.80 0.99 {axil_* cfg_clk cfg_rst_n}}
-  {left   0.64 0.78 {scan_* test_mode}}
+  {left   band band {axil_* cfg_clk cfg_rst_n scan_* test_mode}}
   {bottom 0.02 0.22 {mc0_* ch_clk0 ch_rst_n0}}
   {bottom 0.27 0.47 {mc1_* ch_clk1 ch_rst_n1}}
   {bottom 0.53 0.73 {mc2_* ch_clk2 ch_rst_n2}}
