@@ -112,9 +112,13 @@ shift against a scan_clk mean of 275 ps, and the removal check of the
 ch_clk reset synchronizer and the hold check from ``scan_in[3]`` that
 failed by 89 and 70 ps pass by 77 and 71 ps on placement estimates.
 
-Clock nets are routed on M5 and M6 in the partition and on M5 to M7 at the
-top, and are estimated with the M5 resistance before routing. The tree uses
-LVT buffers (BUFx12, BUFx8 and BUFx4).
+Clock nets are routed on M5 and M6 in the partition and on M4 to M7 at the
+top, and are estimated with the M5 resistance before routing. The top takes
+M4 as well because its only other horizontal clock layer, M6, is filled by
+the partitions' line wires in the band: with M5 to M7, global routing of run
+top-10 sent small clock nets there on long detours (a 14-pin leaf over
+28 um took 113 ps at FF), and hold repair after global routing faced 3,142
+endpoints. The tree uses LVT buffers (BUFx12, BUFx8 and BUFx4).
 
 After the tree, the SDC is read again with ``clock_tree_built`` set, so that
 the port delays count from the measured mean. The scan enable is then freed
@@ -152,13 +156,35 @@ outside logic does not need.
 Routing
 -------
 
-Global routing uses a layer adjustment of 0.25 at the top and 0.20 in the
-partition on every signal layer (M2 to M7 at the top, M2 to M6 in the
-partition) and fails on overflow. Repair after global routing works on the
+Global routing holds back a fifth of every signal layer (a layer adjustment
+of 0.20; M2 to M7 at the top, M2 to M6 in the partition) and fails on
+overflow. With a quarter, the partition overflowed in a few gcells beside
+its south pins (run chan-10), and the top's trial route of run top-10 ended
+with 687 overflows against 319 (records ``top_congestion.rst``). Repair after global routing works on the
 routed wires and reroutes only the nets that it changed. It keeps a margin
 of 10% on slew and capacitance, since detailed routing adds to the global
 route's estimate: without it, 34 pins of run chan-11 were over the 320 ps
-slew limit at sign-off. Judge a run at this stage: detailed routing is worth
+slew limit at sign-off.
+
+After global routing at the top, each partition branch is padded again on
+the routed wires (``flow/branch_pad.tcl``): pads go in ahead of the
+branch's trunk buffer one at a time, each rerouted incrementally, until the
+partition pins' mean is within the tolerance of the top's register mean
+less the partition's planned 270 ps. On global-route wires run top-10's
+registers came 69 ps later than on the tree stage's estimate (612 ps at SS)
+and its branch 55 ps earlier (227 ps), which left about 4,000 hold misses
+on the line data.
+
+At the top, before global routing, each partition pin on a partition's west
+or east edge that shares its net with another partition's pin gets a BUFx4
+of its own (``flow/split_block_nets.tcl``), placed in the band just above
+the partition beside that edge. A partition blocks M1 to M6 over its whole
+outline, and the Steiner trees of such nets (``test_mode`` and the buffered
+``core_rst_n``) ran straight across the partitions between their west pins.
+In trial global routes of runs top-9 and top-10 (three congestion
+iterations) these two nets held about 765 of the overflowing gcells; with
+the buffers, the trial on run top-10's tree ended with none over the
+partitions and a total overflow of 687, against 1,412. Judge a run at this stage: detailed routing is worth
 starting only without overflow and with setup within a few tens of ps.
 
 Detailed routing runs up to 64 iterations. ASAP7 has no antenna rules, so

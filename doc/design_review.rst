@@ -4,14 +4,15 @@ Kyllini-DCMP design review
 The plan was reviewed before any design work. Each fault below was shown
 with a concrete failing case worked through the plan, and the plan was
 changed to fix it. Rows R1 to R12 are the faults of that review. Rows L1 to
-L5 are later cases against the specification, rows D1 to D5 are changes
+L5 are later cases against the specification, rows D1 to D7 are changes
 that the design made to the plan, reviewed the same way, and rows M1 and M2
 are faults that the protocol models found in the specification.
 
 The last column names the testbench run or the check that covers each row,
 and says whether it has been run. Testbench runs are those of
 ``signoff run signoff/dcmp_top.toml --only bench``, which pass 12 of 12 on
-the landed RTL. Sign-off checks of the layout have not been run in full yet.
+the landed RTL. Full sign-off runs of the partition's layout are recorded
+in ``runs/chan_signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -257,12 +258,45 @@ the landed RTL. Sign-off checks of the layout have not been run in full yet.
        from the tree builder, the ch_clk registers were clocked at 690 ps,
        and the chain and the reset crossing missed hold by up to 319 ps.
      - setup and hold misses in func and shift, shift insertion over the cap
-     - The ch_clk tree is padded below its mux to 240 ps, and the mux's shift
-       input is kept out of the tree builder and joined at the core_clk port.
-     - run, partly met: in run chan-11 func setup is met (+11.3 ps at SS)
-       and scan_in[3] no longer limits it, but in shift the ch_clk
-       registers sit 100 ps after the core_clk ones, and hold misses by
-       70.2 ps and removal by 89.2 ps at SS
+     - The ch_clk tree is padded to 240 ps, and the mux's shift input is
+       kept out of the tree builder and joined at the core_clk port through
+       a BUFx12. The pads stand ahead of the mux on its functional input, so
+       that shift does not pass them (below the mux, in run chan-11, the
+       ch_clk registers sat 100 ps after the core_clk ones in shift).
+     - run, partly met: in run chan-12 func setup is met (+30.9 ps at SS),
+       func hold, output hold and the shift removal check pass, and the
+       scan chain from scan_in[3] passes in shift; six hold misses in
+       shift remain, from the landing's Gray write pointer into its
+       synchronizer's first stage (-29.4 ps at SS), which the flow does not
+       repair since it repairs hold in func only
+   * - D6
+     - The plan left an 8.1 um band between the partition row and the
+       metadata macros for each partition's line and command wires, and put
+       the AXI4-Lite and test pins on the west edge beside the partitions
+       or the west bank. Partitions 0 and 3 stand under the banks, where
+       only M6 runs horizontally over the macros, and a partition leaves no
+       horizontal layer over its outline. Global routing of runs top-7 and
+       top-8 overflowed by 3,931 and 9,453 and did not converge.
+     - no routed top
+     - The band grows to 21.6 um and holds the west pins; nets that reach
+       several partitions' side pins get a buffer per pin in the band; a
+       fifth of each layer is held back, as in the partition.
+     - run, met at global route: run top-10 routed globally with no
+       overflow (records ``top_congestion.rst``)
+   * - D7
+     - The clock plan balanced the top on placement estimates. The placer
+       and the tree builder moved the root clock mux 143 um from its port,
+       the far metadata macros were clocked up to 100 ps after the
+       registers, and on global-route wires the top's registers came 69 ps
+       later while the partition branch came 55 ps earlier (run top-10).
+     - hold across the partition boundary, setup into the macros
+     - The root mux is moved beside its port after the tree; far macros
+       get a repeated buffer chain from a tap raised until the macro is
+       no later than the register mean; the partition branch is padded
+       again on the global-route wires.
+     - run, partly met: macros within 409 to 441 ps against a 426 ps
+       register mean before padding, branch at 281 ps against 270 after
+       the tree (run top-10); the routed figures are in its record
    * - M1
      - Found by the lookup pipeline model: requests to one missing line
        accepted one cycle apart compared with the miss registers before the

@@ -370,12 +370,17 @@ partition tree, 252.5 ps before padding in run chan-7, takes the rest of the
 540 ps.
 
 ch_clk crosses into core_clk only through synchronizers, so its mean has no
-bound from the core side. It is padded below the partition's ch_clk mux to
-240 ps for two reasons. In mode shift the core_clk pin reaches the mux
-through a buffer and one more gate (about 30 ps), and the ch_clk registers
-then meet the core_clk registers at their 270 ps mean. In mode func, the controller is clocked at
-600 ps, and the shorter the ch_clk tree, the less of the 1,250 ps cycle is
-left for mc_rd_data and the ch_clk scan chain (see Port budgets).
+bound from the core side. In mode func the controller is clocked at 600 ps,
+and the shorter the ch_clk tree, the less of the 1,250 ps cycle is left for
+mc_rd_data and the ch_clk scan chain (see Port budgets), so the tree is
+padded to 240 ps. The pads stand on the ch_clk pin's net, ahead of the
+partition's ch_clk mux, so that they delay the functional input only. In
+mode shift the core_clk pin reaches the mux through a buffer, its wire
+across the partition and the mux's test gate, about 130 ps at SS, and the
+unpadded tree below the mux then brings the ch_clk registers to the
+core_clk registers' mean. With the pads below the mux, as first built, both
+modes passed them, and in shift the ch_clk registers were clocked about
+100 ps after the core_clk ones (run chan-11).
 
 In mode shift, scan_clk enters through the clock muxes at the top's core_clk
 and cfg_clk roots, and each partition's ch_clk mux selects the partition's
@@ -426,8 +431,10 @@ the slow and fast corners.
 
 SRAM clock pins are taken off the macro tree and hung on the register tree,
 so that a macro is balanced with the registers it exchanges data with. Clock
-wires are routed on M5 and above (M5 and M6 in a partition, M5 to M7 at the
-top).
+wires are routed on M5 and M6 in a partition and on M4 to M7 at the top.
+The plan put the top's clock wires on M5 and above; M4 was added because
+the partitions' line wires fill M6, the only other horizontal layer, in the
+band above the partition row (see the back-end document, Clock tree).
 
 Port budgets
 ------------
@@ -643,7 +650,10 @@ The top's width is set by the row of partitions. Four 74 um partitions with
 three 12 um channels span 332 um, so the die is about 336 um wide. Its
 height is the 6 um pin strip, the 111 um partitions and about 103 um above
 them for the 84 um metadata macros and the north pin band, about 220 um.
-Both outlines are recomputed from the first synthesis.
+Both outlines are recomputed from the first synthesis. The floorplan
+document gives the built outlines: the top is 388.8 x 244.6 um, with a band
+of 21.6 um between the partition row and the data macros that carries each
+partition's line and command wires toward the middle and the west pins.
 
 DECODE_WORDS
 ~~~~~~~~~~~~

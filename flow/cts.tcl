@@ -416,6 +416,9 @@ foreach entry $block_pins {
   lassign $entry iterm net_name clock target_ps
   $iterm connect [$block findNet $net_name]
 }
+# The resizer stops on wires changed in odb since its last estimate
+# (EST-0104), as the macro balancing leaves them
+estimate_parasitics -placement
 foreach target $block_clock_targets {
   lassign $target pin_name clock target_ps
   set iterms {}

@@ -22,11 +22,27 @@ foreach port [get_ports -quiet $hold_exempt_ports] {
   }
 }
 
+# Buffer the partition side pins of nets that reach several partitions, so
+# that no wire crosses a partition (see flow/split_block_nets.tcl)
+if { [info exists split_block_net_cell] } {
+  source flow/split_block_nets.tcl
+  puts "grt: [split_block_nets $split_block_net_cell $block_masters] buffers on partition side pins"
+  global_connect
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+}
+
 # Route globally, failing on overflow
 pin_access
 global_route -congestion_report_file $build_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_unrepaired
+
+# Pad each partition branch again on the routed wires (flow/branch_pad.tcl)
+if { [llength $block_clock_targets] } {
+  source flow/branch_pad.tcl
+}
 
 # Repair on the routed wires, then reroute the moved cells. Slew and
 # capacitance keep a margin, since detailed routing adds to the global

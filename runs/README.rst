@@ -30,10 +30,19 @@ chan-9   dcmp_chan chan-8, two fixes         GDS       +17.2      0          -20
 chan-10  dcmp_chan chan-9, SS hold lead      grt       +5.2       0          -231.0     29, 0   n/a    6,434        ``chan_clock_split.rst``
 chan-11  dcmp_chan 36,410 cells              GDS       +11.3      0          -89.2      0       0      6,428        ``chan_signoff.rst``
 top-7    dcmp_top  on chan-9 views           grt       -354.0     n/a        -269.1     3,931   n/a    64,683       ``top_congestion.rst``
+top-8    dcmp_top  on chan-11 views          grt       -525.7     n/a        met        9,453   n/a    65,058       ``top_congestion.rst``
+top-9    dcmp_top  band of 21.6 um           tree      n/a        n/a        n/a        1,282   n/a    n/a          ``top_congestion.rst``
+chan-12  dcmp_chan chan-11 placement         GDS       +30.9      0          -29.4      0       0      6,312        ``chan_signoff.rst``
+chan-13  dcmp_chan chan-11 placement         GDS       +14.8      0          -22.1      0       0      6,384        ``chan_signoff.rst``
+top-10   dcmp_top  top-9 placement, chan-12  TBD       TBD        TBD        TBD        0       TBD    TBD          ``top_route.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
-Rows chan-7 to chan-11 and top-5 to top-7 come from the back end and are
-read differently. Runs chan-9 and chan-10 give the flow's own figures on
+Rows chan-7 to chan-13 and top-5 to top-10 come from the back end and are
+read differently. Runs chan-12 and chan-13 give sign-off's figures like
+runs chan-7 and chan-11 (their DRC column is sign-off's judged markers).
+Runs top-8 and top-9 give the tree stage's setup and the overflow of a
+three-iteration trial global route; top-10's figures are named in its
+record. Runs chan-9 and chan-10 give the flow's own figures on
 global-route or extracted wires (setup and hold WNS over SS and FF); runs
 chan-7 and chan-11 give sign-off's. Run chan-7's timing is sign-off's on extracted wires with
 propagated clocks (WNS and TNS of setup in mode func at SS, hold as the worst

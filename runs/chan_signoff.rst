@@ -56,3 +56,82 @@ What is left:
   landing macros no longer hold the peak.
 
 Every item stands in ``signoff/pending`` with its figure.
+
+Run chan-12: ch_clk pads ahead of the mux
+-----------------------------------------
+
+Run chan-12 took run chan-11's placed database (the same netlist and
+floorplan) through a new tree, routing and finish, with the scripts of
+commit 0dc77af: the ch_clk pads moved ahead of the ch_clk mux onto its
+functional input, the shift input joined through a BUFx12, leaf clusters at
+most 30 um across, and repair after global routing with 10% slew and
+capacitance margin. Detailed routing ended with no violation, and the full
+sign-off run took 21 minutes on six cores:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcmp_chan (not signed off): 23 passed; failed: slack, electrical;
+     open: ir, clocks, record
+
+Electrical fails only on its stale pending row (the 34 slew pins are gone),
+and slack on three stale rows and on hold in shift.
+
+================================ ================= =================
+figure                           chan-11           chan-12
+================================ ================= =================
+setup WNS, func, SS              +11.3 ps          +30.9 ps
+hold WNS, func, every corner     -2.7 ps (FF)      met
+output hold, func, SS / FF       +7.0 / -13.6 ps   met
+hold WNS, shift, SS              -70.2 ps          -29.4 ps (6 ends)
+removal, shift, SS               -89.2 ps          met
+clock-pin slew at TT             62.8 ps, 5 pins   99.1 ps, 57 pins
+data slew over 320 ps at SS      34 pins           0
+IR drop VDD / VSS                0.56 / 0.55%      0.52 / 0.55%
+core_clk mean at SS              253.6 ps          258.2 ps
+ch_clk mean at SS                244.2 ps          311.6 ps
+scan_clk mean in shift, SS       257.6 ps          255.7 ps
+power (workload, TT)             37.2 mW           35.2 mW
+================================ ================= =================
+
+In shift the ch_clk registers are now clocked with the core_clk ones, and
+the scan chain and the ch_clk reset synchronizer pass. The six hold misses
+left in shift are the landing's Gray write pointer into the first stage of
+its synchronizer: in func these crossings carry no hold check, and the flow
+repairs hold in func only. The clock-pin slew got worse: with the cluster
+diameter given alone, the tool chose larger clusters, and one ch_clk leaf
+drove 33 sinks in the landing buffer. The ch_clk mean came to 279.9 ps after
+the tree against its 240 ps target, while the padding's own measure read
+236.8 ps. The pads had been put beside the ch_clk pin, which lies between two
+landing macros, and legalization moved them 11 to 22 um apart along the
+south edge. Run chan-13 sets the cluster size as well and puts the pads
+beside their load, the mux: its padding measure read 243.7 ps and the mean
+after the tree 262.9 ps, so about 19 ps of the difference has another cause,
+not yet found.
+
+Run chan-13: cluster size and pads beside the mux
+-------------------------------------------------
+
+Run chan-13 repeated run chan-12 from the same placed database with leaf
+clusters of at most 12 sinks and 30 um, and the pads beside their single
+load (the ch_clk mux's functional input, and the core_clk tree's root
+buffer). Its sign-off run ended SIGNOFF FAIL with 24 checks passed, slack
+and the stale IR row failed, and clocks and record open. Against run
+chan-12:
+
+================================ ================= =================
+figure                           chan-12           chan-13
+================================ ================= =================
+setup WNS, func, SS              +30.9 ps          +14.8 ps
+hold WNS, func, FF               met               -1.6 ps (scan_in[3])
+output hold, func, TT / FF       met               -3.7 / -14.5 ps
+hold WNS, shift, SS              -29.4 ps (6)      -22.1 ps (5)
+clock-pin slew at TT             99.1 ps, 57 pins  72.4 ps, 2 pins
+IR drop                          0.515 / 0.545%    under 0.5%
+ch_clk mean after the tree, SS   279.9 ps          262.9 ps
+================================ ================= =================
+
+The smaller clusters cut the slew misses from 57 pins to 2, and with the
+pads no longer on the south edge the IR drop passes. Hold on scan_in[3] and
+scan_out[3] missed again by up to 14.5 ps, as in run chan-11. The top of run
+top-10 was already built on run chan-12's views, so run chan-12 stays the
+partition of record, and these settings serve the next partition run.

@@ -6,10 +6,17 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_pad_cell BUFx4_ASAP7_75t_R
 
-# Leaf clusters at most 30 um across. With the tool's default, a ch_clk
-# leaf of run chan-11 drove 63 fF and its pins' slew reached 62.8 ps at TT,
-# over the 60 ps limit.
-set clock_tree_options {-sink_clustering_max_diameter 30}
+# Leaf clusters of at most 12 sinks and 30 um across. With the tool's
+# default, a ch_clk leaf of run chan-11 drove 63 fF and its pins' slew
+# reached 62.8 ps at TT, over the 60 ps limit. With the diameter alone (run
+# chan-12) the tool chose larger clusters: a ch_clk leaf drove 32 sinks and
+# their slew reached 99.1 ps at TT.
+set clock_tree_options {-sink_clustering_size 12 -sink_clustering_max_diameter 30}
+
+# Pads stand beside their single load. Beside the ch_clk pin, between two
+# landing macros, they were moved away by legalization, and the ch_clk mean
+# of run chan-12 came to 279.9 ps after padding to 236.8 ps.
+set clock_pad_at_load 1
 
 # Mean register arrival at SS from the clock pin, in ps, as {port clock
 # target}, with a fourth field of port to pad the port's own net.

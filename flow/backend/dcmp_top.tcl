@@ -1,7 +1,11 @@
 # Top back-end settings
 
 # Clock tree
-set clock_layers M5-M7
+# Clock wires on M4 to M7. With M5 to M7 the only horizontal clock layer
+# was M6, which the line wires fill in the band: global routing of run
+# top-10 took small clock nets there on long detours (a 14-pin leaf over
+# 28 um took 113 ps at FF), and hold repair then faced 3,142 endpoints.
+set clock_layers M4-M7
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_pad_cell BUFx4_ASAP7_75t_R
@@ -60,4 +64,15 @@ set setup_margin 5
 set hold_margin 8
 
 # Routing
-set routing_adjustment 0.25
+# A fifth of each layer held back, as in the partition. With a quarter, the
+# trial global route of run top-10's tree (three congestion iterations,
+# partition side pins buffered) ended with 687 overflows, and the full
+# route was still iterating after 33 rounds; with a fifth, 319 overflows in
+# 65 gcells of the middle.
+set routing_adjustment 0.20
+
+# Buffer cell for the partition side pins of nets that reach several
+# partitions. Without them, the trial global routes of runs top-9 and
+# top-10 ended with 765 and 767 overflowing gcells over the partitions, on
+# test_mode and core_rst_n; with them, none.
+set split_block_net_cell BUFx4_ASAP7_75t_R
