@@ -135,3 +135,15 @@ pads no longer on the south edge the IR drop passes. Hold on scan_in[3] and
 scan_out[3] missed again by up to 14.5 ps, as in run chan-11. The top of run
 top-10 was already built on run chan-12's views, so run chan-12 stays the
 partition of record, and these settings serve the next partition run.
+
+With the pending rows brought up to date, run chan-12's databases were
+signed off once more with ``--record``, which wrote the partition's figures
+to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcmp_chan (not signed off): 24 passed; failed: record;
+     open: ir, slack, clocks
+
+The record item failed only on its pending row, now removed. Slack, clocks
+and IR stay open under their pending rows.
