@@ -58,7 +58,22 @@ Setup repair on the routed wires ended with 14 endpoints missing, the
 worst the ch_clk scan output scan_out[15] at -523.6 ps, and -1,357.6 ps of
 endpoint TNS (the run table's setup figures). Hold repair still found 3,038
 endpoints (worst -70.2 ps on rsp_data[67] at
-FF), and took about 80 iterations a minute. What is left is the top's own
+FF), and took about 80 iterations a minute; it ran 77 minutes and ended
+with RSZ-0064 (not every hold check within margin). After it, on the
+global-route wires:
+
+.. code-block:: text
+
+   worst slack max -523.6
+   worst slack min -28.9
+   tns max -1497.4
+   tns min -1503.5
+   grt: core_clk ss 7591 pins, mean 610.1 ps, min 547.2, max 689.5
+   Design area 65469 um^2 70% utilization.
+
+The setup misses are the ch_clk scan outputs (scan_out[3], [7], [11] and
+[15], whose budgets count from the pin edge, see ``signoff/pending``).
+Detailed routing started from this database. What is left is the top's own
 skew: its earliest register ran 51 ps ahead of the mean at FF and its latest
 68 ps behind. Which branches hold the early and late registers has not been
 read yet. The tree is built on an estimate of M5
