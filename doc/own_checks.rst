@@ -34,7 +34,7 @@ variable         default      meaning
 OWN_STAGE        final        database read at each level, ``build/LEVEL/STAGE.odb``
 OWN_DIR          build/own    folder for logs, reports and the skew schedule
 OWN_PARASITICS   extracted    ``extracted`` reads signoff's ``layout/final.v`` and
-                              ``parasitics/slow.spef`` or ``fast.spef`` under
+                              ``parasitics/SS.spef`` or ``FF.spef`` under
                               ``build/signoff/LEVEL``; ``estimate`` writes netlists
                               and placement estimates from the OWN_STAGE databases
 OWN_THREADS      4            threads of each timing session
