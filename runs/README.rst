@@ -34,7 +34,7 @@ top-8    dcmp_top  on chan-11 views          grt       -525.7     n/a        met
 top-9    dcmp_top  band of 21.6 um           tree      n/a        n/a        n/a        1,282   n/a    n/a          ``top_congestion.rst``
 chan-12  dcmp_chan chan-11 placement         GDS       +30.9      0          -29.4      0       0      6,312        ``chan_signoff.rst``
 chan-13  dcmp_chan chan-11 placement         GDS       +14.8      0          -22.1      0       0      6,384        ``chan_signoff.rst``
-top-10   dcmp_top  top-9 placement, chan-12  grt       -523.6     -1,497     -28.9      0       n/a    65,469       ``top_route.rst``
+top-10   dcmp_top  top-9 placement, chan-12  droute    -523.6     -1,497     -28.9      0       n/a    65,469       ``top_route.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-13 and top-5 to top-10 come from the back end and are

@@ -80,3 +80,14 @@ read yet. The tree is built on an estimate of M5
 wires that global routing does not bear out at this size; the next step is
 to calibrate that estimate against this run, or to rebalance the tree's
 branches on the routed wires.
+
+Detailed route
+--------------
+
+Detailed routing (8 threads) began at 20:12 on the global-route database.
+Its first pass ended after 23 minutes with 31,412 violations, most of them
+on M2 (end-of-line keep-out 7,453, shorts 3,505, recheck 2,948), and its
+first optimization pass after another 28 minutes with 6,852. The run was
+still converging when this record was written, so the top has no final
+database, GDS or sign-off run yet; the stages after it (finish, GDS, views,
+sign-off, flat timing and the clock schedule) are chained to follow.
