@@ -87,7 +87,7 @@ Detailed route
 Detailed routing (8 threads) began at 20:12 on the global-route database.
 Its first pass ended after 23 minutes with 31,412 violations, most of them
 on M2 (end-of-line keep-out 7,453, shorts 3,505, recheck 2,948), and its
-first optimization pass after another 28 minutes with 6,852. The run was
+first optimization pass after another 29 minutes with 7,355. The run was
 still converging when this record was written, so the top has no final
 database, GDS or sign-off run yet; the stages after it (finish, GDS, views,
 sign-off, flat timing and the clock schedule) are chained to follow.
