@@ -195,24 +195,29 @@ thread (18 minutes in run chan-7), so the stage asks for the count alone.
 ECO
 ---
 
-The ECO stage reads the routed database, extracts it with the platform's
-rules, reads the SDC with SS alone loaded, and repairs setup and then hold
-with no margin. Only the moved and new cells are placed again, and only
-their nets are routed again, incrementally. SS alone is loaded so that the
-outside clocks of the SDC are exact for that corner (see Ports). The output
-hold that the tree and global-route stages leave short at SS is repaired
-here, and the added delay only helps hold at FF.
+The ECO runs in two sessions on the routed database, both at SS alone, so
+that the SDC places the outside clocks exactly for that corner (see Ports).
+With FF loaded as well, output hold takes the FF lead, which leaves SS
+short; added hold delay only helps at FF.
 
-The stage does not yet run through. In run chan-11 it found no setup miss
-and two hold misses at SS, inserted one buffer, and then detailed routing
-stopped with a segmentation fault after reporting pins that no guide
-reached on nets that the repair had not touched (``checkConnectivity
-break``). The likely cause, not yet confirmed, is that the incremental
-global route leaves guides only for the nets that it routes again, while
-detailed routing reads every net. Until the stage
-also destroys and reroutes the untouched nets that it reports, ``final-chan``
-and ``final-top`` build on the routed database (``CHAN_ROUTED`` and
-``TOP_ROUTED`` default to ``routed``).
+The first session (``flow/eco_shift.tcl``, ``eco_shift.odb``) extracts the
+routed wires with the platform's rules, reads the shift SDC and repairs hold
+with the level's margin, keeping shift setup whole, and places the new
+cells. In shift every clock pin carries scan_clk, so the crossings between
+the core_clk and ch_clk registers become paths of one clock with a hold
+check, which the functional SDC leaves without one and which no earlier
+stage repairs. The shift SDC needs a session of its own, since the sign-off
+SDC helpers refuse a second mode's port delays in one session.
+
+The second session (``flow/eco.tcl``, ``eco.odb``) extracts again, reads
+the functional SDC, repairs setup and then hold with no margin, and places
+the new and resized cells. It then destroys every signal wire and routes
+the whole level again, globally and in detail, with the same antenna
+rounds as the route stage. In run chan-11 an incremental route stopped in
+detailed routing after reporting pins that no guide reached on nets that
+the repair had not touched (``checkConnectivity break``), then crashed; a
+full route costs as much as the route stage but does not depend on which
+nets the repair touched.
 
 Fill and GDS
 ------------

@@ -3,14 +3,19 @@
 # The stage runs at SS alone, so that the SDC places the outside clocks
 # exactly for that corner. With FF loaded as well, output hold takes the FF
 # lead, which leaves SS short. Added hold delay only helps at FF.
+#
+# It builds on the shift session's database (flow/eco_shift.tcl) when
+# ECO_FROM names it, else on the routed database.
 source flow/common.tcl
 source flow/backend/$design.tcl
 source flow/report.tcl
-read_stage routed
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
+read_stage $eco_from
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-# Time the routed wires
+# Time the routed wires. Nets that the shift session added have no wires yet
+# and are timed without wire load.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_before.spef
@@ -30,15 +35,45 @@ foreach port [get_ports -quiet $hold_exempt_ports] {
   }
 }
 
-# Repair the last misses and reroute only what changed
-global_route -start_incremental
+# Repair the last misses and place the new and resized cells
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 detailed_placement
 check_placement
-global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route again from scratch. After an incremental global route, detailed
+# routing of run chan-11 stopped on pins of untouched nets that no guide
+# reached (checkConnectivity break, then a crash): every signal wire is
+# destroyed and the whole level routed globally and in detail, as the
+# global-route and route stages do.
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets destroyed"
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+global_route -congestion_report_file $build_dir/eco_congestion.rpt -verbose
+set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+set antennas [check_antennas]
+while { $antennas > 0 && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  set antennas [check_antennas]
+  incr rounds
+}
+puts "eco: $antennas antenna violations after $rounds repair rounds"
 if { ![design_is_routed] } {
   error "eco: unrouted nets are left"
 }
+report_design_area
 write_db $build_dir/eco.odb
