@@ -118,16 +118,18 @@ check-chan: $(CHAN)/placed.odb
 	  scripts/check_floorplan.tcl 2>&1 | tee $(CHAN)/check_floorplan.log
 
 # Partition back end: tree, global route, detailed route, an ECO on the
-# routed database in two sessions, shift hold first and then functional
-# setup and hold with a new route (CHAN_ROUTED=eco builds on it), fill and GDS
+# routed database (hold sessions in shift at SS and FF and in func at FF,
+# then a functional session at SS with a new route; CHAN_ROUTED=eco builds
+# on it), fill and GDS
 CORNERS_ENV := CORNERS="ss ff"
-CHAN_ROUTED ?= routed
+CHAN_ROUTED ?= eco
 $(eval $(call stage,dcmp_chan,cts,cts,$(CHAN)/placed.odb $(CHAN_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
 $(eval $(call stage,dcmp_chan,global_route,grt,$(CHAN)/cts.odb $(CHAN_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
 $(eval $(call stage,dcmp_chan,route,routed,$(CHAN)/grt.odb,,flow/backend/dcmp_chan.tcl))
-$(eval $(call stage,dcmp_chan,eco_shift,eco_shift_ss,$(CHAN)/routed.odb constraints/dcmp_chan.shift.sdc,CORNER=ss,$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
-$(eval $(call stage,dcmp_chan,eco_shift,eco_shift_ff,$(CHAN)/eco_shift_ss.odb constraints/dcmp_chan.shift.sdc,CORNER=ff ECO_SHIFT_FROM=eco_shift_ss,$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
-$(eval $(call stage,dcmp_chan,eco,eco,$(CHAN)/eco_shift_ff.odb $(CHAN_SDC),CORNER=ss ECO_FROM=eco_shift_ff,$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
+$(eval $(call stage,dcmp_chan,eco_hold,eco_shift_ss,$(CHAN)/routed.odb constraints/dcmp_chan.shift.sdc,ECO_MODE=shift CORNER=ss,$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
+$(eval $(call stage,dcmp_chan,eco_hold,eco_shift_ff,$(CHAN)/eco_shift_ss.odb constraints/dcmp_chan.shift.sdc,ECO_MODE=shift CORNER=ff ECO_FROM=eco_shift_ss,$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
+$(eval $(call stage,dcmp_chan,eco_hold,eco_func_ff,$(CHAN)/eco_shift_ff.odb $(CHAN_SDC),ECO_MODE=func CORNER=ff ECO_FROM=eco_shift_ff,$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
+$(eval $(call stage,dcmp_chan,eco,eco,$(CHAN)/eco_func_ff.odb $(CHAN_SDC),CORNER=ss ECO_FROM=eco_func_ff,$(BACKEND_TCL) flow/backend/dcmp_chan.tcl flow/port_buffers.tcl))
 $(eval $(call stage,dcmp_chan,finish,final,$(CHAN)/$(CHAN_ROUTED).odb $(CHAN_SDC),$(CORNERS_ENV) ROUTED_STAGE=$(CHAN_ROUTED),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
 $(eval $(call stream,dcmp_chan,,))
 
@@ -167,14 +169,15 @@ check-top: $(TOP)/placed.odb
 	  scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
 
 # Top back end, on the routed partition's views
-TOP_ROUTED ?= routed
+TOP_ROUTED ?= eco
 TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
 $(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,global_route,grt,$(TOP)/cts.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,route,routed,$(TOP)/grt.odb,,flow/backend/dcmp_top.tcl))
-$(eval $(call stage,dcmp_top,eco_shift,eco_shift_ss,$(TOP)/routed.odb constraints/dcmp_top.shift.sdc,CORNER=ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
-$(eval $(call stage,dcmp_top,eco_shift,eco_shift_ff,$(TOP)/eco_shift_ss.odb constraints/dcmp_top.shift.sdc,CORNER=ff ECO_SHIFT_FROM=eco_shift_ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
-$(eval $(call stage,dcmp_top,eco,eco,$(TOP)/eco_shift_ff.odb $(TOP_SDC),CORNER=ss ECO_FROM=eco_shift_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,eco_hold,eco_shift_ss,$(TOP)/routed.odb constraints/dcmp_top.shift.sdc,ECO_MODE=shift CORNER=ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,eco_hold,eco_shift_ff,$(TOP)/eco_shift_ss.odb constraints/dcmp_top.shift.sdc,ECO_MODE=shift CORNER=ff ECO_FROM=eco_shift_ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,eco_hold,eco_func_ff,$(TOP)/eco_shift_ff.odb $(TOP_SDC),ECO_MODE=func CORNER=ff ECO_FROM=eco_shift_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,eco,eco,$(TOP)/eco_func_ff.odb $(TOP_SDC),CORNER=ss ECO_FROM=eco_func_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/port_buffers.tcl))
 $(eval $(call stage,dcmp_top,finish,final,$(TOP)/$(TOP_ROUTED).odb $(TOP_SDC),$(CORNERS_ENV) ROUTED_STAGE=$(TOP_ROUTED),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stream,dcmp_top,$(TOP_BLOCK_LEFS),$(CHAN)/final.gds))
 TOP_VIEWS := $(TOP)/dcmp_top.lef $(TOP)/dcmp_top_ss.lib $(TOP)/dcmp_top_tt.lib $(TOP)/dcmp_top_ff.lib

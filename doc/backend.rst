@@ -18,9 +18,9 @@ target              result
 ``cts-chan``        clock tree, root padding, setup and hold repair (``cts.odb``)
 ``grt-chan``        global route with repair on routed wires (``grt.odb``)
 ``route-chan``      detailed route and antenna check (``routed.odb``)
-``eco-chan``        repair at SS on extracted wires with an incremental route
-                    (``eco.odb``), which ``final-chan CHAN_ROUTED=eco`` builds
-                    on
+``eco-chan``        hold repair in shift at SS and FF and in func at FF, then
+                    repair at SS and a new route (``eco.odb``), which
+                    ``final-chan`` builds on (``CHAN_ROUTED=routed`` skips it)
 ``final-chan``      fill, ``final.odb``, DEF, netlist, SPEF and ``final.gds``
 ``views-chan``      abstract LEF and Liberty at SS, TT and FF of the final partition
 ``cts-top`` and on  the same stages for the top, ending in ``final-top``
@@ -195,29 +195,39 @@ thread (18 minutes in run chan-7), so the stage asks for the count alone.
 ECO
 ---
 
-The ECO runs in two sessions on the routed database, both at SS alone, so
-that the SDC places the outside clocks exactly for that corner (see Ports).
-With FF loaded as well, output hold takes the FF lead, which leaves SS
-short; added hold delay only helps at FF.
+The ECO runs in four sessions on the routed database, each with one mode
+and one corner loaded, so that the SDC places the outside clocks exactly
+for that corner (see Ports).
 
-The first session (``flow/eco_shift.tcl``, ``eco_shift.odb``) extracts the
-routed wires with the platform's rules, reads the shift SDC and repairs hold
-with the level's margin, keeping shift setup whole, and places the new
-cells. In shift every clock pin carries scan_clk, so the crossings between
-the core_clk and ch_clk registers become paths of one clock with a hold
-check, which the functional SDC leaves without one and which no earlier
-stage repairs. The shift SDC needs a session of its own, since the sign-off
-SDC helpers refuse a second mode's port delays in one session.
+The first three (``flow/eco_hold.tcl``) repair hold alone: in mode shift
+at SS (``eco_shift_ss.odb``), in shift at FF (``eco_shift_ff.odb``) and in
+func at FF (``eco_func_ff.odb``), each on the last one's result. Each
+extracts the routed wires with the platform's rules, reads the mode's SDC,
+repairs hold with the level's margin, keeping setup whole in that mode, and
+places the new cells. In shift every clock pin carries scan_clk, so the
+crossings between the core_clk, ch_clk and cfg_clk registers become paths of
+one clock with a hold check, which the functional SDC leaves without one
+and which no earlier stage repairs. Each mode needs a session of its own,
+since the sign-off SDC helpers refuse a second mode's port delays in one
+session.
 
-The second session (``flow/eco.tcl``, ``eco.odb``) extracts again, reads
-the functional SDC, repairs setup and then hold with no margin, and places
-the new and resized cells. It then destroys every signal wire and routes
-the whole level again, globally and in detail, with the same antenna
-rounds as the route stage. In run chan-11 an incremental route stopped in
-detailed routing after reporting pins that no guide reached on nets that
-the repair had not touched (``checkConnectivity break``), then crashed; a
-full route costs as much as the route stage but does not depend on which
-nets the repair touched.
+The last session (``flow/eco.tcl``, ``eco.odb``) extracts again and reads
+the functional SDC at SS. It gives every port that meets logic a buffer of
+its own where the level names a cell for it (``port_buffer_cell``, the top
+only; ``flow/port_buffers.tcl``), repairs slew and capacitance with the
+SDC's case analysis lifted, since a port held constant in both modes, such
+as test_mode, is otherwise left out of repair, then repairs setup and hold
+with no margin and places the new and resized cells. Nets that the hold
+sessions added have no wires yet and are timed without wire load. It then
+destroys every signal wire and routes the whole level again, globally and
+in detail, with the same antenna rounds as the route stage. In run chan-11
+an incremental route stopped in detailed routing after reporting pins that
+no guide reached on nets that the repair had not touched
+(``checkConnectivity break``), then crashed; a full route costs as much as
+the route stage but does not depend on which nets the repair touched.
+
+OpenROAD reads a stage's main script as it runs it, so a stage script must
+not change on disk while a session runs it (run chan-15 stopped so).
 
 Fill and GDS
 ------------

@@ -107,9 +107,12 @@ in ``runs/chan_signoff.rst``.
      - blocks sign-off (hold, hold-buffer share)
      - Only the top has scan_clk, entering at its core_clk and cfg_clk
        roots. Each partition's ch_clk mux selects its core_clk pin in shift.
-     - not yet run: sign-off slack in mode shift at the fast corner, own flat
-       timing (run on placed estimates only: shift hold -13 ps at FF)
-       script, own scan shift simulation through every chain
+     - run, not met: on the routed top (run top-10) sign-off misses shift
+       hold by 112.2 ps at FF and flat timing by the same, all inside the
+       top (u_csr's registers across cfg_clk and core_clk, one clock in
+       shift), none on the partitions' line registers; the partition's
+       chains shift in the own scan simulation (run chan-12), the top's
+       chains are in its record
    * - R9
      - Error counters clocked by cfg_clk saw core_clk strobes only on every
        other core edge and added at most one a cfg cycle, so counts read
@@ -129,9 +132,12 @@ in ``runs/chan_signoff.rst``.
      - A 540 ps mean at every level. The SDC adds 600 ps less the mean to
        every input -max and sets every output -min to its negative. Useful
        skew is taken only as early launch.
-     - partly run: sign-off sdc passes in ``--early`` at both levels; clocks,
-       slack and the own insertion
-       and port-register latency script
+     - run, partly met: sign-off sdc, constrained and port budgets pass at
+       both levels (runs chan-14 and top-10); the partition's port-register
+       skew passes, the top's core_clk port skew is 68.3 ps against 55.6
+       (run top-10); the ch_clk ports at the top are timed from the pin edge
+       by sign-off (see the README's tool limits) and by flat timing to the
+       partitions' registers
    * - R11
      - About 1.6 W/mm2 over the partition row, fed by one source point per
        bump 50 um apart, gave about 2.7% at the top against a 2% share, 3.7%
@@ -140,7 +146,9 @@ in ``runs/chan_signoff.rst``.
      - The 3% shared as 0.5% in a partition and 2.5% at the top. Each supply
        connection modeled as its pad footprint on the M9 straps. All eight
        256x128 macros counted at 2.0 mW.
-     - not yet run: sign-off ir at both levels
+     - run, not met: partition 0.552% (run chan-14, 0.5% bar; run chan-13
+       passes), top 7.33% on VDD (run top-10, 2.5% bar), worst at the
+       metadata tag macros
    * - R12
      - The partition tree had a 300 ps cap and no floor while the top was
        fixed at 450 ps. A 240 ps tree put partition registers 60 ps early,
@@ -149,9 +157,10 @@ in ``runs/chan_signoff.rst``.
      - blocks sign-off (skew, hold-buffer share)
      - Partition tree 390 +- 15 ps, padded at its root and read from its
        timing view. Top route 150 +- 15 ps, top registers 540 ps.
-     - not yet run after a clock tree: own flat skew and insertion script,
-       own hold-buffer share script at
-       the top
+     - run, not met: the partition tree came to 258.7 ps for core_clk
+       (run chan-14, after the split of D3); the top's hold-buffer share is
+       10.99% against 10% (run top-10), with the top's registers at a
+       556.5 ps mean after routing against 610.1 ps at global route
    * - L1
      - A sector read held on mc_req across a channel reset could be accepted
        by the controller after its reset while the core side was still
@@ -188,8 +197,9 @@ in ``runs/chan_signoff.rst``.
      - The top's IR run loads each dcmp_chan instance with its own workload
        power (cells plus 6 mW of landing SRAM) over its supply pins, and
        fails without it.
-     - not yet run: sign-off ir at the top, also run once with a
-       partition's power missing to see it fail
+     - run: sign-off ir at the top counts each partition at its own
+       35.18 mW (run top-10, note of the power check); the run with a
+       partition's power missing has not been made
    * - L5
      - A compressed block whose payload ran past its sectors returned another
        block's data with status OKAY.
@@ -234,9 +244,10 @@ in ``runs/chan_signoff.rst``.
        sum to the 540 ps mean. The partition SDC places the outside clocks
        from the shortest route of 255 ps (285 ps for the top's registers,
        345 ps for the controllers).
-     - run, partly met: the partition tree came to 253.6 ps at SS after
-       route (run chan-11), 1.4 ps under the tolerance; the routed top
-       route and the flat clock schedule are not yet measured
+     - run, partly met: the partition tree came to 258.7 ps at SS (run
+       chan-14), inside 270 +- 15 ps; on the routed top (run top-10) the
+       top's registers read a 556.5 ps mean at SS, the flat clock schedule
+       is in the top's record
    * - D4
      - The SDCs placed the outside registers at their SS latency at every
        corner. At FF the block's own tree runs at about 0.56 of its SS
@@ -268,7 +279,9 @@ in ``runs/chan_signoff.rst``.
        scan chain from scan_in[3] passes in shift; six hold misses in
        shift remain, from the landing's Gray write pointer into its
        synchronizer's first stage (-29.4 ps at SS), which the flow does not
-       repair since it repairs hold in func only
+       repair since it repairs hold in func only. The ECO now repairs
+       shift hold first (run chan-14: met at SS, -3.4 ps at FF on one
+       endpoint)
    * - D6
      - The plan left an 8.1 um band between the partition row and the
        metadata macros for each partition's line and command wires, and put
@@ -281,8 +294,9 @@ in ``runs/chan_signoff.rst``.
      - The band grows to 21.6 um and holds the west pins; nets that reach
        several partitions' side pins get a buffer per pin in the band; a
        fifth of each layer is held back, as in the partition.
-     - run, met at global route: run top-10 routed globally with no
-       overflow (records ``top_congestion.rst``)
+     - run, met: run top-10 routed globally with no overflow and in detail
+       with no violation (records ``top_congestion.rst``,
+       ``top_route.rst``)
    * - D7
      - The clock plan balanced the top on placement estimates. The placer
        and the tree builder moved the root clock mux 143 um from its port,
@@ -294,9 +308,11 @@ in ``runs/chan_signoff.rst``.
        get a repeated buffer chain from a tap raised until the macro is
        no later than the register mean; the partition branch is padded
        again on the global-route wires.
-     - run, partly met: macros within 409 to 441 ps against a 426 ps
+     - run, not met: macros within 409 to 441 ps against a 426 ps
        register mean before padding, branch at 281 ps against 270 after
-       the tree (run top-10); the routed figures are in its record
+       the tree (run top-10); after detailed routing the top's registers
+       spread from 488.2 to 651.4 ps at SS and the port skew is 68.3 ps
+       against 55.6 (run top-10, sign-off)
    * - M1
      - Found by the lookup pipeline model: requests to one missing line
        accepted one cycle apart compared with the miss registers before the

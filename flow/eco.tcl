@@ -4,7 +4,7 @@
 # exactly for that corner. With FF loaded as well, output hold takes the FF
 # lead, which leaves SS short. Added hold delay only helps at FF.
 #
-# It builds on the shift session's database (flow/eco_shift.tcl) when
+# It builds on the last hold session's database (flow/eco_hold.tcl) when
 # ECO_FROM names it, else on the routed database.
 source flow/common.tcl
 source flow/backend/$design.tcl
@@ -14,7 +14,7 @@ read_stage $eco_from
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-# Time the routed wires. Nets that the shift session added have no wires yet
+# Time the routed wires. Nets that the hold sessions added have no wires yet
 # and are timed without wire load.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -33,6 +33,31 @@ foreach port [get_ports -quiet $hold_exempt_ports] {
   } else {
     set_false_path -hold -to $port
   }
+}
+
+# Give each port that meets logic a buffer of its own (flow/port_buffers.tcl)
+if { [info exists port_buffer_cell] } {
+  source flow/port_buffers.tcl
+  puts "eco: [buffer_bare_ports $port_buffer_cell] ports buffered"
+  global_connect
+}
+
+# Repair slew and capacitance with the SDC's case analysis lifted. A port
+# held constant in this mode (test_mode, scan_en) is left out of repair,
+# and in run top-10 a single port buffer drove test_mode to the four
+# partitions, the clock muxes and the reset synchronizers with 1.3 ns of
+# slew. The margins are those of the global-route stage.
+set sdc_text [read [set sdc_channel [open $::env(SDC_FILE)]]]
+close $sdc_channel
+set held {}
+foreach {line value pattern} [regexp -all -inline -line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $sdc_text] {
+  lappend held $value $pattern
+  unset_case_analysis [get_ports $pattern]
+  puts "eco: case analysis on $pattern lifted for repair_design"
+}
+repair_design -slew_margin 10 -cap_margin 10
+foreach {value pattern} $held {
+  set_case_analysis $value [get_ports $pattern]
 }
 
 # Repair the last misses and place the new and resized cells

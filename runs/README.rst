@@ -34,15 +34,17 @@ top-8    dcmp_top  on chan-11 views          grt       -525.7     n/a        met
 top-9    dcmp_top  band of 21.6 um           tree      n/a        n/a        n/a        1,282   n/a    n/a          ``top_congestion.rst``
 chan-12  dcmp_chan chan-11 placement         GDS       +30.9      0          -29.4      0       0      6,312        ``chan_signoff.rst``
 chan-13  dcmp_chan chan-11 placement         GDS       +14.8      0          -22.1      0       0      6,384        ``chan_signoff.rst``
-top-10   dcmp_top  top-9 placement, chan-12  droute    -523.6     -1,497     -28.9      0       n/a    65,469       ``top_route.rst``
+top-10   dcmp_top  top-9 placement, chan-12  GDS       -520.5     -8,643     -174.2     0       0      65,469       ``top_route.rst``
+chan-14  dcmp_chan chan-12, ECO               GDS       +31.8      0          -3.4       0       0      6,313        ``chan_signoff.rst``
+chan-15  dcmp_chan chan-14, FF shift ECO      droute    n/a        n/a        n/a        0       n/a    n/a          ``chan_signoff.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
-Rows chan-7 to chan-13 and top-5 to top-10 come from the back end and are
-read differently. Runs chan-12 and chan-13 give sign-off's figures like
-runs chan-7 and chan-11 (their DRC column is sign-off's judged markers).
+Rows chan-7 to chan-15 and top-5 to top-10 come from the back end and are
+read differently. Runs chan-12, chan-13, chan-14 and top-10 give sign-off's
+figures like runs chan-7 and chan-11 (their DRC column is sign-off's judged
+markers; top-10's WNS is the ch_clk scan output, see its record).
 Runs top-8 and top-9 give the tree stage's setup and the overflow of a
-three-iteration trial global route; top-10's figures are named in its
-record. Runs chan-9 and chan-10 give the flow's own figures on
+three-iteration trial global route. Runs chan-9 and chan-10 give the flow's own figures on
 global-route or extracted wires (setup and hold WNS over SS and FF); runs
 chan-7 and chan-11 give sign-off's. Run chan-7's timing is sign-off's on extracted wires with
 propagated clocks (WNS and TNS of setup in mode func at SS, hold as the worst
@@ -68,5 +70,13 @@ The routed partition of run chan-7, with fill:
 
 .. image:: dcmp_chan_route.png
 
-The pictures are drawn by ``scripts/layout_image.py`` from the placed and
-final databases.
+The routed partition of run chan-14 and the routed top of run top-10, M2 to
+M7 of their GDS:
+
+.. image:: dcmp_chan_gds.png
+
+.. image:: dcmp_top_gds.png
+
+The placed and chan-7 pictures are drawn by ``scripts/layout_image.py``
+from the placed and final databases, the GDS pictures by
+``scripts/gds_image.py`` under KLayout.

@@ -147,3 +147,76 @@ to ``runs/signoff.csv``:
 
 The record item failed only on its pending row, now removed. Slack, clocks
 and IR stay open under their pending rows.
+
+Run chan-14: the ECO on run chan-12's routed database
+-----------------------------------------------------
+
+Run chan-14 ran the ECO of commit c046ebf on run chan-12's routed database
+(6 threads): a session in mode shift at SS, then the functional session at
+SS with a full new route, then finish, GDS and views. The shift session
+found the Gray-pointer misses and repaired them with 7 buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 8 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   min_delay/hold group scan_clk
+   u_landing/g_sync[2].u_sync/stage1$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)  300.4  313.3   12.9 (MET)
+
+The functional session found no setup or hold miss at SS (+32.3 ps and
++16.5 ps on the extracted wires), destroyed the wires of 39,274 nets and
+routed the partition again: no overflow, 0 violations after the third
+stubborn-tiles pass, 0 antenna violations, 48 minutes in all. The new route
+changed the ch_clk tree's wires, and its mean at SS came to 286.6 ps
+(311.6 ps in run chan-12). The abstract is the same as run chan-12's, pin
+for pin, so the top of run top-10 takes run chan-14's GDS and views
+unchanged. Its sign-off run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcmp_chan (not signed off): 24 passed; failed: record;
+     open: ir, slack, clocks
+
+================================ ================= =================
+figure                           chan-12           chan-14
+================================ ================= =================
+setup WNS, func, SS              +30.9 ps          +31.8 ps
+hold WNS, shift, SS              -29.4 ps (6)      met
+hold WNS, shift, FF              -20.1 ps          -3.4 ps (1)
+clock-pin slew at TT             99.1 ps, 57 pins  93.7 ps, 47 pins
+IR drop VDD / VSS                0.515 / 0.545%    0.513 / 0.552%
+ch_clk mean at SS                311.6 ps          286.6 ps
+core_clk mean at SS              258.2 ps          258.7 ps
+power (workload, TT)             35.2 mW           35.2 mW
+================================ ================= =================
+
+Repaired at SS alone, shift hold still missed at FF by 3.4 ps on one
+endpoint, so the flow now adds a shift session at FF (and one in func at
+FF) ahead of the functional one. Record failed only on the recorded hold
+slack, which had moved from -29.4 to -3.4 ps. Signed off again with
+``--record``, which wrote its figures to ``runs/signoff.csv``, it ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dcmp_chan (not signed off): 24 passed; open: ir, slack, clocks
+
+Run chan-14 is the partition of record, merged into the tops of runs top-10
+and top-11.
+
+Run chan-15: the FF shift session
+---------------------------------
+
+Run chan-15 took run chan-14's SS shift database through a shift session at
+FF (83 hold buffers for 80 endpoints within the 12 ps margin, worst -6.3 ps
+before) and then the functional session. That session routed the partition
+with no violation, and then stopped before writing its database:
+
+.. code-block:: text
+
+   eco: 0 antenna violations after 0 repair rounds
+   Design area 6319 um^2 56% utilization.
+   Error: eco.tcl, 80 invalid command name "ets"
+
+OpenROAD reads its main script as it goes, and ``flow/eco.tcl`` was changed
+on disk while the session ran it. The run has no final database; the flow's
+stage scripts are not to be changed while a session runs them.

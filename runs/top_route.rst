@@ -1,5 +1,5 @@
-Top run top-10: tree and global route on run chan-12's views
-=============================================================
+Top run top-10: tree, routing and sign-off on run chan-12's views
+=================================================================
 
 Run top-10 took run top-9's placement (the 21.6 um band, the west pins in
 it) on the views of partition run chan-12 through the tree and global
@@ -84,10 +84,116 @@ branches on the routed wires.
 Detailed route
 --------------
 
-Detailed routing (8 threads) began at 20:12 on the global-route database.
-Its first pass ended after 23 minutes with 31,412 violations, most of them
-on M2 (end-of-line keep-out 7,453, shorts 3,505, recheck 2,948), and its
-first optimization pass after another 29 minutes with 7,355. The run was
-still converging when this record was written, so the top has no final
-database, GDS or sign-off run yet; the stages after it (finish, GDS, views,
-sign-off, flat timing and the clock schedule) are chained to follow.
+Detailed routing (8 threads) ran from the global-route database in 1 hour
+41 minutes and ended with no violation and no antenna violation, at a peak
+of 24.4 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31412.   first pass
+   [INFO DRT-0199]   Number of violations = 7355.    first optimization pass
+   [INFO DRT-0199]   Number of violations = 6439.
+   [INFO DRT-0199]   Number of violations = 470.
+   [INFO DRT-0199]   Number of violations = 75.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 843491 um.
+   route: 0 antenna violations after 0 repair rounds
+
+Finish wrote the final database, DEF, netlist and SPEF in 4 minutes. The
+GDS merges the partition's GDS of run chan-14 (the ECO of run chan-12's
+routed database, whose abstract is the same as chan-12's); the views of
+the top were written one corner a session.
+
+Sign-off
+--------
+
+The full sign-off run on the final top (8 cores, 46 minutes, the DRC deck
+on 195 of the die's 975 windows) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcmp_top (not signed off): 10 passed; failed: gatesim, equiv, rtl,
+     crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners,
+     parasitics; open: structure, ir, slack, clocks, electrical, levels, record
+
+Each of the fourteen failed checks failed only on its own stale pending row
+(written while the top was still routing): gatesim, equiv, rtl, crossings,
+placement, macros, grid, routing, antenna, power, DRC (0 judged markers,
+127,727 in the 19 rules that stock blocks break too), LVS, corners and
+parasitics pass on the routed top. What is open:
+
+================================== ==================================================
+item                               figure (run top-10)
+================================== ==================================================
+setup, func, SS                    -76.8 ps, 405 endpoints: partition outputs into
+                                   u_error_queue, u_meta_miss and the PLRU
+output setup, func, SS / TT / FF   -520.5 / -196.7 / -19.7 ps: the ch_clk scan
+                                   outputs, and scan_out[12] to [14] (-105.6 ps)
+hold, func, SS / TT / FF           -174.2 / -130.6 / -107.5 ps: 1,032 ch_clk
+                                   partition inputs at SS, the rest up to -35.2 ps
+hold, shift, SS / TT / FF          -81.1 / -98.6 / -112.2 ps, u_csr
+output hold, shift, SS / FF        -72.8 / -95.6 ps, scan_out[19]
+core_clk port skew, SS / TT        68.3 / 59.8 ps (limit 55.6)
+clock-pin slew, TT                 195.5 ps on 45 pins (limit 60), u_rsp_merge
+data slew over 320 ps, SS          413 pins, worst 1.307 ns on test_mode's net
+ports without a buffer             17
+IR drop, VDD / VSS                 7.33 / 5.54% (limit 2.5%), metadata tag macros
+structure                          50 unread inputs and 2 constant outputs, all
+                                   of them unused or constant by the interface
+                                   (now listed under [[allow]] with their reason)
+levels                             the partition's run reads SIGNOFF FAIL
+record                             no recorded row for the top yet
+================================== ==================================================
+
+Figures of the run: 34,956 synthesis cells (top logic), die 95,108 um2,
+standard-cell area 7,020.9 um2, wire 843,490 um, workload power 216.7 mW
+(each partition at its own 35.18 mW), host_gbps 57.606 and
+hit_issue_cycles 7 from the bench.
+
+The ch_clk ports, inputs and scan outputs alike, are timed by sign-off
+from the ch_clk pin edge, since the top holds no ch_clk register of its own
+and sign-off places the outside clock from the level's own register mean
+(see the README's sign-off tool limits). The flat timing over both levels
+(own script, SS and FF, both modes) sees the partitions' registers and
+stands in:
+
+.. code-block:: text
+
+   func SS   setup -208.3 ps (scan_in[14] into partition 3's chain)   hold -24.5 ps
+   func FF   setup +16.7 ps                                           hold -37.5 ps
+   shift SS  setup +516.5 ps                                          hold -81.1 ps
+   shift FF  setup +699.3 ps                                          hold -112.2 ps
+
+In flat timing the ch_clk scan output scan_out[15] misses setup by
+206.3 ps at SS and cmd_ready from partition 2 into u_error_queue by
+115.7 ps; the 1,032 ch_clk input hold misses are gone, and func hold is
+left with u_rsp_merge's held-data registers.
+
+Diagnosis:
+
+- After detailed routing the top's core_clk registers read a 556.5 ps mean
+  at SS (488.2 to 651.4 ps) against 610.1 ps (547.2 to 689.5 ps) on
+  global-route wires, while the partition branch kept its padding. The
+  partitions' outputs lost about 50 ps into the top's registers, and the
+  early registers (u_rsp_merge/rsp_data at 488 ps) break the 55.6 ps port
+  skew bar.
+- The flow repairs hold in func only until its ECO; in shift, u_csr's
+  counters and enables and the cfg_clk chain cross between cfg_clk and
+  core_clk, which are one clock there.
+- test_mode is held by case analysis in both modes, so repair never saw its
+  net: one port buffer drives the four partitions, the clock muxes and the
+  reset synchronizers.
+- The hold-buffer share (own script) is 10.99% of standard-cell area
+  against the 10% bar, with 10,584 hold buffers, most of them inserted at
+  the tree stage on the partitions' line data.
+- The IR drop is spread: 41% of the top's own rail nodes are over 2.5%,
+  nearly all on the rows north of y = 130 um and on the south edge row. The
+  top's grid has not been analysed yet.
+
+Run top-11 takes this routed database through the ECO (flow/eco_hold.tcl
+in shift at SS and FF and in func at FF, then flow/eco.tcl: port buffers,
+repair_design with the case analysis lifted, setup and hold at SS and a
+full new route).

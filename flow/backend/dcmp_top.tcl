@@ -76,3 +76,7 @@ set routing_adjustment 0.20
 # top-10 ended with 765 and 767 overflowing gcells over the partitions, on
 # test_mode and core_rst_n; with them, none.
 set split_block_net_cell BUFx4_ASAP7_75t_R
+
+# ECO: a buffer of this cell beside each port that meets logic
+# (flow/port_buffers.tcl)
+set port_buffer_cell BUFx4_ASAP7_75t_R
