@@ -213,7 +213,8 @@ session.
 
 The last session (``flow/eco.tcl``, ``eco.odb``) extracts again and reads
 the functional SDC at SS. It gives every port that meets logic a buffer of
-its own where the level names a cell for it (``port_buffer_cell``, the top
+its own where the level names a cell for it (``port_buffer_cell``, less the
+ports in ``port_buffer_exempt``; the top
 only; ``flow/port_buffers.tcl``), repairs slew and capacitance with the
 SDC's case analysis lifted, since a port held constant in both modes, such
 as test_mode, is otherwise left out of repair, then repairs setup and hold
@@ -225,6 +226,14 @@ an incremental route stopped in detailed routing after reporting pins that
 no guide reached on nets that the repair had not touched
 (``checkConnectivity break``), then crashed; a full route costs as much as
 the route stage but does not depend on which nets the repair touched.
+
+At the partition the full route left setup within 1 ps (run chan-14). At
+the top it did not (run top-11): the new route moved the clock wires, the
+latest register went from 651.4 to 736.7 ps at SS, and setup fell from
+-76.8 to -196.2 ps inside the top, since every repair had been made on the
+old wires. The top's final database therefore builds on its routed one
+(``TOP_ROUTED=routed``) until the ECO keeps the clock wires and repairs
+again on the new route.
 
 OpenROAD reads a stage's main script as it runs it, so a stage script must
 not change on disk while a session runs it (run chan-15 stopped so).

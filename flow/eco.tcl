@@ -38,7 +38,7 @@ foreach port [get_ports -quiet $hold_exempt_ports] {
 # Give each port that meets logic a buffer of its own (flow/port_buffers.tcl)
 if { [info exists port_buffer_cell] } {
   source flow/port_buffers.tcl
-  puts "eco: [buffer_bare_ports $port_buffer_cell] ports buffered"
+  puts "eco: [buffer_bare_ports $port_buffer_cell $port_buffer_exempt] ports buffered"
   global_connect
 }
 

@@ -5,16 +5,19 @@
 # partition pin that top logic also reads (mc0_req_valid), or a scan output
 # taken from a flop that also feeds its neighbour. A partition's pin counts
 # as logic: run top-11, which left partition pins alone, buffered only 6 of
-# the 17. A port whose net reaches only buffers is left alone. The buffer stands beside
-# the port, and the port's net then joins the port to the buffer alone. The
-# buffers are made in odb, as in flow/split_block_nets.tcl.
+# the 17. An output driven by a buffer, an inverter or a flop, or an input
+# read only by such cells, is left alone. The buffer
+# stands beside the port, the port's net then joins the port to the buffer
+# alone, and the cells that were on it move to a new net behind the
+# buffer. The buffers are made in odb, as in flow/split_block_nets.tcl.
 
-proc buffer_bare_ports { cell } {
+proc buffer_bare_ports { cell {exempt {}} } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
-  # Clock sources keep their own root cells
+  # Clock sources keep their own root cells, and so do the ports that the
+  # level exempts
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -27,13 +30,20 @@ proc buffer_bare_ports { cell } {
     if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
       continue
     }
-    if { [lsearch -exact $clock_ports [$bterm getName]] >= 0 } {
+    if { [lsearch -exact [concat $clock_ports $exempt] [$bterm getName]] >= 0 } {
       continue
     }
-    # Does the net reach any cell other than a buffer?
+    # An output is bare when a cell other than a buffer, an inverter or a
+    # flop drives it (a partition's pin counts as logic), an input when such
+    # a cell reads it
     set bare 0
+    set input [expr {[$bterm getIoType] == "INPUT"}]
     foreach iterm [$net getITerms] {
-      if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set driver [expr {[$iterm getIoType] == "OUTPUT"}]
+      set master_of [[$iterm getInst] getMaster]
+      set plain [expr {[string match BUF* [$master_of getName]] || [string match INV* [$master_of getName]]
+        || ([$master_of isSequential] && ![$master_of isBlock])}]
+      if { $driver != $input && !$plain } {
         set bare 1
       }
     }
@@ -47,15 +57,21 @@ proc buffer_bare_ports { cell } {
     set name portbuf_[$bterm getName]
     regsub -all {[\[\]]} $name _ name
     set buffer [odb::dbInst_create $block $master $name]
-    set port_net [odb::dbNet_create $block ${name}_net]
-    $bterm disconnect
-    $bterm connect $port_net
+    # The port keeps its net, whose name is the port's: written as Verilog,
+    # a port moved to a new net would share its name with the old one, and
+    # in run top-11 the buffer then drove the flop that fed it. The cells
+    # move to a new net behind the buffer instead.
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if { [$bterm getIoType] == "INPUT" } {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-    } else {
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

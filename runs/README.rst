@@ -37,12 +37,14 @@ chan-13  dcmp_chan chan-11 placement         GDS       +14.8      0          -22
 top-10   dcmp_top  top-9 placement, chan-12  GDS       -520.5     -8,643     -174.2     0       0      65,469       ``top_route.rst``
 chan-14  dcmp_chan chan-12, ECO               GDS       +31.8      0          -3.4       0       0      6,313        ``chan_signoff.rst``
 chan-15  dcmp_chan chan-14, FF shift ECO      droute    n/a        n/a        n/a        0       n/a    n/a          ``chan_signoff.rst``
+top-11   dcmp_top  top-10 routed, ECO        GDS       -655.7     -121,886   -177.9     0       n/a    65,571       ``top_route.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
-Rows chan-7 to chan-15 and top-5 to top-10 come from the back end and are
+Rows chan-7 to chan-15 and top-5 to top-11 come from the back end and are
 read differently. Runs chan-12, chan-13, chan-14 and top-10 give sign-off's
 figures like runs chan-7 and chan-11 (their DRC column is sign-off's judged
-markers; top-10's WNS is the ch_clk scan output, see its record).
+markers; top-10's WNS is the ch_clk scan output, see its record). Run
+top-11 gives the flow's own figures after finish (SS and FF in one session).
 Runs top-8 and top-9 give the tree stage's setup and the overflow of a
 three-iteration trial global route. Runs chan-9 and chan-10 give the flow's own figures on
 global-route or extracted wires (setup and hold WNS over SS and FF); runs

@@ -202,3 +202,60 @@ Run top-11 takes this routed database through the ECO (flow/eco_hold.tcl
 in shift at SS and FF and in func at FF, then flow/eco.tcl: port buffers,
 repair_design with the case analysis lifted, setup and hold at SS and a
 full new route).
+
+Run top-11: the ECO on run top-10's routed database
+---------------------------------------------------
+
+Run top-11 took run top-10's routed database through the ECO of the
+scripts in commit b6c54ca (10 threads), on run chan-14's views. The hold
+sessions inserted 138 buffers in shift at SS (worst -81.1 ps before), 366
+in shift at FF (-136.2 ps) and 685 in func at FF (556 endpoints, -107.5 ps;
+the ch_clk ports are exempt), each ending with every endpoint within its
+8 ps margin on top-10's extracted wires. The functional session buffered 6
+ports, lifted the case analysis on test_mode and scan_en for
+``repair_design`` (241 slew misses, 173 buffers in 240 nets), and repaired
+setup from 349 endpoints to 8 (the ch_clk scan outputs and their
+neighbours; WNS -517.9 ps on scan_out[15]) with 49 resized cells. No hold
+miss was left at SS. It then destroyed the wires of 56,463 nets and routed
+the top again: no overflow, 36,371 violations after the first pass and 0
+after the eighth, 851,158 um of wire, 1 hour 39 minutes.
+
+On the new wires the flow's own report after finish read:
+
+.. code-block:: text
+
+   worst slack max -655.7
+   worst slack min -177.9
+   tns max -121886.0
+   final: core_clk ss 7591 pins, mean 561.6 ps, min 488.8, max 736.7
+
+and the sign-off run, stopped after slack, electrical and IR had reported,
+read setup -196.2 ps in the top's core_clk logic on 2,313 endpoints
+(-76.8 ps on 405 in run top-10), hold in func at FF -116.3 ps inside
+u_rsp_merge, hold in shift -116.3 ps on 1,113 endpoints at FF, and 666 data
+slew misses at SS. The worst setup path runs from u_rsp_merge's
+gen_held[2] registers, whose gated clock reached its leaf buffer
+clkbuf_leaf_31 through a wire of 205 ps into 11.5 fF: the new route moved
+the top's clock wires, and its latest register went from 651.4 ps to
+736.7 ps at SS. The repairs of the ECO's sessions were all made on run
+top-10's wires, and none ran on the new ones. At the partition (run
+chan-14) the same full route left setup within 1 ps; at the top, with
+56,000 nets over the band and the metadata macros, it did not.
+
+The run also showed two faults of the ECO's own port step. The 6 ports
+that it buffered were moved onto new nets, and since the netlist writer
+names a port's net after the port, the final netlist joined each
+buffer's output back to the flop that fed it: sign-off's structure and RTL
+comparison failed on 6 loops through axil_rdata bits. And its rule left
+partition pins alone, while sign-off counts them as logic. The step now
+keeps the port on its net and moves the cells behind the buffer, and
+counts as bare an output driven by a cell other than a buffer, an inverter
+or a flop (partition pins included) and an input read by such a cell; on
+run top-10's routed database it buffers exactly the 17 ports that sign-off
+listed (a test session that writes the netlist only, not a routed run).
+The sign-off run's size, equivalence and gate-level checks could not run,
+since ``synth.v`` had not been copied into the run's folder.
+
+Run top-10 stays the top of record. The ECO at the top must keep the
+clock wires and repair again on the new route, or route incrementally;
+neither has been run yet.

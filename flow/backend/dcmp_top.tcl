@@ -78,5 +78,7 @@ set routing_adjustment 0.20
 set split_block_net_cell BUFx4_ASAP7_75t_R
 
 # ECO: a buffer of this cell beside each port that meets logic
-# (flow/port_buffers.tcl)
+# (flow/port_buffers.tcl), but for scan_clk, which is a clock in shift only
+# and enters the clock muxes
 set port_buffer_cell BUFx4_ASAP7_75t_R
+set port_buffer_exempt {scan_clk}
