@@ -9,6 +9,7 @@
 source flow/common.tcl
 source flow/backend/$design.tcl
 source flow/report.tcl
+source flow/eco_nets.tcl
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
 read_stage $eco_from
 set_parasitics
@@ -25,6 +26,20 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_stage eco_before
+
+# Note each net's pins before the edits. With an incremental route (the
+# level's eco_route), the nets that the earlier sessions changed lose their
+# wires, and the router tracks them and every later change.
+set masters [inst_masters]
+set before [net_signatures]
+set earlier [read_net_list $eco_from]
+set incremental [expr {[info exists eco_route] && $eco_route == "incremental"}]
+if { $incremental } {
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  puts "eco: wires of [destroy_wires $earlier] nets of the earlier sessions destroyed"
+  global_route -start_incremental
+  touch_nets $earlier
+}
 
 # Leave the ports that the level lists out of hold repair
 foreach port [get_ports -quiet $hold_exempt_ports] {
@@ -63,8 +78,25 @@ foreach {value pattern} $held {
 # Repair the last misses and place the new and resized cells
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+set held [hold_cells $masters]
 detailed_placement
+release_cells $held
 check_placement
+set changed [changed_nets $before]
+write_net_list eco [concat $earlier $changed]
+
+# Route the changed nets alone, keeping every other wire. At the top, a
+# full new route in run top-11 moved the clock wires, and the latest
+# core_clk register went from 651.4 ps to 736.7 ps at SS.
+if { $incremental } {
+  puts "eco: wires of [destroy_wires $changed] changed nets destroyed"
+  global_route -end_incremental
+  set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  finish_eco_route $route_args
+  write_db $build_dir/eco.odb
+  return
+}
 
 # Route again from scratch. After an incremental global route, detailed
 # routing of run chan-11 stopped on pins of untouched nets that no guide
@@ -88,17 +120,5 @@ pin_access
 global_route -congestion_report_file $build_dir/eco_congestion.rpt -verbose
 set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-set rounds 0
-set antennas [check_antennas]
-while { $antennas > 0 && $rounds < 3 } {
-  repair_antennas
-  detailed_route {*}$route_args
-  set antennas [check_antennas]
-  incr rounds
-}
-puts "eco: $antennas antenna violations after $rounds repair rounds"
-if { ![design_is_routed] } {
-  error "eco: unrouted nets are left"
-}
-report_design_area
+finish_eco_route $route_args
 write_db $build_dir/eco.odb

@@ -21,8 +21,10 @@
 source flow/common.tcl
 source flow/backend/$design.tcl
 source flow/report.tcl
+source flow/eco_nets.tcl
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "shift"}]
-read_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
+read_stage $eco_from
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
@@ -48,11 +50,17 @@ foreach port [get_ports -quiet $hold_exempt_ports] {
 }
 
 # Repair hold with the level's margin, keeping setup whole, and place the
-# new cells; the functional session routes them
+# new and resized cells around the others; the functional session routes
+# every net that changed
+set masters [inst_masters]
+set before [net_signatures]
 if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
   puts "eco: hold repair stopped: $message"
 }
+set held [hold_cells $masters]
 detailed_placement
+release_cells $held
 check_placement
+write_net_list eco_${mode}_$corner [concat [read_net_list $eco_from] [changed_nets $before]]
 report_stage eco_${mode}_$corner
 write_db $build_dir/eco_${mode}_$corner.odb

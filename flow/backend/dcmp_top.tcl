@@ -82,3 +82,9 @@ set split_block_net_cell BUFx4_ASAP7_75t_R
 # and enters the clock muxes
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set port_buffer_exempt {scan_clk}
+
+# ECO: clock leaves whose register pins see over 55 ps of slew at SS are
+# split into groups at most 30 um across (flow/eco_clock.tcl), and the ECO
+# routes only the nets that it changed, keeping every other wire
+set clock_leaf_split {55 30}
+set eco_route incremental
