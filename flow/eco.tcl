@@ -85,12 +85,21 @@ check_placement
 set changed [changed_nets $before]
 write_net_list eco [concat $earlier $changed]
 
-# Route the changed nets alone, keeping every other wire. At the top, a
-# full new route in run top-11 moved the clock wires, and the latest
-# core_clk register went from 651.4 ps to 736.7 ps at SS.
+# Route the changed nets globally and keep every other net's guides, then
+# route the whole level in detail along them. At the top, a full new global
+# route in run top-11 moved the clock wires, and the latest core_clk register
+# went from 651.4 ps to 736.7 ps at SS. A detailed route of the changed nets
+# alone among the old wires (run top-12) reached 2.6 million violations in
+# its first pass, so every signal wire is destroyed here.
 if { $incremental } {
-  puts "eco: wires of [destroy_wires $changed] changed nets destroyed"
   global_route -end_incremental
+  set signal_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      lappend signal_nets [$net getName]
+    }
+  }
+  puts "eco: wires of [destroy_wires $signal_nets] nets destroyed, guides kept"
   set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
   finish_eco_route $route_args
