@@ -245,15 +245,25 @@ power (top)          the IR sources, in signoff/dcmp_top.power.toml, which the t
 
 A partition is fed at its M6 supply pins, which needs no setting, and each
 dcmp_chan instance at the top is counted with its own run's power. The top's
-IR sources are written by scripts/power_sources.tcl from the top's power grid
-database. The script puts a 16 um pad footprint on the M9 straps at every
-bump site of each supply, on a 50 um grid with VDD and VSS staggered by half
-a pitch, and fails if a pad covers no strap of its net:
+IR sources are written by scripts/power_sources.tcl from the top's routed
+database. The bumps form a checkerboard centred on the die: rows 50 um apart,
+and in each row a bump every 25 um, VDD and VSS in turn, with the order
+swapped from row to row. Each supply then has a bump every 50 um along a row
+and one in every row, so that no edge of the die lies more than about 25 um
+from a row of either supply. The script puts a 16 um pad footprint on the M9
+strap of its supply nearest to each site, and fails if a pad covers no strap
+of its net. Chip integration must place the block on a bump map of this
+pitch and phase, or run the IR analysis again on its own:
 
 .. code-block:: sh
 
-   ODB=build/dcmp_top/pdn.odb OUT=signoff/dcmp_top.power.toml \
+   ODB=build/dcmp_top/final.odb OUT=signoff/dcmp_top.power.toml \
      openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+The file must be written again whenever the top's die or grid changes. The
+sources in use until run top-10 came from an earlier floorplan, 231 um tall
+against the 244.6 um of run top-10, and left VDD's last row 70 um under the
+north edge.
 
 Checking the constraints
 ------------------------

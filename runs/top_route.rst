@@ -259,3 +259,45 @@ since ``synth.v`` had not been copied into the run's folder.
 Run top-10 stays the top of record. The ECO at the top must keep the
 clock wires and repair again on the new route, or route incrementally;
 neither has been run yet.
+
+IR on run top-10's database: sources and grid
+---------------------------------------------
+
+The IR sources in ``signoff/dcmp_top.power.toml`` had been written from an
+earlier floorplan, 230.9 um tall, so run top-10's 244.6 um die had no VDD
+bump row above y = 175 um. Written again from run top-10's database, the
+sources brought VDD from 7.33% to 5.44% (sign-off's ir check alone, 628 s).
+The script now lays the bumps out as a checkerboard centred on the die
+(``doc/constraints.rst``, Sign-off configurations), which gives both
+supplies a row 22 um under the north edge. Two further runs of the ir check
+alone read run top-10's database with its grid ripped up and built again
+(``pdngen -ripup``) from changed settings. They are analyses only: the
+rebuilt grids were not routed against, nor checked for DRC, and the second
+one's M5 straps cross top-10's M5 signal wires over the tag macros.
+
+=============================================== ========= ========= ============== =========
+grid and sources                                VDD       VSS       partition pins tag macros
+=============================================== ========= ========= ============== =========
+run top-10 as signed off (stale sources)        7.33%     5.54%     n/a            51.3 mV
+sources from run top-10's own die               5.44%     5.54%     n/a            38.8 mV
+checkerboard sources                            4.62%     5.40%     23.6 / 29.7 mV 37.8 mV
+and M8, M9 straps of 2.0 um every 10 um         3.57%     3.04%     13.7 / 12.0 mV 25.0 mV
+and M5 pairs every 1.35 um over the macros      under 2.5 2.81%     n/a            19.7 mV
+=============================================== ========= ========= ============== =========
+
+With the checkerboard sources the top's own cells pass on VDD (56 nodes
+over 2.5%, all at the tag macros and partition pins), and on VSS 5.3% of
+the nodes are over, most of them the partitions' pins and the south row of
+port buffers under them. The M8 and M9 straps, 1.6 um wide every 25 um at
+the layers' 0.4 ohm a square, carried the partitions' current with too much
+resistance; pdngen refuses straps wider than 2.0 um there, so the pitch
+went to 10 um. The tag macros are 5.5 um wide, and their M4 supply pins met
+one pair of the core's M5 straps. With both changes, only the two northmost
+tag macros miss, on VSS, by 0.31%.
+
+The top's settings now hold both changes (the M5 pairs over the tag macros
+alone, not over the data macros, which passed without them). They apply
+from the grid stage on, so run top-12, built on run top-10's routed
+database, keeps the old grid. M8 and M9 lie above the top's signal
+layers, but rebuilding the grid on the routed database also lengthened 36
+VSS straps on M7, a signal layer, so no grid ECO was made.

@@ -57,20 +57,30 @@ set max_routing_layer M7
 set supply_pin_layer M9
 
 # Power grid
+# M8 and M9 carry the partitions' current from the bumps. At the layers'
+# 0.4 ohm a square, straps of 1.6 um every 25 um left the partitions'
+# supply pins 24 to 30 mV down (run top-10); straps of the layers' widest
+# 2.0 um every 10 um, 14 mV.
 set pdn_rails {M1 M2}
 set pdn_straps {
   {M5 0.12 0.072 5.4 0.300}
   {M6 0.288 0.096 5.4 0.513}
   {M7 0.544 0.192 10.8 1.0}
-  {M8 1.6 0.8 25.0 2.0}
-  {M9 1.6 0.8 25.0 2.0}
+  {M8 2.0 0.8 10.0 2.0}
+  {M9 2.0 0.8 10.0 2.0}
 }
 # Cut pitches above M6 keep pdngen's via arrays inside the V6 and V8 spacing rules
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 
-# Macro grids as {name masters halo lower upper cut_pitch}
+# Macro grids as {name masters halo lower upper cut_pitch straps}, each
+# strap as {layer width spacing pitch offset above}. A tag macro is 5.5 um
+# wide, and with the core's M5 pairs 5.4 um apart its M4 supply pins met
+# one pair: the four tags on the north edge dropped 32 to 38 mV while the
+# cells around them dropped 10 to 20 (run top-10). They get M5 pairs of
+# their own every 1.35 um.
 set pdn_macro_grids {
-  {metadata {fakeram_256x128 fakeram7_64x21} 2.0 M4 M5 {}}
+  {metadata_data fakeram_256x128 2.0 M4 M5 {}}
+  {metadata_tags fakeram7_64x21 2.0 M4 M5 {} {{M5 0.12 0.072 1.35 0.3 M6}}}
   {partitions dcmp_chan 0.0 M6 M7 0.078}
 }
 
