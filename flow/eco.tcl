@@ -93,6 +93,7 @@ write_net_list eco [concat $earlier $changed]
 # its first pass, so every signal wire is destroyed here.
 if { $incremental } {
   global_route -end_incremental
+  puts "eco: guides made for [guide_unguided_nets {M1 M2 M3 M4 M5} 1.0] nets without"
   set signal_nets {}
   foreach net [[ord::get_db_block] getNets] {
     if { ![$net isSpecial] } {

@@ -90,8 +90,53 @@ proc touch_nets { names } {
   }
 }
 
-# Repair antennas after a route, a few rounds, and fail on unrouted nets
+# Give a guide to each net that has none. The incremental global router
+# leaves local nets, whose pins share a routing cell, without guides, and
+# the detailed router then leaves them unrouted: in run top-12, the hold
+# buffers of the earlier sessions. The guide covers the pins' bounding box
+# and margin um around it on each layer of the list.
+proc guide_unguided_nets { layer_names margin } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set layers [lmap name $layer_names {$tech findLayer $name}]
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [llength [$net getGuides]] > 0 } {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if { [llength $boxes] < 2 } {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set rect [odb::new_Rect [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    set below {}
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer $rect 0
+      if { $below != {} } {
+        odb::dbGuide_create $net $below $layer $rect 0
+      }
+      set below $layer
+    }
+    incr count
+  }
+  return $count
+}
+
+# Repair antennas after a route, a few rounds, and fail on unrouted nets,
+# keeping the database for a look
 proc finish_eco_route { route_args } {
+  global build_dir
   set rounds 0
   set antennas [check_antennas]
   while { $antennas > 0 && $rounds < 3 } {
@@ -101,8 +146,9 @@ proc finish_eco_route { route_args } {
     incr rounds
   }
   puts "eco: $antennas antenna violations after $rounds repair rounds"
-  if { ![design_is_routed] } {
-    error "eco: unrouted nets are left"
+  if { ![design_is_routed -verbose] } {
+    write_db $build_dir/eco_unrouted.odb
+    error "eco: unrouted nets are left, database in eco_unrouted.odb"
   }
   report_design_area
 }
