@@ -76,7 +76,8 @@ foreach {value pattern} $held {
 }
 
 # Repair the last misses and place the new and resized cells
-repair_timing -setup -setup_margin 0 -verbose
+set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+repair_timing -setup -setup_margin $margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 set held [hold_cells $masters]
 detailed_placement

@@ -39,7 +39,17 @@ set hold_exempt_ports {}
 set setup_margin 5
 set hold_margin 12
 
+# The ECO's full new route moved setup by up to 23 ps: run chan-16 repaired
+# scan_in[3] into u_reset/ch_up to +6.2 ps on the old wires and signed off
+# at -16.7 ps. The ECO repairs setup with this margin.
+set eco_setup_margin 25
+
 # Routing
 # A quarter of each layer held back left one track short in a few gcells
 # along the mc_rd_data pins at the south edge (29 overflows in run chan-10)
 set routing_adjustment 0.20
+
+# ECO: clock leaves whose register pins see over 55 ps of slew at SS are
+# split into groups at most 30 um across (flow/eco_clock.tcl). Run chan-16
+# left 5 pins of u_decomp at 73.2 ps at TT.
+set clock_leaf_split {55 30}
