@@ -104,32 +104,29 @@ if { $incremental } {
   puts "eco: wires of [destroy_wires $signal_nets] nets destroyed, guides kept"
   set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
-  finish_eco_route $route_args
-  write_db $build_dir/eco.odb
-  return
-}
-
-# Route again from scratch. After an incremental global route, detailed
-# routing of run chan-11 stopped on pins of untouched nets that no guide
-# reached (checkConnectivity break, then a crash): every signal wire is
-# destroyed and the whole level routed globally and in detail, as the
-# global-route and route stages do.
-set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net isSpecial] } {
-    continue
+} else {
+  # Route again from scratch. After an incremental global route, detailed
+  # routing of run chan-11 stopped on pins of untouched nets that no guide
+  # reached (checkConnectivity break, then a crash): every signal wire is
+  # destroyed and the whole level routed globally and in detail, as the
+  # global-route and route stages do.
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+  puts "eco: wires of $destroyed nets destroyed"
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  pin_access
+  global_route -congestion_report_file $build_dir/eco_congestion.rpt -verbose
+  set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
 }
-puts "eco: wires of $destroyed nets destroyed"
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-pin_access
-global_route -congestion_report_file $build_dir/eco_congestion.rpt -verbose
-set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
 finish_eco_route $route_args
 write_db $build_dir/eco.odb
