@@ -195,11 +195,24 @@ thread (18 minutes in run chan-7), so the stage asks for the count alone.
 ECO
 ---
 
-The ECO runs in four sessions on the routed database, each with one mode
+The ECO runs in five sessions on the routed database, each with one mode
 and one corner loaded, so that the SDC places the outside clocks exactly
 for that corner (see Ports).
 
-The first three (``flow/eco_hold.tcl``) repair hold alone: in mode shift
+The first (``flow/eco_clock.tcl``, ``eco_clock.odb``) repairs clock-pin slew
+at the top. It extracts the routed wires, finds each clock leaf whose
+register pins see more than 55 ps at SS (``clock_leaf_split``), groups the
+leaf's sinks from west to east into clusters at most 30 um across (width
+plus height), and gives every group but the one nearest the driver a copy of
+the leaf buffer at its centre, fed from the driver's input net. In run
+top-10 the gated clocks of u_rsp_merge and u_dispatch reached registers up
+to 90 um apart from one leaf buffer, and 45 clock pins saw up to 195.5 ps at
+TT against the limit of 60 ps. The split leaves lose their wires and are
+timed unrouted by the later sessions; the nets that feed them keep theirs
+until the last session routes them. A level without the setting passes its
+database through.
+
+The next three (``flow/eco_hold.tcl``) repair hold alone: in mode shift
 at SS (``eco_shift_ss.odb``), in shift at FF (``eco_shift_ff.odb``) and in
 func at FF (``eco_func_ff.odb``), each on the last one's result. Each
 extracts the routed wires with the platform's rules, reads the mode's SDC,
@@ -218,25 +231,36 @@ ports in ``port_buffer_exempt``; the top
 only; ``flow/port_buffers.tcl``), repairs slew and capacitance with the
 SDC's case analysis lifted, since a port held constant in both modes, such
 as test_mode, is otherwise left out of repair, then repairs setup and hold
-with no margin and places the new and resized cells. Nets that the hold
-sessions added have no wires yet and are timed without wire load. It then
-destroys every signal wire and routes the whole level again, globally and
-in detail, with the same antenna rounds as the route stage. In run chan-11
-an incremental route stopped in detailed routing after reporting pins that
-no guide reached on nets that the repair had not touched
-(``checkConnectivity break``), then crashed; a full route costs as much as
-the route stage but does not depend on which nets the repair touched.
+with no margin and places the new and resized cells. Nets that the earlier
+sessions added have no wires yet and are timed without wire load.
 
-At the partition the full route left setup within 1 ps (run chan-14). At
-the top it did not (run top-11): the new route moved the clock wires, the
-latest register went from 651.4 to 736.7 ps at SS, and setup fell from
--76.8 to -196.2 ps inside the top, since every repair had been made on the
-old wires. The top's final database therefore builds on its routed one
-(``TOP_ROUTED=routed``) until the ECO keeps the clock wires and repairs
-again on the new route.
+Every session holds the cells that it did not add or resize in place
+(``LOCKED``) while it legalizes, so that only new and resized cells move,
+and lists the nets whose pins it changed or moved in ``STAGE.nets``, on top
+of the list of the session before (``flow/eco_nets.tcl``).
+
+The routing of the last session depends on the level's ``eco_route``:
+
+- Without it (the partition), every signal wire is destroyed and the whole
+  level routed again, globally and in detail, with the same antenna rounds
+  as the route stage. At the partition this left setup within 1 ps (run
+  chan-14).
+- With ``incremental`` (the top), the listed nets lose their wires before
+  the repair, the incremental global router follows them and every later
+  change, and each other net keeps the guides of the route stage. Every
+  signal wire is then destroyed and the level routed in detail along those
+  guides. A full new global route (run top-11) moved the top's clock wires:
+  its latest register went from 651.4 to 736.7 ps at SS, and setup fell
+  from -76.8 to -196.2 ps inside the top, since every repair had been made
+  on the old wires. A detailed route of the listed nets alone among the old
+  wires (run top-12's first attempt) reached 2.6 million violations in its
+  first pass and was stopped. In run chan-11, an incremental route that
+  left the cells moved by legalization off its list stopped in detailed
+  routing on pins that no guide reached (``checkConnectivity break``).
 
 OpenROAD reads a stage's main script as it runs it, so a stage script must
-not change on disk while a session runs it (run chan-15 stopped so).
+not change on disk while a session runs it (run chan-15 stopped so). Runs
+by hand therefore use a checkout of their own.
 
 Fill and GDS
 ------------

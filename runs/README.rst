@@ -38,13 +38,17 @@ top-10   dcmp_top  top-9 placement, chan-12  GDS       -520.5     -8,643     -17
 chan-14  dcmp_chan chan-12, ECO               GDS       +31.8      0          -3.4       0       0      6,313        ``chan_signoff.rst``
 chan-15  dcmp_chan chan-14, FF shift ECO      droute    n/a        n/a        n/a        0       n/a    n/a          ``chan_signoff.rst``
 top-11   dcmp_top  top-10 routed, ECO        GDS       -655.7     -121,886   -177.9     0       n/a    65,571       ``top_route.rst``
+chan-16  dcmp_chan chan-11 placement         GDS       -16.7      -16.7      +3.3       0       0      6,396        ``chan_signoff.rst``
+chan-17  dcmp_chan chan-16 routed, ECO        GDS       +22.4      0          +2.4       0       0      6,398        ``chan_signoff.rst``
+top-12   dcmp_top  top-10 routed, ECO        GDS       -817.0     -8,775     -173.9     0       n/a    65,691       ``top_route.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
-Rows chan-7 to chan-15 and top-5 to top-11 come from the back end and are
-read differently. Runs chan-12, chan-13, chan-14 and top-10 give sign-off's
+Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
+read differently. Runs chan-12, chan-13, chan-14, chan-16, chan-17 and top-10 give sign-off's
 figures like runs chan-7 and chan-11 (their DRC column is sign-off's judged
-markers; top-10's WNS is the ch_clk scan output, see its record). Run
-top-11 gives the flow's own figures after finish (SS and FF in one session).
+markers; top-10's WNS is the ch_clk scan output, see its record). Runs
+top-11 and top-12 give the flow's own figures after finish (SS and FF in one
+session; top-12's WNS is the ch_clk scan output scan_out[15]).
 Runs top-8 and top-9 give the tree stage's setup and the overflow of a
 three-iteration trial global route. Runs chan-9 and chan-10 give the flow's own figures on
 global-route or extracted wires (setup and hold WNS over SS and FF); runs

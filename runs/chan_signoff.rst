@@ -220,3 +220,91 @@ with no violation, and then stopped before writing its database:
 OpenROAD reads its main script as it goes, and ``flow/eco.tcl`` was changed
 on disk while the session ran it. The run has no final database; the flow's
 stage scripts are not to be changed while a session runs them.
+
+Run chan-16: the tree of run chan-13 and the ECO in four sessions
+-----------------------------------------------------------------
+
+Run chan-16 took run chan-11's placed database through the tree, global and
+detailed routing and the ECO of commit 987167e (5 to 7 threads): hold in
+shift at SS (7 endpoints, 10 buffers) and at FF (66, 73), in func at FF
+(79, 85), then the functional session with a full new route (0 violations,
+39 minutes). Its tree and clock pads are those of run chan-13, which were
+in the scripts since commit b6c54ca. The first detailed route was stopped
+once, 20 minutes in, to keep memory for the top's run, and run again. The
+sign-off run took 19 minutes on five threads:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcmp_chan (not signed off): 23 passed; failed: ir, slack, record;
+     open: clocks
+
+IR failed only on its stale pending row, and slack on a stale row and one
+setup endpoint:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.016663 ns (at least 0), scan_in[3] to u_reset/ch_up$_DFF_P_/SI;
+     1 of 11343 endpoints miss
+   fail slew/func/TT: 73.166 ps (at most 60), u_decomp/f_step[24]$_DFFE_PN_/CLK; 5 of 5521 pins over
+
+================================ ================= =================
+figure                           chan-14           chan-16
+================================ ================= =================
+setup WNS, func, SS              +31.8 ps          -16.7 ps (1)
+hold WNS, every mode and corner  -3.4 ps (shift)   +3.3 ps
+clock-pin slew at TT             93.7 ps, 47 pins  73.2 ps, 5 pins
+IR drop VDD / VSS                0.513 / 0.552%    0.483 / 0.459%
+core_clk mean at SS              258.7 ps          256.8 ps
+ch_clk mean at SS                286.6 ps          247.2 ps
+power (workload, TT)             35.2 mW           36.5 mW
+================================ ================= =================
+
+Hold passes in every mode at both corners, IR passes, and the ch_clk tree
+meets its plan of 240 +- 15 ps. The setup miss is the ch_clk scan input
+into the partition's ch_clk reset flop: the FF session's hold buffers on
+scan_in[3] left it at -46.9 ps at SS, the functional session repaired it to
++6.2 ps on the old wires, and the new route took 23 ps of that. The five
+slew misses are core_clk pins of u_decomp. The ECO now repairs setup with a
+margin of 25 ps at the partition, and splits clock leaves there too (run
+chan-17).
+
+Run chan-17: clock leaves split and setup repaired with margin
+--------------------------------------------------------------
+
+Run chan-17 took run chan-16's routed database through the ECO of commit
+49ca75a (five threads): the clock session split three leaves over 55 ps at
+SS (clknet_leaf_204_core_clk_regs at 95.5 ps into four groups, and two
+ch_clk leaves at 68.0 and 77.8 ps into two each), the hold sessions
+inserted 12, 70 and 90 buffers, and the functional session repaired the
+eight endpoints under its 25 ps setup margin and routed the partition again
+(0 violations, 43 minutes). Its sign-off run, with the pending rows brought
+up to date and ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dcmp_chan (not signed off): 26 passed; open: ir
+
+================================ ================= =================
+figure                           chan-16           chan-17
+================================ ================= =================
+setup WNS, func, SS              -16.7 ps (1)      +22.4 ps
+hold WNS, every mode and corner  +3.3 ps           +2.4 ps
+clock-pin slew at TT             73.2 ps, 5 pins   41.1 ps
+IR drop VDD / VSS                0.483 / 0.459%    0.513 / 0.509%
+core_clk mean at SS              256.8 ps          256.9 ps
+ch_clk mean at SS                247.2 ps          270.8 ps
+hold-buffer share                n/a               4.11%
+power (workload, TT)             36.5 mW           36.5 mW
+================================ ================= =================
+
+Every timing, clock and electrical item passes, and so do DRC, LVS,
+equivalence, the RTL comparison, gate-level simulation, crossings, coverage
+and mutants. IR misses by 0.013% on VDD at the hold buffer u_landing/hold5475
+in the south channel between two landing macros, and by 0.009% on VSS at
+one of the split leaf's buffers. The new route moved the ch_clk tree's wires
+again, and its mean came to 270.8 ps at SS against the plan's 240 +- 15 ps.
+The own scan simulation shifts all four chains and the own shares script
+reads 4.11% hold buffers and 0.11% SLVT cells (run chan-17's database).
+Run chan-17 is the partition of record at its level; the top of run top-12
+is still built on run chan-14's views, which have the same abstract pin for
+pin.

@@ -301,3 +301,40 @@ from the grid stage on, so run top-12, built on run top-10's routed
 database, keeps the old grid. M8 and M9 lie above the top's signal
 layers, but rebuilding the grid on the routed database also lengthened 36
 VSS straps on M7, a signal layer, so no grid ECO was made.
+
+Run top-12: the ECO that keeps the route stage's guides
+-------------------------------------------------------
+
+Run top-12 took run top-10's routed database, on run chan-14's views,
+through the ECO of commit ae4408f (clock and hold sessions) and commit
+f1442a7 (functional session), on 8 to 10 threads. The clock
+session split 19 leaves (the worst clknet_3_2__leaf of u_dispatch's
+gen_command[2] clock at 201.6 ps and clknet_leaf_42 of u_rsp_merge's
+gen_fill[1] clock at 203.3 ps at SS) into groups at most 30 um across. The
+hold sessions inserted 177 buffers in shift at SS (143 endpoints, worst
+-81.1 ps), 215 in shift at FF (172) and 2,344 in func at FF (1,080
+endpoints, worst -107.5 ps, the ch_clk ports exempt). That is three times
+the func FF repair of run top-11: the split leaves are timed unrouted from
+the clock session on, and the registers under them launch up to about
+100 ps earlier than on run top-10's long leaf wires. The functional session
+buffered the 17 bare ports, lifted the case analysis for
+``repair_design`` (238 slew misses, 171 buffers in 237 nets) and repaired
+setup from 497 endpoints to the five ch_clk scan outputs that the flow's
+own SDC still misses.
+
+Its route took three attempts:
+
+- A detailed route of the 5,587 listed nets among the old wires, after an
+  incremental global route, reached 2,575,930 violations at 80% of its
+  first pass and was stopped.
+- With every signal wire destroyed and the guides of the route stage kept
+  for the nets that had not changed, detailed routing ran like the route
+  stage (33,564 violations after the first pass, 0 after the ninth, 1 hour
+  37 minutes) and the session then failed its own check,
+  ``eco: unrouted nets are left``. The incremental global route gives no
+  guide to a net whose pins share one routing cell, and 2,761 such nets,
+  the earlier sessions' hold buffers and the split clock leaves among
+  them, had none; the detailed router left them unrouted without a word.
+  The session wrote no database.
+- The session now makes a guide over the pins of each net that has none
+  (M1 to M5), and keeps its database when nets are left unrouted.
