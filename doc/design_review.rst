@@ -107,12 +107,14 @@ in ``runs/chan_signoff.rst``.
      - blocks sign-off (hold, hold-buffer share)
      - Only the top has scan_clk, entering at its core_clk and cfg_clk
        roots. Each partition's ch_clk mux selects its core_clk pin in shift.
-     - run, not met: on the routed top (run top-10) sign-off misses shift
-       hold by 112.2 ps at FF and flat timing by the same, all inside the
-       top (u_csr's registers across cfg_clk and core_clk, one clock in
-       shift), none on the partitions' line registers; the partition's
-       chains shift in the own scan simulation (run chan-12), the top's
-       chains are in its record
+     - run, not met: on the routed top, sign-off's shift hold went from
+       -112.2 ps at FF (run top-10, u_csr's registers across cfg_clk and
+       core_clk) to -29.4 ps after the ECO's shift sessions (run top-12,
+       u_rsp_merge's held-data scan inputs), none on the partitions' line
+       registers; flat timing reads -40.5 ps at FF; the partition passes
+       shift hold at every corner (run chan-17), and the own scan
+       simulation shifts every chain at both levels (runs chan-17 and
+       top-12)
    * - R9
      - Error counters clocked by cfg_clk saw core_clk strobes only on every
        other core edge and added at most one a cfg cycle, so counts read
@@ -133,9 +135,9 @@ in ``runs/chan_signoff.rst``.
        every input -max and sets every output -min to its negative. Useful
        skew is taken only as early launch.
      - run, partly met: sign-off sdc, constrained and port budgets pass at
-       both levels (runs chan-14 and top-10); the partition's port-register
-       skew passes, the top's core_clk port skew is 68.3 ps against 55.6
-       (run top-10); the ch_clk ports at the top are timed from the pin edge
+       both levels (runs chan-17 and top-12); the partition's port-register
+       skew passes, the top's core_clk port skew is 67.2 ps against 55.6
+       (run top-12); the ch_clk ports at the top are timed from the pin edge
        by sign-off (see the README's tool limits) and by flat timing to the
        partitions' registers
    * - R11
@@ -146,9 +148,12 @@ in ``runs/chan_signoff.rst``.
      - The 3% shared as 0.5% in a partition and 2.5% at the top. Each supply
        connection modeled as its pad footprint on the M9 straps. All eight
        256x128 macros counted at 2.0 mW.
-     - run, not met: partition 0.552% (run chan-14, 0.5% bar; run chan-13
-       passes), top 7.33% on VDD (run top-10, 2.5% bar), worst at the
-       metadata tag macros
+     - run, not met: partition 0.513% (run chan-17, 0.5% bar; run chan-16
+       passes at 0.483%), top 5.40% on VSS (run top-12, 2.5% bar) on bump
+       sources written again from the top's own die, worst at the metadata
+       tag macros and the partitions' supply pins; with a denser M8 and M9
+       grid and M5 straps over the tag macros, an analysis of run top-10's
+       database read 2.81% (records ``top_route.rst``)
    * - R12
      - The partition tree had a 300 ps cap and no floor while the top was
        fixed at 450 ps. A 240 ps tree put partition registers 60 ps early,
@@ -157,10 +162,11 @@ in ``runs/chan_signoff.rst``.
      - blocks sign-off (skew, hold-buffer share)
      - Partition tree 390 +- 15 ps, padded at its root and read from its
        timing view. Top route 150 +- 15 ps, top registers 540 ps.
-     - run, not met: the partition tree came to 258.7 ps for core_clk
-       (run chan-14, after the split of D3); the top's hold-buffer share is
-       10.99% against 10% (run top-10), with the top's registers at a
-       556.5 ps mean after routing against 610.1 ps at global route
+     - run, not met: the partition tree came to 256.9 ps for core_clk
+       (run chan-17, after the split of D3); the top's hold-buffer share is
+       13.06% against 10% (run top-12; 10.99% in run top-10), with the
+       top's registers at a 555.1 ps mean after routing against 610.1 ps
+       at global route
    * - L1
      - A sector read held on mc_req across a channel reset could be accepted
        by the controller after its reset while the core side was still
@@ -280,8 +286,8 @@ in ``runs/chan_signoff.rst``.
        shift remain, from the landing's Gray write pointer into its
        synchronizer's first stage (-29.4 ps at SS), which the flow does not
        repair since it repairs hold in func only. The ECO now repairs
-       shift hold first (run chan-14: met at SS, -3.4 ps at FF on one
-       endpoint)
+       shift hold first, at SS and FF (run chan-17: every mode and corner
+       met, setup +22.4 ps at SS)
    * - D6
      - The plan left an 8.1 um band between the partition row and the
        metadata macros for each partition's line and command wires, and put
@@ -312,7 +318,8 @@ in ``runs/chan_signoff.rst``.
        register mean before padding, branch at 281 ps against 270 after
        the tree (run top-10); after detailed routing the top's registers
        spread from 488.2 to 651.4 ps at SS and the port skew is 68.3 ps
-       against 55.6 (run top-10, sign-off)
+       against 55.6 (run top-10, sign-off); the ECO keeps the route stage's
+       guides, and run top-12 reads 487.9 to 652.7 ps and 67.2 ps
    * - M1
      - Found by the lookup pipeline model: requests to one missing line
        accepted one cycle apart compared with the miss registers before the

@@ -15,3 +15,19 @@ dcmp_chan,setup_slack_ns,0.022375
 dcmp_chan,synth_cells,36410
 dcmp_chan,timed_endpoints,23825
 dcmp_chan,wire_length_um,248866
+dcmp_top,bench_cycles,1834
+dcmp_top,bench_hit_issue_cycles,7
+dcmp_top,bench_host_gbps,57.606
+dcmp_top,cell_area_um2,7242.43
+dcmp_top,core_area_um2,93744.7
+dcmp_top,die_area_um2,95108.3
+dcmp_top,excepted_endpoints,48
+dcmp_top,exceptions,9
+dcmp_top,hold_slack_ns,-0.173908
+dcmp_top,max_delays_ns,1
+dcmp_top,period_ns,1.111
+dcmp_top,power_mw,216.767
+dcmp_top,setup_slack_ns,-0.816985
+dcmp_top,synth_cells,34956
+dcmp_top,timed_endpoints,36546
+dcmp_top,wire_length_um,842133

@@ -338,3 +338,67 @@ Its route took three attempts:
   The session wrote no database.
 - The session now makes a guide over the pins of each net that has none
   (M1 to M5), and keeps its database when nets are left unrouted.
+
+The third attempt routed with 0 violations after nine passes (33,564
+after the first, 1 hour 33 minutes on 10 threads) and every net routed.
+The top's clock wires kept the route stage's guides: the core_clk
+registers read a 555.1 ps mean at SS, from 487.9 to 652.7 ps (556.5 ps,
+488.2 to 651.4 ps in run top-10; 561.6 ps, up to 736.7 ps in run top-11).
+Its sign-off run (12 checks' worth of figures recorded with ``--record``,
+33 minutes of it in DRC) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dcmp_top (not signed off): 24 passed; failed: electrical, record;
+     open: ir, slack, clocks, levels
+
+Electrical and record failed only on the pending rows of run top-10's bare
+ports and missing record, which the run had read before they were removed;
+DRC passed (0 judged markers) and so did LVS.
+
+================================ ================= =================
+figure                           top-10            top-12
+================================ ================= =================
+setup WNS, func, SS, own logic   -76.8 ps (405)    -141.7 ps (297)
+output setup, SS (ch scan out)   -520.5 ps         -817.0 ps
+scan_out[12] to [14], SS         -105.6 ps         -553.6 ps (flow)
+hold, func, FF, own logic        -35.2 ps          -29.4 ps
+hold, shift, SS / FF             -81.1 / -112.2 ps -22.4 / -29.4 ps
+output hold, shift, FF           -95.6 ps          -39.9 ps
+clock-pin slew at TT             195.5 ps, 45 pins 69.6 ps, 6 pins
+core_clk port skew, SS           68.3 ps           67.2 ps
+data slew pins over, SS          413               108
+ports without a buffer           17                0
+IR drop VDD / VSS                7.33 / 5.54%      4.62 / 5.40%
+hold-buffer share                10.99%            13.06%
+flat setup / hold, func, SS      -208.3 / -24.5 ps -564.1 / -22.4 ps
+flat hold, shift, FF             -112.2 ps         -40.5 ps
+scan shift (own)                 20 of 20 chains   20 of 20 chains
+================================ ================= =================
+
+IR drop in the two runs rests on different sources (the stale ones for
+run top-10, the checkerboard for run top-12). The ECO closed the port
+buffers and most of the clock-pin and data slew, and cut shift hold to
+under 30 ps, but it lost setup. Its functional session repaired setup and
+slew on the extracted wires of the routed nets, and timed every net that
+it or the earlier sessions had changed either without wires or on its old
+ones: ``repair_design`` and ``repair_timing`` reported EST-0027 (no
+estimated parasitics, wire load models used) for them. The scan output
+port buffers stand beside their west-edge pins, so partition 3's scan
+outputs now drive a wire across the die to them, which the session saw
+with no load and left unbuffered: 1.82 ns of slew at portbuf_scan_out_14_
+and -553.6 ps on scan_out[14]. The 2,736 hold buffers of the earlier
+sessions, placed on the partitions' command and line outputs, were timed
+the same way, and setup inside the top fell from -76.8 ps to -141.7 ps.
+Hold-buffer share rose from 10.99% to 13.06%; 2,344 of the new buffers
+came from the func session at FF, whose split clock leaves, timed without
+wires, clock their registers earlier than run top-10's long leaf wires
+did.
+
+The next ECO must time the changed nets on estimates before it routes
+them: an incremental global route, ``estimate_parasitics -global_routing``
+and a second repair before the detailed route, and port buffers placed
+beside the driving partition pin rather than the port. Run top-12 is the
+top of record, since it holds the recorded sign-off and closes or narrows
+more items than run top-10; its setup and scan output misses stand in
+``signoff/pending`` with run top-10's figures beside them.
