@@ -118,9 +118,9 @@ check-chan: $(CHAN)/placed.odb
 	  scripts/check_floorplan.tcl 2>&1 | tee $(CHAN)/check_floorplan.log
 
 # Partition back end: tree, global route, detailed route, an ECO on the
-# routed database (hold sessions in shift at SS and FF and in func at FF,
-# then a functional session at SS with a new route; CHAN_ROUTED=eco builds
-# on it), fill and GDS
+# routed database (clock leaves, hold sessions in shift at SS and FF and in
+# func at FF, then a functional session at SS with a new route;
+# CHAN_ROUTED=eco builds on it), fill and GDS
 CORNERS_ENV := CORNERS="ss ff"
 CHAN_ROUTED ?= eco
 $(eval $(call stage,dcmp_chan,cts,cts,$(CHAN)/placed.odb $(CHAN_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
@@ -169,10 +169,9 @@ check-top: $(TOP)/placed.odb
 	DESIGN=dcmp_top CHECK_DB=$(TOP)/placed.odb $(OPENROAD) -no_init -no_splash -exit \
 	  scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
 
-# Top back end, on the routed partition's views. The top's final database
-# builds on its routed one: its ECO's full new route moved the clock wires
-# and lost setup in run top-11 (TOP_ROUTED=eco builds on the ECO).
-TOP_ROUTED ?= routed
+# Top back end, on the routed partition's views, with the ECO ahead of fill
+# and GDS (TOP_ROUTED=routed builds on the route stage alone)
+TOP_ROUTED ?= eco
 TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
 $(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,global_route,grt,$(TOP)/cts.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))

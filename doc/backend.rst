@@ -257,6 +257,20 @@ The routing of the last session depends on the level's ``eco_route``:
   first pass and was stopped. In run chan-11, an incremental route that
   left the cells moved by legalization off its list stopped in detailed
   routing on pins that no guide reached (``checkConnectivity break``).
+  The incremental global route gives no guide to a net whose pins share
+  one routing cell, so each net left without one gets a guide over its
+  pins on M1 to M5 (``guide_unguided_nets``); without them, 2,761 nets of
+  run top-12's second attempt stayed unrouted.
+
+The partition repairs setup in the last session with its
+``eco_setup_margin`` of 25 ps, since its full new route moved setup by up
+to 23 ps (run chan-16). The sessions' repairs see no wire on the nets that
+they or the earlier sessions changed (EST-0027, wire load models), and
+the top's new route took much of its repair back (run top-12: setup
+inside the top -141.7 ps, and the scan output port buffers at the west
+pins left with 1.82 ns of slew). Timing the changed nets on
+global-route estimates, with a second repair ahead of the detailed route,
+is not yet in the scripts.
 
 OpenROAD reads a stage's main script as it runs it, so a stage script must
 not change on disk while a session runs it (run chan-15 stopped so). Runs

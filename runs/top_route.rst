@@ -344,7 +344,7 @@ after the first, 1 hour 33 minutes on 10 threads) and every net routed.
 The top's clock wires kept the route stage's guides: the core_clk
 registers read a 555.1 ps mean at SS, from 487.9 to 652.7 ps (556.5 ps,
 488.2 to 651.4 ps in run top-10; 561.6 ps, up to 736.7 ps in run top-11).
-Its sign-off run (12 checks' worth of figures recorded with ``--record``,
+Its sign-off run (figures recorded with ``--record``,
 33 minutes of it in DRC) ended:
 
 .. code-block:: text
