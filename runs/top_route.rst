@@ -354,7 +354,13 @@ Its sign-off run (figures recorded with ``--record``,
 
 Electrical and record failed only on the pending rows of run top-10's bare
 ports and missing record, which the run had read before they were removed;
-DRC passed (0 judged markers) and so did LVS.
+DRC passed (0 judged markers) and so did LVS. Run again with the rows
+brought up to date and ``--record`` (the figures did not move):
+
+.. code-block:: text
+
+   SIGNOFF OPEN dcmp_top (not signed off): 24 passed; open: ir, slack, clocks,
+     electrical, levels
 
 ================================ ================= =================
 figure                           top-10            top-12
