@@ -62,11 +62,19 @@ set_output_delay {*}$core -max 500 $request_out
 set_output_delay {*}$core -min [expr {-$core_hold}] $request_out
 
 # Controller read data (south)
-# The top has no ch_clk register of its own, so these ports count from the pin edge.
+# The top has no ch_clk register of its own, so once the tree is built these
+# ports count from the pin edge, and the partitions' timing views add their
+# ch_clk trees on the capture side. Before the tree, ideal clocks take the
+# partitions' trees out of their input checks as well, so the planned mean
+# is the partition's ch_clk tree (240 ps in the clock plan), which keeps the
+# placed budget of these paths at what sign-off will time. With 0 here the
+# read data missed setup by 144 ps on placed wires with no wire to speak of
+# (run top-10's placement on run chan-14's views).
+set ch_planned 240
 foreach channel {0 1 2 3} {
   set ch [at_mean_arrival ch_clk$channel]
-  set ch_setup [outside_offset ch_clk$channel 600 0 setup]
-  set ch_hold [outside_offset ch_clk$channel 600 0 hold]
+  set ch_setup [outside_offset ch_clk$channel 600 $ch_planned setup]
+  set ch_hold [outside_offset ch_clk$channel 600 $ch_planned hold]
   set read_in [get_ports [list mc${channel}_rd_valid mc${channel}_rd_data*]]
   set_input_delay {*}$ch -max [expr {560 + $ch_setup}] $read_in
   set_input_delay {*}$ch -min 0 $read_in
@@ -91,8 +99,8 @@ foreach bit $core_chains {
 foreach channel {0 1 2 3} {
   set bit [expr {4 * $channel + 3}]
   set ch [at_mean_arrival ch_clk$channel]
-  set ch_setup [outside_offset ch_clk$channel 600 0 setup]
-  set ch_hold [outside_offset ch_clk$channel 600 0 hold]
+  set ch_setup [outside_offset ch_clk$channel 600 $ch_planned setup]
+  set ch_hold [outside_offset ch_clk$channel 600 $ch_planned hold]
   set_input_delay {*}$ch -max [expr {450 + $ch_setup}] [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$ch -min 0 [get_ports "scan_in\[$bit\]"]
   set_output_delay {*}$ch -max 450 [get_ports "scan_out\[$bit\]"]

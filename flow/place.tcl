@@ -6,6 +6,20 @@ read_constraints $::env(SDC_FILE)
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Buffer the ports before repair, where the level asks for it
+# (flow/port_buffers.tcl): first the outputs that a hardened block drives,
+# beside the block's pin, then every port that still meets logic, beside the
+# port. Repair then sees a cell at the head of each long port wire. The top
+# buffered its ports only in the ECO until run top-13, and its placement
+# left the scan wires between the west pins and the far partitions
+# unrepaired: 864 ps of slew at partition 3's scan_in[3] on placed wires.
+if { [info exists placement_port_buffers] && $placement_port_buffers } {
+  source flow/port_buffers.tcl
+  puts "place: [buffer_block_outputs $port_buffer_cell] block outputs buffered"
+  puts "place: [buffer_bare_ports $port_buffer_cell $port_buffer_exempt] ports buffered"
+  global_connect
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -80,3 +80,49 @@ proc buffer_bare_ports { cell {exempt {}} } {
   }
   return $count
 }
+
+# Give each output port that a hardened block's pin drives a buffer beside
+# that pin. repair_design leaves a net alone whose driver is a block's pin:
+# in run top-12 partition 3's scan outputs drove the wire to their west-edge
+# port buffers unrepaired, with 1.82 ns of slew at the buffer. Behind a
+# buffer of its own the long net has a cell for a driver, which repair can
+# resize and repeat. The port keeps its net, as above; the block's pin moves
+# to a new net that joins it to the buffer alone.
+proc buffer_block_outputs { cell } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set source {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" && [[[$iterm getInst] getMaster] isBlock] } {
+        set source $iterm
+      }
+    }
+    if { $source == {} } {
+      continue
+    }
+    set box [$source getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+    set name blockbuf_[$bterm getName]
+    regsub -all {[\[\]]} $name _ name
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    $source disconnect
+    $source connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "place: output [$bterm getName] buffered beside [[$source getInst] getName]/[[$source getMTerm] getName] by $name"
+    incr count
+  }
+  return $count
+}

@@ -77,11 +77,8 @@ set routing_adjustment 0.20
 # test_mode and core_rst_n; with them, none.
 set split_block_net_cell BUFx4_ASAP7_75t_R
 
-# ECO: a buffer of this cell beside each port that meets logic
-# (flow/port_buffers.tcl), but for scan_clk, which is a clock in shift only
-# and enters the clock muxes
-set port_buffer_cell BUFx4_ASAP7_75t_R
-set port_buffer_exempt {scan_clk}
+# ECO: port buffers as the settings give them (flow/dcmp_top/settings.tcl),
+# for any port that the placement's buffers left bare
 
 # ECO: clock leaves whose register pins see over 55 ps of slew at SS are
 # split into groups at most 30 um across (flow/eco_clock.tcl), and the ECO
