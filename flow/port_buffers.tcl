@@ -108,9 +108,25 @@ proc buffer_block_outputs { cell } {
     if { $source == {} } {
       continue
     }
+    # Stand outside the block, past the end of its edge nearer the port. A
+    # partition's side pins face channels without rows, and legalization
+    # took a buffer from partition 3's west pins to the strip below it,
+    # away from the west port (run top-13's third placement).
     set box [$source getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outline [[$source getInst] getBBox]
+    set port [$bterm getBBox]
+    set port_y [expr {([$port yMin] + [$port yMax]) / 2}]
+    if { $x <= [$outline xMin] || $x >= [$outline xMax] } {
+      set y [expr {$port_y > $y ? [$outline yMax] + $dbu : [$outline yMin] - $dbu}]
+    } elseif { $y >= [$outline yMax] } {
+      set y [expr {[$outline yMax] + $dbu}]
+    } else {
+      set y [expr {[$outline yMin] - $dbu}]
+    }
+    set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
     set name blockbuf_[$bterm getName]
     regsub -all {[\[\]]} $name _ name
     set buffer [odb::dbInst_create $block $master $name]

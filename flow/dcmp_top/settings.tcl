@@ -111,3 +111,8 @@ for {set bit 0} {$bit < 16} {incr bit} {
 
 # Placement
 set place_density 0.60
+# Repeat wires longer than this, in um. Slew is checked at cell pins only,
+# so a buffer driving an output port across the die broke no limit: the
+# 300 um scan wire from partition 3 to its west pin took 515 ps at SS on
+# placed wires (run top-13's first placement).
+set max_wire_length 100
