@@ -41,6 +41,7 @@ top-11   dcmp_top  top-10 routed, ECO        GDS       -655.7     -121,886   -17
 chan-16  dcmp_chan chan-11 placement         GDS       -16.7      -16.7      +3.3       0       0      6,396        ``chan_signoff.rst``
 chan-17  dcmp_chan chan-16 routed, ECO        GDS       +22.4      0          +2.4       0       0      6,398        ``chan_signoff.rst``
 top-12   dcmp_top  top-10 routed, ECO        GDS       -817.0     -8,775     -173.9     0       n/a    65,691       ``top_route.rst``
+top-13   dcmp_top  on chan-17 views          placed    -50.0      -53.2      -4.4       n/a     n/a    64,440       ``top_placement.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -65,7 +66,7 @@ landing. Runs chan-5, chan-6, top-3 and top-4 include ``repair_timing`` after
 placement. ``check_bad_input.rst`` records the floorplan and scan check
 failing on bad inputs.
 
-The placed levels of runs chan-6 and top-4 (scan flops orange, other cells
+The placed levels of runs chan-6 and top-13 (scan flops orange, other cells
 grey, macros blue, partitions light blue):
 
 .. image:: dcmp_chan_placed.png

@@ -21,6 +21,20 @@ proc judge { ok message } {
   }
 }
 
+# Return a net and every net that buffers drive from it
+proc buffered_nets { net } {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getName] == "A" && [string match BUF* [[$inst getMaster] getName]] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 proc microns { value } {
   return [ord::dbu_to_microns $value]
 }
@@ -222,7 +236,7 @@ if { $design == "dcmp_chan" } {
     set net [[$block findBTerm mc${channel}_req_valid] getNet]
     foreach inst $partitions {
       set iterm [$inst findITerm mc_req_valid]
-      if { $iterm != "NULL" && [$iterm getNet] == $net } {
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [lsearch -exact [buffered_nets [$iterm getNet]] $net] >= 0 } {
         lappend order $inst
       }
     }
@@ -242,19 +256,6 @@ if { $design == "dcmp_chan" } {
 
 # Scan chains, traced across any buffers that repair inserted
 
-# Return a net and every net that buffers drive from it
-proc buffered_nets { net } {
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if { [[$iterm getMTerm] getName] == "A" && [string match BUF* [[$inst getMaster] getName]] } {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $nets
-}
 
 set domains [clock_domains $clock_ports]
 set targets [dict get $chain_domains $design]
