@@ -33,17 +33,20 @@ set supply_pin_layer M6
 
 # Power grid
 set pdn_rails {M1 M2}
+# A row end beside a macro's halo is fed from one side only, and the M1 and
+# M2 rails together have about 30 ohm/um. With a 5.4 um pitch the nearest
+# pair stood up to 3.4 um from the row ends in the channels, where clock
+# buffers of run chan-17 dropped 0.513%. This pitch and offset put a pair
+# within 0.7 um of both ends of every row.
 set pdn_straps {
-  {M5 0.12 0.072 5.4 2.42}
+  {M5 0.12 0.072 5.37 0.12}
   {M6 0.288 0.096 5.4 0.513}
 }
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
 # Macro grids as {name masters halo lower upper cut_pitch straps}, each strap
 # as {layer width spacing pitch offset above}. A landing macro draws about 9 mA
 # through its M4 pins in sign-off's power, so it gets three M5 pairs of its own
-# rather than the one or two core pairs that happened to cross it. The core M5
-# offset puts a pair within 3 um of each end of the rails in the two channels
-# beside the macros.
+# rather than the one or two core pairs that happened to cross it.
 set pdn_macro_grids {
   {landing fakeregfile_128x64 0.0 M4 M5 {} {{M5 0.12 0.072 2.7 1.2 M6}}}
 }
