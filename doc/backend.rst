@@ -133,10 +133,21 @@ database, so that the misses can be read.
 Ports
 ~~~~~
 
-Before repair at placement, every input port that meets logic directly gets
-a BUFx4 beside it. The scan stitcher joins scan inputs straight to flops,
-and synthesis leaves the reset pins on their synchronizers, so these would
-otherwise have none.
+In the partition, the tree stage gives every input port that still meets
+logic directly a BUFx4 beside it. The scan stitcher joins scan inputs
+straight to flops, and synthesis leaves the reset pins on their
+synchronizers, so these would otherwise have none.
+
+At the top, the place stage buffers the ports before its first repair
+(``placement_port_buffers``). An output that a partition drives gets a BUFx4
+past the end of the partition's edge nearer the port, since the partitions'
+side pins face channels without rows. Every other port that meets logic
+gets one beside the port. ``repair_design`` leaves alone a net that a port or
+a partition's pin drives, and checks slew at cell pins only, so without
+these buffers the scan wires between the west pins and the far partitions
+stayed unrepaired. The stage also repeats every wire over 100 um
+(``max_wire_length``) and legalizes the repeaters before setup repair
+(records ``top_placement.rst``).
 
 At the top, the ch_clk ports (``mcn_rd_*`` and the scan bits 3, 7, 11 and
 15) stay out of hold repair in the flow sessions. The top has no ch_clk

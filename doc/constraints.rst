@@ -107,10 +107,10 @@ level       ports                            clock     budget     outside    pla
 =========== ================================ ========= ========== ========== ============
 dcmp_top    req_*, rsp_*                     core_clk  450 ps     600 ps     540 ps
 dcmp_top    mcn_req_*                        core_clk  500 ps     600 ps     540 ps
-dcmp_top    mcn_rd_*                         ch_clkn   560 ps     600 ps     0 ps
+dcmp_top    mcn_rd_*                         ch_clkn   560 ps     600 ps     240 ps
 dcmp_top    axil_*                           cfg_clk   1,200 ps   600 ps     540 ps
-dcmp_top    scan_in, scan_out (func)         chain's   450 ps     600 ps     540 ps, 0 on
-                                             clock                           ch_clk
+dcmp_top    scan_in, scan_out (func)         chain's   450 ps     600 ps     540 ps, 240
+                                             clock                           on ch_clk
 dcmp_top    every data port (shift)          scan_clk  2,000 ps   600 ps     540 ps
 dcmp_chan   cmd_*, ctl_enable, line_*,       core_clk  600 ps     285 ps     270 ps
             sts_ch_reset
@@ -123,8 +123,14 @@ dcmp_chan   every data port (shift)          scan_clk  2,500 ps   345 ps     270
 =========== ================================ ========= ========== ========== ============
 
 The top has no ch_clk register of its own, since every ch_clk register is
-inside a partition. Its ch_clk mean is therefore 0, and mcn_rd_* count from
-the pin edge with the full 600 ps added.
+inside a partition. Once the tree is built its ch_clk mean is therefore 0,
+and mcn_rd_* count from the pin edge with the full 600 ps added. The
+partitions' timing views then add their own ch_clk trees on the capture
+side. Ideal clocks take those trees out of the views' input checks, so
+before the tree the planned mean is the partition's ch_clk tree (240 ps),
+which keeps the placed budget of these paths at what sign-off times. With a
+planned mean of 0 the read data missed setup by 144 ps on placed wires
+without any wire to speak of (records ``top_placement.rst``).
 
 The partition's scan ports in ``func`` are not in the specification's table.
 Their budget is the top's 450 ps plus 250 ps for the repeated wire from the

@@ -120,7 +120,7 @@ Power grid
 layer     use          width (um)  pitch (um)  offset (um)  connects to
 ========= ============ =========== =========== ============ ====================
 M1, M2    rails        0.018       0.54        0            each other, M5
-M5        straps       0.12        5.4         2.42         M2, M6, macro M4
+M5        straps       0.12        5.37        0.12         M2, M6, macro M4
 M5        macro straps 0.12        2.7         1.2          macro M4, M6
 M6        straps, pins 0.288       5.4         0.513        M5
 ========= ============ =========== =========== ============ ====================
@@ -139,6 +139,20 @@ each end of the M2 rails in the two channels beside the macros, where the
 rails had ended 5 um past the last strap. Rebuilt this way on chan-7's
 routed database (signal wires left as they were), the grid read 0.392% on
 VDD and 0.362% on VSS, for about 23 more M5 tracks.
+
+That left up to 3.4 um of rail past the last pair at the row ends in the
+channels, fed from one side only, and the M1 and M2 rails together have
+about 30 ohm/um. Run chan-17's ECO put BUFx12 clock buffers near those ends,
+and the partition dropped 0.513% on VDD and 0.509% on VSS. The core pairs
+now stand every 5.37 um from 0.12 um, which brings a pair within 0.7 um of
+both ends of every row, in the channels and at both core edges. Rebuilt so
+on run chan-17's routed database, the grid read 0.262% on VDD and 0.284% on
+VSS, at the landing macros' own pins, for one more M5 pair across the core.
+With the three clock buffers moved to the middle between two pairs, the
+worst case for them, it read 0.295% and 0.288%. A pitch of 5.376 um, a whole
+number of M5 tracks, would push the last pair out of the core, and the
+5.4 um pitch at the new offset leaves 5.2 um of rail fed from one side at the
+east core edge.
 
 The top
 -------
