@@ -54,6 +54,13 @@ foreach port [get_ports -quiet $hold_exempt_ports] {
 # every net that changed
 set masters [inst_masters]
 set before [net_signatures]
+
+# Repair slew and capacitance at FF too. The functional session repairs
+# them at SS alone, and in run chan-18 a BUFx10 driving 101 gates in
+# u_line_out gave 336 ps of slew at FF against 320 ps, while SS read 316 ps.
+if { $corner == "ff" } {
+  repair_design
+}
 if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
   puts "eco: hold repair stopped: $message"
 }
