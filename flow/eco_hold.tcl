@@ -58,8 +58,10 @@ set before [net_signatures]
 # Repair slew and capacitance at FF too. The functional session repairs
 # them at SS alone, and in run chan-18 a BUFx10 driving 101 gates in
 # u_line_out gave 336 ps of slew at FF against 320 ps, while SS read 316 ps.
+# Without a margin this session found nothing to repair there (run
+# chan-19's first attempt), so it takes the functional session's margins.
 if { $corner == "ff" } {
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
 }
 if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
   puts "eco: hold repair stopped: $message"

@@ -308,3 +308,53 @@ reads 4.11% hold buffers and 0.11% SLVT cells (run chan-17's database).
 Run chan-17 is the partition of record at its level; the top of run top-12
 is still built on run chan-14's views, which have the same abstract pin for
 pin.
+
+Run chan-18: core M5 pairs at every row end
+-------------------------------------------
+
+Run chan-17's two IR peaks were at row ends in the channel between landing
+macros 2 and 3, where the halo cuts the rows and each end is fed from one
+side only. The nearest M5 pair stood 2.6 to 3.4 um away, and the M1 and M2
+rails together have about 30 ohm/um, so the BUFx12 clock buffers that the
+ECO placed there (clkbuf_1_0__f_ch_clk_mux at 17.8 uW on VDD, two leaf
+buffers on VSS) drew their current along that stretch of rail. The grid
+was rebuilt on run chan-17's routed database with sign-off's IR check run
+on each variant (signal wires left as they were, so only IR was read):
+
+======================== ================= ============ ============
+core M5 pitch / offset   pairs             VDD          VSS
+======================== ================= ============ ============
+5.4 / 2.42 um (chan-17)  as routed         0.513%       0.509%
+5.4 / 2.55 um            moved 0.13 um     0.537%       0.512%
+5.4 / 0.12 um            moved 2.3 um      0.262%       0.284%
+5.37 / 0.12 um           one pair more     0.262%       0.284%
+2.7 / 2.42 um            twice as many     0.262%       0.284%
+======================== ================= ============ ============
+
+The last three read the landing macros' own pins, so the core grid no longer
+sets the figure. The partition now uses 5.37 um from 0.12 um, which brings
+a pair within 0.7 um of both ends of every row. The 5.4 um pitch at the same
+offset leaves 5.2 um of rail fed from one side at the east core edge. With
+the three clock buffers moved to the middle between two pairs, 5.37 um read
+0.295% and 0.288%.
+
+Run chan-18 builds the partition from the floorplan with that grid (commit
+77737eb, four threads). The placer does not see the grid, and the placed
+database equals run chan-11's (setup +63.6 ps, 52% utilization). The back end
+and the ECO then ran as in runs chan-16 and chan-17. Its sign-off run:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/FF: 27 pins over; worst u_line_out/_1227_/C 0.3364 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed
+   SIGNOFF FAIL dcmp_chan (not signed off): 26 passed; failed: electrical
+
+IR now passes with 0.262% on VDD and 0.284% on VSS, both at landing macro 0's
+pins. Slack passes in every mode at every corner (setup +2.8 ps at SS, hold
++0.8 ps at FF). The 27 slew misses are the C inputs of u_line_out's AND3
+gates, behind one BUFx10 (u_line_out/place1012) with 101 loads. They read
+336 ps at FF and 316 ps at SS. The ECO repairs slew in its functional
+session at SS only, so it never saw them. Its FF hold sessions now repair
+slew and capacitance too (commit bacc8ad), and run chan-19 takes run
+chan-18's routed database through the ECO again from its first FF session.

@@ -2,32 +2,32 @@ name,figure,value
 dcmp_chan,bench_cycles,1834
 dcmp_chan,bench_hit_issue_cycles,7
 dcmp_chan,bench_host_gbps,57.606
-dcmp_chan,cell_area_um2,5223.04
+dcmp_chan,cell_area_um2,5226.48
 dcmp_chan,core_area_um2,11190.4
 dcmp_chan,die_area_um2,11661.6
 dcmp_chan,excepted_endpoints,42
 dcmp_chan,exceptions,14
-dcmp_chan,hold_slack_ns,0.002404
+dcmp_chan,hold_slack_ns,0.000814
 dcmp_chan,max_delays_ns,1
 dcmp_chan,period_ns,1.111
-dcmp_chan,power_mw,36.5266
-dcmp_chan,setup_slack_ns,0.022375
+dcmp_chan,power_mw,36.5328
+dcmp_chan,setup_slack_ns,0.002828
 dcmp_chan,synth_cells,36410
 dcmp_chan,timed_endpoints,23825
-dcmp_chan,wire_length_um,248866
+dcmp_chan,wire_length_um,249002
 dcmp_top,bench_cycles,1834
 dcmp_top,bench_hit_issue_cycles,7
 dcmp_top,bench_host_gbps,57.606
-dcmp_top,cell_area_um2,7242.43
+dcmp_top,cell_area_um2,7142.61
 dcmp_top,core_area_um2,93744.7
 dcmp_top,die_area_um2,95108.3
 dcmp_top,excepted_endpoints,48
 dcmp_top,exceptions,9
-dcmp_top,hold_slack_ns,-0.173908
+dcmp_top,hold_slack_ns,-0.139118
 dcmp_top,max_delays_ns,1
 dcmp_top,period_ns,1.111
-dcmp_top,power_mw,216.767
-dcmp_top,setup_slack_ns,-0.816985
+dcmp_top,power_mw,222.209
+dcmp_top,setup_slack_ns,-0.287571
 dcmp_top,synth_cells,34956
 dcmp_top,timed_endpoints,36546
-dcmp_top,wire_length_um,842133
+dcmp_top,wire_length_um,870404

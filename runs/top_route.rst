@@ -408,3 +408,62 @@ beside the driving partition pin rather than the port. Run top-12 is the
 top of record, since it holds the recorded sign-off and closes or narrows
 more items than run top-10; its setup and scan output misses stand in
 ``signoff/pending`` with run top-10's figures beside them.
+
+Run top-13: the top again from the floorplan
+--------------------------------------------
+
+Run top-13 builds the top from the floorplan with the committed grid (M8
+and M9 straps of 2.0 um every 10 um, M5 pairs over the tag macros) and the
+new placement (records ``top_placement.rst``), on run chan-17's views
+through the route stage. Run chan-18's abstract equals run chan-17's line
+for line, so finish, the GDS, the views and sign-off use run chan-18's
+views and GDS. The ECO was not run on it, so its final database is
+finished from the route stage (``TOP_ROUTED=routed``). Stages ran with 10
+threads: the tree 8 minutes, global route 39 minutes (0 overflow, 1,352
+hold buffers), detailed route 1 hour 51 minutes (0 violations). The IR
+sources were written again from this grid (``signoff/dcmp_top.power.toml``).
+
+================================ ================= =================
+figure (sign-off)                top-12            top-13
+================================ ================= =================
+setup, func, SS                  -141.7 ps, 297    -175.3 ps, 1,091
+output setup, func, SS           -817.0 ps         -287.6 ps, 4
+hold, func, FF                   -107.5 ps         -138.2 ps
+hold, shift, FF                  -29.4 ps          -138.2 ps
+output hold, shift, FF           -39.9 ps          -81.9 ps
+IR drop, VDD / VSS               4.62 / 5.40%      2.03 / 2.83%
+core_clk port skew, SS           67.2 ps           65.2 ps
+clock-pin slew at TT             69.6 ps, 6 pins   245.1 ps, 55 pins
+data slew over 320 ps at SS      108 pins          503 pins
+DRC, LVS                         pass              pass
+flat setup / hold, func, SS      -564.1 / -22.4    -190.0 / -155.4 ps
+flat hold, func / shift, FF      -37.0 / -40.5     -158.8 / -114.0 ps
+================================ ================= =================
+
+The grid closes VDD and brings VSS from 5.40% to 2.83%, worst at the
+north tag macro u_meta_cache/u_tag_b0_w0, as the analysis of run top-10's
+database foresaw (2.81%). The port buffers and repeaters of the new
+placement took the ch_clk scan outputs from -817.0 ps to -287.6 ps at SS
+and closed them at FF; what is left is partition 3's ch_clk tree counted
+from the pin edge. Flat setup moved from -564.1 ps (scan_out[14]) to
+-190.0 ps.
+
+The rest is what the ECO repairs, and the ECO did not run: hold at the
+u_rsp_merge held data and in shift, the 503 data-slew pins (worst the
+split buffers of the constant test nets, 1.04 ns, which repair leaves
+alone under case analysis), and the clock leaves of u_rsp_merge's gated
+held-data clocks. On global-route wires those leaves reached 776.9 ps at
+SS against 574.0 ps on the tree stage's estimate, and routing kept them
+late (755.3 ps, clock-pin slew 245.1 ps at TT on 55 pins). Setup inside
+the top misses on the partitions' command outputs into u_dispatch and
+u_error_queue (u_chan0/cmd_ready, 446 ps from the partition's core_clk pin
+with 40 fF of wire, to u_error_queue/entry_tag[3]). Its sign-off run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2409 s
+   OPEN  ir           1 of 2 items passed
+           fail drop/VSS: 2.8261 % (at most 2.5), 19.8 mV at u_meta_cache/u_tag_b0_w0/u_macro (102.815, 237.6)
+   SIGNOFF OPEN dcmp_top (not signed off): 24 passed; open: ir, slack, clocks, electrical, levels
+
+Run top-14 takes run top-13's routed database through the ECO.
