@@ -148,12 +148,13 @@ in ``runs/chan_signoff.rst``.
      - The 3% shared as 0.5% in a partition and 2.5% at the top. Each supply
        connection modeled as its pad footprint on the M9 straps. All eight
        256x128 macros counted at 2.0 mW.
-     - run, not met: partition 0.513% (run chan-17, 0.5% bar; run chan-16
-       passes at 0.483%), top 5.40% on VSS (run top-12, 2.5% bar) on bump
-       sources written again from the top's own die, worst at the metadata
-       tag macros and the partitions' supply pins; with a denser M8 and M9
-       grid and M5 straps over the tag macros, an analysis of run top-10's
-       database read 2.81% (records ``top_route.rst``)
+     - run, partition met: 0.262% on VDD and 0.284% on VSS (run chan-18,
+       0.5% bar), with core M5 pairs within 0.7 um of every row end (0.513%
+       in run chan-17); top not met: 2.03% on VDD and 2.83% on VSS (run
+       top-13, 2.5% bar; 5.40% in run top-12) with M8 and M9 straps of 2.0 um
+       every 10 um and M5 pairs over the tag macros, worst at the north tag
+       macro u_meta_cache/u_tag_b0_w0 (records ``chan_signoff.rst``,
+       ``top_route.rst``)
    * - R12
      - The partition tree had a 300 ps cap and no floor while the top was
        fixed at 450 ps. A 240 ps tree put partition registers 60 ps early,
@@ -162,11 +163,13 @@ in ``runs/chan_signoff.rst``.
      - blocks sign-off (skew, hold-buffer share)
      - Partition tree 390 +- 15 ps, padded at its root and read from its
        timing view. Top route 150 +- 15 ps, top registers 540 ps.
-     - run, not met: the partition tree came to 256.9 ps for core_clk
-       (run chan-17, after the split of D3); the top's hold-buffer share is
-       13.06% against 10% (run top-12; 10.99% in run top-10), with the
-       top's registers at a 555.1 ps mean after routing against 610.1 ps
-       at global route
+     - run, not met: the partition tree came to 260.0 ps for core_clk
+       (run chan-18, after the split of D3); the top's hold-buffer share is
+       9.24% (run top-13, before any ECO; 13.06% after the ECO of run
+       top-12), and in the flat hierarchy the top's registers average
+       559.6 ps and the partitions' 551.2 to 585.4 ps at SS, while
+       u_rsp_merge's gated leaves reach 803.6 ps and flat core_clk skew is
+       324.5 ps (run top-13)
    * - L1
      - A sector read held on mc_req across a channel reset could be accepted
        by the controller after its reset while the core side was still
