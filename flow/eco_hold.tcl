@@ -54,58 +54,6 @@ foreach port [get_ports -quiet $hold_exempt_ports] {
 # every net that changed
 set masters [inst_masters]
 set before [net_signatures]
-
-# Upsize the buffers and inverters that drive slow nets at FF. The
-# functional session repairs slew at SS alone, and in run chan-18 a BUFx10
-# driving 101 gates in u_line_out gave 336 ps at FF in sign-off against
-# 320 ps. This session's extraction read 295 ps there, and repair_design,
-# which sizes on placement estimates in a routed session (EST-0027), 135 ps,
-# so it repaired nothing. A driver whose loads see more than
-# slew_upsize_ps on the extracted wires takes the next size up.
-if { $corner == "ff" && [info exists slew_upsize_ps] } {
-  set ladders {
-    {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
-  }
-  set upsized 0
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
-      continue
-    }
-    set driver NULL
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] == "OUTPUT" } {
-        set driver $iterm
-        continue
-      }
-      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if { $pin != "" } {
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      }
-    }
-    if { $driver == "NULL" || $worst <= $slew_upsize_ps } {
-      continue
-    }
-    set inst [$driver getInst]
-    regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7.*)$} [[$inst getMaster] getName] -> size suffix
-    set next ""
-    foreach ladder $ladders {
-      set index [lsearch -exact $ladder $size]
-      if { $index >= 0 && $index + 1 < [llength $ladder] } {
-        set next [lindex $ladder [expr {$index + 1}]]$suffix
-      }
-    }
-    if { $next == "" } {
-      puts [format "eco: %s (%s) drives %.0f ps at FF and has no larger size" [$inst getName] [[$inst getMaster] getName] $worst]
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $next]
-    puts [format "eco: %s upsized to %s, %.0f ps at FF" [$inst getName] $next $worst]
-    incr upsized
-  }
-  puts "eco: $upsized drivers upsized for slew at FF"
-}
 if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
   puts "eco: hold repair stopped: $message"
 }

@@ -355,6 +355,16 @@ pins. Slack passes in every mode at every corner (setup +2.8 ps at SS, hold
 +0.8 ps at FF). The 27 slew misses are the C inputs of u_line_out's AND3
 gates, behind one BUFx10 (u_line_out/place1012) with 101 loads. They read
 336 ps at FF and 316 ps at SS. The ECO repairs slew in its functional
-session at SS only, so it never saw them. Its FF hold sessions now repair
-slew and capacitance too (commit bacc8ad), and run chan-19 takes run
-chan-18's routed database through the ECO again from its first FF session.
+session at SS only, so it never saw them.
+
+Two fixes were tried on run chan-18's routed database from its first FF
+session (run chan-19, stopped before its route) and taken out again. In a
+routed session ``repair_design`` sizes on placement estimates (EST-0027),
+which put this net at 135 ps against 295 ps on the flow's extracted wires
+and 336 ps in sign-off, so it repaired nothing, with or without a 10%
+margin. Upsizing every buffer whose loads saw over 270 ps on the extracted
+wires took place1012 to BUFx12 and then BUFx12f, and moved its figure from
+300 ps to 297 ps only: the wire to 101 loads sets the slew. The net needs
+its loads split over a second buffer ahead of the ECO's route, which is
+open. The miss stands in ``signoff/pending``, and run chan-18 is the
+partition of record.

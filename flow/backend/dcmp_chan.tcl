@@ -53,9 +53,3 @@ set routing_adjustment 0.20
 # split into groups at most 30 um across (flow/eco_clock.tcl). Run chan-16
 # left 5 pins of u_decomp at 73.2 ps at TT.
 set clock_leaf_split {55 30}
-
-# ECO: the FF sessions upsize a buffer or inverter whose loads see more
-# than this many ps of slew on their extracted wires. Sign-off's extraction
-# read 14% more slew than the flow's on the worst net of run chan-18 (336
-# against 295 ps), against a limit of 320 ps.
-set slew_upsize_ps 270
