@@ -466,4 +466,7 @@ with 40 fF of wire, to u_error_queue/entry_tag[3]). Its sign-off run:
            fail drop/VSS: 2.8261 % (at most 2.5), 19.8 mV at u_meta_cache/u_tag_b0_w0/u_macro (102.815, 237.6)
    SIGNOFF OPEN dcmp_top (not signed off): 24 passed; open: ir, slack, clocks, electrical, levels
 
-Run top-14 takes run top-13's routed database through the ECO.
+Run top-13 is the top of record. It holds the recorded sign-off, meets the
+placed setup target, passes IR on VDD and runs on the current scripts and
+the current partition; run top-12 kept more of the ECO's repairs, and the
+ECO on run top-13's routed database is the next step.
