@@ -283,6 +283,15 @@ pins left with 1.82 ns of slew). Timing the changed nets on
 global-route estimates, with a second repair ahead of the detailed route,
 is not yet in the scripts.
 
+For the same reason ``repair_design`` in a routed session sizes on
+placement estimates, and the ECO repairs slew at SS alone. In run chan-18
+27 pins behind one BUFx10 with 101 loads in u_line_out read 336 ps at FF in
+sign-off against 320 ps, 295 ps on the flow's extracted wires and 135 ps
+on placement estimates. Neither ``repair_design`` in the FF sessions, with
+or without a margin, nor upsizing the driver (300 to 297 ps at BUFx12f)
+mended them. Such a net needs its loads split over a second buffer before
+the ECO's route.
+
 OpenROAD reads a stage's main script as it runs it, so a stage script must
 not change on disk while a session runs it (run chan-15 stopped so). Runs
 by hand therefore use a checkout of their own.

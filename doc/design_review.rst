@@ -111,10 +111,11 @@ in ``runs/chan_signoff.rst``.
        -112.2 ps at FF (run top-10, u_csr's registers across cfg_clk and
        core_clk) to -29.4 ps after the ECO's shift sessions (run top-12,
        u_rsp_merge's held-data scan inputs), none on the partitions' line
-       registers; flat timing reads -40.5 ps at FF; the partition passes
-       shift hold at every corner (run chan-17), and the own scan
-       simulation shifts every chain at both levels (runs chan-17 and
-       top-12)
+       registers; flat timing reads -40.5 ps at FF; run top-13, finished
+       without the ECO, reads -138.2 ps at FF on the same held data; the
+       partition passes shift hold at every corner (runs chan-17 and
+       chan-18), and the own scan simulation shifts every chain at both
+       levels (runs chan-18 and top-13)
    * - R9
      - Error counters clocked by cfg_clk saw core_clk strobes only on every
        other core edge and added at most one a cfg cycle, so counts read
@@ -135,9 +136,9 @@ in ``runs/chan_signoff.rst``.
        every input -max and sets every output -min to its negative. Useful
        skew is taken only as early launch.
      - run, partly met: sign-off sdc, constrained and port budgets pass at
-       both levels (runs chan-17 and top-12); the partition's port-register
-       skew passes, the top's core_clk port skew is 67.2 ps against 55.6
-       (run top-12); the ch_clk ports at the top are timed from the pin edge
+       both levels (runs chan-18 and top-13); the partition's port-register
+       skew passes, the top's core_clk port skew is 65.2 ps against 55.6
+       (run top-13); the ch_clk ports at the top are timed from the pin edge
        by sign-off (see the README's tool limits) and by flat timing to the
        partitions' registers
    * - R11

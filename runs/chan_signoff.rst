@@ -366,5 +366,27 @@ margin. Upsizing every buffer whose loads saw over 270 ps on the extracted
 wires took place1012 to BUFx12 and then BUFx12f, and moved its figure from
 300 ps to 297 ps only: the wire to 101 loads sets the slew. The net needs
 its loads split over a second buffer ahead of the ECO's route, which is
-open. The miss stands in ``signoff/pending``, and run chan-18 is the
-partition of record.
+open. With the miss listed in ``signoff/pending`` the sign-off run was
+repeated with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dcmp_chan (not signed off): 26 passed; open: electrical
+
+================================ ================= =================
+figure                           chan-17           chan-18
+================================ ================= =================
+setup WNS, func, SS              +22.4 ps          +2.8 ps
+hold WNS, every mode and corner  +2.4 ps           +0.8 ps
+data slew at FF                  met               336.4 ps, 27 pins
+clock-pin slew at TT             41.1 ps           41.4 ps
+IR drop VDD / VSS                0.513 / 0.509%    0.262 / 0.284%
+core_clk mean at SS              256.9 ps          260.0 ps
+ch_clk mean at SS                270.8 ps          258.2 ps
+hold-buffer share                4.11%             4.16%
+power (workload, TT)             36.5 mW           36.5 mW
+================================ ================= =================
+
+The own scan simulation shifts all four chains (154 s), and the own shares
+script reads 4.16% hold buffers and 0.11% SLVT cells. Run chan-18 is the
+partition of record, and run top-13 merges its views and GDS.
