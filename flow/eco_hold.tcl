@@ -54,6 +54,66 @@ foreach port [get_ports -quiet $hold_exempt_ports] {
 # every net that changed
 set masters [inst_masters]
 set before [net_signatures]
+
+# Split the loads of slow nets at FF. The functional session repairs slew
+# at SS alone, and repair_design sizes on placement estimates in a routed
+# session (EST-0027): in run chan-18 a BUFx10 with 101 loads in u_line_out
+# read 135 ps there, 295 ps on the extracted wires and 336 ps in sign-off,
+# against 320 ps, and a larger driver moved it by 3 ps. A net whose loads
+# see more than slew_split_ps on the extracted wires gives its farther half
+# of loads a buffer of its own, placed at their centre.
+if { $corner == "ff" && [info exists slew_split_ps] } {
+  set split 0
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set driver $iterm
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { $pin != "" } {
+        lappend loads $iterm
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if { $driver == "NULL" || $worst <= $slew_split_ps || [llength $loads] < 4 } {
+      continue
+    }
+    set origin [[$driver getInst] getBBox]
+    set ranked {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])}]
+      lappend ranked [list $distance $iterm [$box xMin] [$box yMin]]
+    }
+    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set pins {}
+    set x 0
+    set y 0
+    foreach entry $far {
+      lassign $entry distance iterm load_x load_y
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set x [expr {$x / double([llength $far]) / $units}]
+    set y [expr {$y / double([llength $far]) / $units}]
+    set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+    insert_buffer -buffer_cell $slew_split_cell -net [$net getName] -load_pins $pins \
+      -location [list $x $y] -buffer_name slewsplit_$name
+    puts [format "eco: %s split, %d of %d loads to a buffer at (%.1f, %.1f), %.0f ps at FF" \
+      [$net getName] [llength $pins] [llength $loads] $x $y $worst]
+    incr split
+  }
+  puts "eco: $split nets split for slew at FF"
+}
 if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
   puts "eco: hold repair stopped: $message"
 }

@@ -53,3 +53,10 @@ set routing_adjustment 0.20
 # split into groups at most 30 um across (flow/eco_clock.tcl). Run chan-16
 # left 5 pins of u_decomp at 73.2 ps at TT.
 set clock_leaf_split {55 30}
+
+# ECO: the FF sessions split a net whose loads see more than this many ps
+# of slew on the extracted wires (flow/eco_hold.tcl). Sign-off's
+# extraction read 14% more slew than the flow's on the worst net of run
+# chan-18 (336 against 295 ps), against a limit of 320 ps.
+set slew_split_ps 270
+set slew_split_cell BUFx12f_ASAP7_75t_L
