@@ -289,8 +289,13 @@ placement estimates, and the ECO repairs slew at SS alone. In run chan-18
 sign-off against 320 ps, 295 ps on the flow's extracted wires and 135 ps
 on placement estimates. Neither ``repair_design`` in the FF sessions, with
 or without a margin, nor upsizing the driver (300 to 297 ps at BUFx12f)
-mended them. Such a net needs its loads split over a second buffer before
-the ECO's route.
+mended them, since the wire sets the slew. The partition's FF sessions
+therefore split a net whose loads see more than ``slew_split_ps`` (270 ps)
+on the extracted wires: its farther half of loads moves to a BUFx12f at
+their centre, and the functional session's new route rewires both halves.
+In run chan-19 three nets were split, and sign-off's electrical check
+passed at every corner. A split net keeps its old wires until that route,
+so the functional FF session may split it a second time.
 
 OpenROAD reads a stage's main script as it runs it, so a stage script must
 not change on disk while a session runs it (run chan-15 stopped so). Runs

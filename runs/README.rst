@@ -42,12 +42,13 @@ chan-16  dcmp_chan chan-11 placement         GDS       -16.7      -16.7      +3.
 chan-17  dcmp_chan chan-16 routed, ECO        GDS       +22.4      0          +2.4       0       0      6,398        ``chan_signoff.rst``
 top-12   dcmp_top  top-10 routed, ECO        GDS       -817.0     -8,775     -173.9     0       n/a    65,691       ``top_route.rst``
 chan-18  dcmp_chan new M5 pitch, chan-11 pl. GDS       +2.8       0          +0.8       0       0      6,350        ``chan_signoff.rst``
+chan-19  dcmp_chan chan-18 routed, ECO       GDS       +0.5       0          -0.5       0       0      6,351        ``chan_signoff.rst``
 top-13   dcmp_top  on chan-17 views          placed    -50.0      -53.2      -4.4       n/a     n/a    64,440       ``top_placement.rst``
 top-13   dcmp_top  routed, chan-18 views     GDS       -287.6     -31,470    -139.1     0       0      65,519       ``top_route.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
-read differently. Runs chan-12, chan-13, chan-14, chan-16, chan-17, chan-18, top-10 and routed top-13 give sign-off's
+read differently. Runs chan-12, chan-13, chan-14, chan-16 to chan-19, top-10 and routed top-13 give sign-off's
 figures like runs chan-7 and chan-11 (their DRC column is sign-off's judged
 markers; top-10's WNS is the ch_clk scan output, see its record). Runs
 top-11 and top-12 give the flow's own figures after finish (SS and FF in one

@@ -365,9 +365,9 @@ and 336 ps in sign-off, so it repaired nothing, with or without a 10%
 margin. Upsizing every buffer whose loads saw over 270 ps on the extracted
 wires took place1012 to BUFx12 and then BUFx12f, and moved its figure from
 300 ps to 297 ps only: the wire to 101 loads sets the slew. The net needs
-its loads split over a second buffer ahead of the ECO's route, which is
-open. With the miss listed in ``signoff/pending`` the sign-off run was
-repeated with ``--record``:
+its loads split over a second buffer ahead of the ECO's route, which run
+chan-19 does. With the miss listed in ``signoff/pending`` the sign-off run
+was repeated with ``--record``:
 
 .. code-block:: text
 
@@ -388,5 +388,62 @@ power (workload, TT)             36.5 mW           36.5 mW
 ================================ ================= =================
 
 The own scan simulation shifts all four chains (154 s), and the own shares
-script reads 4.16% hold buffers and 0.11% SLVT cells. Run chan-18 is the
-partition of record, and run top-13 merges its views and GDS.
+script reads 4.16% hold buffers and 0.11% SLVT cells. Run top-13 merges run
+chan-18's views and GDS.
+
+Run chan-19: slow nets split at FF
+----------------------------------
+
+Run chan-19 takes run chan-18's routed database through the ECO again from
+its first FF session (seven threads). The FF sessions now split a net whose
+loads see more than 270 ps on the extracted wires: the farther half of its
+loads moves to a BUFx12f at their centre (``slew_split_ps`` in the
+partition's back-end settings). The shift session split three nets:
+
+.. code-block:: text
+
+   eco: u_decomp/u_align/net1462 split, 30 of 60 loads to a buffer at (68.3, 40.4), 280 ps at FF
+   eco: u_line_out/net1012 split, 50 of 100 loads to a buffer at (71.7, 127.7), 300 ps at FF
+   eco: u_scoreboard/net852 split, 48 of 95 loads to a buffer at (15.3, 20.6), 288 ps at FF
+
+The functional FF session split two of them again, since the old wires of a
+split net stay on it until the functional session's new route and the
+session times them so. The ECO then routed the partition again (0
+violations). Its sign-off run:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        44 of 45 items passed
+           fail output_hold/func/FF: -0.000467 ns (at least 0), u_landing/write_gray[5]$_SDFF_PN0_/QN to scan_out[3]; 1 of 566 endpoints miss
+   SIGNOFF FAIL dcmp_chan (not signed off): 26 passed; failed: slack
+
+Electrical now passes at every corner. Output hold at FF misses by 0.5 ps
+on scan_out[3], which the flow's own timing after the route put at
++1.1 ps, under the partition's 12 ps hold margin: the hold sessions repair
+ahead of the new route, which moved the path. Setup at SS is +0.5 ps, on
+the ch_clk scan input into u_reset/ch_up. With the miss listed in
+``signoff/pending`` the run was repeated with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dcmp_chan (not signed off): 26 passed; open: slack
+
+================================ ================= =================
+figure                           chan-18           chan-19
+================================ ================= =================
+setup WNS, func, SS              +2.8 ps           +0.5 ps
+hold WNS, every mode and corner  +0.8 ps           -0.5 ps (output)
+data slew at FF                  336.4 ps, 27 pins met
+clock-pin slew at TT             41.4 ps           41.4 ps
+IR drop VDD / VSS                0.262 / 0.284%    0.262 / 0.284%
+core_clk mean at SS              260.0 ps          259.5 ps
+ch_clk mean at SS                258.2 ps          253.6 ps
+hold-buffer share                4.16%             4.16%
+power (workload, TT)             36.5 mW           36.5 mW
+================================ ================= =================
+
+The own scan simulation shifts all four chains, and the own shares script
+reads 4.16% hold buffers and 0.11% SLVT cells (run chan-19's database).
+Run chan-19 is the partition of record. It has the same abstract as runs
+chan-17 and chan-18, and the top of run top-13 merges run chan-18.
