@@ -62,14 +62,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
@@ -101,3 +93,7 @@ min = 57.6
 [[goal]]
 figure = "bench_hit_issue_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 95600
