@@ -346,7 +346,8 @@ Partition ports
 (``mc_req_valid`` and so on), its own ``core_clk``, ``ch_clk``,
 ``core_rst_n``, ``ch_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``
 and ``scan_out[3:0]``, and the ports below toward the top. They are
-registered on both sides.
+registered on both sides: each output comes straight from a register, and
+the top registers each partition output before any of its logic reads it.
 
 ================ ===== ======= ===============================================================
 port             dir   width   meaning
@@ -370,6 +371,21 @@ line_status      out   2       OKAY, DECODE or UNAVAIL, as for the host
 ctl_enable       in    1       CTRL.chan_enable bit; low: take no command
 sts_ch_reset     out   1       either reset, or the clear after ch_rst_n, in progress
 ================ ===== ======= ===============================================================
+
+Commands and lines move by valid/ready handshakes in ``core_clk``: a
+transfer takes place at a rising edge where valid and ready are both high.
+``cmd_ready`` and ``line_valid`` are register outputs, and the partition
+keeps these rules, on which the top relies:
+
+- ``cmd_ready`` is low in every cycle after a cycle in which
+  ``sts_ch_reset`` is high, and in every cycle two cycles after a cycle in
+  which ``ctl_enable`` is low. The top withdraws a command only in such a
+  cycle, so a command is never both taken and answered UNAVAIL.
+- After a cycle in which ``line_valid`` and ``line_ready`` are both high,
+  ``line_valid`` is low for at least one cycle, and ``line_data``,
+  ``line_tag``, ``line_kind`` and ``line_status`` keep their values in the
+  first of those cycles. A partition therefore hands over at most a line
+  every two cycles.
 
 For a metadata read the top sends ``cmd_base = 0xC000000 + 2i``,
 ``cmd_count = 1`` and its miss register's number in ``cmd_tag[2:0]``. A

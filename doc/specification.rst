@@ -25,8 +25,8 @@ dcmp_meta_cache two banks of four ways, tag read, compare and way select, fill
                 writes, tree pseudo-LRU, tag sweep after reset
 dcmp_meta_miss  eight miss registers, replay queue of 16, prefetch candidates
                 and probes, metadata read commands
-dcmp_dispatch   one command register toward each partition, withdrawal on reset
-                or disable
+dcmp_dispatch   an output and a skid command register toward each partition,
+                withdrawal on reset or disable
 dcmp_rsp_merge  round-robin choice of one data line a cycle from the partitions
                 and the error queue, metadata lines to the fill path, response
                 register
@@ -80,7 +80,7 @@ a fill takes the bank from the main operation, the main operation waits in
 stage 1.
 
 Stage 3 waits when its outcome cannot be registered: a hit whose partition's
-command register is full, or an answer with the error queue full. The wait
+skid register is full, or an answer with the error queue full. The wait
 holds stages 0 to 2 and re-reads the macros when it ends, since a macro's
 output is not relied on after a cycle without a read. Fills and probes go on
 during the wait.
@@ -107,8 +107,10 @@ the lookup stage. ``req_ready`` is a register output. The credit is kept as
 one counter of requests accepted and not yet answered or queued for replay,
 which is the same rule.
 
-A wait in stage 3 depends on the partition's ``cmd_ready``, so it drives only
-register enables. The macros' read enable follows the previous cycle's wait,
+A wait in stage 3 depends only on the top's own registers (whether the
+partition's skid register is full, and the error queue), never on a
+partition's output in the cycle it arrives (Boundary between the top and the
+partitions, below). It drives only register enables. The macros' read enable follows the previous cycle's wait,
 so a wait costs the read in flight and one re-read.
 
 Miss registers and replay
@@ -173,17 +175,60 @@ macro, one set a cycle in all eight tag macros at once, over 64 cycles.
 Dispatch and responses
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition has one command register in the top. Stage 3 loads data
-commands and the miss unit loads metadata reads. When the partition is
-disabled or shows ``sts_ch_reset``, the register is emptied instead of sent:
-a data command becomes an UNAVAIL answer in the error queue, and a metadata
-read fails its miss register.
+Each partition has two command registers in the top: an output register,
+which drives its ``cmd_*`` ports, and a skid register behind it. Stage 3
+loads data commands and the miss unit loads metadata reads. A new command
+goes to the output register when that is empty or is taken in the same
+cycle, and otherwise to the skid register, which moves up when the output
+register empties. Stage 3 waits only while the skid register is full, so a
+partition takes a command every cycle while its ``cmd_ready`` stays high. A
+metadata read loads only an empty output register.
+
+When the partition is disabled or shows ``sts_ch_reset``, the output
+register is emptied instead of sent, in a cycle in which the partition
+cannot take it: one after a cycle in which the registered ``sts_ch_reset``
+is high, or two after a cycle in which ``ctl_enable`` is low (the partition
+keeps this rule, Kyllini-DCMP interface, Partition ports). A data command
+becomes an UNAVAIL answer in the error queue, and a metadata read fails its
+miss register. A command in the skid register then moves up and is emptied
+the same way.
 
 The error queue holds eight answers and takes one a cycle, withdrawn
 commands ahead of stage-3 answers. ``dcmp_rsp_merge`` chooses round-robin
 among the four partitions' data lines and the error queue, one a cycle, into
 a two-entry output buffer, so that ``rsp_ready`` only enables registers. The
 error counters count the status of each response as it leaves the port.
+
+Boundary between the top and the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wire between the top and a partition is register to register. No
+partition output enters logic of the top's pipeline in the cycle it
+arrives, and every top output toward a partition comes straight from a
+register: ``cmd_*`` from the output command register, ``line_ready`` from
+``dcmp_rsp_merge``, ``ctl_enable`` from CTRL. The reason is the first full
+layout of the top (flow run top-13), where a partition's registered
+``cmd_ready`` crossed 150 to 300 um of wire into stage 3's wait, the
+withdrawal logic and the error queue in one cycle and missed setup at SS by
+175.3 ps on 1,091 endpoints.
+
+- ``cmd_ready`` reaches only the loads of its partition's output and skid
+  command registers, which stand beside the partition. Stage 3's wait and
+  the withdrawal read the top's own registers.
+- ``line_valid`` is registered beside the partition (``arrived_q``). The held
+  registers of each partition's line load in every cycle in which the top's
+  ``line_ready`` register is high, and a line counts as held from the next
+  cycle when that cycle offered the slot and ``line_valid`` was high. The
+  partition keeps ``line_valid`` low, and its line outputs unchanged, in the
+  cycle after a transfer, so the slot is offered again at once and the
+  repeated load takes the same line. ``line_data``, ``line_tag``,
+  ``line_kind`` and ``line_status`` go straight into the held registers.
+- ``sts_ch_reset`` goes straight into the dispatch's status register.
+
+Neither change costs a cycle on the hit path: the output register loads in
+stage 3 as the single command register did, and mc_req_valid still rises 7
+cycles after an uncontended hit is accepted. A partition still takes a
+command a cycle and hands over a line every two cycles.
 
 Partition
 ---------
@@ -566,13 +611,13 @@ cfg_rst_n   the AXI4-Lite slave, and CTRL to every   no response to an AXI4-Lite
 ch_rst_nn   partition n's scoreboard, slot           every waiter in partition n and every    the other partitions and
             pointers, synchronized write pointer     command waiting in the top for it, with  the metadata cache
             and ch side, and the top's command       UNAVAIL
-            register for partition n
+            registers for partition n
 =========== ======================================== ======================================== ==========================
 
 On ch_rst_nn the partition withdraws mc_req_valid within four core cycles
 (two or three for the synchronizer, one for the register), which is the one
 case where a valid falls without a transfer. A metadata read withdrawn from
-the top's command register, or answered UNAVAIL by the partition, fails its
+the top's command registers, or answered UNAVAIL by the partition, fails its
 miss register, and the requests that waited for it are answered UNAVAIL when
 they are looked up again. A line that is already in the partition's line
 register when the reset is seen keeps its status and leaves normally, since
