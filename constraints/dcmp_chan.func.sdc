@@ -67,15 +67,19 @@ set_input_delay {*}$ch -max [expr {600 + $ch_setup}] $read_in
 set_input_delay {*}$ch -min 0 $read_in
 
 # Scan ports, each on its chain's clock
+# The tester uses them only in shift. In func the top times its scan ports
+# against the outside edge (0 ps), and the partition keeps 250 ps for the
+# top's repeated wire from the west edge.
+set scan_budget 250
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$core -max [expr {700 + $controller_setup}] $core_scan_in
+set_input_delay {*}$core -max [expr {$scan_budget + $controller_setup}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 700 $core_scan_out
+set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min [expr {-$controller_hold}] $core_scan_out
-set_input_delay {*}$ch -max [expr {700 + $ch_setup}] [get_ports {scan_in[3]}]
+set_input_delay {*}$ch -max [expr {$scan_budget + $ch_setup}] [get_ports {scan_in[3]}]
 set_input_delay {*}$ch -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$ch -max 700 [get_ports {scan_out[3]}]
+set_output_delay {*}$ch -max $scan_budget [get_ports {scan_out[3]}]
 set_output_delay {*}$ch -min [expr {-$ch_hold}] [get_ports {scan_out[3]}]
 
 # Bound the Gray write pointer into its core_clk synchronizers. Only one bit

@@ -89,11 +89,15 @@ set_output_delay {*}$cfg -max 1200 $axil_out
 set_output_delay {*}$cfg -min [expr {-$cfg_hold}] $axil_out
 
 # Scan ports (west), each on its chain's clock
+# The tester drives scan_in and reads scan_out only in shift, so in func the
+# ports get no budget: the outside edge itself, 0 ps, which leaves the whole
+# cycle inside and keeps the SI setup and the ports' hold checks timed.
+set scan_budget 0
 set core_chains {0 1 2 4 5 6 8 9 10 12 13 14 16 17 18}
 foreach bit $core_chains {
-  set_input_delay {*}$core -max [expr {450 + $core_setup}] [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$core -max [expr {$scan_budget + $core_setup}] [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$core -min 0 [get_ports "scan_in\[$bit\]"]
-  set_output_delay {*}$core -max 450 [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$core -max $scan_budget [get_ports "scan_out\[$bit\]"]
   set_output_delay {*}$core -min [expr {-$core_hold}] [get_ports "scan_out\[$bit\]"]
 }
 foreach channel {0 1 2 3} {
@@ -101,14 +105,14 @@ foreach channel {0 1 2 3} {
   set ch [at_mean_arrival ch_clk$channel]
   set ch_setup [outside_offset ch_clk$channel 600 $ch_planned setup]
   set ch_hold [outside_offset ch_clk$channel 600 $ch_planned hold]
-  set_input_delay {*}$ch -max [expr {450 + $ch_setup}] [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$ch -max [expr {$scan_budget + $ch_setup}] [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$ch -min 0 [get_ports "scan_in\[$bit\]"]
-  set_output_delay {*}$ch -max 450 [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$ch -max $scan_budget [get_ports "scan_out\[$bit\]"]
   set_output_delay {*}$ch -min [expr {-$ch_hold}] [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$cfg -max [expr {450 + $cfg_setup}] [get_ports {scan_in[19]}]
+set_input_delay {*}$cfg -max [expr {$scan_budget + $cfg_setup}] [get_ports {scan_in[19]}]
 set_input_delay {*}$cfg -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$cfg -max 450 [get_ports {scan_out[19]}]
+set_output_delay {*}$cfg -max $scan_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$cfg -min [expr {-$cfg_hold}] [get_ports {scan_out[19]}]
 
 # Bound the reset pins into the reset synchronizers, here and in each

@@ -109,14 +109,14 @@ dcmp_top    req_*, rsp_*                     core_clk  450 ps     600 ps     540
 dcmp_top    mcn_req_*                        core_clk  500 ps     600 ps     540 ps
 dcmp_top    mcn_rd_*                         ch_clkn   560 ps     600 ps     240 ps
 dcmp_top    axil_*                           cfg_clk   1,200 ps   600 ps     540 ps
-dcmp_top    scan_in, scan_out (func)         chain's   450 ps     600 ps     540 ps, 240
+dcmp_top    scan_in, scan_out (func)         chain's   0 ps       600 ps     540 ps, 240
                                              clock                           on ch_clk
 dcmp_top    every data port (shift)          scan_clk  2,000 ps   600 ps     540 ps
 dcmp_chan   cmd_*, ctl_enable, line_*,       core_clk  600 ps     285 ps     270 ps
             sts_ch_reset
 dcmp_chan   mc_req_*                         core_clk  540 ps     345 ps     270 ps
 dcmp_chan   mc_rd_*                          ch_clk    600 ps     600 ps     240 ps
-dcmp_chan   scan_in, scan_out (func)         chain's   700 ps     345 ps,    270 ps,
+dcmp_chan   scan_in, scan_out (func)         chain's   250 ps     345 ps,    270 ps,
                                              clock                600 ps on  240 ps on
                                                                   ch_clk     ch_clk
 dcmp_chan   every data port (shift)          scan_clk  2,500 ps   345 ps     270 ps
@@ -132,16 +132,19 @@ which keeps the placed budget of these paths at what sign-off times. With a
 planned mean of 0 the read data missed setup by 144 ps on placed wires
 without any wire to speak of (records ``top_placement.rst``).
 
-The partition's scan ports in ``func`` are not in the specification's table.
-Their budget is the top's 450 ps plus 250 ps for the repeated wire from the
-top's west edge to the farthest partition, about 300 um. The scan ports are
-timed in ``func`` even though scan_en is 0, because the ASAP7 scan flops check
-setup at SI whatever the value of SE. The first register of a chain then has
-about 250 ps from its scan_in pin at the planned mean (1,111 ps less 35 ps of
-uncertainty, about 30 ps of setup and the 775 ps input delay), so every chain
-must start and end on a register near its pins. The 500 ps that the
-specification allows for the same wire in ``shift`` would leave nothing at
-the functional period.
+The tester drives scan_in and reads scan_out only in ``shift``, at
+scan_clk, so the specification budgets the scan ports in ``shift`` alone. In
+``func`` they carry the driver and the load and nothing else. They are still
+timed there, because the ASAP7 scan flops check setup at SI whatever the
+value of SE, because a scan_out is a functional register's output, and
+because ``check_setup`` wants every port constrained. The top therefore
+times them against the outside edge itself, a budget of 0 ps, which gives
+the wire and the first or last register the whole cycle and keeps their hold
+checks. The partition keeps 250 ps of its cycle for the top's repeated wire
+from the west edge to the farthest partition, about 300 um. With the
+earlier 450 ps top budget in ``func`` (700 ps in the partition), the top
+needed port buffers and repeaters on its ch_clk scan outputs and still
+missed output setup by 287.6 ps at SS (run top-13).
 
 The ch_clk chain (scan_in[3] and scan_out[3]) counts from the ch_clk mean.
 A shorter ch_clk tree moves the outside clock further ahead of the registers

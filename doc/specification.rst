@@ -502,7 +502,14 @@ controller data     mcn_rd_valid, _data     ch_clkn    560 ps     in
 AXI4-Lite           axil_*                  cfg_clk    1,200 ps   in and out
 test (shift)        scan_in, scan_en,       scan_clk   2.0 ns     in and out
                     test_mode, scan_out
+test (func)         scan_in, scan_out       chain's    0 ps       in and out
+                                            clock
 =================== ======================= ========== ========== ==============
+
+The tester drives scan_in and reads scan_out only in shift, so in func the
+scan ports carry the driver and the load alone. They are timed there
+against the outside clock's edge, with no budget, since the SI pins' setup
+and a scan_out's register are timed in every mode.
 
 Every input is driven by BUFx4_ASAP7_75t_R and every output loaded with 10 fF.
 
@@ -551,6 +558,9 @@ to the top          cmd_ready, line_*,           core_clk  top         285 ps   
                     sts_ch_reset (out)
 test (shift)        scan_in, scan_en, test_mode  scan_clk  tester      345 ps   2.5 ns    top's 2.0 ns plus 0.5 ns of
                     (in), scan_out (out)                                                  wire from the west edge
+test (func)         scan_in (in), scan_out (out) chain's   top         345 ps,  250 ps    top's 0 ps plus 250 ps of
+                                                 clock                 600 ps on          wire from the west edge
+                                                                       ch_clk
 =================== ============================ ========= =========== ======== ========= ============================
 
 The outside clock is 600 ps less the 255 ps shortest route for the controller

@@ -548,11 +548,12 @@ foreach port [get_ports -quiet $hold_exempt_ports] {
   }
 }
 
-# Repair setup and hold at both corners. The scan enable is freed first,
-# since repair_design leaves a net under case analysis unbuffered, and
-# scan_en reaches every scan flop.
-unset_case_analysis [get_ports $scan_enable_port]
+# Repair setup and hold at both corners. The scan enable stays free for
+# the hold repair of shift paths, and test_mode only for repair_design.
+set held [lift_case_analysis $::env(SDC_FILE)]
 repair_design
+restore_case_analysis $held
+unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin -verbose
 # Keep going when hold repair runs out of buffers (RSZ-0060), so that the
 # stage still writes a database whose misses can be read

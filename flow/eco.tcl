@@ -62,18 +62,9 @@ if { [info exists port_buffer_cell] } {
 # and in run top-10 a single port buffer drove test_mode to the four
 # partitions, the clock muxes and the reset synchronizers with 1.3 ns of
 # slew. The margins are those of the global-route stage.
-set sdc_text [read [set sdc_channel [open $::env(SDC_FILE)]]]
-close $sdc_channel
-set held {}
-foreach {line value pattern} [regexp -all -inline -line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $sdc_text] {
-  lappend held $value $pattern
-  unset_case_analysis [get_ports $pattern]
-  puts "eco: case analysis on $pattern lifted for repair_design"
-}
+set held [lift_case_analysis $::env(SDC_FILE)]
 repair_design -slew_margin 10 -cap_margin 10
-foreach {value pattern} $held {
-  set_case_analysis $value [get_ports $pattern]
-}
+restore_case_analysis $held
 
 # Repair the last misses and place the new and resized cells
 set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]

@@ -48,7 +48,9 @@ if { [llength $block_clock_targets] } {
 # capacitance keep a margin, since detailed routing adds to the global
 # route's estimate: without it, 34 pins of run chan-11 were over the 320 ps
 # limit at sign-off.
+set held [lift_case_analysis $::env(SDC_FILE)]
 repair_design -slew_margin 10 -cap_margin 10
+restore_case_analysis $held
 repair_timing -setup -setup_margin $setup_margin -verbose
 # Keep going when hold repair runs out of buffers (RSZ-0060), so that the
 # stage still writes a database whose misses can be read

@@ -25,12 +25,16 @@ if { [info exists placement_port_buffers] && $placement_port_buffers } {
 # macro move off it, up to 69 um at the top: setup repaired on the buffers'
 # first sites came back as a 120 ps miss after legalization, and a second
 # round mends the long wires that the moves leave (run top-13's placements).
+# The test enables are repaired here too, as buffer trees for shift: left
+# to the ECO, their split buffers reached 1.04 ns of slew (run top-13).
 set wire_option [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+set held [lift_case_analysis $::env(SDC_FILE)]
 foreach round {1 2} {
   estimate_parasitics -placement
   repair_design {*}$wire_option
   detailed_placement
 }
+restore_case_analysis $held
 estimate_parasitics -placement
 
 # Repair setup on the placed wires

@@ -100,3 +100,28 @@ proc mark_synchronizers { netlist top } {
 proc is_synchronizer { inst } {
   return [expr {[odb::dbBoolProperty_find $inst synchronizer] != "NULL"}]
 }
+
+# Case analysis during design repair
+
+# Lift the SDC's case analysis on ports and return what was held. repair_design
+# leaves a net under case analysis alone, yet test_mode and scan_en switch
+# in shift, where they reach every scan flop, clock gate and partition.
+proc lift_case_analysis { sdc } {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set held {}
+  foreach {line value pattern} [regexp -all -inline -line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $text] {
+    lappend held $value $pattern
+    unset_case_analysis [get_ports $pattern]
+    puts "repair: case analysis on $pattern lifted for repair_design"
+  }
+  return $held
+}
+
+# Put back the case analysis that lift_case_analysis took off
+proc restore_case_analysis { held } {
+  foreach {value pattern} $held {
+    set_case_analysis $value [get_ports $pattern]
+  }
+}
