@@ -68,7 +68,7 @@ set_input_delay {*}$ch -min 0 $read_in
 
 # Scan ports, each on its chain's clock
 # The tester uses them only in shift. In func the top times its scan ports
-# against the outside edge (0 ps), and the partition keeps 250 ps for the
+# against the outside edge, and the partition keeps 250 ps for the
 # top's repeated wire from the west edge.
 set scan_budget 250
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]

@@ -90,9 +90,10 @@ set_output_delay {*}$cfg -min [expr {-$cfg_hold}] $axil_out
 
 # Scan ports (west), each on its chain's clock
 # The tester drives scan_in and reads scan_out only in shift, so in func the
-# ports get no budget: the outside edge itself, 0 ps, which leaves the whole
-# cycle inside and keeps the SI setup and the ports' hold checks timed.
-set scan_budget 0
+# ports get no budget and are timed against the outside edge, which leaves
+# the whole cycle inside and keeps the SI setup and the ports' hold checks.
+# The budget is 1 ps, since sign-off reads an output -max of 0 as unset.
+set scan_budget 1
 set core_chains {0 1 2 4 5 6 8 9 10 12 13 14 16 17 18}
 foreach bit $core_chains {
   set_input_delay {*}$core -max [expr {$scan_budget + $core_setup}] [get_ports "scan_in\[$bit\]"]

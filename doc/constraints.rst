@@ -109,7 +109,7 @@ dcmp_top    req_*, rsp_*                     core_clk  450 ps     600 ps     540
 dcmp_top    mcn_req_*                        core_clk  500 ps     600 ps     540 ps
 dcmp_top    mcn_rd_*                         ch_clkn   560 ps     600 ps     240 ps
 dcmp_top    axil_*                           cfg_clk   1,200 ps   600 ps     540 ps
-dcmp_top    scan_in, scan_out (func)         chain's   0 ps       600 ps     540 ps, 240
+dcmp_top    scan_in, scan_out (func)         chain's   1 ps       600 ps     540 ps, 240
                                              clock                           on ch_clk
 dcmp_top    every data port (shift)          scan_clk  2,000 ps   600 ps     540 ps
 dcmp_chan   cmd_*, ctl_enable, line_*,       core_clk  600 ps     285 ps     270 ps
@@ -138,9 +138,12 @@ scan_clk, so the specification budgets the scan ports in ``shift`` alone. In
 timed there, because the ASAP7 scan flops check setup at SI whatever the
 value of SE, because a scan_out is a functional register's output, and
 because ``check_setup`` wants every port constrained. The top therefore
-times them against the outside edge itself, a budget of 0 ps, which gives
-the wire and the first or last register the whole cycle and keeps their hold
-checks. The partition keeps 250 ps of its cycle for the top's repeated wire
+times them against the outside edge itself, which gives the wire and the
+first or last register the whole cycle and keeps their hold checks. The
+SDC writes this as a budget of 1 ps, because sign-off's sdc check reads an
+output -max of 0 as missing (seen on the synthesized top, where 0 failed
+and 1 ps passed). The project's own configuration gives these ports a bar
+of 0 in ``func``, since the specification gives them none. The partition keeps 250 ps of its cycle for the top's repeated wire
 from the west edge to the farthest partition, about 300 um. With the
 earlier 450 ps top budget in ``func`` (700 ps in the partition), the top
 needed port buffers and repeaters on its ch_clk scan outputs and still

@@ -502,7 +502,7 @@ controller data     mcn_rd_valid, _data     ch_clkn    560 ps     in
 AXI4-Lite           axil_*                  cfg_clk    1,200 ps   in and out
 test (shift)        scan_in, scan_en,       scan_clk   2.0 ns     in and out
                     test_mode, scan_out
-test (func)         scan_in, scan_out       chain's    0 ps       in and out
+test (func)         scan_in, scan_out       chain's    none       in and out
                                             clock
 =================== ======================= ========== ========== ==============
 
@@ -558,7 +558,7 @@ to the top          cmd_ready, line_*,           core_clk  top         285 ps   
                     sts_ch_reset (out)
 test (shift)        scan_in, scan_en, test_mode  scan_clk  tester      345 ps   2.5 ns    top's 2.0 ns plus 0.5 ns of
                     (in), scan_out (out)                                                  wire from the west edge
-test (func)         scan_in (in), scan_out (out) chain's   top         345 ps,  250 ps    top's 0 ps plus 250 ps of
+test (func)         scan_in (in), scan_out (out) chain's   top         345 ps,  250 ps    top's none plus 250 ps of
                                                  clock                 600 ps on          wire from the west edge
                                                                        ch_clk
 =================== ============================ ========= =========== ======== ========= ============================

@@ -39,11 +39,13 @@ input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Scan ports in func: the top's 0 ps plus 250 ps for its wire from the west
+# edge, since the tester uses them only in shift (Partition budgets)
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

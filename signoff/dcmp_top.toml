@@ -37,6 +37,16 @@ gds = "$chan/final.gds"
 lib = { slow = "$chan/dcmp_chan_ss.lib", typical = "$chan/dcmp_chan_tt.lib", fast = "$chan/dcmp_chan_ff.lib" }
 model = ["rtl/dcmp_chan.sv"]
 
+# Scan ports in func carry no budget, since the tester drives and reads them
+# only in shift. They are timed against the outside edge itself (Top budgets).
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # Inputs and outputs that the interface leaves unused or constant
 [[allow]]
 what = "unread_input"
