@@ -6,7 +6,10 @@ with a concrete failing case worked through the plan, and the plan was
 changed to fix it. Rows R1 to R12 are the faults of that review. Rows L1 to
 L5 are later cases against the specification, rows D1 to D7 are changes
 that the design made to the plan, reviewed the same way, and rows M1 and M2
-are faults that the protocol models found in the specification.
+are faults that the protocol models found in the specification. Rows P1 to
+P6 are the faults of the first full layout of both levels, and rows B1 on
+come from the review of the changed boundary between the top and the
+partitions.
 
 The last column names the testbench run or the check that covers each row,
 and says whether it has been run. Testbench runs are those of
@@ -345,6 +348,124 @@ in ``runs/chan_signoff.rst``.
      - run, passes: the ``plan_replay`` model variant fails and the model
        passes; testbench ``misses`` (full set, two more lines released 0 to
        8 cycles apart, no third read)
+
+   * - P1
+     - The routed top missed setup at SS by 175.3 ps on 1,091 endpoints
+       (run top-13): a partition's registered cmd_ready crossed 150 to 300
+       um of wire into stage 3's wait, the withdrawal logic and the error
+       queue in one cycle.
+     - blocks sign-off
+     - Every wire between a partition and the top is register to register.
+       The top has an output and a skid command register for each
+       partition, and cmd_ready reaches only their loads. line_valid is
+       registered before the response merge reads it. The interface was
+       changed and reviewed again before its RTL (rows B1 on).
+     - run, passes in the testbench: 12 of 12 runs, 57.606 GB/s, hit to
+       sector read 7 cycles (commit of the RTL change); routed top setup at
+       SS not yet run on the new RTL
+   * - P2
+     - Each u_rsp_merge entry's gated clock drove registers in a band 75 to
+       127 um wide and 2 to 12 um high: leaves at 803.6 ps, flat core_clk
+       skew 324.5 ps, clock-pin slew 245.1 ps, hold at FF -138.2 ps (run
+       top-13).
+     - blocks sign-off
+     - Each entry's registers and its clock gate are placed as a compact
+       group near the partition they serve, and the gated trees are
+       clustered and balanced at the tree stage.
+     - not yet run
+   * - P3
+     - test_mode and scan_en are constant under the func case analysis, so
+       repair left them unbuffered and their split buffers reached 1.04 ns
+       of slew on 503 pins at SS (run top-13).
+     - blocks sign-off
+     - Repair lifts the case analysis on the test enables at placement,
+       at the tree stage and at global route, so they are built as buffer
+       trees for shift.
+     - not yet run
+   * - P4
+     - The top's VSS drop was 2.83% at the north tag macros, whose M4
+       supply pins are farthest from the source rows (run top-13); with the
+       partition's 0.284% the block is at 3.11%.
+     - blocks sign-off
+     - The grid or the macro placement is changed at the cause. The
+       source rows keep the bump pitch.
+     - not yet run
+   * - P5
+     - The limits held the scan ports to a 450 ps budget in func, where the
+       tester never uses them. The ch_clk scan outputs then needed port
+       buffers and repeaters, and missed output setup by 287.6 ps at SS
+       (run top-13).
+     - over-constrained
+     - The scan ports are budgeted in shift only. In func the top times them
+       against the outside edge and the partition keeps 250 ps for the
+       top's wire, with the reason in the SDCs.
+     - run, passes: early sign-off of the synthesized top (sdc,
+       constrained, exceptions); the routed levels not yet run
+   * - P6
+     - The hand-off target copied one SPEF under three corner names and
+       skipped the skew schedule silently when it was missing.
+     - breaks hand-off
+     - One extraction, named once, and a missing view fails the target.
+     - not yet run
+
+   * - B1
+     - With the command and held-line state placed beside the partitions,
+       stage 3's wait and the withdrawal would read those registers over
+       the same 131 ps wire that run top-13's failing path crossed, and
+       about 914 ps of logic would follow it: an estimated -170 ps.
+     - blocks sign-off
+     - The registers that the top's logic reads stand with that logic, and
+       only the held line's data registers and their clock gates stand
+       beside the partition. The long wire from a partition ends at a
+       register or the few gates ahead of one, within the top's 600 ps of
+       those ports.
+     - not yet run: setup on the routed top with the new RTL
+   * - B2
+     - The held registers loaded again in the cycle after a transfer, the
+       cycle in which the partition may load its next line. Run top-13
+       misses hold on this path at FF by 138.2 ps, which would then mix the
+       next line into the held one.
+     - wrong data
+     - The held gate opens only while the slot is offered and empty, so
+       the line is loaded once and the gate stays shut until it leaves.
+     - run, passes in the testbench (12 of 12); hold on the routed top not
+       yet run
+   * - B3
+     - No run withdrew a command from the skid register, withdrew a
+       metadata read, or waited on a full error queue. A skid register not
+       moved up on a withdrawal (a lost command) and a disable that never
+       withdraws both passed every run.
+     - untested hang
+     - Tests that fill the output and skid registers and the error queue,
+       then disable or reset the channel and drain while it stays down,
+       with every request answered once.
+     - not yet run
+   * - B4
+     - A command that waits in the top at a disable can still be taken in
+       the two cycles before it can be withdrawn, and after a short disable
+       with a full error queue it is sent normally. The interface said such
+       a command is answered UNAVAIL.
+     - wrong document
+     - The interface gives the outcome as UNAVAIL or the command's own
+       status, and UNAVAIL for a channel that stays disabled.
+     - document changed; the stays-disabled case is B3's test
+   * - B5
+     - The plan's wording did not match the RTL: the withdrawal cycle
+       after sts_ch_reset, the output register also loading when withdrawn,
+       and every partition output said to be registered before any logic,
+       which cmd_ready is not.
+     - wrong document
+     - The specification and the interface say what the RTL does.
+     - document changed
+   * - B6
+     - The held registers' clock gates are open whenever the slot is empty,
+       idle cycles included, where they opened once per transfer before.
+       About 1 to 1.5 mW more on a 56 mW top, estimated from run top-13's
+       power report, where VSS drop is already over its share.
+     - power, IR drop
+     - Kept, since an enable derived from line_valid is what the boundary
+       rule forbids. The IR check of the next top run includes it.
+     - not yet run: IR of the top on the new RTL
 
 Fixes not taken
 ---------------

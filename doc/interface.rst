@@ -143,7 +143,10 @@ The status is decided in this order: UNAVAIL, META, DECODE, OKAY.
   disabled (``CTRL.chan_enable``) or in reset is answered UNAVAIL at lookup.
   It takes no miss register and sends no command.
 - A command that waits in the top for a partition when that partition is
-  disabled or enters reset is withdrawn. A data command is answered UNAVAIL.
+  disabled or enters reset is withdrawn, unless the partition takes it in
+  the two cycles in which it may still do so, and it then gets its own
+  status. A data command withdrawn is answered UNAVAIL, so a channel that
+  stays disabled answers every waiting command UNAVAIL or with its status.
   A metadata read frees its miss register, and the requests that wait for
   it are looked up again, where the rule above answers them.
 - A request already held by a partition when its ``ch_rst_n`` falls is
@@ -346,8 +349,10 @@ Partition ports
 (``mc_req_valid`` and so on), its own ``core_clk``, ``ch_clk``,
 ``core_rst_n``, ``ch_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``
 and ``scan_out[3:0]``, and the ports below toward the top. They are
-registered on both sides: each output comes straight from a register, and
-the top registers each partition output before any of its logic reads it.
+registered on both sides: each output comes straight from a register. In
+the top, ``cmd_ready`` reaches only the loads of the command registers that
+drive the partition, and every other partition output goes straight into a
+register.
 
 ================ ===== ======= ===============================================================
 port             dir   width   meaning

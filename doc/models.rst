@@ -139,6 +139,9 @@ What the models leave out
   the message model.
 - The skid buffer and the registered ``req_ready``. The model decides
   acceptance in the cycle from the current counts.
+- The skid command register in front of each partition, added after the
+  first full layout. The models keep the single command register of the
+  plan, which the skid register only lengthens by one entry.
 - The home partition's scoreboard in the pipeline model. Its reads return in
   the order they were sent, after any delay.
 - A metadata read and a data command competing for one dispatch register,

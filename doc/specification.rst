@@ -56,7 +56,7 @@ cycle stage
 2     The macros' outputs are compared with the tag, the hit way's entry is
       selected, and the result is registered (stage 2). Miss registers are
       compared with the key in the same cycle.
-3     The outcome is registered: a partition command in the dispatch register,
+3     The outcome is registered: a partition command in the command registers,
       an answer in the error queue, or an entry in the replay queue.
 4     The partition captures the command.
 5     The scoreboard matches and allocates.
@@ -120,9 +120,10 @@ Each of the eight miss registers holds a key and moves through these states:
 waiting to send its metadata read, read sent, filling, and a hold of two
 cycles after the fill's tag write. It matches lookups of its key in every
 state, so a lookup never sees part of a fill and never starts a second read of
-a line in flight. A metadata read goes to the dispatch register of partition
-``(channel + 1) mod 4`` in a cycle in which stage 3 does not load that
-register; the command carries the register's number in ``cmd_tag[2:0]``.
+a line in flight. A metadata read goes to the output command register of
+partition ``(channel + 1) mod 4`` when that register is empty and stage 3
+does not load it in the same cycle. The command carries the miss register's
+number in ``cmd_tag[2:0]``.
 
 A miss register allocated by stage 3 or by a probe after a lookup's cycle-2
 compare is forwarded to that lookup, so stage 3 joins it instead of
@@ -139,9 +140,9 @@ again, which the lookup pipeline model showed as a livelock. Replays go through
 stages 1 to 3 again and may miss again.
 
 A metadata read fails when its line comes back with status UNAVAIL, or when
-the dispatch register withdraws it. The register is then freed without a fill,
-and its replays are looked up again, where the disable and reset check answers
-them.
+the top withdraws it from its command register. The miss register is then
+freed without a fill, and its replays are looked up again, where the disable
+and reset check answers them.
 
 Prefetch
 ~~~~~~~~
@@ -178,17 +179,19 @@ Dispatch and responses
 Each partition has two command registers in the top: an output register,
 which drives its ``cmd_*`` ports, and a skid register behind it. Stage 3
 loads data commands and the miss unit loads metadata reads. A new command
-goes to the output register when that is empty or is taken in the same
-cycle, and otherwise to the skid register, which moves up when the output
+goes to the output register when that is empty, taken or withdrawn in the
+same cycle, and otherwise to the skid register, which moves up when the output
 register empties. Stage 3 waits only while the skid register is full, so a
 partition takes a command every cycle while its ``cmd_ready`` stays high. A
 metadata read loads only an empty output register.
 
 When the partition is disabled or shows ``sts_ch_reset``, the output
 register is emptied instead of sent, in a cycle in which the partition
-cannot take it: one after a cycle in which the registered ``sts_ch_reset``
-is high, or two after a cycle in which ``ctl_enable`` is low (the partition
-keeps this rule, Kyllini-DCMP interface, Partition ports). A data command
+cannot take it: a cycle in which the top's registered copy of
+``sts_ch_reset`` is high, or the second cycle after one in which
+``ctl_enable`` is low (the partition keeps this rule, Kyllini-DCMP
+interface, Partition ports). Until then the partition may still take the
+command and answer it with its own status. A data command
 becomes an UNAVAIL answer in the error queue, and a metadata read fails its
 miss register. A command in the skid register then moves up and is emptied
 the same way.
@@ -213,17 +216,28 @@ withdrawal logic and the error queue in one cycle and missed setup at SS by
 175.3 ps on 1,091 endpoints.
 
 - ``cmd_ready`` reaches only the loads of its partition's output and skid
-  command registers, which stand beside the partition. Stage 3's wait and
-  the withdrawal read the top's own registers.
-- ``line_valid`` is registered beside the partition (``arrived_q``). The held
-  registers of each partition's line load in every cycle in which the top's
-  ``line_ready`` register is high, and a line counts as held from the next
-  cycle when that cycle offered the slot and ``line_valid`` was high. The
-  partition keeps ``line_valid`` low, and its line outputs unchanged, in the
-  cycle after a transfer, so the slot is offered again at once and the
-  repeated load takes the same line. ``line_data``, ``line_tag``,
-  ``line_kind`` and ``line_status`` go straight into the held registers.
+  command registers: the next state of their valid bits, their clock gates'
+  enables and the output register's select. Stage 3's wait and the
+  withdrawal read only these registers and the dispatch's status registers,
+  never ``cmd_ready``.
+- ``line_valid`` goes straight into a register (``arrived_q``). Each
+  partition's held line registers load while the top's ``line_ready``
+  register is high and the slot is empty, and a line counts as held from
+  the next cycle when that cycle offered the slot and ``line_valid`` was
+  high. The held registers' gate then stays shut until the line leaves.
+  Since the partition keeps ``line_valid`` low in the cycle after a
+  transfer, the slot is offered again at once and the line is counted once.
+  ``line_data``, ``line_tag``, ``line_kind`` and ``line_status`` go straight
+  into the held registers.
 - ``sts_ch_reset`` goes straight into the dispatch's status register.
+
+The registers that the top's logic reads (the command registers' valid bits
+and data, ``arrived_q`` and the held line's state) stand with that logic, so
+the long wire from a partition ends at a register or at the few gates ahead
+of one. The wire and those gates must fit the 600 ps that the top keeps of
+these ports (Partition budgets). The held line's data registers and their
+clock gates stand beside their partition, since their only logic is the
+response merge's selects and they have one gated tree each.
 
 Neither change costs a cycle on the hit path: the output register loads in
 stage 3 as the single command register did, and mc_req_valid still rises 7

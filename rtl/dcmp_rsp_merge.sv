@@ -28,12 +28,13 @@ module dcmp_rsp_merge (
 );
 
   logic [3:0]             held_valid;
-  logic [3:0]             held_valid_next;
+  logic [3:0]             arrived_q;
+  logic [3:0]             offered_q;
+  logic [3:0]             kept_q;
   logic [511:0]           held_data [4];
   logic [11:0]            held_tag [4];
   logic [3:0]             held_kind;
   logic [1:0]             held_status [4];
-  logic [3:0]             load;
   logic [3:0]             pop;
 
   logic [3:0]             meta_good;
@@ -69,8 +70,12 @@ module dcmp_rsp_merge (
   logic [2:0]             meta_miss;
 
   // Hold each partition's line
-  assign load = line_valid & line_ready;
-
+  // The held registers load while the slot is offered and empty, and
+  // line_valid is registered before any logic reads it, so that no
+  // partition output reaches an enable or a select in the cycle it arrives.
+  // A line is held from the cycle after one that offered the slot and
+  // carried a line, and the gate stays shut from then on, so that the
+  // partition's next line cannot race into the held copy.
   for (genvar channel = 0; channel < 4; channel++) begin : gen_held
     logic         held_clk;
     logic [511:0] data_q;
@@ -80,7 +85,7 @@ module dcmp_rsp_merge (
 
     dcmp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[channel]),
+      .enable      (line_ready[channel] & !held_valid[channel]),
       .test_enable (test_enable),
       .gated_clk   (held_clk)
     );
@@ -147,16 +152,23 @@ module dcmp_rsp_merge (
   end
 
   // Release the held lines
+  // A partition never shows a line in the cycle after one that handed a
+  // line over (Kyllini-DCMP interface, Partition ports), so the slot can be
+  // offered again at once and arrived_q counts the line once.
+  assign held_valid = (arrived_q & offered_q) | kept_q;
   assign pop = (grant[3:0] & {4{push}}) | (meta_pick & {4{fill_load}}) | meta_bad;
-  assign held_valid_next = load | (held_valid & ~pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_valid <= 4'd0;
+      arrived_q <= 4'd0;
+      offered_q <= 4'd0;
+      kept_q <= 4'd0;
       line_ready <= 4'd0;
     end else begin
-      held_valid <= held_valid_next;
-      line_ready <= ~held_valid_next;
+      arrived_q <= line_valid;
+      offered_q <= line_ready;
+      kept_q <= held_valid & ~pop;
+      line_ready <= ~(held_valid & ~pop);
     end
   end
 
