@@ -30,7 +30,7 @@ foreach connect $pdn_connects {
 # Join the macros' own supply pins
 foreach grid $pdn_macro_grids {
   lassign $grid name masters halo lower upper cut_pitch straps
-  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters -halo [list $halo $halo $halo $halo]
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters -halo $halo
   if { $cut_pitch == "" } {
     add_pdn_connect -grid $name -layers [list $lower $upper]
   } else {

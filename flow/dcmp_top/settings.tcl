@@ -80,15 +80,21 @@ set pdn_straps {
 # Cut pitches above M6 keep pdngen's via arrays inside the V6 and V8 spacing rules
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 
-# Macro grids as {name masters halo lower upper cut_pitch straps}, each
-# strap as {layer width spacing pitch offset above}. A tag macro is 5.5 um
-# wide, and with the core's M5 pairs 5.4 um apart its M4 supply pins met
-# one pair: the four tags on the north edge dropped 32 to 38 mV while the
-# cells around them dropped 10 to 20 (run top-10). They get M5 pairs of
-# their own every 1.35 um.
+# Macro grids as {name masters halo lower upper cut_pitch straps}, with the
+# halo as one value or as {left bottom right top}, and each strap as {layer
+# width spacing pitch offset above}. A tag macro is 5.5 um wide, and with the
+# core's M5 pairs 5.4 um apart its M4 supply pins met one pair: the four tags
+# on the north edge dropped 32 to 38 mV while the cells around them dropped
+# 10 to 20 (run top-10). They get M5 pairs of their own every 1.35 um.
+# The tags of a bank stand 0.22 um apart, and pdngen cuts a macro's pairs
+# where the next macro's halo lies. With 2 um above and below, the pairs of
+# the north tags lost their three lowest VSS pins and the VSS strap on M6
+# under them, and those tags dropped 19.8 mV on VSS (run top-13). The tags
+# therefore keep their halo at the sides only, which brought them to 11.2 mV
+# on run top-13's database (run ir-15).
 set pdn_macro_grids {
   {metadata_data fakeram_256x128 2.0 M4 M5 {}}
-  {metadata_tags fakeram7_64x21 2.0 M4 M5 {} {{M5 0.12 0.072 1.35 0.3 M6}}}
+  {metadata_tags fakeram7_64x21 {2.0 0.0 2.0 0.0} M4 M5 {} {{M5 0.12 0.072 1.35 0.3 M6}}}
   {partitions dcmp_chan 0.0 M6 M7 0.078}
 }
 
