@@ -194,23 +194,99 @@ eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.gds
 views-top: $(TOP_VIEWS)
 
-# Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
+# Hand-off of both levels from the run in $(BUILD). The run's files are read
+# as they stand and never named as prerequisites, so that the hand-off cannot
+# start a flow stage, and a missing one fails. Every view is written again
+# from the final databases, each corner and mode in a session of its own.
+# RUN_CHAN and RUN_TOP name the runs for the manifest and have no default.
+HANDOFF ?= $(BUILD)/handoff
 SKEW_SCHEDULE ?= $(BUILD)/own/dcmp_top.skew_schedule.csv
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_WORK := $(HANDOFF)/work
+
+ifneq ($(filter views,$(MAKECMDGOALS)),)
+ifeq ($(and $(RUN_CHAN),$(RUN_TOP)),)
+$(error views: give RUN_CHAN and RUN_TOP, the runs whose final databases are in $(BUILD))
+endif
+endif
+
+# Views of one level: $(1) level, $(2) the block views that its sessions read
+define handoff
+$(HANDOFF_WORK)/$(1).stamp: FORCE
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)/constraints $(HANDOFF)/checks
+	@rm -f $(HANDOFF)/MANIFEST
+	@$$(STAMP) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds \
+	  constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/outside_clock.tcl \
+	  flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl $(2)
+
+$(HANDOFF_WORK)/$(1).%.sdc: $(HANDOFF_WORK)/$(1).stamp
+	grep -v set_driving_cell constraints/$(1).$$*.sdc > $$@
+
+$(HANDOFF)/$(1).lef: $(HANDOFF_WORK)/$(1).stamp
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lef VIEW_OUT=$$@ \
+	  $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_lef.log
+	test -s $$@
+
+$(HANDOFF)/$(1)_func_%.lib: $(HANDOFF_WORK)/$(1).stamp $(HANDOFF_WORK)/$(1).func.sdc
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lib CORNER=$$* VIEW_OUT=$$@ \
+	  SDC_FILE=$(HANDOFF_WORK)/$(1).func.sdc $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | \
+	  tee $(HANDOFF_WORK)/$(1)_func_$$*.log
+	test -s $$@
+
+$(HANDOFF)/$(1)_shift_%.lib: $(HANDOFF_WORK)/$(1).stamp $(HANDOFF_WORK)/$(1).shift.sdc
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lib CORNER=$$* VIEW_OUT=$$@ \
+	  SDC_FILE=$(HANDOFF_WORK)/$(1).shift.sdc $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | \
+	  tee $(HANDOFF_WORK)/$(1)_shift_$$*.log
+	test -s $$@
+
+$(HANDOFF)/$(1).gds: $(HANDOFF_WORK)/$(1).stamp
+	cp $(BUILD)/$(1)/final.gds $$@
+
+$(HANDOFF)/$(1).v: $(HANDOFF_WORK)/$(1).stamp
+	cp $(BUILD)/$(1)/final.v $$@
+
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner
+$(HANDOFF)/$(1).spef: $(HANDOFF_WORK)/$(1).stamp
+	cp $(BUILD)/$(1)/final.spef $$@
+
+$(HANDOFF)/constraints/$(1).%.sdc: $(HANDOFF_WORK)/$(1).stamp
+	cp constraints/$(1).$$*.sdc $$@
+
+HANDOFF_FILES += $(foreach ext,gds lef v spef,$(HANDOFF)/$(1).$(ext)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(mode)_$(corner).lib)) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/constraints/$(1).$(mode).sdc)
+endef
+
+$(eval $(call handoff,dcmp_chan,))
+$(eval $(call handoff,dcmp_top,$(CHAN)/dcmp_chan.lef $(foreach corner,$(HANDOFF_CORNERS),$(CHAN)/dcmp_chan_$(corner).lib)))
+
+$(HANDOFF)/constraints/outside_clock.tcl: $(HANDOFF_WORK)/dcmp_top.stamp
+	cp constraints/outside_clock.tcl $@
+
+# Copy the schedule that the run's own-clock check wrote, never making it here
+$(HANDOFF)/dcmp_top.skew_schedule.csv: FORCE
+	@mkdir -p $(HANDOFF)
+	@test -s $(SKEW_SCHEDULE) || { echo "views: no skew schedule $(SKEW_SCHEDULE) (make own-clock writes it)"; exit 1; }
+	cp $(SKEW_SCHEDULE) $@
+
+HANDOFF_FILES += $(HANDOFF)/constraints/outside_clock.tcl $(HANDOFF)/dcmp_top.skew_schedule.csv
+
+# Check the hand-off against the run, time the top from its own views, and
+# write the manifest last. The level stamps remove it first, so that it
+# exists only beside a checked hand-off.
 .PHONY: views
-views: $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP)/final.gds $(TOP_VIEWS)
-	mkdir -p $(HANDOFF)
-	for level in dcmp_chan dcmp_top; do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_ss.lib $(BUILD)/$$level/$${level}_tt.lib \
-	    $(BUILD)/$$level/$${level}_ff.lib $(HANDOFF)/; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  for corner in ss tt ff; do cp $(BUILD)/$$level/final.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
-	  mkdir -p $(HANDOFF)/constraints; cp constraints/outside_clock.tcl $(HANDOFF)/constraints/; \
+views: $(HANDOFF_FILES)
+	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --build $(BUILD) 2>&1 | tee $(HANDOFF)/checks/handoff.log
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_DIR=$(HANDOFF) CHECK_MODE=$$mode CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	      $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl 2>&1 | \
+	      tee $(HANDOFF)/checks/user_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
-	if [ -f $(SKEW_SCHEDULE) ]; then cp $(SKEW_SCHEDULE) $(HANDOFF)/; fi
-	ls -l $(HANDOFF)
+	$(PYTHON) scripts/manifest.py --handoff $(HANDOFF) --run dcmp_chan=$(RUN_CHAN) --run dcmp_top=$(RUN_TOP) \
+	  --schedule $(SKEW_SCHEDULE)
 
 # Sign-off of both levels, partition first, then the project's own checks.
 # With a build folder other than build/, each configuration is read from a

@@ -17,8 +17,12 @@ SKEW_LIMIT_PS = {"core_clk": 100.0}
 OTHER_SKEW_LIMIT_PS = 80.0
 
 # Planned mean of the core_clk and cfg_clk registers at every level: the
-# partition's 270 ps tree plus the top's 270 ps route, or the top's own 540 ps
-PLANNED_MEAN_PS = {"core_clk": 540.0, "cfg_clk": 540.0}
+# partition's 270 ps tree plus the top's 270 ps route, or the top's own 540 ps.
+# The ch_clk plan is the partition's 240 ps tree below its pin, the planned
+# mean that the top's SDC uses as well, since the top's route to that pin has
+# a cap of 60 ps and no planned figure.
+PLANNED_MEAN_PS = {"core_clk": 540.0, "cfg_clk": 540.0,
+                   "ch_clk0": 240.0, "ch_clk1": 240.0, "ch_clk2": 240.0, "ch_clk3": 240.0}
 CORNERS = ["ss", "ff"]
 
 
@@ -30,7 +34,7 @@ class ScheduleError(Exception):
     pass
 
 
-def measure(corner, out_dir, timeout, without_tree):
+def measure(corner, out_dir, timeout, without_tree, threads):
     table = out_dir / f"latency_{corner}.csv"
     table.unlink(missing_ok=True)
     log = out_dir / f"latency_{corner}.log"
@@ -41,7 +45,7 @@ def measure(corner, out_dir, timeout, without_tree):
     say(f"{corner}: reading the flat hierarchy (log {log})")
     with open(log, "w") as handle:
         try:
-            result = subprocess.run(["sta", "-threads", "4", "-no_init", "-no_splash", "-exit",
+            result = subprocess.run(["sta", "-threads", str(threads), "-no_init", "-no_splash", "-exit",
                                      "scripts/clock/latencies.tcl"],
                                     stdout=handle, stderr=subprocess.STDOUT, env=env, timeout=timeout)
         except subprocess.TimeoutExpired:
@@ -81,6 +85,7 @@ def main():
     parser.add_argument("--out", default="build/h_own/clock")
     parser.add_argument("--schedule", help="skew schedule to write (default OUT/dcmp_top.skew_schedule.csv)")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--without-tree", action="store_true",
                         help="measure a design without a clock tree; the verdict stays FAIL")
     args = parser.parse_args()
@@ -95,46 +100,53 @@ def main():
         latency = {}
         offsets = []
         for corner in CORNERS:
-            rows, tree_cells, offsets = measure(corner, out_dir, args.timeout, args.without_tree)
+            rows, tree_cells, offsets = measure(corner, out_dir, args.timeout, args.without_tree, args.threads)
             if tree_cells == 0:
                 failures.append((f"clock_schedule/tree/{corner}", "no clock tree"))
             for row in rows:
                 clocks = row["clocks"].split()
-                latency.setdefault(row["pin"], {})[corner] = (clocks, float(row["max_ps"]))
+                latency.setdefault(row["pin"], {})[corner] = (clocks, row["kind"], float(row["max_ps"]))
         say(f"{len(latency)} clock pins, {len(offsets)} scheduled offset patterns")
 
-        # Give every pin its clock and planned latency
+        # Give every pin its clock and planned latency. A pin with no clock
+        # or two is still written, with no plan, so that the schedule shows it.
         endpoints = []
+        unplanned = []
         for pin, corners in sorted(latency.items()):
             if set(corners) != set(CORNERS):
                 raise ScheduleError(f"{pin} was measured at one corner only")
-            clocks = corners["ss"][0]
-            if len(clocks) != 1:
-                failures.append(("clock_schedule/clocks", f"{pin} has clocks {clocks or 'none'}"))
-                continue
-            clock = clocks[0]
+            clocks, kind, _ = corners["ss"]
             offset = planned_offset(pin, offsets)
-            planned = PLANNED_MEAN_PS.get(clock)
-            if planned is not None and offset is not None:
+            planned = PLANNED_MEAN_PS.get(clocks[0]) if len(clocks) == 1 else None
+            if planned is None:
+                failures.append(("clock_schedule/clocks", f"{pin} has clocks {' '.join(clocks) or 'none'}"))
+                unplanned.append(("+".join(clocks) or "none", level_of(pin), kind, pin, None, offset,
+                                  corners["ss"][2], corners["ff"][2]))
+                continue
+            if offset is not None:
                 planned += offset
-            endpoints.append((clock, level_of(pin), pin, planned, offset,
-                              corners["ss"][1], corners["ff"][1]))
+            endpoints.append((clocks[0], level_of(pin), kind, pin, planned, offset,
+                              corners["ss"][2], corners["ff"][2]))
 
         # Write the skew schedule
         with open(schedule, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["clock", "level", "pin", "planned_ps", "offset_ps", "ss_ps", "ff_ps"])
-            for clock, level, pin, planned, offset, slow, fast in endpoints:
-                writer.writerow([clock, level, pin, "" if planned is None else f"{planned:.1f}",
-                                 "" if offset is None else f"{offset:.1f}", f"{slow:.1f}", f"{fast:.1f}"])
-        say(f"wrote {schedule}")
+            writer.writerow(["clock", "level", "kind", "pin", "planned_ps", "offset_ps", "tolerance_ps",
+                             "ss_ps", "ff_ps"])
+            for clock, level, kind, pin, planned, offset, slow, fast in sorted(endpoints + unplanned):
+                scheduled = offset is not None
+                writer.writerow([clock, level, kind, pin, "" if planned is None else f"{planned:.1f}",
+                                 f"{offset:.1f}" if scheduled else "",
+                                 f"{OFFSET_TOLERANCE_PS:.1f}" if scheduled else "",
+                                 f"{slow:.1f}", f"{fast:.1f}"])
+        say(f"wrote {schedule}, {len(endpoints) + len(unplanned)} clock pins")
 
         for index, corner in enumerate(CORNERS):
-            column = 5 + index
+            column = 6 + index
 
             # Check the insertion delay, offsets included
             worst = max(endpoints, key=lambda item: item[column])
-            text = f"{corner}: latest clock pin {worst[column]:.1f} ps ({worst[2]}), limit {INSERTION_LIMIT_PS:.0f}"
+            text = f"{corner}: latest clock pin {worst[column]:.1f} ps ({worst[3]}), limit {INSERTION_LIMIT_PS:.0f}"
             if worst[column] > INSERTION_LIMIT_PS:
                 failures.append((f"clock_schedule/insertion/{corner}", f"{worst[column]:.1f} ps"))
                 say(f"FAIL  {text}")
@@ -144,7 +156,7 @@ def main():
             # Check skew beyond the scheduled offsets, and print each level's mean
             for clock in sorted({item[0] for item in endpoints}):
                 members = [item for item in endpoints if item[0] == clock]
-                spread = [item[column] - (item[4] or 0.0) for item in members]
+                spread = [item[column] - (item[5] or 0.0) for item in members]
                 skew = max(spread) - min(spread)
                 limit = SKEW_LIMIT_PS.get(clock, OTHER_SKEW_LIMIT_PS)
                 for level in sorted({item[1] for item in members}):
@@ -158,8 +170,7 @@ def main():
                     say(f"ok    {text}")
 
             # Compare the scheduled offsets with their plan
-            late = [(abs(item[column] - item[3]), item[2]) for item in endpoints
-                    if item[4] is not None and item[3] is not None]
+            late = [(abs(item[column] - item[4]), item[3]) for item in endpoints if item[5] is not None]
             if late:
                 miss, pin = max(late)
                 text = f"{corner}: {len(late)} offsets, worst {miss:.1f} ps from plan ({pin})"

@@ -19,26 +19,31 @@ if { [llength $tree_cells] == 0 } {
   puts "schedule: error: no clock tree (no clkbuf_ cells), measuring the untreed nets"
 }
 
-# Collect register and macro clock pins
-set pins [all_registers -edge_triggered -clock_pins]
+# Collect register and SRAM clock pins, each once. The two-clock SRAMs
+# list their read clock among the registers as well.
+set endpoints [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set endpoints [get_full_name $pin] [list $pin register]
+}
 set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*" *]
 foreach macro $macros {
   foreach name {clk wclk rclk} {
     set pin [get_pins -quiet [get_full_name $macro]/$name]
     if { [llength $pin] == 1 } {
-      lappend pins $pin
+      dict set endpoints [get_full_name $pin] [list $pin sram]
     }
   }
 }
-puts "schedule: [llength $pins] clock pins, [llength $macros] macros"
+puts "schedule: [dict size $endpoints] clock pins, [llength $macros] macros"
 
 # Write each pin's rise latency. A pin reached by no clock or by two keeps
 # its clocks, and the schedule fails it.
 sta::worst_slack_cmd max
 set handle [open $table w]
-puts $handle "pin,clocks,min_ps,max_ps"
+puts $handle "pin,kind,clocks,min_ps,max_ps"
 set unclocked 0
-foreach pin $pins {
+dict for {name endpoint} $endpoints {
+  lassign $endpoint pin kind
   set names {}
   foreach clock [get_property $pin clocks] {
     lappend names [get_name $clock]
@@ -48,7 +53,7 @@ foreach pin $pins {
   }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  puts $handle [format "%s,%s,%.1f,%.1f" [get_full_name $pin] [join $names " "] $early $late]
+  puts $handle [format "%s,%s,%s,%.1f,%.1f" $name $kind [join $names " "] $early $late]
 }
 close $handle
 puts "schedule: $unclocked pins reached by no clock"
