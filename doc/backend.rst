@@ -24,7 +24,8 @@ target              result
 ``final-chan``      fill, ``final.odb``, DEF, netlist, SPEF and ``final.gds``
 ``views-chan``      abstract LEF and Liberty at SS, TT and FF of the final partition
 ``cts-top`` and on  the same stages for the top, ending in ``final-top``
-``views``           both levels' hand-off files in ``build/handoff``
+``views``           both levels' hand-off files in ``BUILD/handoff``, checked,
+                    with a manifest (``RUN_CHAN`` and ``RUN_TOP`` name the runs)
 ``signoff``         ``signoff run`` on both levels, then ``own-checks``
 =================== ==============================================================
 
@@ -320,8 +321,18 @@ merged in.
 Hand-off
 --------
 
-``make views`` copies, for each level, the GDS, the abstract LEF, the
-Liberty views at SS, TT and FF, the netlist (``final.v``), the SPEF for each
-corner and the functional and shift SDC into ``build/handoff``, together
-with the skew schedule when ``own-clock`` has written it. ASAP7 has one set
-of extraction rules, so the three SPEF files have the same content.
+``make views BUILD=... RUN_CHAN=chan-N RUN_TOP=top-N`` writes, for each
+level, the GDS as built, an abstract LEF and Liberty views for func and
+shift at SS, TT and FF (each in a session of its own) from the final
+database, the netlist (``final.v``), one SPEF (ASAP7 has one set of
+extraction rules), and both SDCs with ``constraints/outside_clock.tcl``
+into ``BUILD/handoff``, with the skew schedule that ``own-clock`` wrote. A
+missing input, the schedule included, stops the target. It reads the run's
+files as they stand and never starts a flow stage.
+``scripts/check_handoff.py`` then compares the schedule's pins with the
+netlists' clock pins, the netlists' ports with the LEFs, the partition's
+views with those the top read and the partition cell inside the top's GDS
+with the partition's GDS, and ``scripts/check_views.tcl`` times the top
+from its own LEF and Liberty with the partition's views in a fresh session
+for each mode and corner. ``scripts/manifest.py`` writes ``MANIFEST`` last,
+naming each file with its size, checksum, run and commit.

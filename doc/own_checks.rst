@@ -154,7 +154,8 @@ Clock schedule
 and reads the rise latency of every register clock pin and SRAM clock pin
 from the top's clock pins. The planned latency is 540 ps for every
 ``core_clk`` and ``cfg_clk`` endpoint, at either level, plus the endpoint's
-scheduled offset. The channel clocks have no planned mean. An offset is read
+scheduled offset, and 240 ps for the channel clocks, the partition's
+ch_clk tree. An offset is read
 from the variable ``clock_offsets`` of ``flow/LEVEL/settings.tcl``, a list of
 pin patterns and offsets in ps (relative to the level, so a partition's
 patterns apply to all four copies). Without that variable no endpoint carries
@@ -171,9 +172,12 @@ each scheduled offset               within 15 ps of its planned latency
 
 Skew is taken from the late latencies of one corner, less each endpoint's
 offset. The script also prints the mean latency of each clock at the top and
-in each partition. It writes the skew schedule, one row for every endpoint
-with its clock, level, pin, planned latency, offset and the latencies at SS
-and FF, to ``OWN_DIR/dcmp_top.skew_schedule.csv``.
+in each partition. It writes the skew schedule to
+``OWN_DIR/dcmp_top.skew_schedule.csv``, one row for every register and SRAM
+clock pin, each listed once, with the columns clock, level, kind (register
+or SRAM), pin, planned latency, offset, tolerance (15 ps where an offset is
+scheduled) and the latencies at SS and FF. ``--threads`` sets the timer's
+thread count.
 
 It fails at once on a design without a clock tree, which it recognizes by
 the absence of ``clkbuf_*`` cells. ``--without-tree`` measures such a design
