@@ -233,21 +233,51 @@ ports                                                           edge   stretch
 Power grid
 ~~~~~~~~~~
 
-========= ============ =========== =========== ============ ====================
-layer     use          width (um)  pitch (um)  offset (um)  connects to
-========= ============ =========== =========== ============ ====================
-M1, M2    rails        0.018       0.54        0            each other, M5
-M5        straps       0.12        5.4         0.300        M2, M6, macro M4
-M6        straps       0.288       5.4         0.513        M5, M7
-M7        straps       0.544       10.8        1.0          M6, partition M6, M8
-M8        straps       1.6         25.0        2.0          M7, M9
-M9        straps, pins 1.6         25.0        2.0          M8
-========= ============ =========== =========== ============ ====================
+The top's grid is set in ``flow/dcmp_top/settings.tcl``. Every strap from
+M5 up is a VDD and VSS pair, and the pitch is that of the pairs.
 
-Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9 a cut
-pitch of 0.114 um. pdngen's default arrays there break the via spacing rules
-of the ASAP7 deck. Signals route on M2 to M7, and M8 and M9 carry only power.
-The M9 straps are the top's supply pins.
+========= ================ =========== ============ =========== ============ =======================
+layer     use              width (um)  spacing (um) pitch (um)  offset (um)  connects to
+========= ================ =========== ============ =========== ============ =======================
+M1, M2    rails            0.018                    0.54        0            each other, M5
+M5        straps           0.12        0.072        5.4         0.300        M2, M6, data macro M4
+M5        tag macro straps 0.12        0.072        1.35        0.3          tag macro M4, M6
+M6        straps           0.288       0.096        5.4         0.513        M5, M7
+M7        straps           0.544       0.192        10.8        1.0          M6, partition M6, M8
+M8        straps           2.0         0.8          10.0        2.0          M7, M9
+M9        straps, pins     2.0         0.8          10.0        2.0          M8
+========= ================ =========== ============ =========== ============ =======================
+
+M8 and M9 carry the partitions' current from the bumps, at the layers'
+0.4 ohm a square. In IR analyses on run top-10's database, straps 1.6 um
+wide every 25 um left the partitions' supply pins 24 to 30 mV down. With
+the grid rebuilt with straps of 2.0 um, the widest that pdngen accepts on
+these layers, every 10 um, the pins read 12 to 14 mV (Top run top-10:
+tree, routing and sign-off on run chan-12's views). Run top-13 is the first
+top built with this grid, and its 39 M9 straps of each supply are the
+supply pins of its abstract.
+
+A tag macro (fakeram7_64x21) is 5.5 um wide, so the core's M5 pairs met its
+M4 supply pins with one pair. Each tag macro therefore has M5 pairs of its
+own every 1.35 um, joined to its M4 pins and to the M6 straps. The tag
+grid's halo is 2 um at the sides and none above and below. The four tags of
+a bank stand 0.22 um apart, and pdngen cuts a macro's straps where the next
+macro's halo lies. Run top-13 was built with a 2 um halo on every side, so
+the pairs of the north tags lost their three lowest VSS pins and the M6 VSS
+strap under them, and u_tag_b0_w0 dropped 19.8 mV (2.83%) on VSS. With the
+halo at the sides only, the grid rebuilt on run top-13's routed database
+(run ir-15) reached every supply pin of every tag and two M6 straps a rail,
+and VSS read 1.78% (Top IR drop: the tag macros' grid). No run has built
+this grid from the grid stage yet.
+
+The data macros (fakeram_256x128) have no straps of their own, and the
+core's M5 straps join their M4 pins, with a 2 um halo around each macro.
+The partitions have no halo, and the M7 straps join their M6 supply pins.
+
+Vias from M6 to M7, the partitions' included, use a cut pitch of 0.078 um
+and vias from M8 to M9 a cut pitch of 0.114 um. pdngen's default arrays
+there break the via spacing rules of the ASAP7 deck. Signals route on M2 to
+M7, and M8 and M9 carry only power. The M9 straps are the top's supply pins.
 
 Scan
 ----

@@ -1,30 +1,87 @@
 Kyllini-DCMP integration notes
 ==============================
 
-``dcmp_top`` is one hard block of 387.72 x 230.85 um (flow run top-4) that serves host line
+``dcmp_top`` is one hard block of 388.80 x 244.62 um that serves host line
 reads for a four-channel CXL memory expander. Four channel partitions
-(``dcmp_chan``) stand in a row along its south edge, each facing its own
-DRAM controller, and the metadata cache and host interface fill the region
-above them. The ports, formats, registers and outcomes are in the interface
-page (Kyllini-DCMP interface), and the design is in the specification
-(Kyllini-DCMP specification). This page lists what you must provide around
-the block and what you receive from it.
+(``dcmp_chan``) stand in a row along its south edge, each over the pins of
+its own DRAM controller, and the metadata cache macros and the host logic
+fill the region above them. The ports, formats, registers and outcomes are
+in the interface page (Kyllini-DCMP interface), and the design is in the
+specification (Kyllini-DCMP specification). This page gives what you must
+provide around the block and what you receive from it.
 
-Pins and edges
---------------
+The layout of record is flow run top-13, which merges the views and GDS of
+partition run chan-18. The partition of record is run chan-19, whose
+abstract is the same as chan-18's pin for pin. Every measured figure below
+names the run that produced it. The block is not signed off, and the open items are
+listed at the end of this page. Since run top-13 the RTL registers every
+wire between the top and the partitions (Kyllini-DCMP specification,
+Boundary between the top and the partitions). That change leaves the
+block's ports, their budgets and the 7-cycle hit latency as they were, and
+no run of record has been built from it yet.
 
-=========== =========================================================================
-edge        pins
-=========== =========================================================================
-north       core_clk at the middle of the edge, host request and response
-south       mcn_req_* and mcn_rd_* of each channel on its partition's own stretch,
-            channels 0 to 3 from west to east
-west        AXI4-Lite, scan_clk, test_mode, scan_en, scan_in, scan_out
-=========== =========================================================================
+Outline and pins
+----------------
 
-The LEF view gives the exact pin positions and the sides of the remaining
-clock and reset pins. Signals are routed on M1 to M7 and power on M8 and M9,
-so the block leaves no layer free for chip-level signals over it.
+The outline and every pin position below are read from run top-13's
+abstract (``dcmp_top.lef``) and agree with its ``final.def``. Positions are
+the pin centres in um from the south-west corner of the block, along x on
+the north and south edges and along y on the west edge. The east edge has
+no pins.
+
+============ ================================================ ===== ======================= =====
+edge         ports                                            pins  position (um)           layer
+============ ================================================ ===== ======================= =====
+north        rsp_valid, rsp_ready, rsp_data, rsp_tag,         528   159.228 to 214.524      M5
+             rsp_status
+north        req_valid, req_ready, req_data                   66    190.812 to 272.124      M5
+north        core_clk                                         1     194.364                 M5
+north        core_rst_n                                       1     213.756                 M5
+south        controller ports of channels 0 to 3, table below 1,168 7.836 to 359.580        M5
+west         axil_*                                           106   138.876 to 158.364      M4
+west         cfg_clk, cfg_rst_n, scan_clk, scan_en, test_mode 5     145.980 to 149.820      M4
+west         scan_in, scan_out                                40    146.364 to 155.388      M4
+============ ================================================ ===== ======================= =====
+
+Each channel's pins lie under its own partition, channels 0 to 3 from west
+to east:
+
+======= ============ ========================= ========================= ============
+channel ch_rst_nn    mcn_req_* (33 pins)       mcn_rd_* (257 pins)       ch_clkn
+======= ============ ========================= ========================= ============
+0       7.836        17.532 to 20.604          36.924 to 61.692          45.372
+1       104.988      116.892 to 119.964        136.284 to 160.956        144.732
+2       206.076      216.156 to 219.228        235.548 to 260.316        243.996
+3       303.324      315.516 to 318.588        334.908 to 359.580        343.356
+======= ============ ========================= ========================= ============
+
+The 1,915 signal pins are 0.024 um wide, reach 0.084 um into the block and
+stand at least 0.096 um apart. The groups of one edge are interleaved, so
+the ranges above overlap. The west pins stand in the band between the
+partition row and the data macros, where their wires reach the middle of
+the block without crossing a partition or a data macro.
+
+The block uses every metal layer:
+
+======== ===============================================================
+layer    use in the block
+======== ===============================================================
+M1       cell pins and supply rails
+M2, M3   signals, and on M2 supply rails
+M4       signals, clock wires and the west pins
+M5       signals, clock wires, the north and south pins and supply straps
+M6       signals, clock wires and supply straps
+M7       signals, clock wires and supply straps (top signal layer)
+M8       supply straps only
+M9       supply straps, which are the block's supply pins
+======== ===============================================================
+
+The abstract obstructs M1 to M9 over the outline, so no layer is left for
+your signals over the block. You reach the supply through V9 from the Pad
+layer onto the M9 straps. Note that the obstruction of run top-13's
+abstract stops 1.08 um short of the east edge. That strip holds no shape
+of the block (its ``final.def`` has none east of x = 387.72 um), but you
+should treat the whole outline as blocked.
 
 Clocks
 ------
@@ -38,26 +95,109 @@ cfg_clk     the same generator           2.222 ns  core_clk divided by 2, rising
                                                    aligned
 ch_clkn     PHY of channel n             1.250 ns  asynchronous to core_clk and to the      40 / 8 ps
                                                    other channels
-scan_clk    tester                       10.0 ns   used in test_mode only                   35 / 8 ps
+scan_clk    tester                       10.0 ns   used in mode shift only                  35 / 8 ps
 =========== ============================ ========= ======================================== ============
 
-cfg_clk is timed as synchronous to core_clk across the register boundary, so
-you must derive both from one source and keep their rising edges aligned at
-the block's pins within the uncertainty above.
+cfg_clk is timed as synchronous to core_clk across the register boundary,
+so you must derive both from one source and keep their rising edges
+aligned at the block's pins within the uncertainty above.
 
-Your logic on the block's interfaces (the transaction layer, the DRAM
-controllers and the AXI4-Lite master) must be clocked 600 ps after the edge
-at the block's clock pin. The block's own registers see core_clk and cfg_clk
-at a mean of 540 ps, and none later than 600 ps. The ch_clk registers are at
-most 450 ps from the pin, and the ch_clk port budget is counted from where
-they are in the built tree.
+Clock balance at 600 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block and the logic around it are balanced to one figure. Your logic on
+the block's interfaces must be clocked 600 ps after the edge at the block's
+clock pin, at SS. At TT and FF the figure scales as the block's own tree
+does, to 432 ps and 336 ps, so your trees should be built from the same
+kind of cells. This applies to:
+
+- the transaction layer, whose req_* launch and rsp_* capture registers are
+  on core_clk,
+- each DRAM controller, whose request registers are on core_clk and whose
+  read-data launch registers are on its ch_clkn, counted from the block's
+  ch_clkn pin,
+- the AXI4-Lite master, on cfg_clk.
+
+Inside the block every core_clk and cfg_clk register is planned at a mean
+of 540 ps, and no register or SRAM clock pin may be clocked later than
+600 ps. A partition's ch_clk registers are planned at up to 60 ps of top
+route plus 240 +- 15 ps of partition tree after the ch_clkn pin. The port
+budgets below assume your 600 ps. If your clock comes earlier, the block's
+inputs lose hold margin and its outputs lose setup time. If it comes later,
+the block's inputs lose setup time and its outputs lose hold margin.
+
+The own clock schedule of run top-13 measured, from the block's pins over
+the flat hierarchy:
+
+=========== =============================== ============== ============== ==============
+clock       clock pins                      plan (SS)      SS             FF
+=========== =============================== ============== ============== ==============
+core_clk    top's registers, mean           540 ps         559.6 ps       320.6 ps
+core_clk    each partition's, mean          540 ps         551.2 to       337.2 to
+                                                           585.4 ps       366.6 ps
+core_clk    latest pin                      at most 600 ps 803.6 ps       535.3 ps
+core_clk    skew over the hierarchy         at most 100 ps 324.5 ps       269.1 ps
+cfg_clk     CSR registers, mean             540 ps         570.8 ps       300.1 ps
+ch_clkn     partition n's registers, mean   at most 315 ps 279.3 to       154.4 to
+                                                           280.0 ps       154.9 ps
+ch_clkn     skew                            at most 80 ps  35.3 ps        30.2 ps
+=========== =============================== ============== ============== ==============
+
+The latest pin and the skew miss the plan at u_rsp_merge's held-data
+registers, whose gated clock leaves the ECO splits and which run top-13 did
+not run (Open items). Sign-off's mean over the top's own registers, from
+which it counts the port budgets, was 524.1 ps for core_clk and 537.5 ps for
+cfg_clk at SS in the same run.
+
+Port budgets
+------------
+
+A budget is the part of the cycle that your side of the interface uses,
+counted from your register's clock at 600 ps. For example, your transaction
+layer may take up to 450 ps from its clock edge to bring req_data to the
+block's pin, and it has 450 ps from the rsp_data pin to the setup of its
+capturing register.
+
+=================== ================================= ====== ========== ========== =========
+interface           ports                             dir    clock      func       shift
+=================== ================================= ====== ========== ========== =========
+host request        req_valid, req_data               in     core_clk   450 ps     2.0 ns
+host request        req_ready                         out    core_clk   450 ps     2.0 ns
+host response       rsp_valid, rsp_data, rsp_tag,     out    core_clk   450 ps     2.0 ns
+                    rsp_status
+host response       rsp_ready                         in     core_clk   450 ps     2.0 ns
+controller request  mcn_req_valid, mcn_req_addr,      out    core_clk   500 ps     2.0 ns
+                    mcn_req_len
+controller request  mcn_req_ready                     in     core_clk   500 ps     2.0 ns
+controller data     mcn_rd_valid, mcn_rd_data         in     ch_clkn    560 ps     2.0 ns
+AXI4-Lite           axil_*                            in and cfg_clk    1,200 ps   2.0 ns
+                                                      out
+scan                scan_in, scan_out                 in and chain's    none       2.0 ns
+                                                      out    clock
+test                test_mode, scan_en                in                held at 0  held at 1
+=================== ================================= ====== ========== ========== =========
+
+In shift every budget counts in scan_clk, with the tester's side also placed at
+600 ps. Each input is timed with the driver BUFx4_ASAP7_75t_R and each
+output with a 10 fF load. The block's outputs do not change before your
+600 ps edge (336 ps at FF), so the hold time of your receiving registers
+must be covered on your side. The block's input hold checks assume that
+your outputs change no earlier than its own mean register clock, which your
+600 ps edge satisfies.
+
+The scan ports have a budget in shift only, because the tester drives and
+reads them only then. In func they are timed against your clock edge itself
+and leave your side no time, so you must drive scan_in from a static value
+in func and must not capture scan_out in a functional register. Run top-13
+was timed with an earlier func budget of 450 ps on these ports.
 
 Resets
 ------
 
 Every reset is active low, asserted asynchronously and released through a
 synchronizer inside the block. Every clock of the domains that a reset
-covers must run while it is held.
+covers must run while it is held, and test_mode must be 0, because
+test_mode holds the synchronized resets inactive.
 
 =========== ============================================= ============================== =================
 reset       covers                                        minimum length                 shared with
@@ -70,63 +210,154 @@ ch_rst_nn   partition n, both domains                     16 ch_clk and 16 core_
                                                           cycles (20 ns)
 =========== ============================================= ============================== =================
 
+At power-up you assert all resets together and hold each for at least its
+minimum length. The resets can be released in any order, and each can also
+be used alone later. After core_rst_n rises, the block clears its metadata
+tags over 64 cycles and req_ready stays low until the sweep ends
+(STATUS.tag_sweep). A port never accepts a transfer while the logic behind
+it is in reset, and a transfer in the first cycle after a reset ends is
+allowed.
+
 The transaction layer must be reset with core_rst_n, because that reset
-discards every request in flight without a response. After core_rst_n rises
-the block clears its metadata tags over 64 cycles, and req_ready stays low
-until that ends.
+discards every request in flight without a response.
 
 Each DRAM controller must share both resets of its partition (core_rst_n
-and ch_rst_nn). While either is low the controller must accept no request,
-drop every read it has accepted and hold mcn_rd_valid low. This is needed
-because read data carries no tag, so a read returned across a reset would
-land in the wrong slot. When ch_rst_nn falls, mcn_req_valid can fall within
-four core cycles without a transfer. This is the one exception to the
-valid/ready rule, and your controller must not treat it as an error.
+and ch_rst_nn). While either is low, the controller must accept no request,
+drop every read that it has accepted and hold mcn_rd_valid low. Read data
+carries no tag, so a read returned across a reset would land in the wrong
+slot. When ch_rst_nn falls, mcn_req_valid can fall within four core cycles
+without a transfer. This is the one exception to the valid/ready rule, and
+your controller must not treat it as an error.
 
 A channel's reset does not stop the other channels. Requests to channel n,
-and to channel (n+3) mod 4 whose metadata lives in channel n, are answered
+and to channel (n+3) mod 4, whose metadata lives in channel n, are answered
 with status UNAVAIL until STATUS.chan_reset bit n clears.
 
-Port budgets
-------------
+Scan
+----
 
-=================== ============================ ========== ============ ==============
-interface           ports                        clock      budget       direction
-=================== ============================ ========== ============ ==============
-host request        req_valid, req_data          core_clk   450 ps       in
-host request        req_ready                    core_clk   450 ps       out
-host response       rsp_valid, rsp_data,         core_clk   450 ps       out
-                    rsp_tag, rsp_status
-host response       rsp_ready                    core_clk   450 ps       in
-controller request  mcn_req_valid, _addr, _len   core_clk   500 ps       out
-controller request  mcn_req_ready                core_clk   500 ps       in
-controller data     mcn_rd_valid, mcn_rd_data    ch_clkn    560 ps       in
-AXI4-Lite           axil_*                       cfg_clk    1,200 ps     in and out
-test (shift)        scan_in, scan_en,            scan_clk   2.0 ns       in and out
-                    test_mode, scan_out
-=================== ============================ ========== ============ ==============
+In mode shift, test_mode and scan_en are both 1, and every register of the
+block is clocked by scan_clk at up to 100 MHz through the balanced core_clk
+route. Clock gates are held open and synchronized resets are held inactive.
+Each chain stays inside one functional clock domain, and the chains through
+a partition pass the top without a flop. The lengths below are those that
+the own scan shift simulation traced and shifted on run top-13, where all
+20 chains shifted (Kyllini-DCMP own sign-off checks, Scan shift
+simulation). Every scan flop has only an inverted output, so a chain marked
+inverting returns the complement of what it was loaded with.
 
-A budget is the part of the cycle that your side of the interface uses,
-counted from your register's clock at 600 ps. Each input is timed with the
-driver BUFx4_ASAP7_75t_R and each output with a 10 fF load. The block's
-outputs do not change before your 600 ps edge, so the hold time of your
-receiving registers must be covered on your side. The block's input hold
-checks assume that your outputs may change from 540 ps on, which your
-600 ps edge satisfies.
+================ ============== ============ ======== ===============
+scan_in/scan_out level          domain       flops    inverting
+================ ============== ============ ======== ===============
+[4c]             partition c    core_clk     1,742    no
+[4c+1], [4c+2]   partition c    core_clk     1,741    yes
+[4c+3]           partition c    ch_clk       273      yes
+[16], [17]       top            core_clk     2,530    no
+[18]             top            core_clk     2,529    yes
+[19]             top            cfg_clk      79       yes
+================ ============== ============ ======== ===============
+
+To shift:
+
+1. Stop core_clk, cfg_clk and ch_clk0 to ch_clk3 at 0, and hold scan_clk
+   at 0. The shift constraints hold the ch_clk pins at 0.
+2. Set test_mode and scan_en to 1, and hold every reset pin high, as the
+   scan shift simulation does.
+3. Clock scan_clk. Each rising edge moves every chain one flop, so 2,530
+   edges load or unload the longest chain (25.3 us at 100 MHz).
+
+test_mode must be static. The clock muxes have no glitch protection, so you
+must change test_mode only while core_clk, cfg_clk, the ch_clk clocks and
+scan_clk are stopped. scan_en is held constant in both timing modes and is
+not timed, so change it only while scan_clk is low. In mode func, hold
+test_mode and scan_en at 0.
+
+Only func and shift are timing modes. A capture cycle (test_mode 1,
+scan_en 0) runs every register on scan_clk, but the paths between the
+functional clock domains are not timed in that state. Your pattern
+generator should mask captures at registers that take data from another
+functional domain.
 
 Power
 -----
 
-The block's supply connections are on its M9 straps. You must give each
-supply net a connection on a 50 um grid over the whole block, such as a bump
-or a via stack from the bump layer. The static IR analysis of the block
-stands in for those connections by sources under each pad's footprint on
-the M9 straps, so a sparser grid or a smaller pad than that is not covered
-by it.
+The supply pins are the block's M9 straps, 2.0 um wide, running from
+y = 1.071 um to 243.549 um, one pair every 10 um. In run top-13's abstract
+there are 39 of each, VSS centred at x = 3.08 + 10k um and VDD at
+x = 5.88 + 10k um, for k = 0 to 38. M8 below them carries straps of the
+same width and pitch. The grid inside the block is described in the
+floorplan document (Kyllini-DCMP floorplan, The top, Power grid).
 
-The static drop inside the block is limited to 3% of the supply, 2.5% in
-the top's grid and 0.5% in a partition's. Your package and chip grid above
-M9 are not included, and you must budget them separately.
+Bump model
+~~~~~~~~~~
+
+The top's IR figures assume the chip's bumps on a checkerboard centred on
+the die. There are five rows 50 um apart, from y = 22.31 um, and in each
+row a site every 25 um from x = 19.40 um, VDD and VSS in turn, with the
+order swapped from row to row. Each supply therefore has a bump every 50 um
+along a row and one in every row. Each site is moved across to the centre
+line of the nearest M9 strap of its supply, at most 5 um, and its 16 um pad
+footprint becomes three source points on that strap, at its centre and
+8 um to either side. The sources in use (``signoff/dcmp_top.power.toml``,
+written by ``scripts/power_sources.tcl`` from run top-13's grid) hold 38
+VDD pads and 37 VSS pads.
+
+You must place the block on a bump map of this pitch and phase, or run the
+IR analysis again with your own sources. The script takes another pitch,
+pad size or layer:
+
+.. code-block:: sh
+
+   ODB=build/dcmp_top/final.odb OUT=signoff/dcmp_top.power.toml \
+     PITCH=50 PAD=16 openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+It always centres the pattern on the die, so for another phase you must
+write the source list yourself, in the same format.
+
+IR drop
+~~~~~~~
+
+The static drop of the block is limited to 3% of the supply, and because
+the drops of the two levels add, it is shared out between them
+(Kyllini-DCMP specification, Power grid and IR drop). The top's figure is
+measured from the M9 bump sources to every instance, and each partition is
+drawn at the top as its own workload power over its M6 supply pins. The
+partition's figure is measured from its M6 pins.
+
+================================= =========== ========== ========== ==============================
+level                             limit       VDD        VSS        run
+================================= =========== ========== ========== ==============================
+dcmp_chan                         0.5%        0.262%     0.284%     chan-19 (chan-18 the same)
+dcmp_top                          2.5%        2.03%      2.83%      top-13
+dcmp_top, tag grid rebuilt        2.5%        2.03%      1.78%      ir-15, on top-13's database
+block, top plus partition         3.0%        2.29%      3.11%      top-13 and chan-18
+block, top plus partition         3.0%        2.29%      2.07%      ir-15 and chan-18
+================================= =========== ========== ========== ==============================
+
+At 0.70 V, 2.5% is 17.5 mV. Run top-13 drew 222.2 mW in sign-off's power
+check and dropped 19.8 mV on VSS at the north tag macro
+u_meta_cache/u_tag_b0_w0. Run ir-15 rebuilt the grid on run top-13's routed
+database with the tag macros' halo at their sides only and read 12.5 mV,
+worst at partition 3's supply pin (Top IR drop: the tag macros' grid). The
+flow has not yet built that grid from its grid stage.
+Your package and your chip grid above M9 are not included in any of these
+figures, and you must budget them separately.
+
+Estimates
+~~~~~~~~~
+
+The SRAM macros (fakeram_256x128, fakeram7_64x21 and fakeregfile_128x64)
+have abstract layouts and typical-only timing and power views. Every figure
+that rests on them is an estimate:
+
+- timing through a macro, which the SDC derates by 10% each way, and the
+  arcs through macros in both levels' Liberty views,
+- every IR figure, since the macros draw the specification's power for IR
+  (2.0, 0.5 and 1.5 mW each) and their typical power in the workload,
+- the outline, which is sized from the macros' abstracts.
+
+The macros have no layout, so they are empty cells in both GDS files, and
+neither DRC nor LVS has seen their insides.
 
 Hand-off views
 --------------
@@ -137,8 +368,8 @@ the run table (``runs/README.rst``):
 
 .. code-block:: text
 
-   make own-clock BUILD=build/t13
-   make views BUILD=build/t13 RUN_CHAN=chan-19 RUN_TOP=top-13
+   make -f Makefile -f scripts/checks.mk own-clock BUILD=build/run
+   make views BUILD=build/run RUN_CHAN=chan-N RUN_TOP=top-N
 
 ``make views`` reads each level's ``final.odb``, ``final.spef``,
 ``final.v`` and ``final.gds`` in ``BUILD`` as they stand, and the skew
@@ -147,119 +378,59 @@ prerequisite, so the target never starts a flow stage, and a missing one
 stops it. It also stops without both run names, or with a name that the run
 table does not list. The files go to ``BUILD/handoff``:
 
-============================== ============ ================================================
-file                           levels       contents
-============================== ============ ================================================
-LEVEL.gds                      both         final layout, the top with the partition merged
-LEVEL.lef                      both         abstract with pins, obstructions and supply pins
-LEVEL_MODE_CORNER.lib          both         timing of mode func or shift at SS, TT and FF
-LEVEL.v                        both         final Verilog netlist with scan
-LEVEL.spef                     both         extracted parasitics, one set for every corner
-constraints/LEVEL.MODE.sdc     both         SDC of mode func and mode shift
-constraints/outside_clock.tcl  both         outside clock placement, sourced by every SDC
-dcmp_top.skew_schedule.csv     flat         planned and achieved latency of every clock pin
-checks/\*.log                  both         the checks below, as run
-MANIFEST                       both         every file with its size, SHA-256, run and commit
-============================== ============ ================================================
+============================== ============ =========================================
+Open items
+----------
 
-Each Liberty file is written in a session of its own, from the final
-database and its SPEF under that mode's SDC. The top's sessions read the
-partition views that the top was built on. ASAP7 has one set of extraction
-rules, so one SPEF serves every corner. The SRAM macros have typical views
-only. Their timing is derated by 10% in sign-off, so every figure that rests
-on them, including the Liberty arcs through them, is an estimate. Note that
-the timing views list VDD and VSS as plain input pins without arcs.
+The block is not signed off. Each item below stands in ``signoff/pending``
+with its figure and run. The limits are the specification's.
 
-Every SDC sources ``/opt/signoff/sdc.tcl``, which comes with the sign-off
-tool and is not part of the hand-off. The SDC uses two of its procedures:
-``at_mean_arrival CLOCK`` gives the options that reference a port delay to
-the register nearest the mean clock arrival, and ``mean_clock_arrival
-CLOCK`` gives that mean. Run the SDC from the hand-off folder, because it
-sources ``constraints/outside_clock.tcl`` by that path, and set
-``::clock_tree_built`` to 1 before reading it. The procedures then set every
-clock propagated. On a timing view, which has no registers, they give the
-bare clock and 0 ps. Every port delay then counts from the pin edge, so input
-hold and output setup come out tighter than in sign-off by the block's mean
-clock arrival (540 ps on core_clk and cfg_clk). If you replace the file, your
-procedures must do the same. Stand-ins that return ``-clock CLOCK`` and 0 ps
-and propagate every clock gave exactly the user check's figures in both modes
-at SS (runs top-13 and chan-18). With ideal clocks instead, the func setup
-WNS moved from -296.9 ps to -395.4 ps.
+=============================================== ======================================================= ==========
+item                                            figure                                                  run
+=============================================== ======================================================= ==========
+``dcmp_top:slack:setup/func/SS``                -175.3 ps on 1,091 endpoints, from the partitions'      top-13
+                                                cmd_ready into u_dispatch and u_error_queue
+``dcmp_top:slack:output_setup/func/*``          -287.6 ps at SS on 4 endpoints, -27.6 ps at TT, the     top-13
+                                                ch_clk scan outputs scan_out[3], [7], [11], [15],
+                                                timed from the ch_clk pin edge (flat timing -13.1 ps)
+``dcmp_top:slack:hold/func/*``                  -139.1 ps at SS, -127.0 ps at TT, -138.2 ps at FF,      top-13
+                                                about 1,030 ch_clk inputs timed from the pin edge and
+                                                the u_rsp_merge held data
+``dcmp_top:slack:hold/shift/*``                 -107.4 ps at SS, -127.0 ps at TT, -138.2 ps at FF,      top-13
+                                                u_rsp_merge held data
+``dcmp_top:slack:output_hold/shift/*``          -58.5 ps at SS, -71.8 ps at TT, -81.9 ps at FF on 40    top-13
+                                                endpoints, axil_rdata and axil_rresp
+``dcmp_top:clocks:port_skew/func/*/core_clk``   65.2 ps at SS, 57.2 ps at TT (limit 55.6 ps),           top-13
+                                                rsp_data registers early against the 524.1 ps mean
+``dcmp_top:clocks:slew/*``                      245.1 ps at TT on 55 clock pins (limit 60 ps)           top-13
+``dcmp_top:electrical:slew/*``                  503 pins over 320 ps at SS, 156 at TT, 158 at FF,       top-13
+                                                worst 1.037 ns on the constant test nets
+``dcmp_top:ir``                                 2.83% on VSS (limit 2.5%), 1.78% with the tag grid      top-13,
+                                                rebuilt                                                 ir-15
+``dcmp_top:levels``                             run top-13 merges run chan-18 (SIGNOFF OPEN, 27 pins    top-13
+                                                over the slew limit at FF), not yet chan-19
+``dcmp_chan:slack:output_hold/func/FF``         -0.5 ps on scan_out[3]                                  chan-19
+``clock_split``                                 top route to the partitions' core_clk pins 317.7 ps     top-13
+                                                at global route (plan 270 +- 15 ps)
+``top_scan_inputs``                             scan_in[15] -50.6 ps at SS in func, flat timing         top-13
+``flat_timing``                                 func setup -190.0 ps at SS, func hold -155.4 ps at SS   top-13
+                                                and -158.8 ps at FF, shift hold -98.0 ps at SS and
+                                                -114.0 ps at FF
+``clock_schedule``                              latest clock pin 803.6 ps at SS (cap 600 ps), flat      top-13
+                                                core_clk skew 324.5 ps at SS and 269.1 ps at FF
+                                                (limit 100 ps)
+=============================================== ======================================================= ==========
 
-Skew schedule
-~~~~~~~~~~~~~
+Sign-off times the ch_clk ports of the top from the ch_clk pin edge,
+because the top holds no ch_clk register and the command takes a clock's
+mean from the level's own registers alone. Flat timing over both levels
+stands in for those ports. Most of the other items are what the ECO
+repairs, and run top-13 did not run it.
 
-The schedule has one row for every register and SRAM clock pin of the flat
-hierarchy, the top and all four partition copies, measured by
-``scripts/clock_schedule.py`` on the signed-off netlists and parasitics.
-
-============= ================================================================
-column        contents
-============= ================================================================
-clock         the one clock that reaches the pin in mode func
-level         ``top`` or the partition copy (``u_chan0`` to ``u_chan3``)
-kind          ``register`` or ``sram``
-pin           hierarchical clock pin
-planned_ps    planned latency from the block's clock pin, offset included
-offset_ps     scheduled offset, empty where none is scheduled
-tolerance_ps  how far the offset may lie from plan after route (15 ps)
-ss_ps, ff_ps  achieved rise latency from the block's clock pin at SS and FF
-============= ================================================================
-
-The plan is 540 ps for core_clk and cfg_clk. For each ch_clk it is the
-partition's 240 ps tree, because the top's route to the partition pin (at
-most 60 ps) has no planned figure. The latency of no pin may exceed 600 ps.
-
-Checks
-~~~~~~
-
-``make views`` writes the manifest only after these checks pass.
-
-``scripts/check_handoff.py`` checks the hand-off against the run:
-
-- every row of the skew schedule is complete, and its pins are exactly the
-  register and SRAM clock pins of the hand-off netlists,
-- each netlist's ports equal its LEF pins, and each LEF has VDD and VSS,
-- the partition's LEF and func Liberty equal the views that the top read,
-- the ``dcmp_chan`` cell inside ``dcmp_top.gds`` has the same instances and
-  shapes on every layer as ``dcmp_chan.gds``. This fails when the top was
-  built on another partition run.
-
-``scripts/check_views.tcl`` is the user check, run once for each mode and
-corner. It reads the tech LEF, both abstracts, the platform's INVBUF cells
-(for the SDC's driving cell), the two metadata macro libraries (for the SDC's
-derates) and both levels' Liberty into a fresh OpenROAD session. It reads no
-netlist, SPEF or GDS. It compares each abstract's signal pins with its
-Liberty pins, wraps the top's timing view in a netlist with the same ports,
-reads the mode's SDC from the hand-off and times setup and hold. It fails on
-any error, a constraint that matches nothing, or a mode in which no path is
-timed. The slacks that it prints are the timing view's under the caveat
-above, not a sign-off figure.
-
-Scan and test
--------------
-
-In mode shift, test_mode and scan_en are both 1 and every register of the
-block is clocked by scan_clk at up to 100 MHz. Clock gates are held open and
-synchronized resets are held inactive while test_mode is 1. Each chain stays
-inside one functional clock domain.
-
-============== ============== ============== ==============================
-scan_in        scan_out       level          domain
-============== ============== ============== ==============================
-[4c+2:4c]      [4c+2:4c]      partition c    core_clk
-[4c+3]         [4c+3]         partition c    ch_clk
-[18:16]        [18:16]        top            core_clk
-[19]           [19]           top            cfg_clk
-============== ============== ============== ==============================
-
-Chain lengths are fixed by scan insertion and have not been measured yet.
-
-test_mode must be static. The clock muxes have no glitch protection, so you
-must change test_mode only while core_clk, cfg_clk, the ch_clk clocks and
-scan_clk are stopped. In mode func, hold test_mode and scan_en at 0.
-
-Only shift is a timing mode. A capture cycle (test_mode 1, scan_en 0) runs
-every register on scan_clk, but the paths between the functional clock
-domains are not timed for hold in that state. Your pattern generator should
-mask captures at registers that take data from another functional domain.
+Two items touch your side of the interfaces. Until the clock schedule item
+closes, the block does not keep its side of the 600 ps balance at
+u_rsp_merge's held-data registers. The slow test nets make test_mode and
+scan_en settle late, which is one more reason to change them only with the
+clocks stopped. Output hold in func passes in run top-13, with 14.8 ps at
+SS (rsp_data[60]) and 6.9 ps at FF (axil_rresp[1]), so your clock must not
+come later than the 600 ps balance.
