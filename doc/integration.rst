@@ -378,7 +378,95 @@ prerequisite, so the target never starts a flow stage, and a missing one
 stops it. It also stops without both run names, or with a name that the run
 table does not list. The files go to ``BUILD/handoff``:
 
-============================== ============ =========================================
+============================== ============ ================================================
+file                           levels       contents
+============================== ============ ================================================
+LEVEL.gds                      both         final layout, the top with the partition merged
+LEVEL.lef                      both         abstract with pins, obstructions and supply pins
+LEVEL_MODE_CORNER.lib          both         timing of mode func or shift at SS, TT and FF
+LEVEL.v                        both         final Verilog netlist with scan
+LEVEL.spef                     both         extracted parasitics, one set for every corner
+constraints/LEVEL.MODE.sdc     both         SDC of mode func and mode shift
+constraints/outside_clock.tcl  both         outside clock placement, sourced by every SDC
+dcmp_top.skew_schedule.csv     flat         planned and achieved latency of every clock pin
+checks/\*.log                  both         the checks below, as run
+MANIFEST                       both         every file with its size, SHA-256, run and commit
+============================== ============ ================================================
+
+Each Liberty file is written in a session of its own, from the final
+database and its SPEF under that mode's SDC. The top's sessions read the
+partition views that the top was built on. ASAP7 has one set of extraction
+rules, so one SPEF serves every corner. The SRAM macros have typical views
+only. Their timing is derated by 10% in sign-off, so every figure that rests
+on them, including the Liberty arcs through them, is an estimate. Note that
+the timing views list VDD and VSS as plain input pins without arcs.
+
+Every SDC sources ``/opt/signoff/sdc.tcl``, which comes with the sign-off
+tool and is not part of the hand-off. The SDC uses two of its procedures:
+``at_mean_arrival CLOCK`` gives the options that reference a port delay to
+the register nearest the mean clock arrival, and ``mean_clock_arrival
+CLOCK`` gives that mean. Run the SDC from the hand-off folder, because it
+sources ``constraints/outside_clock.tcl`` by that path, and set
+``::clock_tree_built`` to 1 before reading it. The procedures then set every
+clock propagated. On a timing view, which has no registers, they give the
+bare clock and 0 ps. Every port delay then counts from the pin edge, so input
+hold and output setup come out tighter than in sign-off by the block's mean
+clock arrival (540 ps on core_clk and cfg_clk). If you replace the file, your
+procedures must do the same. Stand-ins that return ``-clock CLOCK`` and 0 ps
+and propagate every clock gave exactly the user check's figures in both modes
+at SS (runs top-13 and chan-18). With ideal clocks instead, the func setup
+WNS moved from -296.9 ps to -395.4 ps.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The schedule has one row for every register and SRAM clock pin of the flat
+hierarchy, the top and all four partition copies, measured by
+``scripts/clock_schedule.py`` on the signed-off netlists and parasitics.
+
+============= ================================================================
+column        contents
+============= ================================================================
+clock         the one clock that reaches the pin in mode func
+level         ``top`` or the partition copy (``u_chan0`` to ``u_chan3``)
+kind          ``register`` or ``sram``
+pin           hierarchical clock pin
+planned_ps    planned latency from the block's clock pin, offset included
+offset_ps     scheduled offset, empty where none is scheduled
+tolerance_ps  how far the offset may lie from plan after route (15 ps)
+ss_ps, ff_ps  achieved rise latency from the block's clock pin at SS and FF
+============= ================================================================
+
+The plan is 540 ps for core_clk and cfg_clk. For each ch_clk it is the
+partition's 240 ps tree, because the top's route to the partition pin (at
+most 60 ps) has no planned figure. The latency of no pin may exceed 600 ps.
+
+Checks
+~~~~~~
+
+``make views`` writes the manifest only after these checks pass.
+
+``scripts/check_handoff.py`` checks the hand-off against the run:
+
+- every row of the skew schedule is complete, and its pins are exactly the
+  register and SRAM clock pins of the hand-off netlists,
+- each netlist's ports equal its LEF pins, and each LEF has VDD and VSS,
+- the partition's LEF and func Liberty equal the views that the top read,
+- the ``dcmp_chan`` cell inside ``dcmp_top.gds`` has the same instances and
+  shapes on every layer as ``dcmp_chan.gds``. This fails when the top was
+  built on another partition run.
+
+``scripts/check_views.tcl`` is the user check, run once for each mode and
+corner. It reads the tech LEF, both abstracts, the platform's INVBUF cells
+(for the SDC's driving cell), the two metadata macro libraries (for the SDC's
+derates) and both levels' Liberty into a fresh OpenROAD session. It reads no
+netlist, SPEF or GDS. It compares each abstract's signal pins with its
+Liberty pins, wraps the top's timing view in a netlist with the same ports,
+reads the mode's SDC from the hand-off and times setup and hold. It fails on
+any error, a constraint that matches nothing, or a mode in which no path is
+timed. The slacks that it prints are the timing view's under the caveat
+above, not a sign-off figure.
+
 Open items
 ----------
 
