@@ -439,7 +439,10 @@ in ``runs/chan_signoff.rst``.
      - Tests that fill the output and skid registers and the error queue,
        then disable or reset the channel and drain while it stays down,
        with every request answered once.
-     - not yet run
+     - run, passes: testbench ``isolation`` and ``chreset`` (output and skid
+       registers and error queue full at the disable or reset, metadata
+       reads withdrawn from the output register); both mutants now fail
+       ``isolation``, the skid one ``chreset`` too
    * - B4
      - A command that waits in the top at a disable can still be taken in
        the two cycles before it can be withdrawn, and after a short disable

@@ -16,7 +16,7 @@ file                         contents
 tb/dcmp_tb.sv                clocks, resets, the DUT, the agents and the common steps
 tb/dcmp_tb_tests.svh         the runs, one task each
 tb/dcmp_tb_host.sv           request driver with random reserved bits, rsp_ready policy
-tb/dcmp_tb_scoreboard.sv     host port monitor, expected responses, outcome windows, counts
+tb/dcmp_tb_scoreboard.sv     host port monitor, expected and given answers, outcome windows
 tb/dcmp_tb_controller.sv     DRAM controller model, one per channel
 tb/dcmp_tb_axil.sv           AXI4-Lite master
 tb/dcmp_tb_pkg.sv            record layouts and block classes shared with the generator
@@ -82,10 +82,21 @@ response:
 * UNAVAIL is accepted only for a request to channel ``c`` or ``(c+3) mod 4``
   while channel ``c`` is in reset, in its clear or disabled, or when such a
   window opened while the request was outstanding;
-* a request accepted from 8 cycles after the fall of a channel reset or a
-  disable to 40 cycles before its end must get UNAVAIL;
+* a request accepted from 4 cycles after the fall of a channel reset, or from
+  the first cycle after the write response that disables a channel, to 40
+  cycles before the end of either must get UNAVAIL;
 * ``req_ready`` is low from the second edge of ``core_rst_n`` until 64 cycles
   after its release.
+
+The start of the strict window follows from the cycle counts of the
+specification. A partition raises ``sts_ch_reset`` within four core cycles
+of the fall of ``ch_rst_n``, and the top registers it once before stage 1
+reads it, so a request accepted at the fourth edge after the first edge that
+follows the fall finds it in stage 1. CTRL holds its new value by the time its
+write response is given, so a request accepted after the response finds the
+channel disabled. The end keeps 40 cycles, because a request waits in stage
+0 for as long as stage 3 waits on a full error queue or skid register, which
+the host's ``rsp_ready`` can stretch without bound.
 
 A ``core_rst_n`` discards every outstanding request, and a response for one
 of them fails the run. At the end of every run the testbench waits up to 4,000
@@ -147,9 +158,15 @@ test=codes          every block of line 16 in every channel with random
 test=registers      every register, unmapped addresses, an error burst, counters
                     against the responses, clear by write, ``cfg_rst_n`` in traffic
 test=chreset        each ``ch_rst_nN`` alone in traffic, a sector read pending at
-                    a 200 ns ``ch_rst_n2`` with the host stalled for about 1 us
+                    a 200 ns ``ch_rst_n2`` with the host stalled for about 1 us,
+                    ``ch_rst_n1`` with both command registers of partition 1
+                    loaded and the error queue full, and with a metadata read
+                    in its output register
 test=isolation      channel 0 disabled and channel 2 held in reset during streams,
-                    ``ch_rst_n1`` held low while partition 1 blocks the lookup
+                    ``ch_rst_n1`` held low while partition 1 blocks the lookup,
+                    channel 1 disabled with both of its command registers loaded
+                    and the error queue full, and with a metadata read in its
+                    output register
 test=corereset      ``core_rst_n`` alone in traffic, all resets together from a
                     random point three times, ``cfg_rst_n`` alone
 test=sweep          ``ch_rst_n`` swept over the landing of a seven-sector block and
@@ -165,7 +182,8 @@ test=misses         the counterexamples of the protocol models, each step from a
                     present one, the pseudo-LRU victim after hits
 test=random +seed=1 2,400 random requests with back-pressure on both sides, random
                     disables and prefetch changes
-test=rate           channel 0 alone with back-to-back seven-sector blocks
+test=rate           channel 0 alone with back-to-back seven-sector blocks, then
+                    with back-to-back raw blocks
 =================== =================================================================
 
 The figures are measured as follows:
@@ -185,6 +203,16 @@ The figures are measured as follows:
   channel 0 and measures from request 96 to the last request, after the
   partition has reached its steady rate. It fails
   below 97% of one line every ``ceil(16 / DECODE_WORDS)`` cycles.
+* It then asks for all four lines of 32 raw blocks in channel 0, whose
+  metadata is already cached. The channel delivers a raw block's eight
+  sectors in 8 ``ch_clk`` cycles (10 ns, 9 core cycles), so the limit is
+  one line every 2.25 cycles, or ``ceil(16 / DECODE_WORDS)`` where that is
+  slower. The requests run ahead of the data here, so the run measures
+  between responses, from the first line of the fifth block to the first
+  line of the last block, and fails below 97% of the limit. The
+  partition's answers trail the landing of a block by 16 to 21 cycles in a
+  slow beat against ``ch_clk``, so the figure can come out slightly faster
+  than the channel over a window that starts at a late point of the beat.
 * ``hit_issue_cycles`` is the largest number of cycles from the edge at
   which a hit is accepted to the edge that first samples ``mc_req_valid``
   of its channel high. The pipeline of the specification gives 7.
@@ -208,8 +236,10 @@ design file lists ten of the twelve runs:
 
 The fill and misses runs are left out because they test the metadata
 cache, the miss registers and the replay queue, which are all in the top.
-The misses run is also the longest, with 55 us of simulated time. The ten
-runs take about 8 s together on the RTL.
+The misses run is also the longest, with 55 us of simulated time. In the
+partition's sign-off run of bench, mutants and coverage on the RTL of commit
+fbd918f, with the testbench described here, the ten runs took 5.2 s
+together and gave the figures below.
 
 =========================== ============ ==================================
 measure                     partition    bar
@@ -295,6 +325,24 @@ A block that has been strobed and waits behind a stalled host,   codes
 with a metadata read as the next scoreboard entry, is answered
 to the host with its own tag, and the metadata read fills the
 cache
+Partition 1 holds 16 blocks behind a stalled controller, its     isolation,
+output and skid command registers are loaded, and 14 UNAVAIL     chreset
+answers fill the error queue and output buffer behind a
+stalled host when channel 1 is disabled, or reset at minimum
+length. Every request is answered once, the two commands in the
+top get UNAVAIL and their blocks are never read, the held
+blocks keep their own status while the channel stays disabled,
+and the withdrawn answers leave ahead of the four answers that
+waited in stage 3 and before it
+A metadata read waits in partition 1's output register while     isolation,
+its scoreboard is full, when channel 1 is disabled or reset.     chreset
+The replays of six misses of channel 0 get UNAVAIL, no
+metadata read is taken, and each line is read once after the
+channel returns, so every miss register was freed
+A request accepted 4 cycles after a channel reset falls, or      every run
+just after the write that disables a channel, gets UNAVAIL
+Raw blocks back to back in one channel keep one line every       rate
+2.25 cycles, the rate of the channel
 Resets at minimum length together from a random state, and       corereset,
 swept over every cycle of a landing and of a completion          sweep
 ================================================================ ==============
@@ -373,6 +421,8 @@ run       figure                    window
 workload  ``host_gbps`` 57.606      768 lines in 768 cycles, no empty
                                     response cycle
 rate      2.00 cycles a line        one line every two cycles
+rate      2.24 cycles a line,       108 lines in 242 cycles, from the fifth
+          raw blocks                block to the last
 hit       ``hit_issue_cycles`` 7    n/a
 misses    first hit 26 cycles       lookups at every offset from 0 to 29
           after the last sector of  cycles, 50 steps
@@ -388,19 +438,54 @@ request stream shows as one empty cycle. With the controllers at a spread of
 40 to 80 cycles and 5% data gaps, seed 1 loses one to four cycles in the
 window.
 
-The sign-off mutant check catches 26 of the 30 mutants drawn over all
-modules and 18 of the 20 drawn in the control logic. Every survivor is one
-of the changes listed under Behaviour that the ports cannot show.
+The sign-off run of ``lock,design,bench,mutants,coverage`` on the RTL of
+commit fbd918f, with the testbench described here, gave the figures below.
+Every survivor is one of the changes listed under Behaviour that the ports
+cannot show.
+
+=========================== ============ ==================================
+measure                     top          bar
+=========================== ============ ==================================
+line coverage               99.5 %       90 %
+branch coverage             98.6 %       90 %
+mutants, all modules        26 of 30     26 of 30
+mutants, control logic      19 of 20     14 of 20
+=========================== ============ ==================================
+
+The 12 runs took 8.0 s together in that run, and 9.8 s in a run of the
+bench alone on a loaded machine. Each of the three changes below was applied
+to a copy of the RTL and the 12 runs repeated. The first two passed every
+run before the withdrawal cases were added, and the third passed with a
+strict window that started 8 cycles after a reset or disable.
+
+* ``blocked = sts_q`` in the dispatch, with which a disable never withdraws
+  a command. The isolation run stops with two requests unanswered.
+* ``out_from_skid = skid_valid & taken``, with which the skid register does
+  not move up after a withdrawal. The isolation and chreset runs stop with
+  the skid register's request unanswered.
+* A stage-1 check that reads the channel enables and resets three cycles
+  late. The isolation and random runs fail on a request accepted inside the
+  present window that gets OKAY or META.
 
 Limits of the testbench
 -----------------------
 
 * Scan shift is not simulated here, and ``scan_out`` is not checked.
 * The counters are never taken to 0xFFFFFFFF, so saturation is not tested.
+  A count of 2^32 responses takes 4.8 s of ``core_clk`` at one response a
+  cycle, far beyond the bench's time, and a write can only clear a counter,
+  so no port can bring one near its limit.
 * The rate run cannot read DECODE_WORDS from the DUT. Pass
   ``+decode_words`` if the value differs from 8.
-* The strict UNAVAIL check leaves 8 cycles after a reset or disable starts
-  and 40 before it ends, in which either outcome passes.
+* The strict UNAVAIL check ends 40 cycles before a reset or disable ends,
+  and either outcome passes after that. How long a request waits in stage 0
+  depends on stage 3's waits, which the ports do not show, so no cycle count
+  of the specification bounds it.
+* The withdrawal cases keep ``cmd_ready`` low with a full scoreboard, so
+  they never meet the two cycles after a disable in which the partition may
+  still take a waiting command. Only the random run meets them, by chance,
+  and either outcome passes there. The AXI4-Lite write cannot be placed on
+  a chosen core cycle relative to a command.
 * Coalescing is checked by read counts only where the requests reach the
   scoreboard well before the block's data can return (latency 40 or 80
   cycles).
@@ -418,8 +503,6 @@ Limits of the testbench
   on the sweep covering every cycle from the landing of the last sector to
   20 cycles after it, and checks only that every request is answered once
   with its line.
-* The channel limit of raw blocks (2.25 cycles a line) is not measured.
-  No run streams raw blocks back to back in one channel.
 * ``host_gbps`` depends on the controller's random latencies, and the
   bench runs the workload with one seed only.
 * A prefetch probe's tag read cannot be seen at the ports. The misses run
@@ -453,6 +536,10 @@ They are listed here so that you do not write a test for them.
   window load, and it is dropped before the extractors.
 * The wrap bit of the header unit's entry pointer. The pointer is compared
   with the scoreboard tail, and the two can differ by 16 only with 16
-  entries in use, while at most 14 can be. When the header
-  unit has caught up, a wrong wrap bit makes it wait for a sector 0 that
-  lands only after the entry is allocated, so it decodes the same block.
+  entries in use. The argument given for this item held that at most 14
+  can be, which is wrong: ``cmd_ready`` is a register, so commands that
+  arrive back to back fill all 16, as the withdrawal tests do. The item is
+  kept until its mutant is drawn again and a test for 16 entries in use
+  decides it. When the header unit has caught up, a wrong wrap bit makes it
+  wait for a sector 0 that lands only after the entry is allocated, so it
+  decodes the same block.

@@ -45,7 +45,6 @@ module dcmp_tb;
   logic [3:0] blocked_reset = '0;
   logic [3:0] blocked_disable = '0;
   wire [3:0] permit = permit_reset | permit_disable;
-  wire [3:0] blocked = blocked_reset | blocked_disable;
   logic [3:0] enables = 4'hF;
 
   int errors = 0;
@@ -182,20 +181,21 @@ module dcmp_tb;
   );
 
   dcmp_tb_scoreboard u_score (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .checks_on  (checks_on),
-    .cycle      (cycle),
-    .permit     (permit),
-    .blocked    (blocked),
-    .req_valid  (req_valid),
-    .req_ready  (req_ready),
-    .req_data   (req_data),
-    .rsp_valid  (rsp_valid),
-    .rsp_ready  (rsp_ready),
-    .rsp_data   (rsp_data),
-    .rsp_tag    (rsp_tag),
-    .rsp_status (rsp_status)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .checks_on       (checks_on),
+    .cycle           (cycle),
+    .permit          (permit),
+    .blocked_reset   (blocked_reset),
+    .blocked_disable (blocked_disable),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_data        (req_data),
+    .rsp_valid       (rsp_valid),
+    .rsp_ready       (rsp_ready),
+    .rsp_data        (rsp_data),
+    .rsp_tag         (rsp_tag),
+    .rsp_status      (rsp_status)
   );
 
   dcmp_tb_axil u_axil (
@@ -426,6 +426,15 @@ module dcmp_tb;
   function automatic logic [27:0] base_of(input logic [38:0] address);
     block_record_t record = u_score.block_of(address);
     return record.base[27:0];
+  endfunction
+
+  // Find the answer to a request accepted at or after an edge
+  function automatic int answer_index(input logic [38:0] address, input longint since);
+    foreach (u_score.answers[i])
+      if (u_score.answers[i].address == address && u_score.answers[i].accept_edge >= since)
+        return i;
+    fail($sformatf("no answer to %h accepted from edge %0d", address, since));
+    return -1;
   endfunction
 
   task automatic wait_ch_edges(input int channel, input int count);

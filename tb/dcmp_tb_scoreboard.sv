@@ -7,7 +7,8 @@ module dcmp_tb_scoreboard
   input  logic         checks_on,
   input  longint       cycle,
   input  logic [3:0]   permit,
-  input  logic [3:0]   blocked,
+  input  logic [3:0]   blocked_reset,
+  input  logic [3:0]   blocked_disable,
   input  logic         req_valid,
   input  logic         req_ready,
   input  logic [63:0]  req_data,
@@ -18,8 +19,13 @@ module dcmp_tb_scoreboard
   input  logic [1:0]   rsp_status
 );
 
-  // Settle times around a blocked episode, in core cycles
-  localparam int BLOCK_SETTLE = 8;
+  // Settle times around a blocked episode, in core cycles. A partition
+  // shows sts_ch_reset within four edges of ch_rst_n, and the top registers
+  // it once before stage 1 reads it. CTRL holds its new value by the write
+  // response, which comes before a disable episode starts. The end keeps 40
+  // cycles because a request waits in stage 0 for as long as stage 3 waits.
+  localparam int RESET_SETTLE = 4;
+  localparam int DISABLE_SETTLE = 0;
   localparam int UNBLOCK_SETTLE = 40;
   localparam int SWEEP_CYCLES = 64;
 
@@ -33,17 +39,27 @@ module dcmp_tb_scoreboard
   typedef struct {
     longint first;
     longint last;
+    int     settle;
   } episode_t;
+
+  typedef struct {
+    logic [38:0] address;
+    longint      accept_edge;
+    longint      response_edge;
+    logic [1:0]  status;
+  } answer_t;
 
   block_record_t block_file [BLOCK_RECORDS];
   int block_index [logic [30:0]];
 
   request_t outstanding [logic [11:0]];
   episode_t episodes [4][$];
-  longint episode_start [4];
+  longint episode_start [2][4];
   int epoch [4];
   logic [3:0] permit_seen = '0;
-  logic [3:0] blocked_seen = '0;
+  logic [3:0] blocked_seen [2] = '{'0, '0};
+  int settle [2] = '{RESET_SETTLE, DISABLE_SETTLE};
+  answer_t answers [$];
 
   int errors = 0;
   int accepted = 0;
@@ -66,10 +82,10 @@ module dcmp_tb_scoreboard
     foreach (block_file[i])
       if (block_file[i].present == 4'h1)
         block_index[block_file[i].address[38:8]] = i;
-    foreach (epoch[c]) begin
+    foreach (epoch[c])
       epoch[c] = 0;
-      episode_start[c] = 0;
-    end
+    foreach (episode_start[kind, c])
+      episode_start[kind][c] = 0;
     clear_counts();
   end
 
@@ -141,10 +157,11 @@ module dcmp_tb_scoreboard
     foreach (channels[k]) begin
       int c = channels[k];
       foreach (episodes[c][e])
-        if (edge_number >= episodes[c][e].first + BLOCK_SETTLE && edge_number + UNBLOCK_SETTLE <= episodes[c][e].last)
+        if (edge_number >= episodes[c][e].first + episodes[c][e].settle && edge_number + UNBLOCK_SETTLE <= episodes[c][e].last)
           return 1;
-      if (blocked_seen[c] && edge_number >= episode_start[c] + BLOCK_SETTLE)
-        return 1;
+      for (int kind = 0; kind < 2; kind++)
+        if (blocked_seen[kind][c] && edge_number >= episode_start[kind][c] + settle[kind])
+          return 1;
     end
     return 0;
   endfunction
@@ -161,6 +178,7 @@ module dcmp_tb_scoreboard
     end
     request = outstanding[rsp_tag];
     outstanding.delete(rsp_tag);
+    answers.push_back('{address: request.address, accept_edge: request.accept_edge, response_edge: edge_number, status: rsp_status});
     channel = int'(request.address[9:8]);
     expected(request.address, status, data);
     if (edge_number - request.accept_edge > worst_latency)
@@ -195,17 +213,21 @@ module dcmp_tb_scoreboard
   always @(negedge core_clk) begin
     longint edge_number;
     logic [3:0] permit_request;
+    logic [3:0] blocked [2];
     edge_number = cycle + 1;
 
     // Track permission epochs and blocked episodes
     permit_request = permit_by_request();
+    blocked = '{blocked_reset, blocked_disable};
     for (int c = 0; c < 4; c++) begin
       if (permit_request[c] && !permit_seen[c])
         epoch[c]++;
-      if (blocked[c] && !blocked_seen[c])
-        episode_start[c] = edge_number;
-      if (!blocked[c] && blocked_seen[c])
-        episodes[c].push_back('{first: episode_start[c], last: edge_number});
+      for (int kind = 0; kind < 2; kind++) begin
+        if (blocked[kind][c] && !blocked_seen[kind][c])
+          episode_start[kind][c] = edge_number;
+        if (!blocked[kind][c] && blocked_seen[kind][c])
+          episodes[c].push_back('{first: episode_start[kind][c], last: edge_number, settle: settle[kind]});
+      end
     end
     permit_seen = permit_request;
     blocked_seen = blocked;

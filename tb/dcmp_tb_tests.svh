@@ -475,6 +475,9 @@ task automatic test_channel_reset();
       send(u_score.find_block(CLASS_SEVEN, 2, 8 + k) | (39'(line) << 6));
   drain();
   forbid_valid[2] = 0;
+
+  withdraw_full(1);
+  withdraw_metadata(1);
 endtask
 
 // Other channels keep going while one is disabled or held in reset
@@ -539,6 +542,177 @@ task automatic test_isolation();
   for (int k = 0; k < 64; k++)
     send(line_address(k % 4, POOL_LINE + 3, (k / 4) % 16, k % 4));
   drain();
+
+  withdraw_full(0);
+  withdraw_metadata(0);
+endtask
+
+// Partition 1 full, both of its command registers in the top loaded and the
+// error queue full behind a stalled host, then channel 1 disabled or reset
+task automatic withdraw_full(input bit by_reset);
+  localparam int HELD = 16;
+  localparam int WAITING = 2;
+  localparam int QUEUED = 14;
+  localparam int QUEUE_PLACES = 10;
+  string name = by_reset ? "chreset" : "isolation";
+  logic [38:0] commands [HELD + WAITING];
+  logic [38:0] queued [QUEUED];
+  int reads [HELD + WAITING];
+  longint since;
+  longint last_withdrawn;
+  int behind;
+
+  set_controllers(40, 60, 0, 100);
+  u_host.ready_percent = 100;
+  foreach (commands[k])
+    commands[k] = line_address(1, POOL_LINE + k / 16, k % 16, 0);
+  foreach (queued[k])
+    queued[k] = line_address(3, POOL_LINE, k, 2);
+
+  // Warm the metadata of the commands
+  send(line_address(1, POOL_LINE, 0, 3));
+  send(line_address(1, POOL_LINE + 1, 0, 3));
+  drain();
+  foreach (commands[k])
+    reads[k] = reads_of(1, base_of(commands[k]));
+  since = cycle;
+
+  // Load partition 1 while its controller takes no read
+  // cmd_ready is registered from the entries in use and the command being
+  // allocated, so a command that follows another in the next cycle is taken
+  // on the old count. Commands offered back to back therefore fill all 16
+  // entries, and the last two stay in the output and skid registers.
+  stall[1] = 1;
+  foreach (commands[k])
+    send(commands[k]);
+  cycles(100);
+
+  // Fill the error queue and the output buffer behind a stalled host
+  set_enables(4'b0111);
+  u_host.hold_response = 1;
+  foreach (queued[k])
+    send(queued[k]);
+  cycles(60);
+  if (!u_host.idle() || u_score.outstanding.size() != HELD + WAITING + QUEUED)
+    fail($sformatf("%0d requests outstanding before channel 1 goes, expected %0d", u_score.outstanding.size(), HELD + WAITING + QUEUED));
+  $display("%s: partition 1 holds %0d blocks, %0d commands wait in the top, %0d answers wait for %0d places", name, HELD,
+           WAITING, QUEUED, QUEUE_PLACES);
+
+  // Take channel 1 away, then release the host and the controller
+  if (by_reset) begin
+    $display("%s: ch_rst_n1 at minimum length", name);
+    channel_reset(1, CH_RESET_NS);
+  end else begin
+    $display("%s: channel 1 disabled until everything is answered", name);
+    set_enables(4'b0101);
+  end
+  cycles(60);
+  u_host.hold_response = 0;
+  cycles(40);
+  stall[1] = 0;
+  drain();
+  if (by_reset)
+    wait_channel(1);
+
+  // Check the status of every command and the reads of its block
+  last_withdrawn = 0;
+  foreach (commands[k]) begin
+    int i = answer_index(commands[k], since);
+    bit unavailable = by_reset || k >= HELD;
+    int taken = reads_of(1, base_of(commands[k])) - reads[k];
+    if (i < 0)
+      continue;
+    if (unavailable != (u_score.answers[i].status == UNAVAIL))
+      fail($sformatf("command %0d of %0d to partition 1 (%h) answered with status %0d", k, HELD + WAITING, commands[k],
+                     u_score.answers[i].status));
+    if (taken != (unavailable ? 0 : 1))
+      fail($sformatf("block of command %0d to partition 1 (%h) read %0d times", k, commands[k], taken));
+    if (k >= HELD && u_score.answers[i].response_edge > last_withdrawn)
+      last_withdrawn = u_score.answers[i].response_edge;
+  end
+
+  // Check that the withdrawn commands went ahead of the answers in stage 3
+  // The error queue and the output buffer hold ten answers, so four more
+  // wait in stage 3 and before it when the commands are withdrawn.
+  behind = 0;
+  foreach (queued[k]) begin
+    int i = answer_index(queued[k], since);
+    if (i >= 0 && u_score.answers[i].response_edge > last_withdrawn)
+      behind++;
+  end
+  $display("%s: %0d answers left after the withdrawn commands", name, behind);
+  if (behind != QUEUED - QUEUE_PLACES)
+    fail($sformatf("%0d answers left after the withdrawn commands, expected %0d", behind, QUEUED - QUEUE_PLACES));
+  set_enables(4'hF);
+endtask
+
+// A metadata read waits in partition 1's output register when channel 1 is
+// disabled or reset
+task automatic withdraw_metadata(input bit by_reset);
+  localparam int HELD = 16;
+  localparam int MISSES = 6;
+  string name = by_reset ? "chreset" : "isolation";
+  logic [38:0] commands [HELD];
+  logic [38:0] misses [MISSES];
+  int reads [MISSES];
+  longint since;
+
+  set_controllers(40, 60, 0, 100);
+  u_host.ready_percent = 100;
+  foreach (commands[k])
+    commands[k] = line_address(1, POOL_LINE + k / 8, k % 8, 1);
+  foreach (misses[k])
+    misses[k] = line_address(0, ABSENT_LINE + 2 * k, k, 0);
+
+  // Warm the metadata of the commands
+  send(line_address(1, POOL_LINE, 15, 1));
+  send(line_address(1, POOL_LINE + 1, 15, 1));
+  drain();
+  foreach (misses[k])
+    reads[k] = reads_of(1, meta_sector(ABSENT_LINE + 2 * k));
+  since = cycle;
+
+  // Fill partition 1 so that it takes no metadata read
+  stall[1] = 1;
+  foreach (commands[k])
+    send(commands[k]);
+  cycles(100);
+
+  // Miss in channel 0, whose metadata lives in partition 1
+  foreach (misses[k])
+    send(misses[k]);
+  cycles(60);
+  $display("%s: metadata reads of %0d absent lines of channel 0 wait for partition 1", name, MISSES);
+
+  if (by_reset)
+    channel_reset(1, CH_RESET_NS);
+  else
+    set_enables(4'b1101);
+  cycles(60);
+  stall[1] = 0;
+  drain();
+  if (by_reset)
+    wait_channel(1);
+
+  // Check that the replays were answered UNAVAIL and no read was taken
+  foreach (misses[k]) begin
+    int i = answer_index(misses[k], since);
+    if (i >= 0 && u_score.answers[i].status != UNAVAIL)
+      fail($sformatf("replay of %h answered with status %0d after its metadata read was withdrawn", misses[k], u_score.answers[i].status));
+    if (reads_of(1, meta_sector(ABSENT_LINE + 2 * k)) != reads[k])
+      fail($sformatf("metadata line %0d of channel 0 read after its read was withdrawn", ABSENT_LINE + 2 * k));
+  end
+
+  // Check that every miss register was freed, so each line is read once more
+  set_enables(4'hF);
+  foreach (misses[k])
+    send(misses[k] | (39'(1) << 6));
+  drain();
+  foreach (misses[k])
+    if (reads_of(1, meta_sector(ABSENT_LINE + 2 * k)) - reads[k] != 1)
+      fail($sformatf("metadata line %0d of channel 0 read %0d times after the withdrawal", ABSENT_LINE + 2 * k,
+                     reads_of(1, meta_sector(ABSENT_LINE + 2 * k)) - reads[k]));
+  $display("%s: %0d replays answered UNAVAIL, each line read once afterwards", name, MISSES);
 endtask
 
 // Core reset alone and all resets together
@@ -1062,10 +1236,16 @@ task automatic test_random();
   check_counters();
 endtask
 
-// One partition with back-to-back seven-sector blocks
+// One partition with back-to-back seven-sector blocks, then raw blocks
 task automatic test_rate();
+  localparam int RAW_BLOCKS = 32;
+  localparam int RAW_SKIP = 16;
+  longint edges [$];
   real rate;
   real expected;
+  real channel_limit;
+  int first;
+  int last;
 
   set_controllers(40, 60, 0, 100);
   u_host.ready_percent = 100;
@@ -1086,6 +1266,39 @@ task automatic test_rate();
   $display("rate: one line every %.2f cycles, expected %.2f at DECODE_WORDS %0d", 1.0 / rate, 1.0 / expected, decode_words);
   if (rate < 0.97 * expected)
     fail($sformatf("partition gives a line every %.2f cycles", 1.0 / rate));
+
+  // Stream raw blocks, whose eight sectors take 8 ch_clk cycles for four lines
+  $display("rate: channel 0 alone, raw blocks");
+  send(line_address(0, RAW_LINE, 0, 0));
+  send(line_address(0, RAW_LINE + 1, 0, 0));
+  drain();
+  first = u_score.answers.size();
+  for (int block = 0; block < RAW_BLOCKS; block++)
+    for (int part = 0; part < 4; part++)
+      send(line_address(0, RAW_LINE + block / 16, block % 16, part));
+  wait_sent(4000);
+  drain();
+  if (u_score.answers.size() - first != 4 * RAW_BLOCKS) begin
+    fail("rate run lost raw block requests");
+    return;
+  end
+
+  // Measure over whole blocks of responses from the fifth block on. The
+  // requests run ahead of the data here, so a window between acceptances
+  // would include the first read's latency.
+  for (int i = first; i < u_score.answers.size(); i++)
+    edges.push_back(u_score.answers[i].response_edge);
+  edges.sort();
+  last = RAW_SKIP + (edges.size() - 1 - RAW_SKIP) / 4 * 4;
+  rate = real'(last - RAW_SKIP) / real'(edges[last] - edges[RAW_SKIP]);
+  $display("window: responses %0d to %0d of the raw blocks, edges %0d to %0d, %0d lines in %0d cycles", RAW_SKIP, last,
+           edges[RAW_SKIP], edges[last], last - RAW_SKIP, edges[last] - edges[RAW_SKIP]);
+  channel_limit = 4.0 * period_ns / (8.0 * CH_PERIOD);
+  if (channel_limit < expected)
+    expected = channel_limit;
+  $display("rate: raw blocks, one line every %.2f cycles, expected %.2f", 1.0 / rate, 1.0 / expected);
+  if (rate < 0.97 * expected)
+    fail($sformatf("partition gives a line of raw blocks every %.2f cycles", 1.0 / rate));
 endtask
 
 // Request script named by +script
