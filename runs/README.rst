@@ -45,6 +45,8 @@ chan-18  dcmp_chan new M5 pitch, chan-11 pl. GDS       +2.8       0          +0.
 chan-19  dcmp_chan chan-18 routed, ECO       GDS       +0.5       0          -0.5       0       0      6,351        ``chan_signoff.rst``
 top-13   dcmp_top  on chan-17 views          placed    -50.0      -53.2      -4.4       n/a     n/a    64,440       ``top_placement.rst``
 top-13   dcmp_top  routed, chan-18 views     GDS       -287.6     -31,470    -139.1     0       0      65,519       ``top_route.rst``
+top-16   dcmp_top  31,251 cells, chan-19     placed    0.0        0          -5.7       n/a     n/a    64,330       ``top_boundary.rst``
+top-16   dcmp_top  31,251 cells, chan-19     grt       +3.6       0          -16.6      0       n/a    65,450       ``top_boundary.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
