@@ -19,7 +19,8 @@ target              result
 ``grt-chan``        global route with repair on routed wires (``grt.odb``)
 ``route-chan``      detailed route and antenna check (``routed.odb``)
 ``eco-chan``        hold repair in shift at SS and FF and in func at FF, then
-                    repair at SS and a new route (``eco.odb``), which
+                    repair at SS, each timed again and repaired on the global
+                    route of its changes, and a detailed route (``eco.odb``), which
                     ``final-chan`` builds on (``CHAN_ROUTED=routed`` skips it)
 ``final-chan``      fill, ``final.odb``, DEF, netlist, SPEF and ``final.gds``
 ``views-chan``      abstract LEF and Liberty at SS, TT and FF of the final partition
@@ -125,8 +126,11 @@ After the tree, the SDC is read again with ``clock_tree_built`` set, so that
 the port delays count from the measured mean. The scan enable is then freed
 from its case analysis, because ``repair_design`` leaves a net under case
 analysis unbuffered and ``scan_en`` reaches every scan flop. Setup is then repaired with a
-margin of 5 ps and hold with a margin of 12 ps in the partition and 8 ps at
-the top. The partition keeps the larger hold margin because hold inside a
+margin of 20 ps in the partition and 5 ps at the top, and hold with a
+margin of 12 ps in the partition and 8 ps at the top. With 5 ps the
+partition left global route at +5.5 ps and signed off at +0.5 ps at SS
+(runs chan-18 and chan-19), and with 20 ps at +19.7 ps and +23.6 ps (run
+chan-20). The partition keeps the larger hold margin because hold inside a
 block reads 4 to 6 ps worse in flat timing than alone. When hold repair runs
 out of buffers (RSZ-0060), the stage prints the message and still writes its
 database, so that the misses can be read.
@@ -219,84 +223,101 @@ plus height), and gives every group but the one nearest the driver a copy of
 the leaf buffer at its centre, fed from the driver's input net. In run
 top-10 the gated clocks of u_rsp_merge and u_dispatch reached registers up
 to 90 um apart from one leaf buffer, and 45 clock pins saw up to 195.5 ps at
-TT against the limit of 60 ps. The split leaves lose their wires and are
-timed unrouted by the later sessions; the nets that feed them keep theirs
-until the last session routes them. A level without the setting passes its
-database through.
+TT against the limit of 60 ps. The new and changed nets are routed globally
+in the same session. A level without the setting passes its database
+through.
 
 The next three (``flow/eco_hold.tcl``) repair hold alone: in mode shift
 at SS (``eco_shift_ss.odb``), in shift at FF (``eco_shift_ff.odb``) and in
-func at FF (``eco_func_ff.odb``), each on the last one's result. Each
-extracts the routed wires with the platform's rules, reads the mode's SDC,
-repairs hold with the level's margin, keeping setup whole in that mode, and
-places the new cells. In shift every clock pin carries scan_clk, so the
-crossings between the core_clk, ch_clk and cfg_clk registers become paths of
-one clock with a hold check, which the functional SDC leaves without one
-and which no earlier stage repairs. Each mode needs a session of its own,
-since the sign-off SDC helpers refuse a second mode's port delays in one
-session.
+func at FF (``eco_func_ff.odb``), each on the last one's result. In shift
+every clock pin carries scan_clk, so the crossings between the core_clk,
+ch_clk and cfg_clk registers become paths of one clock with a hold check,
+which the functional SDC leaves without one and which no earlier stage
+repairs. Each mode needs a session of its own, since the sign-off SDC
+helpers refuse a second mode's port delays in one session.
 
-The last session (``flow/eco.tcl``, ``eco.odb``) extracts again and reads
-the functional SDC at SS. It gives every port that meets logic a buffer of
-its own where the level names a cell for it (``port_buffer_cell``, less the
-ports in ``port_buffer_exempt``; the top
-only; ``flow/port_buffers.tcl``), repairs slew and capacitance with the
-SDC's case analysis lifted, since a port held constant in both modes, such
-as test_mode, is otherwise left out of repair, then repairs setup and hold
-with no margin and places the new and resized cells. Nets that the earlier
-sessions added have no wires yet and are timed without wire load.
+The last session (``flow/eco.tcl``, ``eco.odb``) reads the functional SDC
+at SS. It gives every port that meets logic a buffer of its own where the
+level names a cell for it (``port_buffer_cell``, less the ports in
+``port_buffer_exempt``; the top only; ``flow/port_buffers.tcl``), repairs
+slew and capacitance with the SDC's case analysis lifted, since a port held
+constant in both modes, such as test_mode, is otherwise left out of repair,
+then repairs setup with the level's ``eco_setup_margin`` (25 ps at the
+partition) and hold with its hold margin. It then routes the level in
+detail.
 
-Every session holds the cells that it did not add or resize in place
-(``LOCKED``) while it legalizes, so that only new and resized cells move,
-and lists the nets whose pins it changed or moved in ``STAGE.nets``, on top
-of the list of the session before (``flow/eco_nets.tcl``).
+Timing in the sessions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every session after the first times the design in the same way
+(``flow/eco_nets.tcl``):
+
+1. It loads the database's guides as the global route
+   (``load_global_route``), before any edit.
+2. The nets that the earlier sessions changed lose their old wires, which
+   no longer reach their pins. The other nets are extracted with the
+   platform's rules, every net is estimated from its global route
+   (``estimate_parasitics -global_routing``), and the SPEF of the extracted
+   nets is then read over that estimate (``time_on_global_route``). The
+   changed nets are timed on their global route, the rest on their wires.
+3. It repairs. Since the parasitics come from the global route, each net
+   that a repair changes is routed again globally and estimated from its
+   new route.
+4. It legalizes the new and resized cells with every other cell held in
+   place (``LOCKED``) and routes the nets of the moved cells again inside
+   ``global_route -start_incremental`` and ``-end_incremental``
+   (``place_changed_cells``).
+5. It times the design again as in step 2, with this session's changes
+   added, repairs again with the same margins and legalizes again.
+
+Each session lists the nets whose pins it changed or moved in
+``STAGE.nets``, on top of the list of the session before. The global router
+reroutes a net only when its pins change after the guides are loaded, so a
+session must route its own changes before it writes its database. A net
+whose pins share one routing cell gets no guide from the incremental
+router, so each such net gets a guide over its pins on M1 to M5 with 1 um
+around them (``guide_unguided_nets``) before the guides are loaded and
+before the detailed route. Without it, 2,761 nets of run top-12's second
+attempt stayed unrouted, and the guides fail to load.
+
+Before these scripts, the sessions timed the nets that they or the earlier
+sessions changed without wire (EST-0027, wire load models), and
+``repair_design`` in a routed session sized on placement estimates. In run
+chan-18 a BUFx10 with 101 loads in u_line_out read 135 ps there, 295 ps on
+the extracted wires and 336 ps in sign-off. In run chan-19 the hold
+sessions repaired scan_out[3] to 12 ps at FF, and sign-off read -0.5 ps
+after the new route. Run chan-20e took the same routed database through
+these scripts and passed every slack item in sign-off, with setup at
++31.5 ps at SS and hold at +3.2 ps at worst (run record of runs chan-20e
+and chan-20).
+
+The FF sessions split a net whose loads see more than ``slew_split_ps``
+(270 ps at the partition): its farther half of loads moves to a BUFx12f at
+their centre. Neither ``repair_design`` nor upsizing the driver of the
+u_line_out net above (300 to 297 ps at BUFx12f) mended it, since the wire
+sets the slew. Note that ``insert_buffer`` stops on a floating point
+exception in a session whose parasitics come from the global route until
+the detailed placer has run once, so the session legalizes once with every
+cell held before it splits.
+
+Detailed route
+~~~~~~~~~~~~~~
 
 The routing of the last session depends on the level's ``eco_route``:
 
-- Without it (the partition), every signal wire is destroyed and the whole
-  level routed again, globally and in detail, with the same antenna rounds
-  as the route stage. At the partition this left setup within 1 ps (run
-  chan-14).
-- With ``incremental`` (the top), the listed nets lose their wires before
-  the repair, the incremental global router follows them and every later
-  change, and each other net keeps the guides of the route stage. Every
-  signal wire is then destroyed and the level routed in detail along those
-  guides. A full new global route (run top-11) moved the top's clock wires:
-  its latest register went from 651.4 to 736.7 ps at SS, and setup fell
-  from -76.8 to -196.2 ps inside the top, since every repair had been made
-  on the old wires. A detailed route of the listed nets alone among the old
-  wires (run top-12's first attempt) reached 2.6 million violations in its
-  first pass and was stopped. In run chan-11, an incremental route that
-  left the cells moved by legalization off its list stopped in detailed
-  routing on pins that no guide reached (``checkConnectivity break``).
-  The incremental global route gives no guide to a net whose pins share
-  one routing cell, so each net left without one gets a guide over its
-  pins on M1 to M5 (``guide_unguided_nets``); without them, 2,761 nets of
-  run top-12's second attempt stayed unrouted.
-
-The partition repairs setup in the last session with its
-``eco_setup_margin`` of 25 ps, since its full new route moved setup by up
-to 23 ps (run chan-16). The sessions' repairs see no wire on the nets that
-they or the earlier sessions changed (EST-0027, wire load models), and
-the top's new route took much of its repair back (run top-12: setup
-inside the top -141.7 ps, and the scan output port buffers at the west
-pins left with 1.82 ns of slew). Timing the changed nets on
-global-route estimates, with a second repair ahead of the detailed route,
-is not yet in the scripts.
-
-For the same reason ``repair_design`` in a routed session sizes on
-placement estimates, and the ECO repairs slew at SS alone. In run chan-18
-27 pins behind one BUFx10 with 101 loads in u_line_out read 336 ps at FF in
-sign-off against 320 ps, 295 ps on the flow's extracted wires and 135 ps
-on placement estimates. Neither ``repair_design`` in the FF sessions, with
-or without a margin, nor upsizing the driver (300 to 297 ps at BUFx12f)
-mended them, since the wire sets the slew. The partition's FF sessions
-therefore split a net whose loads see more than ``slew_split_ps`` (270 ps)
-on the extracted wires: its farther half of loads moves to a BUFx12f at
-their centre, and the functional session's new route rewires both halves.
-In run chan-19 three nets were split, and sign-off's electrical check
-passed at every corner. A split net keeps its old wires until that route,
-so the functional FF session may split it a second time.
+- With ``incremental`` (both levels), every signal wire is destroyed and
+  the level routed in detail along the guides, which are those of the
+  route stage for unchanged nets and those of the sessions' global routes
+  for changed ones. A full new global route (run top-11) moved the top's
+  clock wires: its latest register went from 651.4 to 736.7 ps at SS, and
+  setup fell from -76.8 to -196.2 ps inside the top, since every repair had
+  been made on the old wires. At the partition the full new route moved
+  output hold on scan_out[3] at FF by 11 ps (run chan-19). A detailed route
+  of the listed nets alone among the old wires (run top-12's first attempt)
+  reached 2.6 million violations in its first pass and was stopped.
+- Without it, every signal wire is destroyed and the whole level routed
+  again, globally and in detail, with the same antenna rounds as the route
+  stage.
 
 OpenROAD reads a stage's main script as it runs it, so a stage script must
 not change on disk while a session runs it (run chan-15 stopped so). Runs

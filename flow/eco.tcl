@@ -15,31 +15,20 @@ read_stage $eco_from
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-# Time the routed wires. Nets that the hold sessions added have no wires yet
-# and are timed without wire load.
+# Time the nets of the earlier sessions on their global route and the rest
+# on the routed wires
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
-read_spef $build_dir/eco_before.spef
+set earlier [read_net_list $eco_from]
+load_global_route
+time_on_global_route $earlier eco_before
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_stage eco_before
-
-# Note each net's pins before the edits. With an incremental route (the
-# level's eco_route), the nets that the earlier sessions changed lose their
-# wires, and the router tracks them and every later change.
 set masters [inst_masters]
 set before [net_signatures]
-set earlier [read_net_list $eco_from]
-set incremental [expr {[info exists eco_route] && $eco_route == "incremental"}]
-if { $incremental } {
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-  puts "eco: wires of [destroy_wires $earlier] nets of the earlier sessions destroyed"
-  global_route -start_incremental
-  touch_nets $earlier
-}
 
 # Leave the ports that the level lists out of hold repair
 foreach port [get_ports -quiet $hold_exempt_ports] {
@@ -57,34 +46,43 @@ if { [info exists port_buffer_cell] } {
   global_connect
 }
 
-# Repair slew and capacitance with the SDC's case analysis lifted. A port
-# held constant in this mode (test_mode, scan_en) is left out of repair,
-# and in run top-10 a single port buffer drove test_mode to the four
-# partitions, the clock muxes and the reset synchronizers with 1.3 ns of
-# slew. The margins are those of the global-route stage.
-set held [lift_case_analysis $::env(SDC_FILE)]
-repair_design -slew_margin 10 -cap_margin 10
-restore_case_analysis $held
+# Repair slew and capacitance with the SDC's case analysis lifted, then
+# setup and hold, and place the new and resized cells. A port held constant
+# in this mode (test_mode, scan_en) is left out of repair, and in run top-10
+# a single port buffer drove test_mode to the four partitions, the clock
+# muxes and the reset synchronizers with 1.3 ns of slew. The margins are
+# those of the global-route stage.
+proc repair_session { } {
+  global hold_margin setup_margin eco_setup_margin
+  set held [lift_case_analysis $::env(SDC_FILE)]
+  repair_design -slew_margin 10 -cap_margin 10
+  restore_case_analysis $held
+  set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+  repair_timing -setup -setup_margin $margin -verbose
+  if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
+    puts "eco: hold repair stopped: $message"
+  }
+}
+repair_session
+place_changed_cells $masters
 
-# Repair the last misses and place the new and resized cells
-set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
-repair_timing -setup -setup_margin $margin -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-set held [hold_cells $masters]
-detailed_placement
-release_cells $held
-check_placement
-set changed [changed_nets $before]
-write_net_list eco [concat $earlier $changed]
+# Repair again with the changed nets on their own global route
+set changed [concat $earlier [changed_nets $before]]
+time_on_global_route $changed eco_groute
+report_stage eco_groute
+repair_session
+place_changed_cells $masters
+set changed [concat $changed [changed_nets $before]]
+write_net_list eco $changed
 
-# Route the changed nets globally and keep every other net's guides, then
-# route the whole level in detail along them. At the top, a full new global
-# route in run top-11 moved the clock wires, and the latest core_clk register
-# went from 651.4 ps to 736.7 ps at SS. A detailed route of the changed nets
+# Route the level in detail along the guides, which the global route of
+# the changed nets keeps up to date. At the top, a full new global route in
+# run top-11 moved the clock wires, and the latest core_clk register went
+# from 651.4 ps to 736.7 ps at SS. A detailed route of the changed nets
 # alone among the old wires (run top-12) reached 2.6 million violations in
 # its first pass, so every signal wire is destroyed here.
-if { $incremental } {
-  global_route -end_incremental
+set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+if { [info exists eco_route] && $eco_route == "incremental" } {
   puts "eco: guides made for [guide_unguided_nets {M1 M2 M3 M4 M5} 1.0] nets without"
   set signal_nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -93,7 +91,6 @@ if { $incremental } {
     }
   }
   puts "eco: wires of [destroy_wires $signal_nets] nets destroyed, guides kept"
-  set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
 } else {
   # Route again from scratch. After an incremental global route, detailed
@@ -113,10 +110,8 @@ if { $incremental } {
     }
   }
   puts "eco: wires of $destroyed nets destroyed"
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   pin_access
   global_route -congestion_report_file $build_dir/eco_congestion.rpt -verbose
-  set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
 }
 finish_eco_route $route_args

@@ -24,36 +24,23 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Split the leaves over the slew limit, and place the new buffers with
-# every other cell held in place
+# Split the leaves over the slew limit, place the new buffers with every
+# other cell held in place, and route the changed nets globally. The later
+# sessions time them on that route.
 set changed {}
 if { [info exists clock_leaf_split] } {
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  load_global_route
   set masters [inst_masters]
   set before [net_signatures]
+  global_route -start_incremental
   split_clock_leaves {*}$clock_leaf_split
   set held [hold_cells $masters]
   detailed_placement
   release_cells $held
   check_placement
+  global_route -end_incremental
   set changed [changed_nets $before]
-
-  # The split leaves lose their wires and are timed unrouted by the next
-  # sessions. Their feeding nets keep theirs, which still reach every old
-  # pin, until the ECO's route.
-  set leaves {}
-  foreach name $changed {
-    set net [[ord::get_db_block] findNet $name]
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-        set leaf 0
-      }
-    }
-    if { $leaf } {
-      lappend leaves $name
-    }
-  }
-  puts "eco: wires of [destroy_wires $leaves] split leaves destroyed"
 }
 write_net_list eco_clock $changed
 write_db $build_dir/eco_clock.odb

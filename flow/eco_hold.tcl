@@ -15,9 +15,9 @@
 # ECO_MODE names the mode (its SDC is constraints/LEVEL.MODE.sdc), CORNER
 # the corner, and ECO_FROM the database to start from (default routed). The
 # session repairs hold alone, keeping setup whole in its mode, places the
-# new cells and writes eco_MODE_CORNER.odb. The functional session
-# (flow/eco.tcl) then repairs setup and hold at SS on the result and routes
-# it.
+# new cells, routes the changed nets globally, repairs again on that route
+# and writes eco_MODE_CORNER.odb. The functional session (flow/eco.tcl)
+# then repairs setup and hold at SS on the result and routes it in detail.
 source flow/common.tcl
 source flow/backend/$design.tcl
 source flow/report.tcl
@@ -28,12 +28,13 @@ read_stage $eco_from
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-# Time the routed wires. Nets that an earlier session added have no wires
-# yet and are timed without wire load.
+# Time the nets of the earlier sessions on their global route and the rest
+# on the routed wires
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_${mode}_${corner}_before.spef
-read_spef $build_dir/eco_${mode}_${corner}_before.spef
+set earlier [read_net_list $eco_from]
+load_global_route
+time_on_global_route $earlier eco_${mode}_${corner}_before
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints constraints/$design.$mode.sdc
@@ -49,20 +50,24 @@ foreach port [get_ports -quiet $hold_exempt_ports] {
   }
 }
 
-# Repair hold with the level's margin, keeping setup whole, and place the
-# new and resized cells around the others; the functional session routes
-# every net that changed
+# Repair hold with the level's margin, keeping setup whole
 set masters [inst_masters]
 set before [net_signatures]
 
 # Split the loads of slow nets at FF. The functional session repairs slew
-# at SS alone, and repair_design sizes on placement estimates in a routed
-# session (EST-0027): in run chan-18 a BUFx10 with 101 loads in u_line_out
-# read 135 ps there, 295 ps on the extracted wires and 336 ps in sign-off,
-# against 320 ps, and a larger driver moved it by 3 ps. A net whose loads
-# see more than slew_split_ps on the extracted wires gives its farther half
-# of loads a buffer of its own, placed at their centre.
+# at SS alone, and in run chan-18 a BUFx10 with 101 loads in u_line_out read
+# 295 ps on the extracted wires and 336 ps in sign-off, against 320 ps,
+# where a larger driver moved it by 3 ps. A net whose loads see more than
+# slew_split_ps gives its farther half of loads a buffer of its own, placed
+# at their centre.
 if { $corner == "ff" && [info exists slew_split_ps] } {
+  # Legalize once with every cell held, so that the detailed placer has its
+  # grid. With the parasitics on the global route, insert_buffer asks it for
+  # a legal spot and stops on a floating point exception without one.
+  set held [hold_cells $masters]
+  detailed_placement
+  release_cells $held
+  global_route -start_incremental
   set split 0
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   foreach net [[ord::get_db_block] getNets] {
@@ -112,15 +117,25 @@ if { $corner == "ff" && [info exists slew_split_ps] } {
       [$net getName] [llength $pins] [llength $loads] $x $y $worst]
     incr split
   }
+  global_route -end_incremental
   puts "eco: $split nets split for slew at FF"
 }
 if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
   puts "eco: hold repair stopped: $message"
 }
-set held [hold_cells $masters]
-detailed_placement
-release_cells $held
-check_placement
-write_net_list eco_${mode}_$corner [concat [read_net_list $eco_from] [changed_nets $before]]
+place_changed_cells $masters
+
+# Repair again once legalization has moved the new cells and their nets
+# have a global route of their own. Timed without wire on those nets, run
+# chan-19 lost 11 ps of hold margin on scan_out[3] at FF in its route.
+set changed [concat $earlier [changed_nets $before]]
+time_on_global_route $changed eco_${mode}_${corner}_groute
+report_stage eco_${mode}_${corner}_groute
+if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
+  puts "eco: hold repair stopped: $message"
+}
+place_changed_cells $masters
+
+write_net_list eco_${mode}_$corner [concat $changed [changed_nets $before]]
 report_stage eco_${mode}_$corner
 write_db $build_dir/eco_${mode}_$corner.odb

@@ -72,22 +72,41 @@ proc destroy_wires { names } {
   return $count
 }
 
-# Reconnect one pin of each named net, so that the incremental global
-# router counts the net as changed
-proc touch_nets { names } {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      continue
-    }
-    set iterms [$net getITerms]
-    if { [llength $iterms] > 0 } {
-      set iterm [lindex $iterms 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
+# Load the guides of the database as the global route. The global router
+# reroutes a net only when its pins change after the guides are loaded, so
+# this comes before any edit of a session, and every session routes its own
+# changes before it writes its database.
+proc load_global_route { } {
+  guide_unguided_nets {M1 M2 M3 M4 M5} 1.0
+  if { ![grt::have_routes] } {
+    error "eco: the database has no complete set of guides"
   }
+}
+
+# Time the named nets on their global route and every other net on its
+# extracted wires. The named nets lose their old wires, which no longer
+# reach their pins, and the SPEF of the rest then overwrites the global
+# route's estimate. Later repairs estimate the nets that they change from
+# their new global route, where a routed session would otherwise time them
+# without wire (EST-0027).
+proc time_on_global_route { names stage } {
+  global build_dir platform_dir
+  set destroyed [destroy_wires $names]
+  puts "eco: $stage, [llength $names] changed nets on the global route, $destroyed old wires destroyed"
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$stage.spef
+  estimate_parasitics -global_routing
+  read_spef $build_dir/$stage.spef
+}
+
+# Legalize the new and resized cells and route their nets globally again
+proc place_changed_cells { masters } {
+  global_route -start_incremental
+  set held [hold_cells $masters]
+  detailed_placement
+  release_cells $held
+  check_placement
+  global_route -end_incremental
 }
 
 # Give a guide to each net that has none. The incremental global router

@@ -45,13 +45,15 @@ chan-18  dcmp_chan new M5 pitch, chan-11 pl. GDS       +2.8       0          +0.
 chan-19  dcmp_chan chan-18 routed, ECO       GDS       +0.5       0          -0.5       0       0      6,351        ``chan_signoff.rst``
 top-13   dcmp_top  on chan-17 views          placed    -50.0      -53.2      -4.4       n/a     n/a    64,440       ``top_placement.rst``
 top-13   dcmp_top  routed, chan-18 views     GDS       -287.6     -31,470    -139.1     0       0      65,519       ``top_route.rst``
+chan-20e dcmp_chan chan-18 routed, new ECO   GDS       +31.5      0          +3.2       0       n/a    6,349        ``chan_eco.rst``
+chan-20  dcmp_chan 36,410 cells, margin 20   GDS       +23.6      0          +3.3       0       0      6,330        ``chan_eco.rst``
 top-16   dcmp_top  31,251 cells, chan-19     placed    0.0        0          -5.7       n/a     n/a    64,330       ``top_boundary.rst``
 top-16   dcmp_top  31,251 cells, chan-19     grt       +3.6       0          -16.6      0       n/a    65,450       ``top_boundary.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
-read differently. Runs chan-12, chan-13, chan-14, chan-16 to chan-19, top-10 and routed top-13 give sign-off's
-figures like runs chan-7 and chan-11 (their DRC column is sign-off's judged
+read differently. Runs chan-12, chan-13, chan-14, chan-16 to chan-20, top-10 and routed top-13 give sign-off's
+figures (chan-20e from its timing groups alone, with the area from the own shares script) like runs chan-7 and chan-11 (their DRC column is sign-off's judged
 markers; top-10's WNS is the ch_clk scan output, see its record). Runs
 top-11 and top-12 give the flow's own figures after finish (SS and FF in one
 session; top-12's WNS is the ch_clk scan output scan_out[15]).

@@ -36,7 +36,10 @@ set clock_mux_inputs {{core_clk u_ch_clk_mux/*}}
 
 # Timing repair
 set hold_exempt_ports {}
-set setup_margin 5
+# Setup is repaired to 20 ps above zero before the detailed route. Run
+# chan-18 left global route at +5.5 ps with a 5 ps margin and signed off
+# at +0.5 ps at SS after the ECO.
+set setup_margin 20
 set hold_margin 12
 
 # The ECO's full new route moved setup by up to 23 ps: run chan-16 repaired
@@ -45,6 +48,11 @@ set hold_margin 12
 set eco_setup_margin 25
 
 # Routing
+# The ECO routes in detail along the guides of the route stage and of its
+# own global routes of the changed nets. Its earlier full new route moved
+# output hold on scan_out[3] at FF by 11 ps after the hold sessions had
+# repaired it (run chan-19).
+set eco_route incremental
 # A quarter of each layer held back left one track short in a few gcells
 # along the mc_rd_data pins at the south edge (29 overflows in run chan-10)
 set routing_adjustment 0.20
