@@ -150,6 +150,23 @@ figure, which moved from +0.5 ps to +23.6 ps and is not recorded. The lock
 check was not applicable, since the run was made from a checkout without
 the lock folder beside it.
 
+Signed off again from the project root with the configuration of commit
+e80c95e, whose scan entry bars the ports at 250 ps in func as the SDC gives
+them (``signoff run`` on a copy pointing at ``build/c20``, ``--record``),
+the same database passes every check:
+
+.. code-block:: text
+
+   PASS  sdc          23 of 23 items passed, 324 s
+   PASS  slack        45 of 45 items passed, 129 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dcmp_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+That run also gives mutants 27 of 30 and 18 of 20, coverage 99.4% of lines
+and 98.0% of branches, and 57.01% utilization by sign-off's count. Run
+chan-20 is the partition of record.
+
 Results
 -------
 
@@ -202,9 +219,10 @@ Not run
 
 - Run chan-20e had no full sign-off, so its IR drop, DRC, LVS and power
   were not measured. Its own scan simulation was not run.
-- Neither new run was recorded (``--record``), and neither ran through a
+- Run chan-20e was not recorded, and neither new run has run through a
   top. The own flat timing, clock schedule and reset checks need the top
   and were not run.
-- Sign-off's lock check was not applicable from this checkout.
+- Sign-off's lock check was not applicable from the worktree. The
+  recorded run from the project root passed it.
 - The ECO's new scripts were run at the partition alone. The top's ECO uses
   the same sessions and was not run with them.
