@@ -84,7 +84,7 @@ The routed partition of run chan-7, with fill:
 
 .. image:: dcmp_chan_route.png
 
-The routed partition of run chan-18 and the routed top of run top-13, M2 to
+The routed partition of run chan-20 and the routed top of run top-13, M2 to
 M7 of their GDS:
 
 .. image:: dcmp_chan_gds.png
