@@ -54,7 +54,18 @@ nearest leaf net of its own clock's register tree.
 Leaf clusters of the partition's tree are at most 30 um across
 (``clock_tree_options``). With the tool's default a ch_clk leaf of run
 chan-11 drove 63 fF, and its pins' slew reached 62.8 ps at TT, over the
-60 ps limit.
+60 ps limit. At the top a leaf holds at most 16 clock pins within 20 um.
+
+The top's gated registers that serve one partition are placed as blocks
+beside it before global placement (``register_groups`` in the top's
+settings). Each held line of the response merge (527 registers under one
+clock gate) fills 36 rows by 30.24 um over the partition's line pins, and
+the partition's command and skid registers with their two gates fill 20
+rows by 16.2 um above it, over the command pins. The cells are ordered by
+the partition pin that feeds them and set fixed while the placer spreads the
+rest. Each gated tree is then built inside its block: in run top-13 the
+placer had stretched the held lines along the band, and a gated tree spanned
+up to 127 um.
 
 At the top, the gate that each clock port drives (the root clock mux) is
 moved beside its port once the tree is built (``clock_gates_at_port``). The
@@ -66,7 +77,12 @@ tree of run top-9; beside the port, 281 ps.
 The mean register arrival is then brought to its target at the slow corner
 by buffers in series at the root (``clkpad_*`` cells). Each buffer is put
 between the root net and the previous one, and padding stops at the buffer
-count that leaves the mean closest to the target. At the top the pads stand
+count that leaves the mean closest to the target. When that is still more
+than the tolerance (15 ps) away, the newest pad is made a faster cell
+(``clock_trim_cell``), or a fast pad is added. The gates listed in
+``clock_gate_targets`` (the response head and second entry, the command
+registers) are padded the same way at their clock input until their
+registers reach the register mean. At the top the pads stand
 beside the tree's root buffer (``clock_pad_at_load``), so that the mux drives
 the long wire and each pad a short one; beside the mux, one BUFx4 pad took
 88 ps. In the partition the ch_clk pads stand on the port's net, ahead of the
@@ -85,9 +101,15 @@ dcmp_top  core_clk  each partition's ``core_clk`` pin    270 ps
 
 At the top, the partitions' ``core_clk`` pins are taken off the net before
 the tree as well. Afterwards they are fed from the root through a branch of
-their own (``clkblock_*`` cells): a trunk buffer between the partitions, one
-buffer for each neighbouring pair of pins, and a repeater every 100 um from
-the root to the trunk. A metadata macro clock pin farther than 20 um from its
+their own (``clkblock_*`` cells): a buffer beside the root clock mux that
+drives the wire south, a trunk buffer between the partitions, one buffer for
+each neighbouring pair of pins, and a repeater every 200 um from the root to
+the trunk. Without the buffer at the root, the mux drove that wire and the
+register tree's root together at 135 ps of slew, and the pins stood at
+281.6 ps before padding in run top-13. The branch is padded twice, before
+and after the register pads: those pads take the long wire to the tree's
+root off the mux, and in run top-15 the branch, padded at 258.9 ps, then
+stood at 196.5 ps. A metadata macro clock pin farther than 20 um from its
 leaf driver gets a buffer of its own beside it. The leaves are listed
 before any macro is joined, since a macro hung on another macro's buffer
 starts a chain (run top-6 clocked a tag macro through six such buffers at
@@ -182,14 +204,17 @@ of 10% on slew and capacitance, since detailed routing adds to the global
 route's estimate: without it, 34 pins of run chan-11 were over the 320 ps
 slew limit at sign-off.
 
-After global routing at the top, each partition branch is padded again on
-the routed wires (``flow/branch_pad.tcl``): pads go in ahead of the
-branch's trunk buffer one at a time, each rerouted incrementally, until the
-partition pins' mean is within the tolerance of the top's register mean
-less the partition's planned 270 ps. On global-route wires run top-10's
-registers came 69 ps later than on the tree stage's estimate (612 ps at SS)
-and its branch 55 ps earlier (227 ps), which left about 4,000 hold misses
-on the line data.
+After global routing at the top, the register pads and then each partition
+branch are trimmed again on the routed wires (``flow/branch_pad.tcl``), one
+change at a time, each rerouted incrementally. A late chain has its pads
+made the faster trim cell and then taken out, and a late branch without pads
+has its buffers made BUFx16f. An early chain gets a pad ahead of its head.
+The registers are brought to within the tolerance of 540 ps, and the
+partition pins to the register mean less the partition's planned 270 ps. On
+global-route wires run top-10's registers came 69 ps later than on the tree
+stage's estimate (612 ps at SS) and its branch 55 ps earlier (227 ps), which
+left about 4,000 hold misses on the line data. In run top-13 both came
+later, the branch from 281.6 to 317.7 ps with no pad to take away.
 
 At the top, before global routing, each partition pin on a partition's west
 or east edge that shares its net with another partition's pin gets a BUFx4

@@ -405,6 +405,31 @@ proc pad_chain { net loads prefix target_ps measure } {
     incr count -1
     set mean [{*}$measure]
   }
+
+  # Trim with the faster clock_trim_cell when the mean is still outside the
+  # tolerance: swap the newest pad to it when over, add one when short. A
+  # BUFx4 pad steps about 50 ps, and run top-13's registers stood at
+  # 514.5 ps after one pad against the 540 ps target.
+  global clock_trim_cell clock_tolerance
+  if { [info exists clock_trim_cell] && abs($mean - $target_ps) > $clock_tolerance } {
+    if { $mean > $target_ps && $count > 0 } {
+      set buffer [[lindex $loads 0] getInst]
+      $buffer swapMaster [[ord::get_db] findMaster $clock_trim_cell]
+      puts "cts: $prefix pad [$buffer getName] made $clock_trim_cell"
+    } elseif { $mean < $target_ps } {
+      set pins {}
+      foreach iterm $loads {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      insert_buffer -buffer_cell $clock_trim_cell -net [$net getName] -load_pins $pins \
+        -location $location -buffer_name ${prefix}_trim
+      set buffer [[net_driver [[lindex $loads 0] getNet]] getInst]
+      set loads [list [$buffer findITerm A]]
+      incr count
+      puts "cts: $prefix trim pad [$buffer getName] added"
+    }
+    set mean [{*}$measure]
+  }
   puts [format "cts: $prefix mean %.1f ps after %d pad buffers" $mean $count]
   return [lindex $loads 0]
 }
@@ -412,6 +437,7 @@ proc pad_chain { net loads prefix target_ps measure } {
 # Feed the partitions' clock pins from the root through a branch of their
 # own, and pad that branch to its target
 set branch_heads {}
+set branches {}
 foreach entry $block_pins {
   lassign $entry iterm net_name clock target_ps
   $iterm connect [$block findNet $net_name]
@@ -470,7 +496,10 @@ foreach target $block_clock_targets {
   set length [expr {double(abs($head_x - $root_x) + abs($head_y - $root_y)) / [$block getDbUnitsPerMicron]}]
   set repeaters [expr {int($length / $block_repeater_distance)}]
   set head [$trunk findITerm A]
-  for {set index $repeaters} {$index >= 1} {incr index -1} {
+  # With block_root_buffer, repeater 0 stands beside the root gate and
+  # drives the wire, so that the gate sees a short load
+  set last [expr {[info exists block_root_buffer] && $block_root_buffer ? 0 : 1}]
+  for {set index $repeaters} {$index >= $last} {incr index -1} {
     set fraction [expr {double($index) / ($repeaters + 1)}]
     set x [expr {$root_x + $fraction * ($head_x - $root_x)}]
     set y [expr {$root_y + $fraction * ($head_y - $root_y)}]
@@ -484,6 +513,7 @@ foreach target $block_clock_targets {
   set head [pad_chain $root [list $head] \
     clkblock_pad_$clock $target_ps [list pin_mean $clock $iterms]]
   lappend branch_heads $head
+  lappend branches [list $root $head $clock $target_ps $iterms]
 }
 
 # Pad each register tree at its root to the planned mean. A fourth field
@@ -503,6 +533,39 @@ foreach target $clock_root_targets {
     }
   }
   pad_chain $net $loads clkpad_$clock $target_ps [list register_mean $clock]
+}
+
+# Pad the clock input of each listed gate until its registers reach their
+# clock's register mean, for gates whose registers sit on port paths
+if { ![info exists clock_gate_targets] } {
+  set clock_gate_targets {}
+}
+foreach entry $clock_gate_targets {
+  lassign $entry name clock
+  set gate [$block findInst $name]
+  if { $gate == "NULL" } {
+    error "cts: no clock gate $name"
+  }
+  set registers {}
+  foreach leaf [leaf_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+        lappend registers $iterm
+      }
+    }
+  }
+  set input [$gate findITerm CLK]
+  pad_chain [$input getNet] [list $input] clkgate_[regsub -all {[/\\\[\].]+} $name _] \
+    [register_mean $clock] [list pin_mean $clock $registers]
+}
+
+# Pad each partition branch again. The register pads take the long wire to
+# the tree's root off the root gate, and the branch beside that gate then
+# came 62 ps earlier: padded at 258.9 ps, run top-15's branch stood at
+# 197.1 ps once the tree was done, and at 231.3 ps on global-route wires.
+foreach branch $branches {
+  lassign $branch root head clock target_ps iterms
+  pad_chain $root [list $head] clkblock_pad_$clock $target_ps [list pin_mean $clock $iterms]
 }
 
 # Join the clock mux shift inputs at their port, through a buffer beside

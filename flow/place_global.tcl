@@ -6,8 +6,128 @@ read_constraints $::env(SDC_FILE)
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Return the x of the first pin of an instance, among the given ones, that
+# shares a net with a cell, or an empty string
+proc pin_x_of { inst pin_nets } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [dict exists $pin_nets [$net getName]] } {
+      return [dict get $pin_nets [$net getName]]
+    }
+  }
+  return {}
+}
+
+# Place the level's register groups beside each hardened block, as the
+# settings give them. Each cell is set FIRM, so the placer spreads the rest
+# around the groups, and PLACED again after it.
+set grouped {}
+if { [info exists register_groups] } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $block_masters [[$inst getMaster] getName]] >= 0 } {
+      lappend partitions $inst
+    }
+  }
+
+  foreach partition $partitions {
+    regexp {(\d+)$} [$partition getName] -> index
+    set box [$partition getBBox]
+    foreach group $register_groups {
+      lassign $group name pin_pattern rows width rows_below patterns
+
+      # Find the partition pins and their nets
+      set pin_nets [dict create]
+      set xs {}
+      foreach iterm [$partition getITerms] {
+        if { [string match $pin_pattern [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+          lassign [$iterm getAvgXY] found x y
+          dict set pin_nets [[$iterm getNet] getName] $x
+          lappend xs $x
+        }
+      }
+      if { [llength $xs] == 0 } {
+        error "place: no pins $pin_pattern on [$partition getName]"
+      }
+      set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+
+      # Find the group's cells, keyed by the x of the partition pin on
+      # their nets, or the centre for cells without one
+      set members {}
+      set fed 0
+      foreach inst [$block getInsts] {
+        set plain [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+          if { [regexp [format $pattern $index] $plain] } {
+            set key [pin_x_of $inst $pin_nets]
+            if { $key == {} } {
+              set key $centre
+            } else {
+              incr fed
+            }
+            lappend members [list $key $inst]
+            break
+          }
+        }
+      }
+      if { [llength $members] == 0 } {
+        error "place: group $name of [$partition getName] matches no cells"
+      }
+      set members [lsort -real -index 0 $members]
+
+      # Find the group's rows: the first rows above the partition's north edge
+      set first_y {}
+      foreach row [$block getRows] {
+        set row_y [[$row getBBox] yMin]
+        if { $row_y >= [$box yMax] && ($first_y == {} || $row_y < $first_y) } {
+          set first_y $row_y
+        }
+      }
+      set bottom [expr {$first_y + $rows_below * $row_height}]
+      set group_width [expr {int(round($width * $dbu / $site_width)) * $site_width}]
+      set left [expr {int(round(($centre - $group_width / 2.0) / $site_width)) * $site_width}]
+      set columns [expr {int(ceil(double([llength $members]) / $rows))}]
+      set pitch [expr {$group_width / $columns / $site_width * $site_width}]
+      set row_orients [dict create]
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if { [$row_box xMin] <= $left && [$row_box xMax] >= $left + $group_width } {
+          dict set row_orients [$row_box yMin] [$row getOrient]
+        }
+      }
+
+      # Fill the block column by column in the order of the pins, so that
+      # the line wires do not cross
+      set slot 0
+      foreach member $members {
+        set inst [lindex $member 1]
+        set column [expr {$slot / $rows}]
+        set y [expr {$bottom + ($slot % $rows) * $row_height}]
+        if { ![dict exists $row_orients $y] } {
+          error "place: group $name of [$partition getName] has no row at [ord::dbu_to_microns $y] um"
+        }
+        $inst setOrient [dict get $row_orients $y]
+        $inst setLocation [expr {$left + $column * $pitch}] $y
+        $inst setPlacementStatus FIRM
+        lappend grouped $inst
+        incr slot
+      }
+      puts [format "place: group %s of %s, %d cells (%d on its pins) in %.2f x %.2f um at %.2f %.2f" \
+        $name [$partition getName] [llength $members] $fed [ord::dbu_to_microns $group_width] \
+        [expr {$rows * [ord::dbu_to_microns $row_height]}] [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom]]
+    }
+  }
+}
+
 # Spread cells with timing weights
 global_placement -timing_driven -density $place_density
+foreach inst $grouped {
+  $inst setPlacementStatus PLACED
+}
 
 # Stitch chains on the placed flops, then legalize
 source flow/scan_stitch.tcl

@@ -49,6 +49,7 @@ chan-20e dcmp_chan chan-18 routed, new ECO   GDS       +31.5      0          +3.
 chan-20  dcmp_chan 36,410 cells, margin 20   GDS       +23.6      0          +3.3       0       0      6,330        ``chan_eco.rst``
 top-16   dcmp_top  31,251 cells, chan-19     placed    0.0        0          -5.7       n/a     n/a    64,330       ``top_boundary.rst``
 top-16   dcmp_top  31,251 cells, chan-19     grt       +3.6       0          -16.6      0       n/a    65,450       ``top_boundary.rst``
+top-15   dcmp_top  register groups, chan-19  grt       -160.1     -16,924    -7.5       0       n/a    65,298       ``top_clock_groups.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -67,6 +68,8 @@ routing's and its DRC count is sign-off's judged markers. Runs top-5 and
 top-6 give the top's figures after the tree on placement estimates, top-5
 before repair and on provisional views of the placed partition, top-6 after
 repair and on the views of chan-7.
+Run top-15 gives the flow's own figures after global routing and its repair
+(setup and hold over SS and FF in one session, on global-route wires).
 
 The RTL changed between most partition runs, as its units were still
 landing. Runs chan-5, chan-6, top-3 and top-4 include ``repair_timing`` after

@@ -9,6 +9,18 @@ set clock_layers M4-M7
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_pad_cell BUFx4_ASAP7_75t_R
+set clock_trim_cell BUFx12_ASAP7_75t_L
+set clock_strong_cell BUFx16f_ASAP7_75t_L
+
+# Leaf clusters of at most 16 clock pins within 20 um. With the tool's own
+# choice (up to 30 pins within 50 um) run top-13's held-line leaves reached
+# 245.1 ps of clock-pin slew at TT on routed wires. A BUFx12 reaches 60 ps
+# at TT into about 75 fF, and the RC of a 50 um M5 leaf alone costs the far
+# pin about 50 ps, so a leaf must stay well under 50 um once routed. Sixteen
+# pins (7.9 fF) and some 30 um of wire (5 fF) within 20 um keep the far pin
+# near 30 ps on estimates, and a cluster fits twice over in the 31 x 10 um
+# held-line groups (flow/dcmp_top/settings.tcl).
+set clock_tree_options {-sink_clustering_size 16 -sink_clustering_max_diameter 20}
 
 # The root clock muxes stand beside their ports, and the pads beside the
 # tree's root buffer. In the first tree of run top-9 the core_clk mux stood
@@ -37,6 +49,19 @@ set macro_repeater_distance 70
 set clock_root_targets {{core_clk core_clk 540} {cfg_clk cfg_clk 540}}
 set clock_tolerance 15
 
+# Clock gates padded until their registers reach the register mean, as
+# {instance clock}. The response head registers drive rsp_data and are held
+# to 55.6 ps of the mean as port registers. Sign-off of run top-13 read
+# them 65.2 ps before the mean at SS. In run top-15's first tree the second
+# entry behind them came 39 ps before the mean, and the command registers
+# down to 52 ps before it.
+set clock_gate_targets {{u_rsp_merge/u_head_gate/u_icg core_clk} {u_rsp_merge/u_second_gate/u_icg core_clk}}
+foreach index {0 1 2 3} {
+  foreach gate {u_gate u_skid_gate} {
+    lappend clock_gate_targets [list "u_dispatch/gen_command\\\[$index\\\].$gate/u_icg" core_clk]
+  }
+}
+
 # Arrival at each partition's clock pin, in ps, as {pin clock target}
 set block_clock_targets {{core_clk core_clk 270}}
 
@@ -46,6 +71,13 @@ set block_clock_targets {{core_clk core_clk 270}}
 # repeater there, the first tree of run top-9 reached the partition pins at
 # 334 ps, against 271 ps over 91 um without one in run top-8.
 set block_repeater_distance 200
+
+# A BUFx12 beside the root clock mux drives the wire to the partition trunk.
+# In run top-13 the mux (AO21x2) drove that 107 um wire and the register
+# tree's root together, 19.7 fF at 135 ps of slew, and the trunk buffer
+# took 64.5 ps from that slew: the partition pins stood at 281.6 ps before
+# padding and at 317.7 ps on global-route wires, with no pad to take away.
+set block_root_buffer 1
 
 # Shift inputs of inner clock muxes, as {port instance pattern}
 set clock_mux_inputs {}

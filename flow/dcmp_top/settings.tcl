@@ -117,6 +117,33 @@ for {set bit 0} {$bit < 16} {incr bit} {
 
 # Placement
 set place_density 0.60
+
+# Register groups placed beside each partition ahead of global placement, as
+# {name pins rows width rows_below patterns}. A group is centred on the
+# partition pins that match pins, which also order its cells, stands
+# rows_below rows above the first row over the partition, and spans rows
+# rows of width um. Each pattern is a regular expression over instance names
+# without their escapes, with %d for the partition's index.
+#
+# The held line of a partition is 527 SDFHx1 (192.1 um2) under one clock
+# gate. Its line pins span 56.7 um of the partition's north edge, and the
+# band above holds 65 rows (17.55 um) under the metadata macros' halo. In
+# run top-13 the placer stretched each entry along those pins, so that one
+# gated tree spanned 75 to 127 um and its leaves reached 803.6 ps. A block
+# of 36 rows by 30.24 um (294 um2, 65% filled) keeps the gated tree within
+# 31 x 10 um, so that every leaf cluster fits in it, and the 35% left over
+# takes the tree's buffers and hold repair. The line wires fan in from the
+# 58.3 um of line pins by about 14 um each side.
+#
+# Only the held data and its gate are grouped. The command registers, their
+# valid bits, arrived_q and line_ready are read by stage 3 and the response
+# merge in the middle and stay free: grouped beside the partitions in run
+# top-15, they put the long wire ahead of that logic, and global route
+# missed setup by 160.1 ps at gen_command[3].
+set register_groups {
+  {held line_* 36 30.24 0 {{^u_rsp_merge/gen_held\[%d\]\.}}}
+}
+
 # Repeat wires longer than this, in um. Slew is checked at cell pins only,
 # so a buffer driving an output port across the die broke no limit: the
 # 300 um scan wire from partition 3 to its west pin took 515 ps at SS on
