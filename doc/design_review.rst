@@ -361,8 +361,10 @@ in ``runs/chan_signoff.rst``.
        registered before the response merge reads it. The interface was
        changed and reviewed again before its RTL (rows B1 on).
      - run, passes in the testbench: 12 of 12 runs, 57.606 GB/s, hit to
-       sector read 7 cycles (commit of the RTL change); routed top setup at
-       SS not yet run on the new RTL
+       sector read 7 cycles (commit fbd918f); the top meets setup at SS
+       after placement (0.0 ps) and global route (+3.6 ps) with no
+       cmd_ready path among the worst (run top-16); routed top setup at SS
+       not yet run on the new RTL
    * - P2
      - Each u_rsp_merge entry's gated clock drove registers in a band 75 to
        127 um wide and 2 to 12 um high: leaves at 803.6 ps, flat core_clk
@@ -372,7 +374,12 @@ in ``runs/chan_signoff.rst``.
      - Each entry's registers and its clock gate are placed as a compact
        group near the partition they serve, and the gated trees are
        clustered and balanced at the tree stage.
-     - not yet run
+     - run, partly met: with the held lines grouped and leaves of 16 pins
+       within 20 um, the widest held leaf is 17.9 um (103 um in run
+       top-13), and at global route the latest clock pin is 611.9 ps and
+       flat core_clk skew 132.6 ps at SS (own clock schedule on estimates,
+       run top-15); run top-17 groups only the held data and is not yet
+       measured
    * - P3
      - test_mode and scan_en are constant under the func case analysis, so
        repair left them unbuffered and their split buffers reached 1.04 ns
@@ -381,7 +388,9 @@ in ``runs/chan_signoff.rst``.
      - Repair lifts the case analysis on the test enables at placement,
        at the tree stage and at global route, so they are built as buffer
        trees for shift.
-     - not yet run
+     - run, passes at placement: test_mode a tree of 15 buffers and scan_en
+       of 145, no slew, capacitance or fanout violator at SS in either mode
+       (run top-15); sign-off's electrical check not yet run on it
    * - P4
      - The top's VSS drop was 2.83% at the north tag macros, whose M4
        supply pins are farthest from the source rows (run top-13); with the
@@ -389,7 +398,10 @@ in ``runs/chan_signoff.rst``.
      - blocks sign-off
      - The grid or the macro placement is changed at the cause. The
        source rows keep the bump pitch.
-     - not yet run
+     - run, passes: the tag macros keep their halo at the sides only, and
+       sign-off's ir check on run top-13's database with the grid rebuilt
+       reads VSS 1.78% and VDD 2.03% (run ir-15); a top built from the grid
+       stage not yet signed off
    * - P5
      - The limits held the scan ports to a 450 ps budget in func, where the
        tester never uses them. The ch_clk scan outputs then needed port
@@ -400,13 +412,17 @@ in ``runs/chan_signoff.rst``.
        against the outside edge and the partition keeps 250 ps for the
        top's wire, with the reason in the SDCs.
      - run, passes: early sign-off of the synthesized top (sdc,
-       constrained, exceptions); the routed levels not yet run
+       constrained, exceptions), and the partition's full sign-off (run
+       chan-20, SIGNOFF PASS); the routed top not yet run
    * - P6
      - The hand-off target copied one SPEF under three corner names and
        skipped the skew schedule silently when it was missing.
      - breaks hand-off
      - One extraction, named once, and a missing view fails the target.
-     - not yet run
+     - run, passes: ``make views`` on runs top-13 and chan-18 writes and
+       checks 33 files with a manifest, and fails on a missing skew
+       schedule, a missing Liberty view, a missing run name and a top
+       built on another partition run (top-13 with chan-19)
 
    * - B1
      - With the command and held-line state placed beside the partitions,
