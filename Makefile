@@ -105,7 +105,7 @@ $(eval $(call stage,dcmp_chan,floorplan,floorplan,$(CHAN)/synth.v $(CHAN_SDC)))
 $(eval $(call stage,dcmp_chan,pdn,pdn,$(CHAN)/floorplan.odb))
 $(eval $(call stage,dcmp_chan,scan_swap,scan,$(CHAN)/pdn.odb))
 $(eval $(call stage,dcmp_chan,place_global,place_global,$(CHAN)/scan.odb $(CHAN_SDC),,flow/scan_stitch.tcl))
-$(eval $(call stage,dcmp_chan,place,placed,$(CHAN)/place_global.odb $(CHAN_SDC)))
+$(eval $(call stage,dcmp_chan,place,placed,$(CHAN)/place_global.odb $(CHAN_SDC),,flow/port_buffers.tcl))
 
 .PHONY: synth-chan floorplan-chan pdn-chan scan-chan place-chan views-chan check-chan
 synth-chan: $(CHAN)/synth.v
@@ -124,7 +124,7 @@ check-chan: $(CHAN)/placed.odb
 CORNERS_ENV := CORNERS="ss ff"
 CHAN_ROUTED ?= eco
 $(eval $(call stage,dcmp_chan,cts,cts,$(CHAN)/placed.odb $(CHAN_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
-$(eval $(call stage,dcmp_chan,global_route,grt,$(CHAN)/cts.odb $(CHAN_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl))
+$(eval $(call stage,dcmp_chan,global_route,grt,$(CHAN)/cts.odb $(CHAN_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_chan.tcl flow/branch_pad.tcl flow/split_block_nets.tcl))
 $(eval $(call stage,dcmp_chan,route,routed,$(CHAN)/grt.odb,,flow/backend/dcmp_chan.tcl))
 $(eval $(call stage,dcmp_chan,eco_clock,eco_clock,$(CHAN)/routed.odb $(CHAN_SDC),CORNER=ss,$(BACKEND_TCL) flow/backend/dcmp_chan.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_chan,eco_hold,eco_shift_ss,$(CHAN)/eco_clock.odb constraints/dcmp_chan.shift.sdc,ECO_MODE=shift CORNER=ss ECO_FROM=eco_clock,$(BACKEND_TCL) flow/backend/dcmp_chan.tcl flow/eco_nets.tcl))
@@ -157,7 +157,7 @@ $(eval $(call stage,dcmp_top,floorplan,floorplan,$(TOP)/synth.v $(TOP_SDC) $(CHA
 $(eval $(call stage,dcmp_top,pdn,pdn,$(TOP)/floorplan.odb))
 $(eval $(call stage,dcmp_top,scan_swap,scan,$(TOP)/pdn.odb))
 $(eval $(call stage,dcmp_top,place_global,place_global,$(TOP)/scan.odb $(TOP_SDC),,flow/scan_stitch.tcl))
-$(eval $(call stage,dcmp_top,place,placed,$(TOP)/place_global.odb $(TOP_SDC)))
+$(eval $(call stage,dcmp_top,place,placed,$(TOP)/place_global.odb $(TOP_SDC),,flow/port_buffers.tcl))
 
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top check-top
 synth-top: $(TOP)/synth.v
@@ -174,7 +174,7 @@ check-top: $(TOP)/placed.odb
 TOP_ROUTED ?= eco
 TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
 $(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
-$(eval $(call stage,dcmp_top,global_route,grt,$(TOP)/cts.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,global_route,grt,$(TOP)/cts.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/branch_pad.tcl flow/split_block_nets.tcl))
 $(eval $(call stage,dcmp_top,route,routed,$(TOP)/grt.odb,,flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,eco_clock,eco_clock,$(TOP)/routed.odb $(TOP_SDC),CORNER=ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ss,$(TOP)/eco_clock.odb constraints/dcmp_top.shift.sdc,ECO_MODE=shift CORNER=ss ECO_FROM=eco_clock,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
