@@ -46,6 +46,10 @@ proc chain_pads { prefixes } {
 # input pin ahead of which an early chain gets its next pad, and a late
 # chain without pads has the buffers in stronger made clock_strong_cell,
 # one at a time.
+# The trim's incremental routes accept congestion: after a trunk buffer was
+# made BUFx16f, one of them ended with overflow and stopped the stage with
+# GRT-0116 in run top-17. The stage's last incremental route, after repair,
+# still stops on congestion.
 proc trim_chain { label prefixes head measure goal {stronger {}} } {
   global clock_pad_cell clock_trim_cell clock_strong_cell clock_tolerance
   set block [ord::get_db_block]
@@ -74,7 +78,7 @@ proc trim_chain { label prefixes head measure goal {stronger {}} } {
         replace_cell [$buffer getName] $clock_strong_cell
         puts "grt: $label buffer [$buffer getName] made $clock_strong_cell"
       } else {
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         puts "grt: $label is late and has no pad left"
         return $mean
       }
@@ -89,7 +93,7 @@ proc trim_chain { label prefixes head measure goal {stronger {}} } {
       puts "grt: $label pad [[$head getInst] getName] added"
     }
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -placement
     estimate_parasitics -global_routing
   }
