@@ -50,6 +50,8 @@ chan-20  dcmp_chan 36,410 cells, margin 20   GDS       +23.6      0          +3.
 top-16   dcmp_top  31,251 cells, chan-19     placed    0.0        0          -5.7       n/a     n/a    64,330       ``top_boundary.rst``
 top-16   dcmp_top  31,251 cells, chan-19     grt       +3.6       0          -16.6      0       n/a    65,450       ``top_boundary.rst``
 top-15   dcmp_top  register groups, chan-19  grt       -160.1     -16,924    -7.5       0       n/a    65,298       ``top_clock_groups.rst``
+top-17   dcmp_top  held groups, chan-20      placed    0.0        0          -6.9       n/a     n/a    64,354       ``top_clock_groups.rst``
+top-17   dcmp_top  held groups, chan-20      tree      +1.2       0          +8.0       n/a     n/a    64,866       ``top_clock_groups.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are

@@ -227,3 +227,55 @@ that logic, as the boundary review predicted (review row B1; run top-16,
 without groups, met setup at global route). The next run groups only the
 held data and its clock gate and leaves the command registers and the
 valid bits to the placer.
+
+Run top-17
+----------
+
+Run top-17 is the top of commit 9a1d935 (held lines grouped, command
+registers free, the tag grid of commit 7393930) on run chan-20's views,
+10 threads, from synthesis. Placement meets setup at SS (WNS 0.0, TNS 0,
+hold -6.9 ps before repair). After the tree and its repair, setup is +1.2
+ps and hold +8.0 ps on placement estimates, with 4,345 hold buffers, and the
+tree reads:
+
+.. code-block:: text
+
+   cts: core_clk ss 7911 pins, mean 526.2 ps, min 500.8, max 569.7
+   cts: core_clk ff 7911 pins, mean 296.5 ps, min 276.3, max 336.4
+
+The project's clock schedule on the tree database (placement estimates for
+the top, run chan-20's final netlist and SPEF for the partitions):
+
+.. code-block:: text
+
+   schedule: FAIL  ss: latest clock pin 610.2 ps (u_meta_miss/state[1][1]$_SDFFE_PP0P_/CLK), limit 600
+   schedule: ok    ss: core_clk skew 80.9 ps over 28927 pins, limit 100
+   schedule: ok    ff: core_clk skew 85.1 ps over 28927 pins, limit 100
+   schedule: ok    ss: ch_clk0 skew 33.5 ps over 279 pins, limit 80
+
+=============================== ============= =============
+at the tree stage (schedule)    top-15        top-17
+=============================== ============= =============
+latest clock pin, SS            679.5 ps      610.2 ps
+core_clk skew, SS / FF          145.0 / 98.3  80.9 / 85.1
+top / partition mean, SS        594.7 / 559   563.2 / 558
+=============================== ============= =============
+
+Global route read the top's registers at 592.4 ps and the partition pins at
+378.1 ps before the trim (the tree stage had them at 526.2 and 259.1 ps).
+The trim made three register pads BUFx12 (542.9 ps). Two branch pads made
+BUFx12 took the partition pins only to 359.4 ps, and the trunk buffer made
+BUFx16f took them to 264.1 ps (goal 272.9), so most of the branch's extra
+delay on the routed wires was that buffer's drive. The first attempt of the
+stage stopped there with GRT-0116, since the trim's incremental route ended
+with overflow, and the trim's routes now accept congestion (commit of this
+record). Setup repair then left one endpoint, scan_out[15] at -25.4 ps,
+which sign-off times from the ch_clk pin edge. Hold repair found 3,381
+endpoints and was still working on the fill queue's scan inputs
+(gen_fill[2].data_q[464]/SI, -80.6 ps) when this record was written. The
+fill queue's four entries are gated the same way as the held lines and are
+not grouped; they are the next candidates for a group.
+
+Not run for top-17 at the time of this record: the end of the global-route
+stage, the clock schedule at global route, detailed routing, the ECO,
+sign-off and flat timing.
