@@ -378,8 +378,9 @@ in ``runs/chan_signoff.rst``.
        within 20 um, the widest held leaf is 17.9 um (103 um in run
        top-13), and at global route the latest clock pin is 611.9 ps and
        flat core_clk skew 132.6 ps at SS (own clock schedule on estimates,
-       run top-15); run top-17 groups only the held data and is not yet
-       measured
+       run top-15); with only the held data grouped, the tree stage reads
+       80.9 ps of skew at SS and 85.1 ps at FF and a latest pin of 610.2 ps
+       (run top-17); routed figures not yet run
    * - P3
      - test_mode and scan_en are constant under the func case analysis, so
        repair left them unbuffered and their split buffers reached 1.04 ns
