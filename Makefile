@@ -179,13 +179,15 @@ check-top: $(TOP)/placed.odb
 	  scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
 
 # Top back end, on the routed partition's views, with the ECO ahead of fill
-# and GDS (TOP_ROUTED=routed builds on the route stage alone)
+# and GDS (TOP_ROUTED=routed builds on the route stage alone). The top's ECO
+# opens with flow/eco_tree.tcl, which edits the clock tree on the routed
+# wires, where the partition's opens with flow/eco_clock.tcl.
 TOP_ROUTED ?= eco
 TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
 $(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,global_route,grt,$(TOP)/cts.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/branch_pad.tcl flow/split_block_nets.tcl flow/clock_first.tcl))
 $(eval $(call stage,dcmp_top,route,routed,$(TOP)/grt.odb,,flow/backend/dcmp_top.tcl))
-$(eval $(call stage,dcmp_top,eco_clock,eco_clock,$(TOP)/routed.odb $(TOP_SDC),CORNER=ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
+$(eval $(call stage,dcmp_top,eco_tree,eco_clock,$(TOP)/routed.odb $(TOP_SDC),CORNER=ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ss,$(TOP)/eco_clock.odb constraints/dcmp_top.shift.sdc,ECO_MODE=shift CORNER=ss ECO_FROM=eco_clock,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ff,$(TOP)/eco_shift_ss.odb constraints/dcmp_top.shift.sdc,ECO_MODE=shift CORNER=ff ECO_FROM=eco_shift_ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco_hold,eco_func_ff,$(TOP)/eco_shift_ff.odb $(TOP_SDC),ECO_MODE=func CORNER=ff ECO_FROM=eco_shift_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
