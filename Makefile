@@ -181,8 +181,10 @@ check-top: $(TOP)/placed.odb
 # Top back end, on the routed partition's views, with the ECO ahead of fill
 # and GDS (TOP_ROUTED=routed builds on the route stage alone). The top's ECO
 # opens with flow/eco_tree.tcl, which edits the clock tree on the routed
-# wires, where the partition's opens with flow/eco_clock.tcl.
-TOP_ROUTED ?= eco
+# wires, where the partition's opens with flow/eco_clock.tcl, and closes
+# with flow/eco_vt.tcl, which swaps cells for their SLVT twins and changes
+# no wire (TOP_ROUTED=eco builds on the ECO without it).
+TOP_ROUTED ?= eco_vt
 TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
 $(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,global_route,grt,$(TOP)/cts.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/branch_pad.tcl flow/split_block_nets.tcl flow/clock_first.tcl))
@@ -192,6 +194,7 @@ $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ss,$(TOP)/eco_clock.odb constrai
 $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ff,$(TOP)/eco_shift_ss.odb constraints/dcmp_top.shift.sdc,ECO_MODE=shift CORNER=ff ECO_FROM=eco_shift_ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco_hold,eco_func_ff,$(TOP)/eco_shift_ff.odb $(TOP_SDC),ECO_MODE=func CORNER=ff ECO_FROM=eco_shift_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco,eco,$(TOP)/eco_func_ff.odb $(TOP_SDC),CORNER=ss ECO_FROM=eco_func_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/port_buffers.tcl flow/eco_nets.tcl))
+$(eval $(call stage,dcmp_top,eco_vt,eco_vt,$(TOP)/eco.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,finish,final,$(TOP)/$(TOP_ROUTED).odb $(TOP_SDC),$(CORNERS_ENV) ROUTED_STAGE=$(TOP_ROUTED),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stream,dcmp_top,$(TOP_BLOCK_LEFS),$(CHAN)/final.gds))
 TOP_VIEWS := $(TOP)/dcmp_top.lef $(TOP)/dcmp_top_ss.lib $(TOP)/dcmp_top_tt.lib $(TOP)/dcmp_top_ff.lib
@@ -201,7 +204,7 @@ $(eval $(call views,dcmp_top,$(TOP_SDC)))
 cts-top: $(TOP)/cts.odb
 grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/routed.odb
-eco-top: $(TOP)/eco.odb
+eco-top: $(TOP)/eco_vt.odb
 final-top: $(TOP)/final.gds
 views-top: $(TOP_VIEWS)
 

@@ -269,21 +269,50 @@ The ECO runs in five sessions on the routed database, each with one mode
 and one corner loaded, so that the SDC places the outside clocks exactly
 for that corner (see Ports).
 
-The first (``flow/eco_clock.tcl``, ``eco_clock.odb``) repairs clock-pin slew
-in the partition. It extracts the routed wires, finds each clock leaf whose
-register pins see more than 55 ps at SS (``clock_leaf_split``), groups the
-leaf's sinks from west to east into clusters at most 30 um across (width
-plus height), and gives every group but the one nearest the driver a copy of
-the leaf buffer at its centre, fed from the driver's input net. In run
-top-10 the gated clocks of u_rsp_merge and u_dispatch reached registers up
-to 90 um apart from one leaf buffer, and 45 clock pins saw up to 195.5 ps at
-TT against the limit of 60 ps. The new and changed nets are routed globally
-in the same session. A level without the setting passes its database
-through, as the top now does: with its held lines grouped and its clock
-routed first, run top-20 had 11 clock pins over the limit (74.7 ps at TT),
-and split, its leaves came up to 100 ps later at FF on their global route,
-so that the functional FF session found 1,969 hold misses and added 2,698
-hold buffers (record ``top_route_band.rst``).
+The first session writes ``eco_clock.odb``. In the partition it is
+``flow/eco_clock.tcl``, which repairs clock-pin slew. It extracts the
+routed wires, finds each clock leaf whose register pins see more than 55 ps
+at SS (``clock_leaf_split``), groups the leaf's sinks from west to east into
+clusters at most 30 um across (width plus height), and gives every group but
+the one nearest the driver a copy of the leaf buffer at its centre, fed from
+the driver's input net. In run top-10 the gated clocks of u_rsp_merge and
+u_dispatch reached registers up to 90 um apart from one leaf buffer, and 45
+clock pins saw up to 195.5 ps at TT against the limit of 60 ps. The new and
+changed nets are routed globally in the same session.
+
+At the top the first session is ``flow/eco_tree.tcl``, which brings the
+clock tree to its plan on the routed wires, where the tree stage could only
+estimate them. On the detailed route of run top-20 every clock came 20 to
+30 ps earlier than the global route had shown, so the partitions' core_clk
+pins stood at 240.3 to 245.2 ps at SS against 270 +- 15 ps, and flat timing
+found the held lines' hold missed by up to 38.0 ps at SS and 19.0 ps at FF
+(launch in the partitions' ``u_line_out``, capture in
+``u_rsp_merge/gen_held[].data_q`` behind an ICGx1 gate). The session
+extracts the routed wires and then:
+
+* adds clock pads (``clock_pad_cell``) ahead of the partition trunk until the
+  partition pins reach ``branch_goal_ps`` as the session reads them. On
+  run top-20's route it read the pins at 260.9 ps where flat timing on
+  sign-off's extraction read 242.7 ps, so its goal of 290 ps stands for
+  about 272 ps there;
+* makes the held lines' gates ICGx2 (LVT), which moved their registers 21
+  to 28 ps earlier at SS on the trial of run top-21;
+* makes the BUFx8 stage above each register of the ungated register tree
+  that is later than 590 ps at SS a BUFx12 (the cap is 600 ps);
+* routes the changed nets globally, times them there, and repairs slew at
+  a margin of 20% (case analysis lifted) and setup at 20 ps, wider than the
+  last session's 10% and 5 ps, since the last session's detailed route of
+  run top-20 left three data pins up to 365.4 ps of slew and setup at
+  -9.0 ps.
+
+It does not split, move or resize clock leaves. Split, the leaves of run
+top-20 came up to 100 ps later at FF on their global route, and the
+functional FF session found 1,969 hold misses and added 2,698 hold buffers;
+in trials on the same route, a BUFx12 in place of a BUFx8 leaf of
+gen_command[2] got a new global route through the band (104.8 ps of slew
+and 626.2 ps of latency at SS there, against 82.3 and about 580 ps), and a
+leaf moved to the middle of its registers lengthened its parent's net by
+55 ps (record ``top_eco_tree.rst``).
 
 The next three (``flow/eco_hold.tcl``) repair hold alone: in mode shift
 at SS (``eco_shift_ss.odb``), in shift at FF (``eco_shift_ff.odb``) and in

@@ -1,0 +1,153 @@
+# Threshold-voltage ECO on the routed database, the top's last stage before
+# fill
+#
+# The ECO's last session repairs setup on the global route of the nets that
+# it changes, and its detailed route then moves a few paths by some ps: run
+# top-20 ended at -9.0 ps of setup on 7 endpoints, and its trial with the
+# tree session (run top-21) at -5.3 ps on 4 endpoints, -4.4 ps of output
+# setup on scan_out[15] and one data pin at 363.2 ps of slew (limit 320).
+# ASAP7's threshold-voltage flavors of a cell share its outline and pins, so
+# a cell swapped for its SLVT twin keeps every wire, and this stage changes
+# no route.
+#
+# The session loads SS and FF on the extracted wires of eco.odb, swaps the
+# cells of every path that misses setup at SS by less than vt_setup_margin
+# (launch register included), then the driver of every pin over the slew
+# limit, and puts back each swap after which a pin of the cell misses hold
+# by less than vt_hold_margin. It writes eco_vt.odb, from which the finish
+# stage fills and writes the final database. On run top-21's ECO it swapped
+# 33 cells and took setup at SS from -5.3 ps to +13.6 ps on core_clk. The
+# scan_out[15] path (-4.4 ps, timed from the ch_clk pin edge) has only SLVT
+# repeaters, and the slew pin wire16104/A, at the end of 136 um of wire,
+# went from 363.2 to 356.7 ps only.
+source flow/common.tcl
+source flow/backend/$design.tcl
+source flow/report.tcl
+read_stage eco
+
+set vt_setup_margin 5
+set vt_hold_margin 5
+set vt_rounds 6
+
+# Time the routed wires at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_vt_before.spef
+set_parasitics
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $build_dir/eco_vt_before.spef
+}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_stage eco_vt_before
+
+# Return the SLVT twin of a master name, or {} without one. Clock gates
+# keep theirs: OpenSTA times a gate's enable by its Liberty's own checks,
+# and a trial that swapped and restored one left a setup figure of
+# -1,178.6 ps in the session.
+proc slvt_twin { master } {
+  if { ![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavor] || [string match ICG* $master] } {
+    return {}
+  }
+  set twin ${base}_ASAP7_75t_SL
+  if { [[ord::get_db] findMaster $twin] == "NULL" } {
+    return {}
+  }
+  return $twin
+}
+
+# Swap an instance for its SLVT twin, remembering the old master
+set swapped [dict create]
+proc swap_slvt { name reason } {
+  global swapped
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" || [dict exists $swapped $name] } {
+    return 0
+  }
+  set old [[$inst getMaster] getName]
+  set twin [slvt_twin $old]
+  if { $twin == {} } {
+    return 0
+  }
+  replace_cell $name $twin
+  dict set swapped $name $old
+  puts "vt: $name $old made $twin ($reason)"
+  return 1
+}
+
+# Return the instances of a path's data part, from its endpoint back to and
+# including the launching register, or to the input port
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] 1
+}
+proc path_cells { path_end } {
+  global clock_pins
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell == "" } {
+      continue
+    }
+    set name [get_full_name $cell]
+    if { [lsearch -exact $cells $name] < 0 } {
+      lappend cells $name
+    }
+    if { [dict exists $clock_pins [get_full_name $pin]] } {
+      break
+    }
+  }
+  return $cells
+}
+
+# Setup at SS
+for {set round 0} {$round < $vt_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max [expr {$vt_setup_margin}]]
+  set count 0
+  foreach path_end $ends {
+    foreach name [path_cells $path_end] {
+      incr count [swap_slvt $name "setup [format %.1f [sta::time_sta_ui [$path_end slack]]] ps"]
+    }
+  }
+  puts "vt: setup round $round, [llength $ends] endpoints under $vt_setup_margin ps, $count cells swapped"
+  if { $count == 0 } {
+    break
+  }
+}
+
+# Slew: the driver of each pin over its limit
+tee -variable slew_report {report_check_types -max_slew -violators}
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> load_inst load_pin] } {
+    set net [get_nets -of_objects [get_pins $load_inst/$load_pin]]
+    foreach pin [get_pins -of_objects $net] {
+      if { [get_property $pin direction] == "output" } {
+        swap_slvt [get_full_name [get_cells -of_objects $pin]] "slew at $load_inst/$load_pin"
+      }
+    }
+  }
+}
+
+# Put back every swap after which a pin of the cell misses hold
+set restored 0
+dict for {name old} $swapped {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_min]
+    if { $slack != "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  if { $worst < $vt_hold_margin } {
+    replace_cell $name $old
+    puts "vt: $name back to $old (hold [format %.1f $worst] ps)"
+    incr restored
+  }
+}
+puts "vt: [dict size $swapped] cells swapped to SLVT, $restored put back"
+report_checks -path_delay max -group_path_count 1 -format end -digits 1
+report_stage eco_vt
+write_db $build_dir/eco_vt.odb
