@@ -194,7 +194,8 @@ $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ss,$(TOP)/eco_clock.odb constrai
 $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ff,$(TOP)/eco_shift_ss.odb constraints/dcmp_top.shift.sdc,ECO_MODE=shift CORNER=ff ECO_FROM=eco_shift_ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco_hold,eco_func_ff,$(TOP)/eco_shift_ff.odb $(TOP_SDC),ECO_MODE=func CORNER=ff ECO_FROM=eco_shift_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco,eco,$(TOP)/eco_func_ff.odb $(TOP_SDC),CORNER=ss ECO_FROM=eco_func_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/port_buffers.tcl flow/eco_nets.tcl))
-$(eval $(call stage,dcmp_top,eco_vt,eco_vt,$(TOP)/eco.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,eco_vt,eco_vt_func,$(TOP)/eco.odb $(TOP_SDC),$(CORNERS_ENV) VT_MODE=func,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+$(eval $(call stage,dcmp_top,eco_vt,eco_vt,$(TOP)/eco_vt_func.odb constraints/dcmp_top.shift.sdc,$(CORNERS_ENV) VT_MODE=shift,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,finish,final,$(TOP)/$(TOP_ROUTED).odb $(TOP_SDC),$(CORNERS_ENV) ROUTED_STAGE=$(TOP_ROUTED),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stream,dcmp_top,$(TOP_BLOCK_LEFS),$(CHAN)/final.gds))
 TOP_VIEWS := $(TOP)/dcmp_top.lef $(TOP)/dcmp_top_ss.lib $(TOP)/dcmp_top_tt.lib $(TOP)/dcmp_top_ff.lib

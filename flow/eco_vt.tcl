@@ -10,20 +10,25 @@
 # a cell swapped for its SLVT twin keeps every wire, and this stage changes
 # no route.
 #
-# The session loads SS and FF on the extracted wires of eco.odb, swaps the
-# cells of every path that misses setup at SS by less than vt_setup_margin
-# (launch register included), then the driver of every pin over the slew
-# limit, and puts back each swap after which a pin of the cell misses hold
-# by less than vt_hold_margin. It writes eco_vt.odb, from which the finish
-# stage fills and writes the final database. On run top-21's ECO it swapped
+# It runs in two sessions, each with SS and FF loaded on the extracted
+# wires. In func (VT_MODE=func) it swaps the cells of every path that
+# misses setup at SS by less than vt_setup_margin (launch register
+# included), then the driver of every pin over the slew limit, and puts
+# back each swap after which a pin of the cell misses hold by less than
+# vt_hold_margin; it writes eco_vt_func.odb and the list of swaps. In shift
+# (VT_MODE=shift) it puts back each listed swap that misses hold in shift
+# by less than the margin, since a trial on run top-21 that checked func
+# alone left rsp_ready to u_rsp_merge/rsp_valid at -7.4 ps in shift at FF.
+# It writes eco_vt.odb, from which the finish stage fills and writes the
+# final database. On run top-21's ECO it swapped
 # 33 cells and took setup at SS from -5.3 ps to +13.6 ps on core_clk. The
-# scan_out[15] path (-4.4 ps, timed from the ch_clk pin edge) has only SLVT
-# repeaters, and the slew pin wire16104/A, at the end of 136 um of wire,
-# went from 363.2 to 356.7 ps only.
+# slew pin wire16104/A, at the end of 136 um of wire, went from 363.2 to
+# 356.7 ps only.
 source flow/common.tcl
 source flow/backend/$design.tcl
 source flow/report.tcl
-read_stage eco
+set vt_mode [expr {[info exists ::env(VT_MODE)] ? $::env(VT_MODE) : "func"}]
+read_stage [expr {$vt_mode == "func" ? "eco" : "eco_vt_func"}]
 
 set vt_setup_margin 5
 set vt_hold_margin 5
@@ -32,16 +37,16 @@ set vt_rounds 6
 # Time the routed wires at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_vt_before.spef
+write_spef $build_dir/eco_vt_${vt_mode}.spef
 set_parasitics
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $build_dir/eco_vt_before.spef
+  read_spef -corner $scene $build_dir/eco_vt_${vt_mode}.spef
 }
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_constraints constraints/$design.$vt_mode.sdc
 set_propagated_clock [all_clocks]
-report_stage eco_vt_before
+report_stage eco_vt_${vt_mode}_before
 
 # Return the SLVT twin of a master name, or {} without one. Clock gates
 # keep theirs: OpenSTA times a gate's enable by its Liberty's own checks,
@@ -78,7 +83,11 @@ proc swap_slvt { name reason } {
 }
 
 # Return the instances of a path's data part, from its endpoint back to and
-# including the launching register, or to the input port
+# including the launching register. A path from or to a port returns none:
+# its port delays follow the outside clock, which these two-corner sessions
+# place for the worst corner only, and in a trial on run top-21 a swap on
+# rsp_ready's path, met here, left it at -7.4 ps of hold in shift at FF in
+# sign-off.
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set clock_pins [get_full_name $pin] 1
@@ -86,20 +95,36 @@ foreach pin [all_registers -clock_pins] {
 proc path_cells { path_end } {
   global clock_pins
   set cells {}
-  foreach pin [[$path_end path] pins] {
+  set pins [[$path_end path] pins]
+  if { [get_cells -quiet -of_objects [lindex $pins 0]] == "" } {
+    return {}
+  }
+  foreach pin $pins {
     set cell [get_cells -quiet -of_objects $pin]
     if { $cell == "" } {
-      continue
+      return {}
     }
     set name [get_full_name $cell]
     if { [lsearch -exact $cells $name] < 0 } {
       lappend cells $name
     }
     if { [dict exists $clock_pins [get_full_name $pin]] } {
-      break
+      return $cells
     }
   }
-  return $cells
+  return {}
+}
+
+# In shift, only check the swaps of the functional session
+if { $vt_mode == "shift" } {
+  set channel [open $build_dir/eco_vt_func.swaps]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if { [llength $line] == 2 } {
+      dict set swapped {*}$line
+    }
+  }
+  close $channel
+  set vt_rounds 0
 }
 
 # Setup at SS
@@ -119,7 +144,10 @@ for {set round 0} {$round < $vt_rounds} {incr round} {
 }
 
 # Slew: the driver of each pin over its limit
-tee -variable slew_report {report_check_types -max_slew -violators}
+set slew_report {}
+if { $vt_mode == "func" } {
+  tee -variable slew_report {report_check_types -max_slew -violators}
+}
 foreach line [split $slew_report "\n"] {
   if { [regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> load_inst load_pin] } {
     set net [get_nets -of_objects [get_pins $load_inst/$load_pin]]
@@ -143,11 +171,21 @@ dict for {name old} $swapped {
   }
   if { $worst < $vt_hold_margin } {
     replace_cell $name $old
-    puts "vt: $name back to $old (hold [format %.1f $worst] ps)"
+    puts "vt: $name back to $old (hold [format %.1f $worst] ps in $vt_mode)"
+    dict unset swapped $name
     incr restored
   }
 }
-puts "vt: [dict size $swapped] cells swapped to SLVT, $restored put back"
+puts "vt: $vt_mode: [expr {[dict size $swapped] + $restored}] cells swapped to SLVT, $restored put back"
 report_checks -path_delay max -group_path_count 1 -format end -digits 1
-report_stage eco_vt
-write_db $build_dir/eco_vt.odb
+report_stage eco_vt_$vt_mode
+if { $vt_mode == "func" } {
+  set channel [open $build_dir/eco_vt_func.swaps w]
+  dict for {name old} $swapped {
+    puts $channel [list $name $old]
+  }
+  close $channel
+  write_db $build_dir/eco_vt_func.odb
+} else {
+  write_db $build_dir/eco_vt.odb
+}
