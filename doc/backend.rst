@@ -291,12 +291,14 @@ found the held lines' hold missed by up to 38.0 ps at SS and 19.0 ps at FF
 extracts the routed wires and then:
 
 * adds clock pads (``clock_pad_cell``) ahead of the partition trunk until the
-  partition pins reach ``branch_goal_ps`` as the session reads them. On
-  run top-20's route it read the pins at 260.9 ps where flat timing on
-  sign-off's extraction read 242.7 ps, so its goal of 290 ps stands for
-  about 272 ps there;
-* makes the held lines' gates ICGx2 (LVT), which moved their registers 21
-  to 28 ps earlier at SS on the trial of run top-21;
+  partitions' pins reach ``branch_goal_ps``, read as the late arrival at
+  SS. The plan of 270 +- 15 ps is nominal, the mean of the early and late
+  arrivals, which lies about 16 ps under the late one there, so the goal
+  of 290 ps stands for about 272 ps nominal. In flat timing on sign-off's
+  extraction one pad took the pins from 240.3 to 245.2 ps (run top-20) to
+  266.9 to 272.4 ps nominal (run top-21);
+* makes the held lines' gates ICGx2 (LVT), which moved their registers 22
+  to 28 ps earlier at SS in the session of run top-21;
 * makes the BUFx8 stage above each register of the ungated register tree
   that is later than 590 ps at SS a BUFx12 (the cap is 600 ps);
 * routes the changed nets globally, times them there, and repairs slew at

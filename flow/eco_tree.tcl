@@ -5,8 +5,8 @@
 # on the detailed route's wires every clock of run top-20 came out 20 to
 # 30 ps earlier. Two things then missed, each read on the extracted wires
 # of run top-20 after its ECO:
-# - the partitions' core_clk pins stood at 240.3 to 245.2 ps at SS against
-#   the 270 +- 15 ps plan, and flat timing found the held lines' hold missed
+# - the partitions' core_clk pins stood at 240.3 to 245.2 ps at SS
+#   (nominal) against the 270 +- 15 ps plan, and flat timing found the held lines' hold missed
 #   by up to 38.0 ps at SS and 19.0 ps at FF: their data leaves the
 #   partitions' u_line_out registers, clocked through that short branch,
 #   and is captured by u_rsp_merge/gen_held[].data_q, clocked 551 to 580 ps
@@ -27,11 +27,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 
 # Settings of this stage
 # Goal for the mean late arrival at the partitions' core_clk pins at SS, in
-# ps, as this session reads it on its own extraction. It read run top-20's
-# routed branch at 260.9 ps where flat timing on sign-off's extraction read
-# 242.7 ps, so 290 ps here stands for about 272 ps there, within the plan of
-# 270 +- 15 ps. The latest partition register of run top-20 (563.4 ps) then
-# comes near 595 ps, under the 600 ps cap.
+# ps. The plan (270 +- 15 ps) is nominal, the mean of the early and the
+# late arrival, which at this latency lies about 16 ps under the late one:
+# run top-20's pins read 255.8 to 260.9 ps late and 240.3 to 245.2 ps
+# nominal in flat timing on sign-off's extraction, and 258.5 to 263.2 ps
+# late in this session. A goal of 290 ps here is thus about 272 ps
+# nominal. The latest partition register of run top-20 (563.4 ps, late)
+# then comes near 595 ps, under the 600 ps cap.
 set branch_goal_ps 290
 # Gates of the held lines, made stronger (ICGx1 took 38 ps at SS in run
 # top-20)
