@@ -32,6 +32,7 @@ read_stage [expr {$vt_mode == "func" ? "eco" : "eco_vt_func"}]
 
 set vt_setup_margin 5
 set vt_hold_margin 5
+set vt_port_hold_margin 20
 set vt_rounds 6
 
 # Time the routed wires at both corners
@@ -83,11 +84,8 @@ proc swap_slvt { name reason } {
 }
 
 # Return the instances of a path's data part, from its endpoint back to and
-# including the launching register. A path from or to a port returns none:
-# its port delays follow the outside clock, which these two-corner sessions
-# place for the worst corner only, and in a trial on run top-21 a swap on
-# rsp_ready's path, met here, left it at -7.4 ps of hold in shift at FF in
-# sign-off.
+# including the launching register or the input port. A path to an output
+# port returns none.
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set clock_pins [get_full_name $pin] 1
@@ -102,17 +100,41 @@ proc path_cells { path_end } {
   foreach pin $pins {
     set cell [get_cells -quiet -of_objects $pin]
     if { $cell == "" } {
-      return {}
+      break
     }
     set name [get_full_name $cell]
     if { [lsearch -exact $cells $name] < 0 } {
       lappend cells $name
     }
     if { [dict exists $clock_pins [get_full_name $pin]] } {
-      return $cells
+      break
     }
   }
-  return {}
+  return $cells
+}
+
+# Name the cells that an input port reaches within a few stages. Their
+# hold in these two-corner sessions is off by up to about 12 ps, since the
+# SDC places the outside clock for the worst corner only: in a trial on
+# run top-21 a swap on rsp_ready's path, at +5 ps here, read -7.4 ps in
+# shift at FF in sign-off. Their swaps need vt_port_hold_margin.
+set near_ports [dict create]
+foreach port [all_inputs] {
+  set frontier [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach pin $frontier {
+      set cell [get_cells -quiet -of_objects $pin]
+      if { $cell == "" || [dict exists $near_ports [get_full_name $cell]] } {
+        continue
+      }
+      dict set near_ports [get_full_name $cell] 1
+      foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"]
+      }
+    }
+    set frontier $next
+  }
 }
 
 # In shift, only check the swaps of the functional session
@@ -169,7 +191,8 @@ dict for {name old} $swapped {
       set worst $slack
     }
   }
-  if { $worst < $vt_hold_margin } {
+  set margin [expr {[dict exists $near_ports $name] ? $vt_port_hold_margin : $vt_hold_margin}]
+  if { $worst < $margin } {
     replace_cell $name $old
     puts "vt: $name back to $old (hold [format %.1f $worst] ps in $vt_mode)"
     dict unset swapped $name
