@@ -64,12 +64,17 @@ proc slvt_twin { master } {
   return $twin
 }
 
-# Swap an instance for its SLVT twin, remembering the old master
+# Swap a cell (an STA object) for its SLVT twin, remembering the old master
+# under the database's name of the instance
 set swapped [dict create]
-proc swap_slvt { name reason } {
+proc swap_slvt { cell reason } {
   global swapped
-  set inst [[ord::get_db_block] findInst $name]
-  if { $inst == "NULL" || [dict exists $swapped $name] } {
+  set inst [sta::sta_to_db_inst $cell]
+  if { $inst == "NULL" } {
+    return 0
+  }
+  set name [$inst getName]
+  if { [dict exists $swapped $name] } {
     return 0
   }
   set old [[$inst getMaster] getName]
@@ -102,9 +107,8 @@ proc path_cells { path_end } {
     if { $cell == "" } {
       break
     }
-    set name [get_full_name $cell]
-    if { [lsearch -exact $cells $name] < 0 } {
-      lappend cells $name
+    if { [lsearch -exact $cells $cell] < 0 } {
+      lappend cells $cell
     }
     if { [dict exists $clock_pins [get_full_name $pin]] } {
       break
@@ -119,23 +123,38 @@ proc path_cells { path_end } {
 # run top-21 a swap on rsp_ready's path, at +5 ps here, read -7.4 ps in
 # shift at FF in sign-off. Their swaps need vt_port_hold_margin.
 set near_ports [dict create]
-foreach port [all_inputs] {
-  set frontier [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
-  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
-    set next {}
-    foreach pin $frontier {
-      set cell [get_cells -quiet -of_objects $pin]
-      if { $cell == "" || [dict exists $near_ports [get_full_name $cell]] } {
-        continue
-      }
-      dict set near_ports [get_full_name $cell] 1
-      foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-        lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"]
+set frontier {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getIoType] == "INPUT" && [$bterm getNet] != "NULL" } {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend frontier $iterm
       }
     }
-    set frontier $next
   }
 }
+for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+  set next {}
+  foreach iterm $frontier {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if { [dict exists $near_ports $name] } {
+      continue
+    }
+    dict set near_ports $name 1
+    foreach out [$inst getITerms] {
+      if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+        foreach load [[$out getNet] getITerms] {
+          if { [$load isInputSignal] } {
+            lappend next $load
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+puts "vt: [dict size $near_ports] cells within four stages of an input port"
 
 # In shift, only check the swaps of the functional session
 if { $vt_mode == "shift" } {
@@ -155,8 +174,8 @@ for {set round 0} {$round < $vt_rounds} {incr round} {
     -endpoint_path_count 1 -slack_max [expr {$vt_setup_margin}]]
   set count 0
   foreach path_end $ends {
-    foreach name [path_cells $path_end] {
-      incr count [swap_slvt $name "setup [format %.1f [sta::time_sta_ui [$path_end slack]]] ps"]
+    foreach cell [path_cells $path_end] {
+      incr count [swap_slvt $cell "setup [format %.1f [sta::time_sta_ui [$path_end slack]]] ps"]
     }
   }
   puts "vt: setup round $round, [llength $ends] endpoints under $vt_setup_margin ps, $count cells swapped"
@@ -175,7 +194,7 @@ foreach line [split $slew_report "\n"] {
     set net [get_nets -of_objects [get_pins $load_inst/$load_pin]]
     foreach pin [get_pins -of_objects $net] {
       if { [get_property $pin direction] == "output" } {
-        swap_slvt [get_full_name [get_cells -of_objects $pin]] "slew at $load_inst/$load_pin"
+        swap_slvt [get_cells -of_objects $pin] "slew at $load_inst/$load_pin"
       }
     }
   }
