@@ -142,7 +142,7 @@ and timed by sign-off (``--only slack,electrical,clocks``):
   session swapped 39 cells and put back 2 (hold22116 and hold22515, at
   16.3 and 18.8 ps of hold); the shift session put back 1
   (u_rsp_merge/_22360_, 7.4 ps of hold in shift). Sign-off (``--only
-  slack,electrical,clocks``, with the pending rows of commit b1f0e36 in
+  slack,electrical,clocks``, with the pending rows of commit 921bee9 in
   place): setup in func met at SS, TT and FF; hold in shift met at every
   corner; output setup -4.4 ps on scan_out[15] and the 1,030 ch_clk hold
   endpoints, both timed from the ch_clk pin edge, on their ``tool:`` rows;
