@@ -365,8 +365,9 @@ in ``runs/chan_signoff.rst``.
        after placement (0.0 ps) and global route (+3.6 ps) with no
        cmd_ready path among the worst (run top-16); routed and after its
        ECO, sign-off reads setup at SS -9.0 ps on 7 endpoints from
-       u_meta_cache into u_dispatch, none from cmd_ready (run top-20,
-       listed in the pending file)
+       u_meta_cache into u_dispatch, none from cmd_ready (run top-20);
+       with the VT sessions, setup in func is met at SS, TT and FF
+       (+3.6 ps at SS, run top-21v)
    * - P2
      - Each u_rsp_merge entry's gated clock drove registers in a band 75 to
        127 um wide and 2 to 12 um high: leaves at 803.6 ps, flat core_clk
@@ -389,7 +390,14 @@ in ``runs/chan_signoff.rst``.
        SS and 58.4 ps at FF, clock-pin slew 73.2 ps at TT on 10 pins, and
        hold passes in sign-off except 1.1 and 3.8 ps at FF, with 6.35% hold
        buffers (run top-20); flat timing still finds -38.0 ps of hold at SS
-       on the held lines
+       on the held lines. With the ECO's tree session (a pad on the
+       partition branch, ICGx2 held gates, BUFx12 above the latest pins),
+       the own clock schedule passes: latest pin 593.9 ps, core_clk skew
+       93.5 ps at SS and 57.4 ps at FF, partition pins 266.9 to 272.4 ps;
+       the design's own hold passes in sign-off in both modes, with 6.16%
+       hold buffers; flat hold on the held lines is +3.8 ps at SS and
+       -8.6 ps at FF (entry 3, listed), and clock-pin slew 74.2 ps at TT on
+       10 pins stays listed (runs top-21 and top-21v)
    * - P3
      - test_mode and scan_en are constant under the func case analysis, so
        repair left them unbuffered and their split buffers reached 1.04 ns
@@ -403,7 +411,8 @@ in ``runs/chan_signoff.rst``.
        (run top-15); sign-off's electrical check on run top-20 after its
        ECO finds no pin of test_mode or scan_en over the limits (3 other
        pins over the slew limit at SS, on a scan output's route and a
-       command output, listed)
+       command output, listed); in run top-21v one pin is over (356.7 ps
+       at SS, at the end of 136 um of wire to scan_out[9], listed)
    * - P4
      - The top's VSS drop was 2.83% at the north tag macros, whose M4
        supply pins are farthest from the source rows (run top-13); with the

@@ -61,6 +61,8 @@ top-20   dcmp_top  band at 35%, chan-20      grt       -56.6      -56.6      +8.
 top-20   dcmp_top  routed, no ECO            GDS       -45.9      -236.4     -159.0     0       0      64,986       ``top_route_band.rst``
 top-20   dcmp_top  routed, ECO               GDS       -9.0       -34.2      -134.6     0       0      65,128       ``top_route_band.rst``
 top-20t  dcmp_top  ECO trial, leaves resized GDS       -0.1       -0.1       -134.6     0       0      65,135       ``top_route_band.rst``
+top-21   dcmp_top  top-20 routed, tree ECO   GDS       -5.3       -14.4      -134.6     0       0      65,158       ``top_eco_tree.rst``
+top-21v  dcmp_top  top-21 ECO, VT sessions   GDS       +3.6       0          -134.6     0       n/a    65,158       ``top_eco_tree.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -91,6 +93,10 @@ the flow's own figures like top-18's (its WNS is ``scan_out[15]``), and its
 GDS rows give sign-off's: setup at SS in func, hold as the worst of every
 mode and corner (shift at FF without the ECO; with it, the ch_clk read data
 at SS, which sign-off times from the pin edge), DRC as judged markers.
+Rows top-21 and top-21v give sign-off's figures like run top-20's GDS
+rows; top-21v was timed alone (``--only slack,electrical,clocks``), so its
+DRC column is empty, and its hold column, like top-21's, is the ch_clk read
+data that sign-off times from the pin edge (hold in shift passes in both).
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.

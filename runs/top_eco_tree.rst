@@ -1,5 +1,5 @@
 Top ECO on the routed clock tree and by threshold voltage (runs top-21 and top-21v)
-==================================================================================
+===================================================================================
 
 Starting point
 --------------
