@@ -181,10 +181,12 @@ check-top: $(TOP)/placed.odb
 # Top back end, on the routed partition's views, with the ECO ahead of fill
 # and GDS (TOP_ROUTED=routed builds on the route stage alone). The top's ECO
 # opens with flow/eco_tree.tcl, which edits the clock tree on the routed
-# wires, where the partition's opens with flow/eco_clock.tcl, and closes
-# with flow/eco_vt.tcl, which swaps cells for their SLVT twins and changes
-# no wire (TOP_ROUTED=eco builds on the ECO without it).
-TOP_ROUTED ?= eco_vt
+# wires, where the partition's opens with flow/eco_clock.tcl. The VT
+# sessions (flow/eco_vt.tcl, TOP_ROUTED=eco_vt) are left out of the default:
+# their database is written after an extraction, which drops the detailed
+# router's patches, and the finish stage built on it failed DRC and LVS in
+# the release run (20,321 M2 minimum-area markers).
+TOP_ROUTED ?= eco
 TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
 $(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,global_route,grt,$(TOP)/cts.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/branch_pad.tcl flow/split_block_nets.tcl flow/clock_first.tcl))
@@ -205,7 +207,7 @@ $(eval $(call views,dcmp_top,$(TOP_SDC)))
 cts-top: $(TOP)/cts.odb
 grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/routed.odb
-eco-top: $(TOP)/eco_vt.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.gds
 views-top: $(TOP_VIEWS)
 
