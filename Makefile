@@ -182,10 +182,12 @@ check-top: $(TOP)/placed.odb
 # and GDS (TOP_ROUTED=routed builds on the route stage alone). The top's ECO
 # opens with flow/eco_tree.tcl, which edits the clock tree on the routed
 # wires, where the partition's opens with flow/eco_clock.tcl. The VT
-# sessions (flow/eco_vt.tcl, TOP_ROUTED=eco_vt) are left out of the default:
-# their database is written after an extraction, which drops the detailed
-# router's patches, and the finish stage built on it failed DRC and LVS in
-# the release run (20,321 M2 minimum-area markers).
+# sessions (flow/eco_vt.tcl, TOP_ROUTED=eco_vt) are left out of the default
+# until a full sign-off has passed on them: in their first form they wrote
+# their database after an extraction, which drops the detailed router's
+# patches, and the finish stage built on it failed DRC and LVS in the
+# release run (20,321 M2 minimum-area markers). They now write lists of
+# swaps and apply them to the routed database without an extraction.
 TOP_ROUTED ?= eco
 TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
 $(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
@@ -196,8 +198,18 @@ $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ss,$(TOP)/eco_clock.odb constrai
 $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ff,$(TOP)/eco_shift_ss.odb constraints/dcmp_top.shift.sdc,ECO_MODE=shift CORNER=ff ECO_FROM=eco_shift_ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco_hold,eco_func_ff,$(TOP)/eco_shift_ff.odb $(TOP_SDC),ECO_MODE=func CORNER=ff ECO_FROM=eco_shift_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco,eco,$(TOP)/eco_func_ff.odb $(TOP_SDC),CORNER=ss ECO_FROM=eco_func_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/port_buffers.tcl flow/eco_nets.tcl))
-$(eval $(call stage,dcmp_top,eco_vt,eco_vt_func,$(TOP)/eco.odb $(TOP_SDC),$(CORNERS_ENV) VT_MODE=func,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
-$(eval $(call stage,dcmp_top,eco_vt,eco_vt,$(TOP)/eco_vt_func.odb constraints/dcmp_top.shift.sdc,$(CORNERS_ENV) VT_MODE=shift,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+# VT sessions: two that write lists of swaps, and one that applies them
+$(TOP)/eco_vt_func.stamp: $(TOP)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/eco.odb $(TOP_SDC) flow/eco_vt.tcl flow/common.tcl flow/procs.tcl flow/report.tcl flow/backend/dcmp_top.tcl
+$(TOP)/eco_vt_func.swaps: $(TOP)/eco_vt_func.stamp
+	DESIGN=dcmp_top BUILD_DIR=$(TOP) NUM_CORES=$(call stage_cores,dcmp_top,eco_vt) FLOW_HOME=$(FLOW_HOME) \
+	  $(CORNERS_ENV) VT_MODE=func $(OPENROAD) -no_init -no_splash -exit flow/eco_vt.tcl 2>&1 | tee $(TOP)/eco_vt_func.log
+$(TOP)/eco_vt_shift.stamp: $(TOP)/eco_vt_func.swaps FORCE
+	@$(STAMP) $@ $(TOP)/eco.odb $(TOP)/eco_vt_func.swaps constraints/dcmp_top.shift.sdc flow/eco_vt.tcl flow/common.tcl flow/procs.tcl flow/report.tcl flow/backend/dcmp_top.tcl
+$(TOP)/eco_vt_shift.swaps: $(TOP)/eco_vt_shift.stamp
+	DESIGN=dcmp_top BUILD_DIR=$(TOP) NUM_CORES=$(call stage_cores,dcmp_top,eco_vt) FLOW_HOME=$(FLOW_HOME) \
+	  $(CORNERS_ENV) VT_MODE=shift $(OPENROAD) -no_init -no_splash -exit flow/eco_vt.tcl 2>&1 | tee $(TOP)/eco_vt_shift.log
+$(eval $(call stage,dcmp_top,eco_vt,eco_vt,$(TOP)/eco.odb $(TOP)/eco_vt_shift.swaps,$(CORNERS_ENV) VT_MODE=apply,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,finish,final,$(TOP)/$(TOP_ROUTED).odb $(TOP_SDC),$(CORNERS_ENV) ROUTED_STAGE=$(TOP_ROUTED),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stream,dcmp_top,$(TOP_BLOCK_LEFS),$(CHAN)/final.gds))
 TOP_VIEWS := $(TOP)/dcmp_top.lef $(TOP)/dcmp_top_ss.lib $(TOP)/dcmp_top_tt.lib $(TOP)/dcmp_top_ff.lib

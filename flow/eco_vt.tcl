@@ -3,32 +3,70 @@
 #
 # The ECO's last session repairs setup on the global route of the nets that
 # it changes, and its detailed route then moves a few paths by some ps: run
-# top-20 ended at -9.0 ps of setup on 7 endpoints, and its trial with the
-# tree session (run top-21) at -5.3 ps on 4 endpoints, -4.4 ps of output
-# setup on scan_out[15] and one data pin at 363.2 ps of slew (limit 320).
-# ASAP7's threshold-voltage flavors of a cell share its outline and pins, so
-# a cell swapped for its SLVT twin keeps every wire, and this stage changes
-# no route.
+# top-20 ended at -9.0 ps of setup on 7 endpoints, and run top-21 at -5.3 ps
+# on 4 endpoints. ASAP7's threshold-voltage flavors of a cell share its
+# outline and pins, so a cell swapped for its SLVT twin keeps every wire,
+# and this stage changes no route.
 #
-# It runs in two sessions, each with SS and FF loaded on the extracted
-# wires. In func (VT_MODE=func) it swaps the cells of every path that
-# misses setup at SS by less than vt_setup_margin (launch register
-# included), then the driver of every pin over the slew limit, and puts
-# back each swap after which a pin of the cell misses hold by less than
-# vt_hold_margin; it writes eco_vt_func.odb and the list of swaps. In shift
-# (VT_MODE=shift) it puts back each listed swap that misses hold in shift
-# by less than the margin, since a trial on run top-21 that checked func
-# alone left rsp_ready to u_rsp_merge/rsp_valid at -7.4 ps in shift at FF.
-# It writes eco_vt.odb, from which the finish stage fills and writes the
-# final database. On run top-21's ECO it swapped
-# 33 cells and took setup at SS from -5.3 ps to +13.6 ps on core_clk. The
-# slew pin wire16104/A, at the end of 136 um of wire, went from 363.2 to
-# 356.7 ps only.
+# It runs in three sessions on eco.odb. The first two load SS and FF on the
+# extracted wires and write lists of swaps, not databases:
+# - func (VT_MODE=func) swaps the cells of every path that misses setup at
+#   SS by less than vt_setup_margin (launch register included), then the
+#   driver of every pin over the slew limit, puts back each swap after which
+#   a pin of the cell misses hold by less than vt_hold_margin (or
+#   vt_port_hold_margin near an input port), and writes eco_vt_func.swaps;
+# - shift (VT_MODE=shift) makes those swaps again and puts back each that
+#   misses hold in shift by the same margins, since a trial that checked
+#   func alone left rsp_ready to u_rsp_merge/rsp_valid at -7.4 ps in shift
+#   at FF in sign-off; it writes eco_vt_shift.swaps;
+# - apply (VT_MODE=apply) makes the kept swaps on eco.odb with no
+#   extraction and writes eco_vt.odb, from which the finish stage fills and
+#   writes the final database.
+# On run top-21's ECO (run top-21v) the swaps met setup in func and hold in
+# shift at every corner in sign-off. The slew pin wire16104/A, at the end
+# of 136 um of wire, went from 363.2 to 356.7 ps only.
 source flow/common.tcl
 source flow/backend/$design.tcl
 source flow/report.tcl
 set vt_mode [expr {[info exists ::env(VT_MODE)] ? $::env(VT_MODE) : "func"}]
-read_stage [expr {$vt_mode == "func" ? "eco" : "eco_vt_func"}]
+read_stage eco
+
+# Read a list of swaps, one {instance old-master} a line
+proc read_swaps { path } {
+  set swaps [dict create]
+  set channel [open $path]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if { [llength $line] == 2 } {
+      dict set swaps {*}$line
+    }
+  }
+  close $channel
+  return $swaps
+}
+
+proc write_swaps { path swaps } {
+  set channel [open $path w]
+  dict for {name old} $swaps {
+    puts $channel [list $name $old]
+  }
+  close $channel
+}
+
+# Apply the swaps that the shift session kept to the routed database and
+# write it, with no extraction in the session: an extraction drops the
+# detailed router's patches from the database, and a finish built on such a
+# database failed DRC and LVS (20,321 M2 minimum-area markers).
+if { $vt_mode == "apply" } {
+  set swaps [read_swaps $build_dir/eco_vt_shift.swaps]
+  dict for {name old} $swaps {
+    set inst [[ord::get_db_block] findInst $name]
+    set twin [regsub {_ASAP7_75t_(L|R)$} $old _ASAP7_75t_SL]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+  puts "vt: apply: [dict size $swaps] cells swapped to SLVT"
+  write_db $build_dir/eco_vt.odb
+  exit
+}
 
 set vt_setup_margin 5
 set vt_hold_margin 5
@@ -156,15 +194,13 @@ for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
 }
 puts "vt: [dict size $near_ports] cells within four stages of an input port"
 
-# In shift, only check the swaps of the functional session
+# In shift, only check the swaps of the functional session, made again
+# here on the routed database
 if { $vt_mode == "shift" } {
-  set channel [open $build_dir/eco_vt_func.swaps]
-  foreach line [split [string trim [read $channel]] "\n"] {
-    if { [llength $line] == 2 } {
-      dict set swapped {*}$line
-    }
+  dict for {name old} [read_swaps $build_dir/eco_vt_func.swaps] {
+    replace_cell $name [regsub {_ASAP7_75t_(L|R)$} $old _ASAP7_75t_SL]
+    dict set swapped $name $old
   }
-  close $channel
   set vt_rounds 0
 }
 
@@ -221,13 +257,4 @@ dict for {name old} $swapped {
 puts "vt: $vt_mode: [expr {[dict size $swapped] + $restored}] cells swapped to SLVT, $restored put back"
 report_checks -path_delay max -group_path_count 1 -format end -digits 1
 report_stage eco_vt_$vt_mode
-if { $vt_mode == "func" } {
-  set channel [open $build_dir/eco_vt_func.swaps w]
-  dict for {name old} $swapped {
-    puts $channel [list $name $old]
-  }
-  close $channel
-  write_db $build_dir/eco_vt_func.odb
-} else {
-  write_db $build_dir/eco_vt.odb
-}
+write_swaps $build_dir/eco_vt_$vt_mode.swaps $swapped
