@@ -63,6 +63,9 @@ top-20   dcmp_top  routed, ECO               GDS       -9.0       -34.2      -13
 top-20t  dcmp_top  ECO trial, leaves resized GDS       -0.1       -0.1       -134.6     0       0      65,135       ``top_route_band.rst``
 top-21   dcmp_top  top-20 routed, tree ECO   GDS       -5.3       -14.4      -134.6     0       0      65,158       ``top_eco_tree.rst``
 top-21v  dcmp_top  top-21 ECO, VT sessions   GDS       +3.6       0          -134.6     0       n/a    65,158       ``top_eco_tree.rst``
+top-21w  dcmp_top  top-21 ECO, VT swap lists GDS       +3.6       0          -134.6     0       0      65,158       ``release.rst``
+chan-21  dcmp_chan release, clean checkout   GDS       +23.6      0          +4.2       0       0      6,330        ``release.rst``
+top-22   dcmp_top  release, on chan-21       GDS       -5.3       -14.4      -134.6     0       0      65,158       ``release.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -97,6 +100,9 @@ Rows top-21 and top-21v give sign-off's figures like run top-20's GDS
 rows; top-21v was timed alone (``--only slack,electrical,clocks``), so its
 DRC column is empty, and its hold column, like top-21's, is the ch_clk read
 data that sign-off times from the pin edge (hold in shift passes in both).
+Rows top-21w, chan-21 and top-22 give sign-off's figures too (chan-21's
+hold is its output hold in shift at FF, like chan-20's). Runs chan-21 and
+top-22 are the release run (record ``release.rst``).
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.
