@@ -10,18 +10,21 @@ in the interface page (Kyllini-DCMP interface), and the design is in the
 specification (Kyllini-DCMP specification). This page gives what you must
 provide around the block and what you receive from it.
 
-The layout of record is flow run top-20, the current RTL on the views and
-GDS of partition run chan-20, which ends SIGNOFF PASS with 28 checks
-passed. Run top-20 ends SIGNOFF FAIL with 23 checks passed, on misses of a
-few ps and on the ch_clk read data that sign-off times from the pin edge.
-Every measured figure below names the run that produced it. The block is
-not signed off, and the open items are listed at the end of this page.
+The layout of record is the release run of Release 1.0 (Kyllini-DCMP
+README, Status): partition run chan-21, which ends SIGNOFF PASS with 29
+checks passed, and top run top-22 on its views and GDS, which ends SIGNOFF
+OPEN with 27 checks passed, every failing item standing on a pending row.
+Both were rebuilt from a clean checkout. Run top-22's databases equal
+those of run top-21 up to its final database, so figures of run top-21
+stand for it where they are quoted. Every measured figure below names the
+run that produced it. The block is not signed off, and the open items are
+listed at the end of this page.
 
 Since run top-13 the RTL registers every wire between the top and the
 partitions (Kyllini-DCMP specification, Boundary between the top and the
 partitions). That change leaves the block's ports, their budgets and the
 7-cycle hit latency as they were. Where a section below still quotes run
-top-13, it has not been read again on run top-20.
+top-13, it has not been read again on run top-22.
 
 Outline and pins
 ----------------
@@ -30,8 +33,8 @@ The outline and every pin position below are read from run top-13's
 abstract (``dcmp_top.lef``) and agree with its ``final.def``. Positions are
 the pin centres in um from the south-west corner of the block, along x on
 the north and south edges and along y on the west edge. The east edge has
-no pins. Run top-20 was built with run top-13's floorplan and pin
-settings, and its abstract has not been read against this table.
+no pins. Runs top-20 to top-22 were built with run top-13's floorplan and
+pin settings, and their abstracts have not been read against this table.
 
 ============ ================================================ ===== ======================= =====
 edge         ports                                            pins  position (um)           layer
@@ -130,49 +133,30 @@ budgets below assume your 600 ps. If your clock comes earlier, the block's
 inputs lose hold margin and its outputs lose setup time. If it comes later,
 the block's inputs lose setup time and its outputs lose hold margin.
 
-The own clock schedule of run top-13 measured, from the block's pins over
-the flat hierarchy:
+The own clock schedule of run top-21, whose layout run top-22 repeats,
+measured, from the block's pins over the flat hierarchy on sign-off's
+extraction (late-derated at SS):
 
 =========== =============================== ============== ============== ==============
 clock       clock pins                      plan (SS)      SS             FF
 =========== =============================== ============== ============== ==============
-core_clk    top's registers, mean           540 ps         559.6 ps       320.6 ps
-core_clk    each partition's, mean          540 ps         551.2 to       337.2 to
-                                                           585.4 ps       366.6 ps
-core_clk    latest pin                      at most 600 ps 803.6 ps       535.3 ps
-core_clk    skew over the hierarchy         at most 100 ps 324.5 ps       269.1 ps
-cfg_clk     CSR registers, mean             540 ps         570.8 ps       300.1 ps
-ch_clkn     partition n's registers, mean   at most 315 ps 279.3 to       154.4 to
-                                                           280.0 ps       154.9 ps
-ch_clkn     skew                            at most 80 ps  35.3 ps        30.2 ps
+core_clk    top's registers, mean           540 ps         555.5 ps       318.5 ps
+core_clk    each partition's, mean          540 ps         562.9 to
+                                                           569.8 ps
+core_clk    latest pin                      at most 600 ps 593.9 ps       355.6 ps
+core_clk    skew over the hierarchy         at most 100 ps 93.5 ps        57.4 ps
+cfg_clk     CSR registers, mean             540 ps         560.8 ps       295.4 ps
+ch_clkn     skew                            at most 80 ps  33.5 ps        27.9 ps
 =========== =============================== ============== ============== ==============
 
-The latest pin and the skew miss the plan at u_rsp_merge's held-data
-registers, whose gated clock leaves the ECO splits and which run top-13 did
-not run (Open items). Sign-off's mean over the top's own registers, from
-which it counts the port budgets, was 524.1 ps for core_clk and 537.5 ps for
-cfg_clk at SS in the same run.
-
-On the new RTL the top's global route routes the clock nets first, on an
-empty grid, and the other nets in the tracks that are left (Kyllini-DCMP
-back end, Routing). This keeps the gated clock nets in the band over the
-partitions off the detours that they took in run top-17. The own clock
-schedule of run top-18 at global route, with the top's wires taken from its
-global routes and run chan-20's extracted partitions, still misses the
-plan. Its figures rest on global-route parasitics, so they are estimates:
-
-=========== =============================== ============== ==============
-clock       clock pins                      SS             FF
-=========== =============================== ============== ==============
-core_clk    top's clock pins, mean          577.1 ps
-core_clk    latest pin (u_data_b0_w0)       640.1 ps       420.4 ps
-core_clk    skew over the hierarchy         100.1 ps       119.1 ps
-ch_clk0     skew                            33.4 ps
-=========== =============================== ============== ==============
-
-The latest pins are now the clock pins of the data macros of way 0 in both
-banks, and the latest register pin is at 624.9 ps at SS (Top runs top-17 and
-top-18: clock nets routed first).
+Every item meets the plan. The partitions' core_clk pins stand at 266.9 to
+272.4 ps at SS (the mean of the early and late arrivals, run top-21)
+against the 270 +- 15 ps of top route that the plan gives them. Earlier
+runs missed the latest pin and the skew, at u_rsp_merge's held-data
+registers in run top-13 (803.6 ps and 324.5 ps) and at u_meta_cache's
+pseudo-LRU registers in run top-20 (601.6 ps and 103.3 ps); the top's ECO now opens
+with a session that brings the tree to its plan on the routed wires
+(Kyllini-DCMP back end, ECO).
 
 Port budgets
 ------------
@@ -352,17 +336,17 @@ partition's figure is measured from its M6 pins.
 ================================= =========== ========== ========== ==============================
 level                             limit       VDD        VSS        run
 ================================= =========== ========== ========== ==============================
-dcmp_chan                         0.5%        0.381%     0.295%     chan-20
-dcmp_top                          2.5%        2.03%      1.78%      top-20
-block, top plus partition         3.0%        2.41%      2.08%      top-20 and chan-20
+dcmp_chan                         0.5%        0.381%     0.295%     chan-21
+dcmp_top                          2.5%        2.03%      1.78%      top-22
+block, top plus partition         3.0%        2.41%      2.08%      top-22 and chan-21
 ================================= =========== ========== ========== ==============================
 
 The block row adds the partition's worst drop to the top's on each rail.
-Run top-20 draws each partition at the power of run chan-20's own sign-off,
+Run top-22 draws each partition at the power of run chan-21's own sign-off,
 and the sum is an estimate of the block's drop, since the two worst points
 lie in different places.
 
-At 0.70 V, 2.5% is 17.5 mV. Run top-20 drew 220.8 mW in sign-off's power
+At 0.70 V, 2.5% is 17.5 mV. Run top-22 drew 220.9 mW in sign-off's power
 check, with the grid that keeps the tag macros' halo at their sides only
 (Top IR drop: the tag macros' grid). Run top-13, with the earlier grid,
 dropped 19.8 mV (2.83%) on VSS at the north tag macro
@@ -503,45 +487,36 @@ with its figure and run. The limits are the specification's.
 =============================================== ======================================================= ==========
 item                                            figure                                                  run
 =============================================== ======================================================= ==========
-``dcmp_top:slack:setup/func/SS``                -9.0 ps on 7 endpoints, u_meta_cache/s2_address into    top-20
-                                                u_dispatch/gen_command[2].block_q
-``dcmp_top:slack:hold/func/*``                  -134.6 ps at SS, -106.4 ps at TT, -88.6 ps at FF: the   top-20
-                                                ch_clk read data and two ch_clk scan inputs, timed
-                                                from the pin edge, and -1.1 ps at FF of the design's
-                                                own (u_rsp_merge/second_data[275])
-``dcmp_top:slack:hold/shift/*``                 -3.8 ps at FF on 2 endpoints (rsp_ready into            top-20
-                                                u_rsp_merge/rsp_valid)
-``dcmp_top:clocks:slew/*``                      73.2 ps at TT on 10 clock pins (limit 60 ps), the       top-20
+``dcmp_top:slack:setup/func/SS``                -5.3 ps on 4 endpoints, u_meta_cache/s2_hit into        top-22
+                                                u_dispatch/gen_command[3].block_q
+``dcmp_top:slack:hold/func/*`` (``tool:``)      -134.6 ps at SS, -106.4 ps at TT, -88.6 ps at FF, all   top-22
+                                                on the ch_clk read data and two ch_clk scan inputs,
+                                                timed from the pin edge
+``dcmp_top:slack:output_setup/func/SS``         -4.4 ps on scan_out[15], timed from the ch_clk3 pin     top-22
+(``tool:``)                                     edge
+``dcmp_top:clocks:slew/*``                      74.2 ps at TT on 10 clock pins (limit 60 ps), the       top-22
                                                 command registers' gated leaves
-``dcmp_top:electrical:slew/*``                  3 pins over 320 ps at SS, 1 at TT and FF, worst         top-20
-                                                365.4 ps on the scan_out[9] route
-``clock_split``                                 top route to the partitions' core_clk pins 240.3 to     top-20
-                                                245.2 ps at SS (plan 270 +- 15 ps)
-``flat_timing``                                 func hold -38.0 ps at SS and -19.0 ps at FF on the      top-20
-                                                held lines, func setup -9.0 ps at SS, shift hold
-                                                -6.8 ps at FF
-``clock_schedule``                              latest clock pin 601.6 ps at SS (cap 600 ps), flat      top-20
-                                                core_clk skew 103.3 ps at SS and 58.4 ps at FF
-                                                (limit 100 ps)
+``dcmp_top:electrical:slew/*``                  1 pin over 320 ps in every mode and corner, 363.2 ps    top-22
+                                                at SS on the scan_out[9] route
+``flat_timing``                                 func hold -8.6 ps at FF on the held lines of entry 3,   top-21
+                                                func setup -5.3 ps at SS
 =============================================== ======================================================= ==========
 
-The partition has no item left. Run chan-19's output hold miss of -0.5 ps
-at FF on scan_out[3] was removed by the reworked ECO, which read at least
-13.0 ps on that port in run chan-20e, and run chan-20 passes every slack
-item with a worst func hold of +10.7 ps at FF (Partition runs chan-20e and
-chan-20: ECO repairs on the global route).
+The partition has no item left: run chan-21 passes every check, with a
+worst func hold of +10.7 ps at FF and an output hold in shift of +4.2 ps at
+FF.
 
 Sign-off times the ch_clk ports of the top from the ch_clk pin edge,
 because the top holds no ch_clk register and the command takes a clock's
 mean from the level's own registers alone. Flat timing over both levels
-stands in for those ports, and reads the ch_clk groups met (+36.4 ps at SS
-and +12.1 ps at FF in func, run top-20). The other items are misses of a
-few ps that the ECO's last detailed route left, and the flat hold misses
-on the held lines, which sign-off at the top finds met on the partitions'
-views.
+stands in for those ports, and reads the ch_clk groups met (hold +36.4 ps
+at SS and +12.1 ps at FF, setup +27.3 ps or more at SS in func; in shift
+hold +19.5 ps at SS and +2.9 ps at FF, run top-21). The design's own items
+are setup of a few ps that the ECO's last detailed route left, the clock
+and data slew pins, and the flat hold of the held lines at FF, which
+sign-off at the top finds met on the partitions' views.
 
-One item touches your side of the interfaces. Until the clock schedule
-item closes, the block's latest clock pin stands 1.6 ps past its side of
-the 600 ps balance (late-derated at SS, run top-20). Output hold passes in
-run top-20 in both modes, so your clock must not come later than the 600 ps
-balance.
+The clock items no longer touch your side of the interfaces: the block's
+latest clock pin stands at 593.9 ps, inside its side of the 600 ps balance
+(late-derated at SS, run top-21), and output hold passes in run top-22 in
+both modes. Your clock must still not come later than the 600 ps balance.

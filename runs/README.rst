@@ -123,8 +123,8 @@ The routed partition of run chan-7, with fill:
 
 .. image:: dcmp_chan_route.png
 
-The routed partition of run chan-20 and the routed top of run top-20 after
-its ECO, M2 to M7 of their GDS:
+The routed partition of run chan-20 and the routed top of run top-22 (the
+release run), M2 to M7 of their GDS:
 
 .. image:: dcmp_chan_gds.png
 
