@@ -25,8 +25,8 @@ target              result
 ``final-chan``      fill, ``final.odb``, DEF, netlist, SPEF and ``final.gds``
 ``views-chan``      abstract LEF and Liberty at SS, TT and FF of the final partition
 ``cts-top`` and on  the same stages for the top, ending in ``final-top``; its ECO
-                    opens with the tree session and ends with the two VT
-                    sessions (``eco-top`` builds ``eco_vt.odb``)
+                    opens with the tree session (``TOP_ROUTED=eco_vt`` adds
+                    the VT sessions after it)
 ``views``           both levels' hand-off files in ``BUILD/handoff``, checked,
                     with a manifest (``RUN_CHAN`` and ``RUN_TOP`` name the runs)
 ``signoff``         ``signoff run`` on both levels, then ``own-checks``
@@ -269,8 +269,8 @@ ECO
 
 The ECO runs in five sessions on the routed database, each with one mode
 and one corner loaded, so that the SDC places the outside clocks exactly
-for that corner (see Ports), and at the top in two more that change no
-wire.
+for that corner (see Ports), and at the top in three more, left out of
+the default, that change no wire.
 
 The first session writes ``eco_clock.odb``. In the partition it is
 ``flow/eco_clock.tcl``, which repairs clock-pin slew. It extracts the
@@ -338,23 +338,29 @@ then repairs setup with the level's ``eco_setup_margin`` (25 ps at the
 partition) and hold with its hold margin. It then routes the level in
 detail.
 
-At the top two more sessions follow (``flow/eco_vt.tcl``, ``eco_vt_func.odb``
-and ``eco_vt.odb``), and the finish stage builds on their result. The
-detailed route moves a few paths by some ps after the last repair (setup
--9.0 ps in run top-20, -5.3 ps in run top-21). ASAP7's threshold-voltage
-flavors of a cell share its outline and pins, so a cell swapped for its
-SLVT twin keeps every wire and these sessions change no route. With SS and
-FF loaded on the extracted wires, the func session swaps the cells of each
-path within 5 ps of setup at SS (launch register included; clock gates and
-paths to output ports left out) and the driver of each pin over the slew
-limit, and puts back a swap after which a pin of the cell has less than
-5 ps of hold, or 20 ps within four stages of an input port: the SDC places
-the outside clock for the worst corner only in a two-corner session, and a
-trial swap on rsp_ready's path, at +5 ps there, read -7.4 ps of hold in
-shift at FF in sign-off. The shift session puts back each swap that misses
-the same margins in shift. On run top-21's ECO (run top-21v) 39 cells were
-swapped, 2 put back in func and 1 in shift, and sign-off then met setup in
-func and hold in shift at every corner (record ``top_eco_tree.rst``).
+At the top three more sessions can follow (``flow/eco_vt.tcl``,
+``TOP_ROUTED=eco_vt``); the default finish builds on ``eco.odb`` without
+them. The detailed route moves a few paths by some ps after the last
+repair (setup -9.0 ps in run top-20, -5.3 ps in runs top-21 and top-22).
+ASAP7's threshold-voltage flavors of a cell share its outline and pins, so
+a cell swapped for its SLVT twin keeps every wire and these sessions change
+no route. With SS and FF loaded on the extracted wires, the func session
+lists swaps for the cells of each path within 5 ps of setup at SS (launch
+register included; clock gates and paths to output ports left out) and the
+driver of each pin over the slew limit, and puts back a swap after which a
+pin of the cell has less than 5 ps of hold, or 20 ps within four stages of
+an input port: the SDC places the outside clock for the worst corner only in
+a two-corner session, and a trial swap on rsp_ready's path, at +5 ps there,
+read -7.4 ps of hold in shift at FF in sign-off. The shift session makes the
+listed swaps again and puts back each that misses the same margins in
+shift. The apply session makes the kept swaps on ``eco.odb`` and writes
+``eco_vt.odb`` with no extraction, since an extraction drops the detailed
+router's patches from the database: the release run's first finish, on a
+database written after one, failed DRC and LVS. On run top-21's ECO
+database the sessions kept 36 of 39 swaps, and sign-off met setup in func
+and hold in shift at every corner (run top-21v) and passed DRC, LVS and
+routing (run top-21w; records ``top_eco_tree.rst`` and ``release.rst``).
+They stay out of the default until a release run has used them.
 
 Timing in the sessions
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -147,4 +147,8 @@ and timed by sign-off (``--only slack,electrical,clocks``):
   corner; output setup -4.4 ps on scan_out[15] and the 1,030 ch_clk hold
   endpoints, both timed from the ch_clk pin edge, on their ``tool:`` rows;
   the slew pin wire16104/A at 356.7 ps at SS, 346.9 ps at TT and 343.0 ps
-  at FF. This is the form of the flow that the release run used.
+  at FF. This form wrote its database after the extraction, which dropped
+  the detailed router's patches; run top-21v was timed alone and did not
+  show it, and the release run's first finish on such a database failed
+  DRC and LVS (record ``release.rst``). Its successor, run top-21w, writes
+  lists of swaps and applies them without an extraction.
