@@ -56,3 +56,44 @@ the database. Run top-21v, which was timed alone, had not shown it. Commit
 8b91645 finishes the top from the ECO database, as run top-21 did, and
 commit 1a7d81a makes the VT sessions write lists of swaps and apply them to
 the routed database without an extraction.
+
+Results
+-------
+
+Sign-off (signoff 1.6d, from the clone at commit 8b91645, with the locked
+limits compared by the ``lock`` check at both levels):
+
+* dcmp_chan, run chan-21: **SIGNOFF PASS**, 29 checks passed. Setup in func
+  at SS +23.6 ps; hold in func +30.6 / +17.7 / +10.7 ps at SS / TT / FF;
+  output hold in shift at FF +4.2 ps; core_clk and ch_clk means 258.3 and
+  247.7 ps at SS; clock-pin slew 37.8 ps at TT; data slew 267.4 ps at
+  worst; IR VDD 0.381%, VSS 0.295%; DRC and LVS pass; die 11,662 um2;
+  39,076 cells placed; 36.5 mW at TT on its bench.
+* dcmp_top, run top-22: **SIGNOFF OPEN**, 27 checks passed; open: slack,
+  clocks and electrical, every failing item on a row of ``signoff/pending``.
+  Setup in func at SS -5.3 ps on 4 endpoints (TNS -14.4 ps,
+  u_meta_cache/s2_hit into u_dispatch/gen_command[3].block_q[9]); output
+  setup -4.4 ps on scan_out[15] and hold in func on 1,030 endpoints
+  (-134.6 / -106.4 / -88.6 ps at SS / TT / FF), the ch_clk items on their
+  ``tool:`` rows; hold in shift passes (+3.8 ps at SS, +2.9 ps at FF);
+  clock-pin slew 74.2 ps at TT on 10 pins; one data pin at 363.2 ps at SS
+  (350.2 at TT, 344.8 at FF); port skew core_clk 30.0 ps at SS; IR VDD
+  2.03%, VSS 1.78%; DRC and LVS pass; die 95,108 um2; 44,929 cells placed;
+  220.9 mW at TT on the workload. These figures equal run top-21's.
+
+Own checks (``make own-checks`` inside ``make -k -j3 signoff``):
+
+* scan shift, four-state reset and saturation pass at both levels; shares
+  pass (partition: hold buffers 3.94%, SLVT 0.10%; top: hold buffers 6.16%,
+  SLVT 0.69%, widest channel 10.81 um);
+* clock schedule: PASS. Latest clock pin 593.9 ps at SS and 355.6 ps at FF,
+  core_clk skew 93.5 ps at SS and 57.4 ps at FF, ch_clk means 268.3 to
+  268.8 ps at SS, core_clk means 555.5 ps (top) and 562.9 to 569.8 ps
+  (partitions) at SS, late-derated;
+* flat timing: FAIL on its listed row. Func SS setup -5.3 ps (as in
+  sign-off) and hold +3.8 ps; func FF hold -8.6 ps on the held lines of
+  entry 3; shift at SS passes (setup +349.4 ps, hold +19.5 ps);
+  shift at FF passes (setup +625.0 ps, hold +2.9 ps).
+
+The make command therefore ended with an error status, from the flat
+timing check alone.
