@@ -97,3 +97,33 @@ Own checks (``make own-checks`` inside ``make -k -j3 signoff``):
 
 The make command therefore ended with an error status, from the flat
 timing check alone.
+
+Hand-off
+--------
+
+``make views RUN_CHAN=chan-21 RUN_TOP=top-22`` at commit b8dd101 (whose
+flow scripts equal 8b91645's but for the VT sessions, which the default
+flow does not run) wrote 33 files into ``build/handoff``: GDS, LEF, netlist
+and SPEF of both levels, Liberty of both levels in both modes at SS, TT and
+FF (each corner and mode written in a session of its own), the SDC of both
+modes with ``constraints/outside_clock.tcl``, and the skew schedule from the
+own clock check. The hand-off check passed, and the six user sessions
+(``scripts/check_views.tcl``) read the top's and the partition's LEF and
+Liberty into fresh OpenROAD sessions and timed the top from its own views
+in both modes at SS, TT and FF; their slack figures are those of the
+views against the check's own harness, not a sign-off. The manifest
+(481,614,406 bytes) names runs chan-21 and top-22 and commit b8dd101.
+
+Release bars
+------------
+
+``signoff run --release`` on each level, from the clone, into
+``build/signoff_release``:
+
+* dcmp_chan: **SIGNOFF PASS**, 29 checks passed (exit 0);
+* dcmp_top: **SIGNOFF FAIL**, 27 checks passed, failed slack, clocks and
+  electrical (exit 1): the release bars admit no open item, and these are
+  the items that ``signoff/pending`` lists, two of them ``tool:`` rows.
+
+Release 1.0 is declared on this run with the top not signed off; the
+README's Status lists what is not.
