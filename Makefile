@@ -181,14 +181,17 @@ check-top: $(TOP)/placed.odb
 # Top back end, on the routed partition's views, with the ECO ahead of fill
 # and GDS (TOP_ROUTED=routed builds on the route stage alone). The top's ECO
 # opens with flow/eco_tree.tcl, which edits the clock tree on the routed
-# wires, where the partition's opens with flow/eco_clock.tcl. The VT
-# sessions (flow/eco_vt.tcl, TOP_ROUTED=eco_vt) are left out of the default
-# until a full sign-off has passed on them: in their first form they wrote
-# their database after an extraction, which drops the detailed router's
-# patches, and the finish stage built on it failed DRC and LVS in the
-# release run (20,321 M2 minimum-area markers). They now write lists of
-# swaps and apply them to the routed database without an extraction.
-TOP_ROUTED ?= eco
+# wires, where the partition's opens with flow/eco_clock.tcl, and a session
+# of its own (flow/eco_boundary.tcl) repairs hold at FF into the top
+# registers that take a partition output before the functional session.
+# The VT sessions (flow/eco_vt.tcl) end the ECO; TOP_ROUTED=eco leaves them
+# out. In their first form they wrote their database after an extraction,
+# which drops the detailed router's patches, and the finish stage built on
+# it failed DRC and LVS in the release run (20,321 M2 minimum-area
+# markers). They now write lists of swaps and apply them to the routed
+# database without an extraction, and run top-21w passed DRC, LVS and
+# routing in a full sign-off on them.
+TOP_ROUTED ?= eco_vt
 TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
 $(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,global_route,grt,$(TOP)/cts.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/branch_pad.tcl flow/split_block_nets.tcl flow/clock_first.tcl))
@@ -197,7 +200,8 @@ $(eval $(call stage,dcmp_top,eco_tree,eco_clock,$(TOP)/routed.odb $(TOP_SDC),COR
 $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ss,$(TOP)/eco_clock.odb constraints/dcmp_top.shift.sdc,ECO_MODE=shift CORNER=ss ECO_FROM=eco_clock,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco_hold,eco_shift_ff,$(TOP)/eco_shift_ss.odb constraints/dcmp_top.shift.sdc,ECO_MODE=shift CORNER=ff ECO_FROM=eco_shift_ss,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,eco_hold,eco_func_ff,$(TOP)/eco_shift_ff.odb $(TOP_SDC),ECO_MODE=func CORNER=ff ECO_FROM=eco_shift_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
-$(eval $(call stage,dcmp_top,eco,eco,$(TOP)/eco_func_ff.odb $(TOP_SDC),CORNER=ss ECO_FROM=eco_func_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/port_buffers.tcl flow/eco_nets.tcl))
+$(eval $(call stage,dcmp_top,eco_boundary,eco_boundary,$(TOP)/eco_func_ff.odb $(TOP_SDC),CORNER=ff ECO_FROM=eco_func_ff,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
+$(eval $(call stage,dcmp_top,eco,eco,$(TOP)/eco_boundary.odb $(TOP_SDC),CORNER=ss ECO_FROM=eco_boundary,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/port_buffers.tcl flow/eco_nets.tcl))
 # VT sessions: two that write lists of swaps, and one that applies them
 $(TOP)/eco_vt_func.stamp: $(TOP)/eco.odb FORCE
 	@$(STAMP) $@ $(TOP)/eco.odb $(TOP_SDC) flow/eco_vt.tcl flow/common.tcl flow/procs.tcl flow/report.tcl flow/backend/dcmp_top.tcl

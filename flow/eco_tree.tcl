@@ -48,6 +48,20 @@ set leaf_slew_ps 70
 set latest_pin_ps 590
 set late_leaf_pattern clkbuf_leaf_*_core_clock_regs
 set leaf_cell BUFx12_ASAP7_75t_L
+# Clock leaves whose register pins read more than leaf_slew_move_ps at SS
+# on the routed wires have their driver moved leaf_move_fraction of the
+# way towards their loads' centre, where that centre lies more than
+# leaf_move_um from it (see below)
+set leaf_slew_move_ps 60
+set leaf_move_um 20
+set leaf_move_fraction 0.3
+# Single-load signal nets whose load reads more than long_wire_slew_ps at SS
+# on the routed wires, or whose load stands more than long_wire_um from the
+# driver, get a long_wire_cell repeater halfway along (see below).
+# Sign-off's limit is 320 ps.
+set long_wire_slew_ps 290
+set long_wire_um 120
+set long_wire_cell BUFx12f_ASAP7_75t_R
 # Margins of the slew (%) and setup (ps) repair that follows the edits
 set tree_slew_margin 20
 set tree_setup_margin 20
@@ -166,20 +180,83 @@ proc report_tree { label } {
       [[$inst getMaster] getName] [get_property $pin arrival_max_rise] $count [expr {$count ? $sum / $count : 0}]]
   }
   set latest 0.0
+  set latest_name ""
+  set slew_name ""
   set slow 0
   set worst_slew 0.0
   foreach pin [register_clock_pins] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    if { [get_property $pin arrival_max_rise] > $latest } {
+      set latest [get_property $pin arrival_max_rise]
+      set latest_name [get_full_name $pin]
+    }
+    set pin_slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if { $pin_slew > $worst_slew } {
+      set slew_name [get_full_name $pin]
+    }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set worst_slew [expr {max($worst_slew, $slew)}]
     if { $slew > $leaf_slew_ps } {
       incr slow
     }
   }
-  puts [format "tree: %s: latest clock pin %.1f ps, worst clock-pin slew %.1f ps, %d pins over %d ps (SS)" \
-    $label $latest $worst_slew $slow $leaf_slew_ps]
+  puts [format "tree: %s: latest clock pin %.1f ps (%s), worst clock-pin slew %.1f ps (%s), %d pins over %d ps (SS)" \
+    $label $latest $latest_name $worst_slew $slew_name $slow $leaf_slew_ps]
 }
 report_tree "routed"
+
+# Clock leaves and long single-load wires over their slew, on the routed
+# wires, before any edit
+proc slow_leaves { } {
+  global leaf_slew_move_ps
+  set leaves {}
+  foreach pin [register_clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if { $slew > $leaf_slew_move_ps } {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if { ![dict exists $leaves [$net getName]] || [dict get $leaves [$net getName]] < $slew } {
+        dict set leaves [$net getName] $slew
+      }
+    }
+  }
+  return $leaves
+}
+proc long_wires { } {
+  global long_wire_slew_ps long_wire_um dbu
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if { $driver == "NULL" || [llength $loads] != 1 } {
+      continue
+    }
+    set load [lindex $loads 0]
+    set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+    if { $pin == "" } {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$load getAvgXY] found x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if { $slew > $long_wire_slew_ps || $length > $long_wire_um } {
+      lappend wires [list $net $driver $load $slew]
+    }
+  }
+  return $wires
+}
+set leaves [slow_leaves]
+set wires [long_wires]
+puts "tree: routed: [dict size $leaves] clock leaves over $leaf_slew_move_ps ps, [llength $wires] single-load nets over $long_wire_slew_ps ps (SS) or $long_wire_um um"
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 load_global_route
@@ -221,12 +298,11 @@ foreach inst [held_gate_insts] {
   }
 }
 
-# Slow clock leaves are left as they are. Made BUFx12 in place in a trial
-# on run top-20's route, the BUFx8 leaf of gen_command[2] got a new global
-# route through the crowded band, and its registers then read 104.8 ps of
-# slew and 626.2 ps of latency at SS there, against 82.3 and 580 ps; moved
-# to the middle of its registers in another, it lengthened its parent's
-# net, which took 55 ps more on the way to the leaf's siblings.
+# Slow clock leaves keep their cell (see below for their place). Made
+# BUFx12 in place in a trial on run top-20's route, the BUFx8 leaf of
+# gen_command[2] got a new global route through the crowded band, and its
+# registers then read 104.8 ps of slew and 626.2 ps of latency at SS there,
+# against 82.3 and 580 ps.
 set stronger {}
 
 # Late clock pins of the register tree: the BUFx8 stage nearest each on
@@ -241,9 +317,144 @@ foreach pin [register_clock_pins] {
   }
 }
 
+# Slow clock leaves: the driver moved part of the way to its loads. The
+# global router keeps the clock layers (M4 to M7) for clock nets that drive
+# no register and routes a leaf, which does, on the signal layers. In run
+# top-22 the leaves of u_dispatch/gen_command[3] and [2] ran up to 67 um,
+# nearly all on M2, from drivers east of their registers in the band, and
+# their 10 far pins read up to 74.2 ps of slew at TT against the 60 ps
+# limit. Trials on run top-22's route, read on the changed nets' global
+# route at SS (far loads' mean latency, worst slew):
+# - a cascade buffer at the far loads' centre: 20.2 to 25.4 ps, but 28 to
+#   44 ps later (gen_command[3] at 632.9 ps against the 600 ps cap): the
+#   wire to it went round the band (16.8 fF for 56 um) and the stage took
+#   65.4 ps;
+# - the driver moved to the loads' centre: 47 to 58 ps, 29 to 35 ps later;
+# - moved half the way: 43 to 62 ps, gen_command[3] 11.5 ps later;
+# - moved 0.3 of the way: 55 to 58 ps, 1 to 8 ps earlier.
+# Split in parallel from the leaf's parent (run top-20's first ECO), the
+# parent's new global route made its leaves up to 100 ps later at FF.
+set moved {}
+set moved_loads {}
+dict for {name slew} $leaves {
+  set net [$block findNet $name]
+  set driver [tree_driver $net]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    puts [format "tree: leaf %s (%.1f ps) has no buffer driver, left alone" $name $slew]
+    continue
+  }
+  # A leaf made stronger above for its late pins keeps its place
+  if { [lsearch -exact $stronger [$driver getInst]] >= 0 } {
+    puts [format "tree: leaf %s (%.1f ps) was made %s above, left alone" $name $slew $leaf_cell]
+    continue
+  }
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_arrival 0.0
+  foreach iterm [$net getITerms] {
+    if { $iterm == $driver } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend loads $load
+    set sum_arrival [expr {$sum_arrival + [get_property [get_pins $load] arrival_max_rise]}]
+  }
+  set inst [$driver getInst]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}]
+  if { $distance <= $leaf_move_um } {
+    puts [format "tree: leaf %s (%.1f ps) has its loads' centre %.1f um away, left alone" $name $slew $distance]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [expr {round($x + $leaf_move_fraction * ($centre_x - $driver_x))}]
+  set y [expr {round($y + $leaf_move_fraction * ($centre_y - $driver_y))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend moved $inst
+  dict set moved_loads $name $loads
+  puts [format "tree: leaf %s (%.1f ps, %d loads at %.1f ps): %s moved %.1f um towards their centre, %.1f um away" \
+    $name $slew [llength $loads] [expr {$sum_arrival / [llength $loads]}] [$inst getName] \
+    [expr {$leaf_move_fraction * $distance}] $distance]
+}
+
+# Long single-load wires: a repeater halfway along. In run top-22 the wire
+# from wire16105 at the south edge up the 10.8 um channel between
+# partitions 0 and 1 to wire16104 above them, 136 um on the signal layers,
+# read 363.2 ps at SS on its load (limit 320), and five more of 136 to
+# 175 um read 305.3 to 318.7 ps; repair_design had buffered them on
+# placement estimates, and an SLVT driver moved the first by 6.5 ps (run
+# top-21v). The same wire read under 290 ps on the route stage's wires and
+# 363.2 ps once the ECO had routed it again, so length counts as well as
+# slew. The repeater stands on an L from driver to load, the upright leg
+# first, then the level leg first: halfway along, or failing that at 40,
+# 60, 30 or 70% of the way, at the first point outside the partitions.
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $block_masters [[$inst getMaster] getName]] >= 0 } {
+    lappend block_boxes [$inst getBBox]
+  }
+}
+proc in_block { x y } {
+  global block_boxes
+  foreach box $block_boxes {
+    if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+foreach wire $wires {
+  lassign $wire net driver load slew
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$load getAvgXY] found x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set dx [expr {$x1 >= $x0 ? 1 : -1}]
+  set dy [expr {$y1 >= $y0 ? 1 : -1}]
+  set places {}
+  foreach fraction {0.5 0.4 0.6 0.3 0.7} {
+    set part [expr {$length * $fraction}]
+    foreach order {upright level} {
+      if { $order == "upright" } {
+        set first [expr {abs($y1 - $y0)}]
+        set point [expr {$part <= $first ? [list $x0 [expr {$y0 + $dy * $part}]] : [list [expr {$x0 + $dx * ($part - $first)}] $y1]}]
+      } else {
+        set first [expr {abs($x1 - $x0)}]
+        set point [expr {$part <= $first ? [list [expr {$x0 + $dx * $part}] $y0] : [list $x1 [expr {$y0 + $dy * ($part - $first)}]]}]
+      }
+      lappend places $point
+    }
+  }
+  set place {}
+  foreach point $places {
+    if { ![in_block {*}$point] } {
+      set place $point
+      break
+    }
+  }
+  if { $place == {} } {
+    puts [format "tree: net %s (%.1f ps): every point tried lies in a partition, left alone" [$net getName] $slew]
+    continue
+  }
+  lassign $place x y
+  insert_buffer -buffer_cell $long_wire_cell -net [$net getName] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name longwire_
+  puts [format "tree: net %s from %s to %s (%.1f ps at SS): %s at (%.1f, %.1f)" [$net getName] \
+    [[$driver getInst] getName] [[$load getInst] getName] $slew $long_wire_cell [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
 # Legalize the new and resized cells with every other cell held,
 # route the changed nets globally and time them there
 set held [hold_cells $masters]
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 release_cells $held
 check_placement
@@ -251,6 +462,17 @@ global_route -end_incremental
 set changed [changed_nets $before]
 time_on_global_route $changed eco_tree
 report_tree "edited, changed nets on the global route"
+dict for {name loads} $moved_loads {
+  set sum 0.0
+  set worst 0.0
+  foreach load $loads {
+    set pin [get_pins $load]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  puts [format "tree: leaf %s: loads at %.1f ps, slew up to %.1f ps (SS, global route)" $name \
+    [expr {$sum / [llength $loads]}] $worst]
+}
 
 # Repair slew and setup with wider margins than the later sessions, on the
 # routed wires of every net that this session left alone. In run top-20 the
