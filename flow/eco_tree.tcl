@@ -325,13 +325,14 @@ foreach pin [register_clock_pins] {
 # their 10 far pins read up to 74.2 ps of slew at TT against the 60 ps
 # limit. Trials on run top-22's route, read on the changed nets' global
 # route at SS (far loads' mean latency, worst slew):
-# - a cascade buffer at the far loads' centre: 20.2 to 25.4 ps, but 28 to
-#   44 ps later (gen_command[3] at 632.9 ps against the 600 ps cap): the
-#   wire to it went round the band (16.8 fF for 56 um) and the stage took
-#   65.4 ps;
-# - the driver moved to the loads' centre: 47 to 58 ps, 29 to 35 ps later;
-# - moved half the way: 43 to 62 ps, gen_command[3] 11.5 ps later;
-# - moved 0.3 of the way: 55 to 58 ps, 1 to 8 ps earlier.
+# - a buffer at the loads' centre (for those beyond 20 um): 20.2 to 25.4
+#   ps, but 23.3 to 44.0 ps later (gen_command[3] at 632.9 ps against the
+#   600 ps cap): the wire to it went round the band (16.8 fF for 56 um)
+#   and the stage took 65.4 ps;
+# - the driver moved to the loads' centre: 26.8 to 58.5 ps, 26.9 to
+#   35.1 ps later;
+# - moved half the way: 43.1 to 61.8 ps, 8.5 ps earlier to 11.5 ps later;
+# - moved 0.3 of the way: 55.0 to 58.4 ps, 2.1 to 8.2 ps earlier.
 # Split in parallel from the leaf's parent (run top-20's first ECO), the
 # parent's new global route made its leaves up to 100 ps later at FF.
 set moved {}
