@@ -25,8 +25,9 @@ target              result
 ``final-chan``      fill, ``final.odb``, DEF, netlist, SPEF and ``final.gds``
 ``views-chan``      abstract LEF and Liberty at SS, TT and FF of the final partition
 ``cts-top`` and on  the same stages for the top, ending in ``final-top``; its ECO
-                    opens with the tree session (``TOP_ROUTED=eco_vt`` adds
-                    the VT sessions after it)
+                    opens with the tree session, has a boundary hold session
+                    before the last one and ends in the VT sessions
+                    (``TOP_ROUTED=eco`` leaves them out)
 ``views``           both levels' hand-off files in ``BUILD/handoff``, checked,
                     with a manifest (``RUN_CHAN`` and ``RUN_TOP`` name the runs)
 ``signoff``         ``signoff run`` on both levels, then ``own-checks``
@@ -269,8 +270,9 @@ ECO
 
 The ECO runs in five sessions on the routed database, each with one mode
 and one corner loaded, so that the SDC places the outside clocks exactly
-for that corner (see Ports), and at the top in three more, left out of
-the default, that change no wire.
+for that corner (see Ports). The top has a sixth, for hold into the
+registers that a partition output feeds, and ends in three more that change
+no wire.
 
 The first session writes ``eco_clock.odb``. In the partition it is
 ``flow/eco_clock.tcl``, which repairs clock-pin slew. It extracts the
@@ -304,20 +306,42 @@ extracts the routed wires and then:
   to 28 ps earlier at SS in the session of run top-21;
 * makes the BUFx8 stage above each register of the ungated register tree
   that is later than 590 ps at SS a BUFx12 (the cap is 600 ps);
+* moves the driver of each clock leaf whose register pins read more than
+  60 ps at SS 0.3 of the way towards its loads' centre, where that centre
+  lies more than 20 um away. The global router keeps the clock layers (M4
+  to M7) for clock nets that drive no register and routes leaves on the
+  signal layers: in run top-22 the command registers' leaves of
+  u_dispatch/gen_command[3] and [2] ran up to 67 um on M2 from drivers
+  east of their registers, and 10 pins read up to 74.2 ps at TT (limit
+  60 ps);
+* gives each single-load signal net whose load reads more than 290 ps at SS,
+  or stands more than 120 um from its driver, a BUFx12f repeater on an L
+  from driver to load, halfway along or at the nearest point tried outside
+  the partitions. In run top-22 the scan_out[9] route read 363.2 ps at SS at
+  the end of 136 um of wire up the channel between partitions 0 and 1
+  (limit 320 ps), and five more such wires 305.3 to 318.7 ps; the same wire
+  had read under 290 ps on the route stage's wires, so length counts as
+  well as slew;
 * routes the changed nets globally, times them there, and repairs slew at
   a margin of 20% (case analysis lifted) and setup at 20 ps, wider than the
   last session's 10% and 5 ps, since the last session's detailed route of
   run top-20 left three data pins up to 365.4 ps of slew and setup at
   -9.0 ps.
 
-It does not split, move or resize clock leaves. Split, the leaves of run
-top-20 came up to 100 ps later at FF on their global route, and the
-functional FF session found 1,969 hold misses and added 2,698 hold buffers;
-in trials on the same route, a BUFx12 in place of a BUFx8 leaf of
-gen_command[2] got a new global route through the band (104.8 ps of slew
-and 626.2 ps of latency at SS there, against 82.3 and about 580 ps), and a
-leaf moved to the middle of its registers lengthened its parent's net by
-55 ps (record ``top_eco_tree.rst``).
+It does not split or resize clock leaves, and moves them only part of the
+way. Split, the leaves of run top-20 came up to 100 ps later at FF on their
+global route, and the functional FF session found 1,969 hold misses and
+added 2,698 hold buffers; in trials on the same route, a BUFx12 in place of
+a BUFx8 leaf of gen_command[2] got a new global route through the band
+(104.8 ps of slew and 626.2 ps of latency at SS there, against 82.3 and
+about 580 ps), and a leaf moved to the middle of its registers lengthened
+its parent's net by 55 ps (record ``top_eco_tree.rst``). In trials on run
+top-22's route, read on the global route at SS (record
+``top_eco_boundary.rst``), a buffer at the far loads' centre took their
+slew to 20.2 to 25.4 ps but their latency 23.3 to 44.0 ps later (632.9 ps
+against the 600 ps cap), the driver moved all the way 26.9 to 35.1 ps
+later, half the way up to 11.5 ps later, and 0.3 of the way 2.1 to 8.2 ps
+earlier with 55.0 to 58.4 ps of slew.
 
 The next three (``flow/eco_hold.tcl``) repair hold alone: in mode shift
 at SS (``eco_shift_ss.odb``), in shift at FF (``eco_shift_ff.odb``) and in
@@ -327,6 +351,23 @@ ch_clk and cfg_clk registers become paths of one clock with a hold check,
 which the functional SDC leaves without one and which no earlier stage
 repairs. Each mode needs a session of its own, since the sign-off SDC
 helpers refuse a second mode's port delays in one session.
+
+At the top a session of its own follows (``flow/eco_boundary.tcl``,
+``eco_boundary.odb``), in func at FF. A partition's timing view is written
+with the partition SDC's derates in force, so each output arc holds its late
+delay (x1.05), to which the top applies its early derate (x0.95) for hold.
+In run top-22 the held line ``u_rsp_merge/gen_held[3].data_q[140]`` met
+hold at FF by 17.7 ps on the view and missed it by 8.6 ps in flat timing
+(the partition's arc 209.1 ps against 182.5 ps through its registers; the
+two derates make about 20 ps of the 26.3 ps, and the rest was not traced). The
+session finds the 2,108 top registers whose D pin a partition output
+reaches through buffers and inverters, derates the partitions' early cell
+delays by a further 0.95/1.05, leaves the output ports out (the ch_clk
+ports are timed from the pin edge, and flat timing checks them) and repairs
+hold with the level's margin, again on the new cells' global route. On run
+top-22's hold sessions it added 171 hold buffers. In its first form a hold
+uncertainty of 24 ps more on the registers' clock pins asked for 2,547, at
+the scan inputs of the held lines as well.
 
 The last session (``flow/eco.tcl``, ``eco.odb``) reads the functional SDC
 at SS. It gives every port that meets logic a buffer of its own where the
@@ -338,9 +379,8 @@ then repairs setup with the level's ``eco_setup_margin`` (25 ps at the
 partition) and hold with its hold margin. It then routes the level in
 detail.
 
-At the top three more sessions can follow (``flow/eco_vt.tcl``,
-``TOP_ROUTED=eco_vt``); the default finish builds on ``eco.odb`` without
-them. The detailed route moves a few paths by some ps after the last
+At the top three more sessions follow (``flow/eco_vt.tcl``), and the
+finish builds on their ``eco_vt.odb`` (``TOP_ROUTED=eco`` leaves them out). The detailed route moves a few paths by some ps after the last
 repair (setup -9.0 ps in run top-20, -5.3 ps in runs top-21 and top-22).
 ASAP7's threshold-voltage flavors of a cell share its outline and pins, so
 a cell swapped for its SLVT twin keeps every wire and these sessions change
@@ -360,7 +400,6 @@ database written after one, failed DRC and LVS. On run top-21's ECO
 database the sessions kept 36 of 39 swaps, and sign-off met setup in func
 and hold in shift at every corner (run top-21v) and passed DRC, LVS and
 routing (run top-21w; records ``top_eco_tree.rst`` and ``release.rst``).
-They stay out of the default until a release run has used them.
 
 Timing in the sessions
 ~~~~~~~~~~~~~~~~~~~~~~

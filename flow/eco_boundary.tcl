@@ -10,8 +10,8 @@
 # met hold at FF by 17.7 ps on the view (u_chan3/line_data[140] at 357.5 ps)
 # and missed it by 8.6 ps in flat timing (331.7 ps through
 # u_chan3/u_line_out/line_data[140]): 26.3 ps apart, of which the two
-# derates make 20 ps and the clock pin's slew, which the view leaves out,
-# most of the rest. The top's hold sessions repair on the view, so the
+# derates make about 20 ps (0.1 of the arc); the other 6 ps were not traced
+# to a cause. The top's hold sessions repair on the view, so the
 # held lines of entry 3 were left short in flat timing (own check
 # flat_timing).
 #
