@@ -5,6 +5,9 @@ source scripts/flat_design.tcl
 set report_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/h_own/flat"}]
 file mkdir $report_dir
 set report $report_dir/flat_${mode}_$corner.rpt
+# The reports below are appended to the file: start it empty, or a report
+# of an earlier run stays at its head
+file delete -force $report
 
 # Refuse an unconstrained or loop-cut design
 check_setup -verbose
