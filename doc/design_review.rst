@@ -367,7 +367,8 @@ in ``runs/chan_signoff.rst``.
        ECO, sign-off reads setup at SS -9.0 ps on 7 endpoints from
        u_meta_cache into u_dispatch, none from cmd_ready (run top-20);
        with the VT sessions, setup in func is met at SS, TT and FF
-       (+3.6 ps at SS, run top-21v)
+       (+3.6 ps at SS, run top-21v), and with them in the default flow
+       (+4.3 ps at SS, run top-23)
    * - P2
      - Each u_rsp_merge entry's gated clock drove registers in a band 75 to
        127 um wide and 2 to 12 um high: leaves at 803.6 ps, flat core_clk
@@ -397,7 +398,13 @@ in ``runs/chan_signoff.rst``.
        the design's own hold passes in sign-off in both modes, with 6.16%
        hold buffers; flat hold on the held lines is +3.8 ps at SS and
        -8.6 ps at FF (entry 3, listed), and clock-pin slew 74.2 ps at TT on
-       10 pins stays listed (runs top-21 and top-21v)
+       10 pins stays listed (runs top-21 and top-21v). With the slow
+       leaves' drivers moved towards their registers and a hold session at
+       FF into the registers that a partition feeds, clock-pin slew is
+       55.8 ps at TT with no pin over, the latest pin 592.0 ps, core_clk
+       skew 94.0 ps at SS and 55.3 ps at FF, hold buffers 6.43%, and flat
+       hold on the held lines +3.0 ps at SS and -0.3 ps at FF on one
+       register (listed; run top-23)
    * - P3
      - test_mode and scan_en are constant under the func case analysis, so
        repair left them unbuffered and their split buffers reached 1.04 ns
@@ -412,7 +419,10 @@ in ``runs/chan_signoff.rst``.
        ECO finds no pin of test_mode or scan_en over the limits (3 other
        pins over the slew limit at SS, on a scan output's route and a
        command output, listed); in run top-21v one pin is over (356.7 ps
-       at SS, at the end of 136 um of wire to scan_out[9], listed)
+       at SS, at the end of 136 um of wire to scan_out[9], listed); with a
+       repeater on each long single-load wire one pin is over (334.3 ps
+       at SS, 136 um over partition 0 on the way to scan_out[0], listed;
+       run top-23), and no pin of test_mode or scan_en
    * - P4
      - The top's VSS drop was 2.83% at the north tag macros, whose M4
        supply pins are farthest from the source rows (run top-13); with the

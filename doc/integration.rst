@@ -10,21 +10,22 @@ in the interface page (Kyllini-DCMP interface), and the design is in the
 specification (Kyllini-DCMP specification). This page gives what you must
 provide around the block and what you receive from it.
 
-The layout of record is the release run of Release 1.0 (Kyllini-DCMP
-README, Status): partition run chan-21, which ends SIGNOFF PASS with 29
-checks passed, and top run top-22 on its views and GDS, which ends SIGNOFF
-OPEN with 27 checks passed, every failing item standing on a pending row.
-Both were rebuilt from a clean checkout. Run top-22's databases equal
-those of run top-21 up to its final database, so figures of run top-21
-stand for it where they are quoted. Every measured figure below names the
-run that produced it. The block is not signed off, and the open items are
-listed at the end of this page.
+The layout of record is that of Release 1.0 (Kyllini-DCMP README,
+Status): partition run chan-21, which ends SIGNOFF PASS with 29 checks
+passed, and top run top-23 on its views and GDS, which ends SIGNOFF OPEN
+with 27 checks passed, every failing item standing on a pending row. Run
+chan-21 and run top-22 were rebuilt from a clean checkout (the release
+run); run top-23 is run top-22's routed database through the ECO of commit
+cdd98d9. Every measured figure below names the run that produced it;
+figures of runs top-21 and top-22 are quoted where they were not read again
+on run top-23. The block is not signed off, and the open items are listed
+at the end of this page.
 
 Since run top-13 the RTL registers every wire between the top and the
 partitions (Kyllini-DCMP specification, Boundary between the top and the
 partitions). That change leaves the block's ports, their budgets and the
 7-cycle hit latency as they were. Where a section below still quotes run
-top-13, it has not been read again on run top-22.
+top-13, it has not been read again on run top-23.
 
 Outline and pins
 ----------------
@@ -33,7 +34,7 @@ The outline and every pin position below are read from run top-13's
 abstract (``dcmp_top.lef``) and agree with its ``final.def``. Positions are
 the pin centres in um from the south-west corner of the block, along x on
 the north and south edges and along y on the west edge. The east edge has
-no pins. Runs top-20 to top-22 were built with run top-13's floorplan and
+no pins. Runs top-20 to top-23 were built with run top-13's floorplan and
 pin settings, and their abstracts have not been read against this table.
 
 ============ ================================================ ===== ======================= =====
@@ -133,25 +134,25 @@ budgets below assume your 600 ps. If your clock comes earlier, the block's
 inputs lose hold margin and its outputs lose setup time. If it comes later,
 the block's inputs lose setup time and its outputs lose hold margin.
 
-The own clock schedule of run top-21, whose layout run top-22 repeats,
-measured, from the block's pins over the flat hierarchy on sign-off's
-extraction (late-derated at SS):
+The own clock schedule of run top-23 measured, from the block's pins over
+the flat hierarchy on sign-off's extraction (late-derated at SS):
 
 =========== =============================== ============== ============== ==============
 clock       clock pins                      plan (SS)      SS             FF
 =========== =============================== ============== ============== ==============
-core_clk    top's registers, mean           540 ps         555.5 ps       318.5 ps
-core_clk    each partition's, mean          540 ps         562.9 to
-                                                           569.8 ps
-core_clk    latest pin                      at most 600 ps 593.9 ps       355.6 ps
-core_clk    skew over the hierarchy         at most 100 ps 93.5 ps        57.4 ps
-cfg_clk     CSR registers, mean             540 ps         560.8 ps       295.4 ps
+core_clk    top's registers, mean           540 ps         553.0 ps       316.9 ps
+core_clk    each partition's, mean          540 ps         563.5 to       327.7 to
+                                                           569.2 ps       332.3 ps
+core_clk    latest pin                      at most 600 ps 592.0 ps       351.9 ps
+core_clk    skew over the hierarchy         at most 100 ps 94.0 ps        55.3 ps
+cfg_clk     CSR registers, mean             540 ps         561.1 ps       295.5 ps
 ch_clkn     skew                            at most 80 ps  33.5 ps        27.9 ps
 =========== =============================== ============== ============== ==============
 
 Every item meets the plan. The partitions' core_clk pins stand at 266.9 to
-272.4 ps at SS (the mean of the early and late arrivals, run top-21)
-against the 270 +- 15 ps of top route that the plan gives them. Earlier
+272.4 ps at SS (the mean of the early and late arrivals, run top-21; not
+read again on run top-23, whose tree session adds the same pad on that
+branch) against the 270 +- 15 ps of top route that the plan gives them. Earlier
 runs missed the latest pin and the skew, at u_rsp_merge's held-data
 registers in run top-13 (803.6 ps and 324.5 ps) and at u_meta_cache's
 pseudo-LRU registers in run top-20 (601.6 ps and 103.3 ps); the top's ECO now opens
@@ -337,16 +338,16 @@ partition's figure is measured from its M6 pins.
 level                             limit       VDD        VSS        run
 ================================= =========== ========== ========== ==============================
 dcmp_chan                         0.5%        0.381%     0.295%     chan-21
-dcmp_top                          2.5%        2.03%      1.78%      top-22
-block, top plus partition         3.0%        2.41%      2.08%      top-22 and chan-21
+dcmp_top                          2.5%        2.03%      1.78%      top-23
+block, top plus partition         3.0%        2.41%      2.08%      top-23 and chan-21
 ================================= =========== ========== ========== ==============================
 
 The block row adds the partition's worst drop to the top's on each rail.
-Run top-22 draws each partition at the power of run chan-21's own sign-off,
+Run top-23 draws each partition at the power of run chan-21's own sign-off,
 and the sum is an estimate of the block's drop, since the two worst points
 lie in different places.
 
-At 0.70 V, 2.5% is 17.5 mV. Run top-22 drew 220.9 mW in sign-off's power
+At 0.70 V, 2.5% is 17.5 mV. Run top-23 drew 220.9 mW in sign-off's power
 check, with the grid that keeps the tag macros' halo at their sides only
 (Top IR drop: the tag macros' grid). Run top-13, with the earlier grid,
 dropped 19.8 mV (2.83%) on VSS at the north tag macro
@@ -487,19 +488,15 @@ with its figure and run. The limits are the specification's.
 =============================================== ======================================================= ==========
 item                                            figure                                                  run
 =============================================== ======================================================= ==========
-``dcmp_top:slack:setup/func/SS``                -5.3 ps on 4 endpoints, u_meta_cache/s2_hit into        top-22
-                                                u_dispatch/gen_command[3].block_q
-``dcmp_top:slack:hold/func/*`` (``tool:``)      -134.6 ps at SS, -106.4 ps at TT, -88.6 ps at FF, all   top-22
+``dcmp_top:slack:hold/func/*`` (``tool:``)      -134.6 ps at SS, -106.4 ps at TT, -88.6 ps at FF, all   top-23
                                                 on the ch_clk read data and two ch_clk scan inputs,
                                                 timed from the pin edge
-``dcmp_top:slack:output_setup/func/SS``         -4.4 ps on scan_out[15], timed from the ch_clk3 pin     top-22
+``dcmp_top:slack:output_setup/func/SS``         -0.1 ps on scan_out[15], timed from the ch_clk3 pin     top-23
 (``tool:``)                                     edge
-``dcmp_top:clocks:slew/*``                      74.2 ps at TT on 10 clock pins (limit 60 ps), the       top-22
-                                                command registers' gated leaves
-``dcmp_top:electrical:slew/*``                  1 pin over 320 ps in every mode and corner, 363.2 ps    top-22
-                                                at SS on the scan_out[9] route
-``flat_timing``                                 func hold -8.6 ps at FF on the held lines of entry 3,   top-21
-                                                func setup -5.3 ps at SS
+``dcmp_top:electrical:slew/*/SS``               1 pin at 334.3 ps at SS (limit 320 ps), at the end of   top-23
+                                                the 136 um route over partition 0 to scan_out[0]
+``flat_timing``                                 func hold -0.3 ps at FF on one held-line register       top-23
+                                                (u_rsp_merge/gen_held[2].data_q[188])
 =============================================== ======================================================= ==========
 
 The partition has no item left: run chan-21 passes every check, with a
@@ -511,12 +508,13 @@ because the top holds no ch_clk register and the command takes a clock's
 mean from the level's own registers alone. Flat timing over both levels
 stands in for those ports, and reads the ch_clk groups met (hold +36.4 ps
 at SS and +12.1 ps at FF, setup +27.3 ps or more at SS in func; in shift
-hold +19.5 ps at SS and +2.9 ps at FF, run top-21). The design's own items
-are setup of a few ps that the ECO's last detailed route left, the clock
-and data slew pins, and the flat hold of the held lines at FF, which
-sign-off at the top finds met on the partitions' views.
+hold +20.1 ps at SS and +1.9 ps at FF, run top-23). The design's own items
+are one data pin over the slew limit at SS on a scan output's route, which
+the clock and timing of your side do not see, and one held-line register's
+flat hold at FF, which sign-off at the top finds met on the partitions'
+views.
 
 The clock items no longer touch your side of the interfaces: the block's
-latest clock pin stands at 593.9 ps, inside its side of the 600 ps balance
-(late-derated at SS, run top-21), and output hold passes in run top-22 in
+latest clock pin stands at 592.0 ps, inside its side of the 600 ps balance
+(late-derated at SS, run top-23), and output hold passes in run top-23 in
 both modes. Your clock must still not come later than the 600 ps balance.

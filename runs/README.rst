@@ -66,6 +66,7 @@ top-21v  dcmp_top  top-21 ECO, VT sessions   GDS       +3.6       0          -13
 top-21w  dcmp_top  top-21 ECO, VT swap lists GDS       +3.6       0          -134.6     0       0      65,158       ``release.rst``
 chan-21  dcmp_chan release, clean checkout   GDS       +23.6      0          +4.2       0       0      6,330        ``release.rst``
 top-22   dcmp_top  release, on chan-21       GDS       -5.3       -14.4      -134.6     0       0      65,158       ``release.rst``
+top-23   dcmp_top  top-22 route, ECO cdd98d9 GDS       +4.3       0          -134.6     0       0      65,181       ``top_eco_boundary.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -100,9 +101,11 @@ Rows top-21 and top-21v give sign-off's figures like run top-20's GDS
 rows; top-21v was timed alone (``--only slack,electrical,clocks``), so its
 DRC column is empty, and its hold column, like top-21's, is the ch_clk read
 data that sign-off times from the pin edge (hold in shift passes in both).
-Rows top-21w, chan-21 and top-22 give sign-off's figures too (chan-21's
-hold is its output hold in shift at FF, like chan-20's). Runs chan-21 and
-top-22 are the release run (record ``release.rst``).
+Rows top-21w, chan-21, top-22 and top-23 give sign-off's figures too
+(chan-21's hold is its output hold in shift at FF, like chan-20's). Runs
+chan-21 and top-22 are the release run (record ``release.rst``); run top-23
+is its routed top through the ECO of commit cdd98d9 in the same build
+folder, on run chan-21 (record ``top_eco_boundary.rst``).
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.
@@ -123,8 +126,8 @@ The routed partition of run chan-7, with fill:
 
 .. image:: dcmp_chan_route.png
 
-The routed partition of run chan-20 and the routed top of run top-22 (the
-release run), M2 to M7 of their GDS:
+The routed partition of run chan-20 and the routed top of run top-23 (the
+run of record), M2 to M7 of their GDS:
 
 .. image:: dcmp_chan_gds.png
 

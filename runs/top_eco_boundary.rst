@@ -1,0 +1,192 @@
+Top ECO: slow clock leaves, long wires and hold at the partitions' outputs (run top-23)
+=======================================================================================
+
+Starting point
+--------------
+
+Run top-22, the top of the release run (record ``release.rst``), was
+SIGNOFF OPEN on five rows that were the design's own, besides the two
+``tool:`` rows of the ch_clk pin edge:
+
+* setup in func at SS, -5.3 ps on 4 endpoints, from the ECO's last detailed
+  route; the VT sessions met it in run top-21v but were left out of the
+  default flow;
+* clock-pin slew, 74.2 ps at TT on 10 pins (limit 60 ps): the registers
+  of ``u_dispatch/gen_command[3]`` (kind_q, tag_q[0], [1], [2], [9]) and
+  ``gen_command[2]`` (kind_q, tag_q[0], [1], [2], [8]);
+* data slew, one pin: ``wire16104/A`` at 363.2 ps at SS (limit 320 ps);
+* own check flat_timing: hold in func at FF, -8.6 ps on
+  ``u_rsp_merge/gen_held[3].data_q[140]`` and 19 more of entry 3.
+
+Diagnosis
+---------
+
+Read in OpenROAD on run top-22's final database and SPEF (commands in the
+session's scripts, not committed):
+
+* clock slew: the leaf ``clknet_3_0__leaf_u_dispatch/gen_command[3].command_clk``
+  has its BUFx12 driver at (228.1, 172.1) um and its 7 registers at x = 161.4
+  to 193.8 um; the DEF routes the net almost wholly on M2, 67 um along the
+  band. The driver's output slew is 16.5 ps at TT and the far pins read
+  74.2 ps. The leaves of ``gen_command[2]`` are the same, with drivers at
+  x = 224.3 um and registers from 167 to 224 um. The global router keeps
+  the clock layers (M4 to M7) for clock nets that drive no register, and
+  routes leaves on the signal layers;
+* data slew: ``net16091`` runs from ``wire16105`` (BUFx6f at (96.0, 3.6) um,
+  on the south edge) up the 10.8 um channel between partitions 0 and 1 to
+  ``wire16104`` at (81.4, 140.0) um, 32.5 fF of wire, on the scan_out[9]
+  route. On the route stage's wires its load read 158.9 ps at SS; after the
+  ECO's detailed route, 363.2 ps. Five more single-load wires of 136 to
+  175 um read 305.3 to 318.7 ps at SS in run top-22;
+* flat hold: on the top's view at FF the path from ``u_chan3`` into
+  ``u_rsp_merge/gen_held[3].data_q[140]`` reaches the D pin at 358.0 ps
+  (the partition's arc ``core_clk`` to ``line_data[140]`` 209.1 ps), slack
+  +17.7 ps; flat timing reaches it at 331.7 ps (partition clock 140.5 ps,
+  clock to output 30.6 ps, one inverter 11.4 ps), slack -8.6 ps. The
+  partition's Liberty at FF holds 213.8 to 216.1 ps for that arc, its late
+  (x1.05) delay: the view is written with the partition SDC's derates in
+  force, and the top then applies its early derate (x0.95) to that figure.
+  The two derates account for about 20 ps of the 26.3 ps; the rest was not
+  traced.
+
+Trials on run top-22's route
+----------------------------
+
+Each trial ran the tree session (``flow/eco_tree.tcl``) on run top-22's
+routed database in a build folder of its own (5 or 6 threads), and read the
+slow leaves' loads at SS on their global route against the routed wires
+before the edit:
+
+========================================== ================== ==================== ======================
+leaf edit                                  worst slew (ps)    loads' mean latency  latest pin (ps)
+========================================== ================== ==================== ======================
+none (run top-22's routed wires)           64.6 to 82.3       563.4 to 588.9 ps    601.7
+buffer at the far loads' centre            20.2 to 25.4       23.3 to 44.0 later   634.5
+driver moved to the loads' centre          26.8 to 58.5       26.9 to 35.1 later   621.8
+driver moved half the way                  43.1 to 61.8       8.5 earlier to 11.5  602.5
+                                                              later
+driver moved 0.3 of the way (kept)         55.0 to 58.4       2.1 to 8.2 earlier   599.9
+========================================== ================== ==================== ======================
+
+With the buffer, the wire from the leaf's driver to it went round the band
+(16.8 fF of wire for 56 um) and the driver and buffer stages took 96.4 ps
+together. Timing the command trees' 91 clock nets on their own original
+global route, with no edit, read their registers 2.6 ps earlier to 7.2 ps
+later than on the routed wires, so the global route's estimate accounts for
+little of these latencies.
+
+The boundary session (``flow/eco_boundary.tcl``) ran on run top-22's hold
+sessions (``eco_func_ff.odb``, 4 threads). It found 2,108 top register D
+pins that a partition output reaches through buffers and inverters (and 12
+other loads of partition outputs, left out). Their worst hold slack at FF
+was +18.8 ps on the view. Each form below added hold uncertainty at their
+clock pins or derated the partitions' early cell delays, read the worst
+slack again, and repaired hold once before and once after the new cells'
+global route, with the margin given:
+
+===================================== ========== ===================== =============
+form                                  worst (ps) endpoints repaired    hold buffers
+===================================== ========== ===================== =============
+clock pins +24 ps, margin 8 ps        -5.2       1,677                 2,547
+clock pins +28 ps, margin 0           -9.2       1,423                 1,660 + 52
+partition arcs x0.905, 8 ps (kept)    -1.0       133 + 38              171
+===================================== ========== ===================== =============
+
+A clock-pin uncertainty applies to every check of the register, so the
+scan inputs of the held lines, fed by the chain within the top, were
+repaired as well; the derate on the partition instances changes only the
+arcs that leave a partition.
+
+Run top-23
+----------
+
+Run top-23 is run top-22's routed database (the release run's build folder,
+partition run chan-21) through the ECO of commit cdd98d9 (10 threads,
+detailed route 11): the tree session with the two edits above, the three
+hold sessions, the boundary session, the functional session and the VT
+sessions, then fill and GDS. ``make -k -j3 signoff`` ran in the release
+clone at that commit, and every stage before the tree session matched its
+stamp, the partition's included: its databases, views and sign-off are
+run chan-21's (SIGNOFF PASS, 29 checks, again in this run).
+
+The tree session read, late at SS on the changed nets' global route:
+
+========================================= ================== ==================
+item                                      routed (top-22)    after the session
+========================================= ================== ==================
+slow leaves' loads (mean of each leaf)    561.6 to 588.9 ps  558.2 to 584.7 ps
+slow leaves' worst clock-pin slew         64.6 to 82.3 ps    51.8 to 58.4 ps
+latest register clock pin                 601.7 ps           599.4 ps
+long single-load wires given a repeater   n/a                21 of 29
+========================================= ================== ==================
+
+The other eight long wires cross a partition from edge to edge, and no
+point along them lies outside it. The hold sessions then added 66, 130 and
+37 buffers, the boundary session 221 and 53 (its 2,108 endpoints read
+-3.7 ps at worst with the partitions' arcs derated, +2.0 ps after the
+first repair on the global route), and the functional session repaired
+setup at 34 endpoints and found no hold miss. Its detailed route ended at
+0 violations after 55 minutes. The VT sessions kept 100 swaps (func 112,
+8 put back; shift 104, 4 put back). Utilization is 70% of the core
+(65,181 um2 of cells and macros).
+
+Sign-off (``signoff run`` at commit 2205783, whose pending rows name run
+top-23; the flow's scripts equal commit cdd98d9's):
+
+=============================== =================================== ==================================
+item                            run top-22                          run top-23
+=============================== =================================== ==================================
+setup, func, SS / TT / FF       -5.3 ps (4 endpoints)               +4.3 / +180.1 / +263.7 ps
+output setup, func, SS          -4.4 ps (scan_out[15], tool:)       -0.1 ps (scan_out[15], tool:)
+hold, func                      ch_clk read data only (tool:)       the same 1,030 endpoints (tool:)
+hold, shift, SS / FF            +3.8 / +2.9 ps                      +3.0 / +0.8 ps
+clock-pin slew, TT              74.2 ps on 10 pins                  55.8 ps, none over
+data slew, SS                   363.2 ps (wire16104/A)              334.3 ps (wire16112/A), 1 pin
+data slew, TT / FF              350.2 / 344.8 ps                    319.6 / 318.5 ps, none over
+core_clk port skew, SS          30.0 ps                             30.0 ps
+IR drop, VDD / VSS              2.03% / 1.78%                       2.03% / 1.78%
+DRC, LVS, routing               pass                                pass
+=============================== =================================== ==================================
+
+The project's own checks (``make -k -j3 signoff``):
+
+=============================== =================================== ==================================
+item                            run top-21 or top-22                run top-23
+=============================== =================================== ==================================
+flat, func SS setup / hold      -5.3 / +3.8 ps                      +5.0 / +3.0 ps
+flat, func FF hold              -8.6 ps (20 endpoints of entry 3    -0.3 ps (one endpoint,
+                                and more)                           gen_held[2].data_q[188])
+flat, shift SS / FF hold        +19.5 / +2.9 ps                     +20.1 / +1.9 ps
+flat, ch_clk groups             hold +36.4 / +12.1 ps, setup        hold +36.4 / +12.1 ps, setup
+                                +27.3 ps or more                    +27.3 ps or more
+latest clock pin, SS            593.9 ps                            592.0 ps
+core_clk skew, SS / FF          93.5 / 57.4 ps                      94.0 / 55.3 ps
+hold buffers, top               6.16%                               6.43%
+SLVT, top                       0.69%                               0.83%
+=============================== =================================== ==================================
+
+The one flat hold miss, -0.3 ps at FF on ``u_rsp_merge/gen_held[2].data_q[188]``
+from ``u_chan2/u_line_out/line_data[188]``, is what the boundary session's
+8 ps margin left after the last detailed route. The one slew miss,
+``wire16112/A`` at 334.3 ps at SS, is the route from ``blockbuf_scan_out_0_``
+(BUFx4, SLVT after the VT sessions) on the south edge over partition 0 to
+its north edge, 136 um at x = 2.4 um on the way to scan_out[0]: 190.0 ps
+on the route stage's wires, and 318.6 ps in run top-22. No repeater can
+stand along it.
+
+Trial: a stronger driver on the routed database
+-----------------------------------------------
+
+A session after the VT sessions (not committed; run in build folder ``t26``
+on run top-23's ``eco_vt.odb``, 5 threads) extracted the routed wires,
+listed the drivers of the four nets over 300 ps at SS (``blockbuf_scan_out_0_``
+at 334.3 ps, ``u_rsp_merge/place13643`` at 303.6 ps, ``wire21947`` at 312.4
+ps and ``wire21950`` at 305.2 ps) and, in a second session without an
+extraction, made them BUFx16f SLVT, legalized them, routed their eight nets
+globally and ran the detailed router among the other wires. Timed on run
+top-23's wires with that driver, wire16112/A reads 298.4 ps at SS (BUFx12f
+SLVT 302.2 ps, BUFx24 SLVT 295.4 ps). The detailed route stopped after 21
+minutes in its first pass with ``[ERROR DRT-1231] Pin
+u_rsp_merge/gen_fill[2].data_q[85]$_DFF_P_/SE does not have access
+point``, on the scan enable net, which the session had not touched; the
+trial was not taken further in this run.
