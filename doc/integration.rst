@@ -13,7 +13,7 @@ provide around the block and what you receive from it.
 The layout of record is that of Release 1.0 (Kyllini-DCMP README,
 Status): partition run chan-21, which ends SIGNOFF PASS with 29 checks
 passed, and top run top-23 on its views and GDS, which ends SIGNOFF OPEN
-with 27 checks passed, every failing item standing on a pending row. Run
+with 28 checks passed, every failing item standing on a pending row. Run
 chan-21 and run top-22 were rebuilt from a clean checkout (the release
 run); run top-23 is run top-22's routed database through the ECO of commit
 cdd98d9. Every measured figure below names the run that produced it;

@@ -130,8 +130,13 @@ setup at 34 endpoints and found no hold miss. Its detailed route ended at
 8 put back; shift 104, 4 put back). Utilization is 70% of the core
 (65,181 um2 of cells and macros).
 
-Sign-off (``signoff run`` at commit 2205783, whose pending rows name run
-top-23; the flow's scripts equal commit cdd98d9's):
+Sign-off ran twice. In ``make -k -j3 signoff`` at commit cdd98d9 the
+top ended SIGNOFF FAIL with 27 checks passed: setup in func and clock-pin
+slew passed under pending rows that still named them, and sign-off fails a
+row under which nothing fails. Run again at commit 2205783, whose pending
+rows name run top-23 (the flow's scripts are cdd98d9's), it ended
+**SIGNOFF OPEN** with 28 checks passed, open on slack (the two ``tool:``
+rows) and electrical (one pin):
 
 =============================== =================================== ==================================
 item                            run top-22                          run top-23
@@ -173,6 +178,21 @@ from ``u_chan2/u_line_out/line_data[188]``, is what the boundary session's
 its north edge, 136 um at x = 2.4 um on the way to scan_out[0]: 190.0 ps
 on the route stage's wires, and 318.6 ps in run top-22. No repeater can
 stand along it.
+
+Hand-off
+--------
+
+``make views RUN_CHAN=chan-21 RUN_TOP=top-23`` in the release clone wrote
+the 33 files of the hand-off again from run top-23's final database (the
+partition's from run chan-21's, unchanged), with the skew schedule of run
+top-23's own clock check (30,124 clock pins). Its first call stopped at the
+manifest, since the run table did not yet name run top-23; the second, at
+commit 815b471, wrote the manifest (482,476,494 bytes, runs chan-21 and
+top-23). The hand-off check passed, and the six user sessions timed the
+top from its own views in both modes at SS, TT and FF (the views' own
+figures against the check's harness, not a sign-off; func at SS: setup
+-291.9 ps and hold -426.9 ps, as for run top-22's views, -292.4 ps and
+-426.1 ps, since port delays count from the pin edge there).
 
 Trial: a stronger driver on the routed database
 -----------------------------------------------
