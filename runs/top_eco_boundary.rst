@@ -179,6 +179,12 @@ its north edge, 136 um at x = 2.4 um on the way to scan_out[0]: 190.0 ps
 on the route stage's wires, and 318.6 ps in run top-22. No repeater can
 stand along it.
 
+``signoff run --release`` on the top at commit 2205783, into
+``build/signoff_release/dcmp_top``: **SIGNOFF FAIL**, 28 checks passed,
+failed slack and electrical (exit 1), on the same items, since the release
+bars admit no open item. The partition's release verdict is the release
+run's (chan-21, PASS), whose inputs did not change.
+
 Hand-off
 --------
 
