@@ -67,6 +67,7 @@ top-21w  dcmp_top  top-21 ECO, VT swap lists GDS       +3.6       0          -13
 chan-21  dcmp_chan release, clean checkout   GDS       +23.6      0          +4.2       0       0      6,330        ``release.rst``
 top-22   dcmp_top  release, on chan-21       GDS       -5.3       -14.4      -134.6     0       0      65,158       ``release.rst``
 top-23   dcmp_top  top-22 route, ECO cdd98d9 GDS       +4.3       0          -134.6     0       0      65,181       ``top_eco_boundary.rst``
+top-24   dcmp_top  top-23, 2 trial changes   GDS       -0.9       -0.9       -134.6     0       0      65,316       ``top_eco_boundary.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -105,7 +106,9 @@ Rows top-21w, chan-21, top-22 and top-23 give sign-off's figures too
 (chan-21's hold is its output hold in shift at FF, like chan-20's). Runs
 chan-21 and top-22 are the release run (record ``release.rst``); run top-23
 is its routed top through the ECO of commit cdd98d9 in the same build
-folder, on run chan-21 (record ``top_eco_boundary.rst``).
+folder, on run chan-21 (record ``top_eco_boundary.rst``). Run top-24 is a
+trial on the same routed database with two changes that are not in the
+flow (the record gives them); it is not a run of record.
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.

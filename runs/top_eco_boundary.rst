@@ -216,3 +216,50 @@ minutes in its first pass with ``[ERROR DRT-1231] Pin
 u_rsp_merge/gen_fill[2].data_q[85]$_DFF_P_/SE does not have access
 point``, on the scan enable net, which the session had not touched; the
 trial was not taken further in this run.
+
+Trial run top-24
+----------------
+
+Run top-24 (build folder ``t27``; a worktree at commit cdd98d9 with two
+changes that are not committed; 10 threads, detailed route 11) is run
+top-22's routed database through the ECO again, with:
+
+* the tree session making the driver of each long wire that crosses a
+  partition from edge to edge a BUFx16f SLVT (eight drivers, BUFx4 or
+  BUFx16f before; in run top-23 these wires were left alone);
+* the boundary session repairing at a 14 ps margin in place of the level's
+  8 ps, for the -0.3 ps that run top-23's flat timing left at FF.
+
+Sign-off of its top (``signoff run`` from the project root at commit
+6bd48e3, build paths pointed at ``t27``, the partition's report linked from
+run chan-21; 27 checks passed):
+
+=============================== =================================== ==================================
+item                            run top-23                          run top-24
+=============================== =================================== ==================================
+setup, func, SS                 +4.3 ps                             -0.9 ps, 1 endpoint: rsp_ready
+                                                                    into u_rsp_merge/u_second_gate's
+                                                                    enable
+output setup, func, SS          -0.1 ps (scan_out[15], tool:)       +29.4 ps
+hold, shift, SS / FF            +3.0 / +0.8 ps                      +18.0 / +1.8 ps
+clock-pin slew, TT              55.8 ps                             56.2 ps
+data slew, SS                   334.3 ps (wire16112/A)              303.4 ps, none over
+hold buffers (own shares)       6.43%                               8.18% (7,704 cells)
+flat, func SS setup / hold      +5.0 / +3.0 ps                      -0.1 / +13.2 ps
+flat, func FF hold              -0.3 ps                             +1.6 ps
+scan shift, top                 20 of 20                            20 of 20
+DRC, LVS, IR                    pass, 2.03% / 1.78%                 pass, 2.03% / 1.78%
+=============================== =================================== ==================================
+
+The stronger drivers met the slew limit, and with them scan_out[15] met
+setup. The boundary session's wider margin added 2,043 hold cells (274 in
+run top-23), the flat hold at FF passed, and sign-off's record check
+failed on the cell area (6,867.7 um2 against the recorded 6,679.5 um2,
+tolerance 134 um2). The new setup miss is the rsp_ready input path, through
+two hold buffers, the port buffer, a NOR2 and an AND3 into the second
+entry's clock gate enable. The func VT session made the NOR2 SLVT (setup
+-0.5 ps then), and the shift session put it back at 9.5 ps of hold in
+shift, under the 20 ps that cells within four stages of an input port keep
+(an earlier trial swap on this path read -7.4 ps of hold in shift at FF in
+sign-off; Kyllini-DCMP back end, ECO). Neither change is in the flow; run top-23 stays the run of record.
+
