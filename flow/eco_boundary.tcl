@@ -36,6 +36,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 # Early derate of the partitions' cell delays: the SDC's early derate times
 # the ratio of the partition SDC's early and late derates (0.95 / 1.05)
 set view_early_derate [expr {0.95 * 0.95 / 1.05}]
+# Margin of this session's hold repair, in ps. With the level's 8 ps, run
+# top-23's flat timing still read -0.3 ps at FF on
+# u_rsp_merge/gen_held[2].data_q[188] after the last detailed route, and
+# with 14 ps run top-24's read +1.6 ps, for 2,043 more hold cells.
+set boundary_hold_margin 14
 
 # Time the nets of the earlier sessions on their global route and the rest
 # on the routed wires
@@ -143,7 +148,7 @@ report_boundary [format "the partitions' arcs derated early by %.3f" $view_early
 # Repair hold, keeping setup whole, then again on the new cells' global route
 set masters [inst_masters]
 set before [net_signatures]
-if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
+if { [catch {repair_timing -hold -hold_margin $boundary_hold_margin -setup_margin 0 -verbose} message] } {
   puts "boundary: hold repair stopped: $message"
 }
 place_changed_cells $masters
@@ -151,7 +156,7 @@ set changed [concat $earlier [changed_nets $before]]
 time_on_global_route $changed eco_boundary_groute
 report_stage eco_boundary_groute
 report_boundary "repaired, on the global route"
-if { [catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose} message] } {
+if { [catch {repair_timing -hold -hold_margin $boundary_hold_margin -setup_margin 0 -verbose} message] } {
   puts "boundary: hold repair stopped: $message"
 }
 place_changed_cells $masters

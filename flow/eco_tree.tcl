@@ -62,6 +62,13 @@ set leaf_move_fraction 0.3
 set long_wire_slew_ps 290
 set long_wire_um 120
 set long_wire_cell BUFx12f_ASAP7_75t_R
+# Driver of such a wire where no point along it lies outside the partitions
+set long_wire_driver BUFx16f_ASAP7_75t_SL
+# Clock-gate enables that read more than enable_slew_ps of slew and less
+# than enable_slack_ps of setup slack at SS on the routed wires have their
+# driver made stronger (see below)
+set enable_slew_ps 60
+set enable_slack_ps 60
 # Margins of the slew (%) and setup (ps) repair that follows the edits
 set tree_slew_margin 20
 set tree_setup_margin 20
@@ -440,7 +447,22 @@ foreach wire $wires {
     }
   }
   if { $place == {} } {
-    puts [format "tree: net %s (%.1f ps): every point tried lies in a partition, left alone" [$net getName] $slew]
+    # A wire that crosses a partition from edge to edge: its driver made
+    # long_wire_driver where it is a buffer. In run top-23 the route from
+    # blockbuf_scan_out_0_ (BUFx4, SLVT after the VT sessions) on the south
+    # edge over partition 0 to wire16112 on its north edge, 136 um at
+    # x = 2.4 um, read 334.3 ps at SS in sign-off (190.0 ps on the route
+    # stage's wires); timed on the same wires with a BUFx16f SLVT driver,
+    # 298.4 ps.
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match BUF* $master] && $master != $long_wire_driver } {
+      replace_cell [$inst getName] $long_wire_driver
+      puts [format "tree: net %s (%.1f ps at SS) crosses a partition: driver %s made %s" [$net getName] $slew \
+        [$inst getName] $long_wire_driver]
+    } else {
+      puts [format "tree: net %s (%.1f ps): every point tried lies in a partition, left alone" [$net getName] $slew]
+    }
     continue
   }
   lassign $place x y
@@ -449,6 +471,56 @@ foreach wire $wires {
   puts [format "tree: net %s from %s to %s (%.1f ps at SS): %s at (%.1f, %.1f)" [$net getName] \
     [[$driver getInst] getName] [[$load getInst] getName] $slew $long_wire_cell [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
+
+# Slow clock-gate enables: the driver made the strongest of its family and
+# flavor up to drive 4. A gate is clocked from the tree about 240 ps ahead
+# of its registers, so its enable has that much less of the cycle, and the
+# gate's setup time grows with the enable's slew. On run top-22's route the
+# enable of u_rsp_merge/u_second_gate, driven from rsp_ready through an
+# AND3x1 over 9.3 fF of wire, read 150 ps of slew and -1.5 ps of setup at
+# SS. The shift sessions then put two hold buffers (58 ps) ahead of the
+# port buffer, since shift holds rsp_ready only from the tester's mean
+# clock, and in run top-24 the path missed setup at SS by 0.9 ps after the
+# VT session had put back its swaps near the port.
+set enables 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [get_pins [$inst getName]/ENA]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set slack [get_property $pin slack_max]
+  if { $slew <= $enable_slew_ps || $slack >= $enable_slack_ps } {
+    continue
+  }
+  set driver [tree_driver [[$inst findITerm ENA] getNet]]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set gate [$driver getInst]
+  set master [[$gate getMaster] getName]
+  if { ![regexp {^(.*)x(\d+)_ASAP7_75t_(\w+)$} $master -> family drive flavor] } {
+    puts [format "tree: enable of %s (%.1f ps, slack %.1f ps): driver %s left alone" [$inst getName] $slew $slack $master]
+    continue
+  }
+  set strong {}
+  foreach size {4 3 2} {
+    set candidate ${family}x${size}_ASAP7_75t_$flavor
+    if { $size > $drive && [[ord::get_db] findMaster $candidate] != "NULL" } {
+      set strong $candidate
+      break
+    }
+  }
+  if { $strong == {} } {
+    puts [format "tree: enable of %s (%.1f ps, slack %.1f ps): driver %s has no stronger twin" [$inst getName] $slew $slack $master]
+    continue
+  }
+  replace_cell [$gate getName] $strong
+  incr enables
+  puts [format "tree: enable of %s (%.1f ps, slack %.1f ps at SS): driver %s made %s" [$inst getName] $slew $slack \
+    [$gate getName] $strong]
+}
+puts "tree: $enables clock-gate enable drivers made stronger"
 
 # Legalize the new and resized cells with every other cell held,
 # route the changed nets globally and time them there
