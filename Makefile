@@ -191,7 +191,7 @@ check-top: $(TOP)/placed.odb
 # markers). They now write lists of swaps and apply them to the routed
 # database without an extraction, and run top-21w passed DRC, LVS and
 # routing in a full sign-off on them.
-TOP_ROUTED ?= eco_vt
+TOP_ROUTED ?= eco_fix
 TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
 $(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stage,dcmp_top,global_route,grt,$(TOP)/cts.odb $(TOP_SDC),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/branch_pad.tcl flow/split_block_nets.tcl flow/clock_first.tcl))
@@ -214,6 +214,25 @@ $(TOP)/eco_vt_shift.swaps: $(TOP)/eco_vt_shift.stamp
 	DESIGN=dcmp_top BUILD_DIR=$(TOP) NUM_CORES=$(call stage_cores,dcmp_top,eco_vt) FLOW_HOME=$(FLOW_HOME) \
 	  $(CORNERS_ENV) VT_MODE=shift $(OPENROAD) -no_init -no_splash -exit flow/eco_vt.tcl 2>&1 | tee $(TOP)/eco_vt_shift.log
 $(eval $(call stage,dcmp_top,eco_vt,eco_vt,$(TOP)/eco.odb $(TOP)/eco_vt_shift.swaps,$(CORNERS_ENV) VT_MODE=apply,$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
+# Hold fix: a session a mode that lists the register pins short of hold at
+# FF, one that keeps those with room for buffers at SS, and one that buffers
+# and routes them
+FIX_TCL := flow/eco_fix.tcl flow/common.tcl flow/procs.tcl flow/eco_nets.tcl flow/backend/dcmp_top.tcl flow/dcmp_top/settings.tcl
+define fix_list
+$(TOP)/eco_fix_$(1).stamp: $(TOP)/eco_vt.odb FORCE
+	@$$(STAMP) $$@ $(TOP)/eco_vt.odb constraints/dcmp_top.$(1).sdc constraints/outside_clock.tcl $(FIX_TCL)
+$(TOP)/eco_fix_$(1).list: $(TOP)/eco_fix_$(1).stamp
+	DESIGN=dcmp_top BUILD_DIR=$(TOP) NUM_CORES=$$(call stage_cores,dcmp_top,eco_fix) FLOW_HOME=$$(FLOW_HOME) \
+	  CORNER=ff FIX_MODE=list ECO_MODE=$(1) $$(OPENROAD) -no_init -no_splash -exit flow/eco_fix.tcl 2>&1 | tee $(TOP)/eco_fix_$(1).log
+endef
+$(eval $(call fix_list,shift))
+$(eval $(call fix_list,func))
+$(TOP)/eco_fix_check.stamp: $(TOP)/eco_fix_shift.list $(TOP)/eco_fix_func.list FORCE
+	@$(STAMP) $@ $(TOP)/eco_vt.odb $(TOP)/eco_fix_shift.list $(TOP)/eco_fix_func.list $(TOP_SDC) constraints/outside_clock.tcl $(FIX_TCL)
+$(TOP)/eco_fix.list: $(TOP)/eco_fix_check.stamp
+	DESIGN=dcmp_top BUILD_DIR=$(TOP) NUM_CORES=$(call stage_cores,dcmp_top,eco_fix) FLOW_HOME=$(FLOW_HOME) \
+	  CORNER=ss FIX_MODE=check $(OPENROAD) -no_init -no_splash -exit flow/eco_fix.tcl 2>&1 | tee $(TOP)/eco_fix_check.log
+$(eval $(call stage,dcmp_top,eco_fix,eco_fix,$(TOP)/eco_vt.odb $(TOP)/eco_fix.list,CORNER=ss FIX_MODE=apply,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,finish,final,$(TOP)/$(TOP_ROUTED).odb $(TOP_SDC),$(CORNERS_ENV) ROUTED_STAGE=$(TOP_ROUTED),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stream,dcmp_top,$(TOP_BLOCK_LEFS),$(CHAN)/final.gds))
 TOP_VIEWS := $(TOP)/dcmp_top.lef $(TOP)/dcmp_top_ss.lib $(TOP)/dcmp_top_tt.lib $(TOP)/dcmp_top_ff.lib
