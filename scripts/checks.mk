@@ -79,7 +79,7 @@ own-flat: $(OWN_FLAT_DEPS)
 	mkdir -p $(OWN_DIR)/flat
 	for corner in ss ff; do \
 	  for mode in func shift; do \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(OWN_DIR)/flat FLOW_HOME=$(FLOW_HOME) \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(OWN_DIR)/flat FLAT_LIBERTY_DIR=$(OWN_DIR)/liberty FLOW_HOME=$(FLOW_HOME) \
 	      $(if $(OWN_FLAT_INPUTS),FLAT_CLOCKS=ideal) \
 	      $(STA) -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | \
 	      tee $(OWN_DIR)/flat/flat_$${mode}_$$corner.log || status=1; \
@@ -89,5 +89,5 @@ own-flat: $(OWN_FLAT_DEPS)
 # Insertion delay, skew, offsets and the skew schedule
 own-clock: $(OWN_FLAT_DEPS)
 	mkdir -p $(OWN_DIR)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/clock_schedule.py --out $(OWN_DIR)/clock \
+	FLOW_HOME=$(FLOW_HOME) FLAT_LIBERTY_DIR=$(OWN_DIR)/liberty $(PYTHON) scripts/clock_schedule.py --out $(OWN_DIR)/clock \
 	  --schedule $(OWN_DIR)/dcmp_top.skew_schedule.csv 2>&1 | tee $(OWN_DIR)/clock_schedule.log

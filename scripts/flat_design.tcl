@@ -49,8 +49,35 @@ foreach library $libraries {
     flat_fail "no Liberty file $library"
   }
 }
-suppress_msg 1212
+# Read the clock gates without the condition on their clock arc, from
+# copies of the sequential libraries. With scan_en held at 1 in shift,
+# OpenSTA passes no clock through an ICG whose arc reads
+# "(ENA) + (!ENA * SE)", and the registers behind the gates are left
+# untimed and out of the outside clock's mean arrival. Sign-off times them.
+set liberty_dir [expr {[info exists ::env(FLAT_LIBERTY_DIR)] ? $::env(FLAT_LIBERTY_DIR) : "build/h_own/liberty"}]/${flat_tag}_${mode}_$corner
+file mkdir $liberty_dir
+set read_list {}
 foreach library $libraries {
+  if { ![string match *asap7sc7p5t_SEQ_* $library] } {
+    lappend read_list $library
+    continue
+  }
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if { $count == 0 } {
+    flat_fail "no clock-gate arc condition found in $library"
+  }
+  set copy $liberty_dir/[file tail $library]
+  set channel [open $copy.tmp w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $copy.tmp $copy
+  lappend read_list $copy
+}
+suppress_msg 1212
+foreach library $read_list {
   read_liberty $library
 }
 
