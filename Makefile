@@ -184,13 +184,15 @@ check-top: $(TOP)/placed.odb
 # wires, where the partition's opens with flow/eco_clock.tcl, and a session
 # of its own (flow/eco_boundary.tcl) repairs hold at FF into the top
 # registers that take a partition output before the functional session.
-# The VT sessions (flow/eco_vt.tcl) end the ECO; TOP_ROUTED=eco leaves them
-# out. In their first form they wrote their database after an extraction,
-# which drops the detailed router's patches, and the finish stage built on
-# it failed DRC and LVS in the release run (20,321 M2 minimum-area
-# markers). They now write lists of swaps and apply them to the routed
-# database without an extraction, and run top-21w passed DRC, LVS and
-# routing in a full sign-off on them.
+# The VT sessions (flow/eco_vt.tcl) and the hold fix (flow/eco_fix.tcl) end
+# the ECO. TOP_ROUTED=eco_vt leaves the hold fix out, and TOP_ROUTED=eco
+# both. In their first form the VT sessions wrote their database after an
+# extraction, which drops the detailed router's patches, and the finish
+# stage built on it failed DRC and LVS in the release run (20,321 M2
+# minimum-area markers). They now write lists of swaps and apply them to
+# the routed database without an extraction, and run top-21w passed DRC,
+# LVS and routing in a full sign-off on them. The hold fix, too, writes
+# its database from a session without an extraction.
 TOP_ROUTED ?= eco_fix
 TOP_BLOCK_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_64x21.lef $(CHAN)/dcmp_chan.lef
 $(eval $(call stage,dcmp_top,cts,cts,$(TOP)/placed.odb $(TOP_SDC) $(CHAN_VIEWS),$(CORNERS_ENV),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))

@@ -322,6 +322,20 @@ extracts the routed wires and then:
   (limit 320 ps), and five more such wires 305.3 to 318.7 ps; the same wire
   had read under 290 ps on the route stage's wires, so length counts as
   well as slew;
+* makes the driver of a long wire that crosses a partition from edge to
+  edge, where no point tried lies outside the partitions, a BUFx16f
+  (SLVT). In run top-23 the route from the south edge over partition 0 to
+  scan_out[0] read 334.3 ps at SS at the end of 136 um; with the stronger
+  driver the worst data pin read 303.4 ps (run top-24);
+* makes the driver of each clock-gate enable that reads more than 60 ps of
+  slew and less than 60 ps of setup slack at SS the strongest cell of its
+  family and flavor up to drive 4. A gate is clocked about 240 ps ahead of
+  its registers, so its enable has that much less of the cycle, and the
+  gate's setup time grows with the enable's slew. In run top-24 the path
+  from rsp_ready into ``u_rsp_merge/u_second_gate``'s enable, through an
+  AND3x1 that drove 9.8 fF at 113 ps of slew, missed setup at SS by 0.9 ps
+  (36.7 ps of slack with an AND3x4 in run top-25, where 12 drivers were made
+  stronger);
 * routes the changed nets globally, times them there, and repairs slew at
   a margin of 20% (case analysis lifted) and setup at 20 ps, wider than the
   last session's 10% and 5 ps, since the last session's detailed route of
@@ -364,8 +378,10 @@ session finds the 2,108 top registers whose D pin a partition output
 reaches through buffers and inverters, derates the partitions' early cell
 delays by a further 0.95/1.05, leaves the output ports out (the ch_clk
 ports are timed from the pin edge, and flat timing checks them) and repairs
-hold with the level's margin, again on the new cells' global route. On run
-top-22's hold sessions it added 171 hold buffers. In its first form a hold
+hold at a margin of 14 ps, again on the new cells' global route. On run
+top-22's hold sessions it added 171 hold buffers at the level's 8 ps, and
+flat timing of run top-23 then read -0.3 ps at FF on one held line
+register; at 14 ps it read +1.6 ps (run top-24). In its first form a hold
 uncertainty of 24 ps more on the registers' clock pins asked for 2,547, at
 the scan inputs of the held lines as well.
 
@@ -400,6 +416,28 @@ database written after one, failed DRC and LVS. On run top-21's ECO
 database the sessions kept 36 of 39 swaps, and sign-off met setup in func
 and hold in shift at every corner (run top-21v) and passed DRC, LVS and
 routing (run top-21w; records ``top_eco_tree.rst`` and ``release.rst``).
+
+The top's ECO ends in a hold fix on the routed database
+(``flow/eco_fix.tcl``, ``eco_fix.odb``), from which the finish builds
+(``TOP_ROUTED=eco_vt`` leaves it out). Two sessions, one a mode, load FF
+alone, extract the wires of ``eco_vt.odb`` and list every register D or SI
+pin under the level's 8 ps of hold. They read the clock gates' Liberty from
+run-time copies without the condition ``(ENA) + (!ENA * SE)`` on the clock
+arc, as sign-off does. With that condition and scan_en held at 1, OpenSTA
+passes no clock through an ICG in shift, so the registers behind the gates
+are untimed in the earlier shift sessions and drop out of the mean clock
+arrival at which the SDC places the outside clock. In run top-25 those
+sessions read the path from rsp_ready to ``u_rsp_merge/rsp_valid`` at
++5.6 ps of hold in shift at FF, and sign-off at -2.7 ps (outside clock at
+444.9 against 436.6 ps). A third session, at SS in func, keeps the pins
+with at least 40 ps of setup slack for each buffer that they need. The last
+puts that many BUFx2 (RVT, about 10 ps each at FF) ahead of each kept pin,
+legalizes them with every other cell held, routes their nets globally and
+in detail among the other wires, and writes its database without an
+extraction. A detailed route that stops on a pin without an access point
+(DRT-1231) gets that pin's net unrouted and runs again, up to three times.
+In run top-26 it listed 20 pins in shift and none in func, and added 21
+buffers, which routed clean in one detailed route.
 
 Timing in the sessions
 ~~~~~~~~~~~~~~~~~~~~~~

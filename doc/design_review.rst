@@ -368,7 +368,9 @@ in ``runs/chan_signoff.rst``.
        u_meta_cache into u_dispatch, none from cmd_ready (run top-20);
        with the VT sessions, setup in func is met at SS, TT and FF
        (+3.6 ps at SS, run top-21v), and with them in the default flow
-       (+4.3 ps at SS, run top-23)
+       (+4.3 ps at SS, run top-23); with the drivers of slow clock-gate
+       enables made stronger, +5.1 ps at SS with every item of the design's
+       own met (run top-26)
    * - P2
      - Each u_rsp_merge entry's gated clock drove registers in a band 75 to
        127 um wide and 2 to 12 um high: leaves at 803.6 ps, flat core_clk
@@ -404,7 +406,11 @@ in ``runs/chan_signoff.rst``.
        55.8 ps at TT with no pin over, the latest pin 592.0 ps, core_clk
        skew 94.0 ps at SS and 55.3 ps at FF, hold buffers 6.43%, and flat
        hold on the held lines +3.0 ps at SS and -0.3 ps at FF on one
-       register (listed; run top-23)
+       register (run top-23); with the boundary session at 14 ps and the
+       hold fix, flat timing passes in both modes at SS and FF (func hold
+       +16.4 ps at SS, +4.7 ps at FF), the latest pin 592.4 ps, core_clk
+       skew 93.4 ps at SS and 55.8 ps at FF, clock-pin slew 56.2 ps at TT,
+       hold buffers 8.03% (run top-26)
    * - P3
      - test_mode and scan_en are constant under the func case analysis, so
        repair left them unbuffered and their split buffers reached 1.04 ns
@@ -422,7 +428,9 @@ in ``runs/chan_signoff.rst``.
        at SS, at the end of 136 um of wire to scan_out[9], listed); with a
        repeater on each long single-load wire one pin is over (334.3 ps
        at SS, 136 um over partition 0 on the way to scan_out[0], listed;
-       run top-23), and no pin of test_mode or scan_en
+       run top-23), and no pin of test_mode or scan_en; with the drivers of
+       the wires that cross a partition made BUFx16f, no pin is over (worst
+       278.0 ps at SS, run top-26)
    * - P4
      - The top's VSS drop was 2.83% at the north tag macros, whose M4
        supply pins are farthest from the source rows (run top-13); with the
@@ -469,7 +477,9 @@ in ``runs/chan_signoff.rst``.
        beside the partition. The long wire from a partition ends at a
        register or the few gates ahead of one, within the top's 600 ps of
        those ports.
-     - not yet run: setup on the routed top with the new RTL
+     - run, passes: the routed top meets setup at SS by 5.1 ps after its
+       ECO, with the worst path from u_rsp_merge into a data macro and none
+       from a partition output (run top-26)
    * - B2
      - The held registers loaded again in the cycle after a transfer, the
        cycle in which the partition may load its next line. Run top-13
@@ -518,7 +528,9 @@ in ``runs/chan_signoff.rst``.
      - power, IR drop
      - Kept, since an enable derived from line_valid is what the boundary
        rule forbids. The IR check of the next top run includes it.
-     - not yet run: IR of the top on the new RTL
+     - run, passes: on the new RTL the top draws 221.0 mW in sign-off's
+       power check and drops 2.03% on VDD and 1.78% on VSS (limit 2.5%,
+       run top-26)
 
 Fixes not taken
 ---------------

@@ -12,20 +12,20 @@ provide around the block and what you receive from it.
 
 The layout of record is that of Release 1.0 (Kyllini-DCMP README,
 Status): partition run chan-21, which ends SIGNOFF PASS with 29 checks
-passed, and top run top-23 on its views and GDS, which ends SIGNOFF OPEN
-with 28 checks passed, every failing item standing on a pending row. Run
-chan-21 and run top-22 were rebuilt from a clean checkout (the release
-run); run top-23 is run top-22's routed database through the ECO of commit
-cdd98d9. Every measured figure below names the run that produced it;
-figures of runs top-21 and top-22 are quoted where they were not read again
-on run top-23. The block is not signed off, and the open items are listed
+passed, and top run top-26 on its views and GDS, which ends SIGNOFF OPEN
+with 29 checks passed, open only on a ``tool:`` row. Run chan-21 and run
+top-22 were rebuilt from a clean checkout (the release run); run top-26 is
+run top-22's routed database through the ECO of commits 9e0fd10 and
+6df9c32. Every measured figure below names the run that produced it;
+figures of runs top-21 to top-23 are quoted where they were not read again
+on run top-26. The block is not signed off, and the open items are listed
 at the end of this page.
 
 Since run top-13 the RTL registers every wire between the top and the
 partitions (Kyllini-DCMP specification, Boundary between the top and the
 partitions). That change leaves the block's ports, their budgets and the
 7-cycle hit latency as they were. Where a section below still quotes run
-top-13, it has not been read again on run top-23.
+top-13, it has not been read again on run top-26.
 
 Outline and pins
 ----------------
@@ -34,7 +34,7 @@ The outline and every pin position below are read from run top-13's
 abstract (``dcmp_top.lef``) and agree with its ``final.def``. Positions are
 the pin centres in um from the south-west corner of the block, along x on
 the north and south edges and along y on the west edge. The east edge has
-no pins. Runs top-20 to top-23 were built with run top-13's floorplan and
+no pins. Runs top-20 to top-26 were built with run top-13's floorplan and
 pin settings, and their abstracts have not been read against this table.
 
 ============ ================================================ ===== ======================= =====
@@ -134,24 +134,24 @@ budgets below assume your 600 ps. If your clock comes earlier, the block's
 inputs lose hold margin and its outputs lose setup time. If it comes later,
 the block's inputs lose setup time and its outputs lose hold margin.
 
-The own clock schedule of run top-23 measured, from the block's pins over
+The own clock schedule of run top-26 measured, from the block's pins over
 the flat hierarchy on sign-off's extraction (late-derated at SS):
 
 =========== =============================== ============== ============== ==============
 clock       clock pins                      plan (SS)      SS             FF
 =========== =============================== ============== ============== ==============
-core_clk    top's registers, mean           540 ps         553.0 ps       316.9 ps
-core_clk    each partition's, mean          540 ps         563.5 to       327.7 to
-                                                           569.2 ps       332.3 ps
-core_clk    latest pin                      at most 600 ps 592.0 ps       351.9 ps
-core_clk    skew over the hierarchy         at most 100 ps 94.0 ps        55.3 ps
-cfg_clk     CSR registers, mean             540 ps         561.1 ps       295.5 ps
+core_clk    top's registers, mean           540 ps         554.0 ps       317.5 ps
+core_clk    each partition's, mean          540 ps         565.3 to       328.9 to
+                                                           569.6 ps       332.5 ps
+core_clk    latest pin                      at most 600 ps 592.4 ps       352.7 ps
+core_clk    skew over the hierarchy         at most 100 ps 93.4 ps        55.8 ps
+cfg_clk     CSR registers, mean             540 ps         562.0 ps       296.0 ps
 ch_clkn     skew                            at most 80 ps  33.5 ps        27.9 ps
 =========== =============================== ============== ============== ==============
 
 Every item meets the plan. The partitions' core_clk pins stand at 266.9 to
 272.4 ps at SS (the mean of the early and late arrivals, run top-21; not
-read again on run top-23, whose tree session adds the same pad on that
+read again on runs top-23 to top-26, whose tree session adds the same pad on that
 branch) against the 270 +- 15 ps of top route that the plan gives them. Earlier
 runs missed the latest pin and the skew, at u_rsp_merge's held-data
 registers in run top-13 (803.6 ps and 324.5 ps) and at u_meta_cache's
@@ -338,16 +338,16 @@ partition's figure is measured from its M6 pins.
 level                             limit       VDD        VSS        run
 ================================= =========== ========== ========== ==============================
 dcmp_chan                         0.5%        0.381%     0.295%     chan-21
-dcmp_top                          2.5%        2.03%      1.78%      top-23
-block, top plus partition         3.0%        2.41%      2.08%      top-23 and chan-21
+dcmp_top                          2.5%        2.03%      1.78%      top-26
+block, top plus partition         3.0%        2.41%      2.08%      top-26 and chan-21
 ================================= =========== ========== ========== ==============================
 
 The block row adds the partition's worst drop to the top's on each rail.
-Run top-23 draws each partition at the power of run chan-21's own sign-off,
+Run top-26 draws each partition at the power of run chan-21's own sign-off,
 and the sum is an estimate of the block's drop, since the two worst points
 lie in different places.
 
-At 0.70 V, 2.5% is 17.5 mV. Run top-23 drew 220.9 mW in sign-off's power
+At 0.70 V, 2.5% is 17.5 mV. Run top-26 drew 221.0 mW in sign-off's power
 check, with the grid that keeps the tag macros' halo at their sides only
 (Top IR drop: the tag macros' grid). Run top-13, with the earlier grid,
 dropped 19.8 mV (2.83%) on VSS at the north tag macro
@@ -488,15 +488,9 @@ with its figure and run. The limits are the specification's.
 =============================================== ======================================================= ==========
 item                                            figure                                                  run
 =============================================== ======================================================= ==========
-``dcmp_top:slack:hold/func/*`` (``tool:``)      -134.6 ps at SS, -106.4 ps at TT, -88.6 ps at FF, all   top-23
+``dcmp_top:slack:hold/func/*`` (``tool:``)      -134.6 ps at SS, -106.4 ps at TT, -88.6 ps at FF, all   top-26
                                                 on the ch_clk read data and two ch_clk scan inputs,
                                                 timed from the pin edge
-``dcmp_top:slack:output_setup/func/SS``         -0.1 ps on scan_out[15], timed from the ch_clk3 pin     top-23
-(``tool:``)                                     edge
-``dcmp_top:electrical:slew/*/SS``               1 pin at 334.3 ps at SS (limit 320 ps), at the end of   top-23
-                                                the 136 um route over partition 0 to scan_out[0]
-``flat_timing``                                 func hold -0.3 ps at FF on one held-line register       top-23
-                                                (u_rsp_merge/gen_held[2].data_q[188])
 =============================================== ======================================================= ==========
 
 The partition has no item left: run chan-21 passes every check, with a
@@ -508,13 +502,12 @@ because the top holds no ch_clk register and the command takes a clock's
 mean from the level's own registers alone. Flat timing over both levels
 stands in for those ports, and reads the ch_clk groups met (hold +36.4 ps
 at SS and +12.1 ps at FF, setup +27.3 ps or more at SS in func; in shift
-hold +20.1 ps at SS and +1.9 ps at FF, run top-23). The design's own items
-are one data pin over the slew limit at SS on a scan output's route, which
-the clock and timing of your side do not see, and one held-line register's
-flat hold at FF, which sign-off at the top finds met on the partitions'
-views.
+hold +16.4 ps at SS and +4.7 ps at FF, run top-26). No item of the
+design's own is left open in run top-26. The block is still not signed
+off, since that row keeps the top at SIGNOFF OPEN and no single ``make
+signoff`` from a clean checkout has run on the current flow.
 
 The clock items no longer touch your side of the interfaces: the block's
-latest clock pin stands at 592.0 ps, inside its side of the 600 ps balance
-(late-derated at SS, run top-23), and output hold passes in run top-23 in
+latest clock pin stands at 592.4 ps, inside its side of the 600 ps balance
+(late-derated at SS, run top-26), and output hold passes in run top-26 in
 both modes. Your clock must still not come later than the 600 ps balance.

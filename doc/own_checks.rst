@@ -138,6 +138,15 @@ top's SDC with propagated clocks. It reports setup and hold WNS and TNS, the
 worst endpoints and the worst paths through the partitions' command and line
 pins, and fails on any negative slack.
 
+The sequential libraries are read from copies, written for each session
+into ``FLAT_LIBERTY_DIR``, in which the clock gates' clock arc has lost its
+condition ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1 in shift,
+OpenSTA passes no clock through a gate with that condition, and the
+registers behind the gates would go untimed and out of the outside clock's
+mean arrival. Sign-off times them in the same way. On run top-25 in shift
+at FF the hold WNS went from 5.6 ps to 4.1 ps with the copies. A library
+without the condition stops the check.
+
 The top's SDC says nothing about the crossings inside a partition. The
 loader therefore reads the exceptions of the partition's own SDC and applies
 each to every copy, with the copy's cells and its ``ch_clkN``. It fails on an
@@ -202,9 +211,9 @@ fillers and decaps are left out.
 figure                  counted as                                 limit
 ======================= ========================================== ============
 hold-buffer share       area of cells named ``hold<N>``, the names under 8% in a
-                        that ``repair_timing -hold`` gives, over   partition,
-                        standard-cell area                         10% at the
-                                                                   top
+                        that ``repair_timing -hold`` gives, and    partition,
+                        ``holdfix_<N>`` (the top's hold fix), over 10% at the
+                        standard-cell area                         top
 SLVT share              cells ending in ``_ASAP7_75t_SL`` over     35%
                         standard cells
 channel width           gap between neighbouring partitions        12 um
@@ -212,8 +221,10 @@ utilization             cells and macros over the core area        reported
 ======================= ========================================== ============
 
 Because each level is held to 35% of its cells, the whole block is too. A
-hold buffer inserted under another name, for example by an ECO script, is not
-counted. Keep the ``hold`` prefix in any own repair.
+hold buffer inserted under another name is not counted, so an own repair
+must use one of these two names. Before the commit that records run
+top-26 the script counted ``hold<N>`` alone, and read that run's share as
+8.01% without its 21 ``holdfix_<N>`` buffers (8.03% with them).
 
 Failing on purpose
 ------------------
@@ -231,6 +242,8 @@ scan shift                partition netlist with the ``SI`` pin of one flop     
 four-state reset          ``dcmp_scoreboard`` with the reset of ``head`` and     388 unknown samples of
                           ``tail`` removed (``--replace``)                       ``cmd_ready``, ``mc_req_valid``
 flat timing               ``FLAT_TOP_NETLIST`` naming a missing file             FAIL before linking
+flat timing               ``FLOW_HOME`` at a copy of the platform whose SLVT FF  FAIL before linking
+                          sequential library lacks the clock-gate condition
 clock schedule            placed netlists without a clock tree                   FAIL, no clock tree
 cell shares               top database with ``u_chan3`` moved 5 um east          widest channel 15.79 um
 ========================= ====================================================== ===============================

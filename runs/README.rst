@@ -68,6 +68,8 @@ chan-21  dcmp_chan release, clean checkout   GDS       +23.6      0          +4.
 top-22   dcmp_top  release, on chan-21       GDS       -5.3       -14.4      -134.6     0       0      65,158       ``release.rst``
 top-23   dcmp_top  top-22 route, ECO cdd98d9 GDS       +4.3       0          -134.6     0       0      65,181       ``top_eco_boundary.rst``
 top-24   dcmp_top  top-23, 2 trial changes   GDS       -0.9       -0.9       -134.6     0       0      65,316       ``top_eco_boundary.rst``
+top-25   dcmp_top  top-22 route, ECO 9e0fd10 GDS       +5.1       0          -134.6     0       0      65,305       ``top_eco_boundary.rst``
+top-26   dcmp_top  top-25 ECO, hold fix      GDS       +5.1       0          -134.6     0       0      65,306       ``top_eco_boundary.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -108,7 +110,12 @@ chan-21 and top-22 are the release run (record ``release.rst``); run top-23
 is its routed top through the ECO of commit cdd98d9 in the same build
 folder, on run chan-21 (record ``top_eco_boundary.rst``). Run top-24 is a
 trial on the same routed database with two changes that are not in the
-flow (the record gives them); it is not a run of record.
+flow (the record gives them); it is not a run of record. Run top-25 is the
+same routed database through the ECO of commit 9e0fd10, and run top-26 its
+VT database through the hold fix of commit 6df9c32; both give sign-off's
+figures, and top-26's hold column is the ch_clk read data like top-23's
+(top-25's worst design item was hold in shift at FF, -2.7 ps). Run top-26
+is the top of record.
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.
@@ -129,7 +136,7 @@ The routed partition of run chan-7, with fill:
 
 .. image:: dcmp_chan_route.png
 
-The routed partition of run chan-20 and the routed top of run top-23 (the
+The routed partition of run chan-20 and the routed top of run top-26 (the
 run of record), M2 to M7 of their GDS:
 
 .. image:: dcmp_chan_gds.png

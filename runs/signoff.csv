@@ -18,16 +18,16 @@ dcmp_chan,wire_length_um,249278
 dcmp_top,bench_cycles,1834
 dcmp_top,bench_hit_issue_cycles,7
 dcmp_top,bench_host_gbps,57.606
-dcmp_top,cell_area_um2,6679.54
+dcmp_top,cell_area_um2,6858.1
 dcmp_top,core_area_um2,93744.7
 dcmp_top,die_area_um2,95108.3
 dcmp_top,excepted_endpoints,48
 dcmp_top,exceptions,9
-dcmp_top,hold_slack_ns,-0.134566
+dcmp_top,hold_slack_ns,-0.134562
 dcmp_top,max_delays_ns,1
 dcmp_top,period_ns,1.111
-dcmp_top,power_mw,220.847
-dcmp_top,setup_slack_ns,-0.008956
+dcmp_top,power_mw,220.977
+dcmp_top,setup_slack_ns,0.005071
 dcmp_top,synth_cells,31231
 dcmp_top,timed_endpoints,37834
-dcmp_top,wire_length_um,840381
+dcmp_top,wire_length_um,840873

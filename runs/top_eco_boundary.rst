@@ -1,5 +1,5 @@
-Top ECO: slow clock leaves, long wires and hold at the partitions' outputs (run top-23)
-=======================================================================================
+Top ECO: slow clock leaves, long wires and hold at the partitions' outputs (runs top-23 to top-26)
+==================================================================================================
 
 Starting point
 --------------
@@ -262,4 +262,159 @@ entry's clock gate enable. The func VT session made the NOR2 SLVT (setup
 shift, under the 20 ps that cells within four stages of an input port keep
 (an earlier trial swap on this path read -7.4 ps of hold in shift at FF in
 sign-off; Kyllini-DCMP back end, ECO). Neither change is in the flow; run top-23 stays the run of record.
+
+Run top-25
+----------
+
+Run top-25 (build folder ``t28``; a worktree at commit 9e0fd10, 10
+threads, detailed route 11) is run top-22's routed database through the
+ECO again, with both changes of run top-24 in the flow and one more in the
+tree session. On run top-22's route the enable of
+``u_rsp_merge/u_second_gate`` read 150.0 ps of slew and -1.5 ps of setup at
+SS (AND3x1 over 9.3 fF); the shift sessions later put two hold buffers
+(58 ps) ahead of rsp_ready's port buffer, and setup at SS then rested on
+the VT sessions, which may not touch cells near a port. The tree session
+now makes the driver of each clock-gate enable over 60 ps of slew with
+under 60 ps of setup slack the strongest cell of its family and flavor up
+to drive 4::
+
+  tree: enable of u_rsp_merge/u_second_gate/u_icg (150.0 ps, slack 0.4 ps at SS): driver u_rsp_merge/_22361_ made AND3x4_ASAP7_75t_R
+  tree: 12 clock-gate enable drivers made stronger
+
+Sign-off of its top (``signoff run ... --record`` from the project root
+at commit 9e0fd10, build paths pointed at ``t28``, the partition's report
+linked from run chan-21): **SIGNOFF FAIL**, 28 checks passed, failed slack
+on one item of the design's own besides the ``tool:`` rows::
+
+  fail hold/shift/FF: -0.002681 ns (at least 0), rsp_ready to u_rsp_merge/rsp_valid$_SDFF_PN0_/D; 1 of 17676 endpoints miss
+
+=============================== ============================ ============================ ============================
+item                            run top-23                   run top-24                   run top-25
+=============================== ============================ ============================ ============================
+setup, func, SS                 +4.3 ps                      -0.9 ps, 1 endpoint          +5.1 ps
+output setup, func, SS          -0.1 ps (tool:)              +29.4 ps                     +5.1 ps (scan_out[15])
+hold, shift, SS / TT / FF       +3.0 / +3.9 / +0.8 ps        +18.0 / n/a / +1.8 ps        +18.9 / +6.5 / -2.7 ps
+clock-pin slew, TT              55.8 ps                      56.2 ps                      56.2 ps
+data slew, SS                   334.3 ps (wire16112/A)       303.4 ps                     278.0 ps
+port skew, core_clk, SS         30.0 ps                      n/a                          30.2 ps
+IR drop, VDD / VSS              2.03% / 1.78%                2.03% / 1.78%                2.03% / 1.78%
+cells, top                      45,213                       n/a                          46,888
+hold buffers (own shares)       6.43%                        8.18%                        8.01% (7,536 cells)
+SLVT, top (own shares)          0.83%                        n/a                          0.74%
+flat, func SS setup / hold      +5.0 / +3.0 ps               -0.1 / +13.2 ps              +5.1 / +15.9 ps
+flat, func FF hold              -0.3 ps                      +1.6 ps                      +4.1 ps
+flat, shift SS / FF hold        +20.1 / +1.9 ps              n/a                          +25.7 / +5.6 ps
+clock schedule, latest pin SS   592.0 ps                     n/a                          591.4 ps
+core_clk skew, SS / FF          94.0 / 55.3 ps               n/a                          93.3 / 54.8 ps
+scan shift, top                 20 of 20                     20 of 20                     20 of 20
+DRC, LVS, routing               pass                         pass                         pass
+=============================== ============================ ============================ ============================
+
+Every own check passed. The hold miss is a port path in shift: rsp_ready
+(input delay -min 0 from the mean scan_clk arrival) through one hold
+buffer, the port buffer, the NOR2 and a branch hold buffer into
+``rsp_valid``. The shift sessions had repaired it to their 8 ps margin,
+and they read it at +5.6 ps on the final wires, where sign-off reads
+-2.7 ps. The difference is the outside clock: the SDC places it at the
+register nearest the mean scan_clk arrival, and in the flow's sessions
+OpenSTA passes no clock through the ICG cells in shift, since their
+Liberty arc is conditioned on ``(ENA) + (!ENA * SE)`` with scan_en held at
+1. The registers behind the clock gates then drop out of the mean
+(reference pin at 444.9 ps against sign-off's 436.6 ps at FF). The
+project's own flat timing read the Liberty the same way, so it too left
+the gated registers untimed in shift; it now reads copies without the
+condition (commit 747fa3c; hold in shift at FF 4.1 ps, passing, since flat
+timing takes its mean over both levels' registers).
+
+No cell swap closes the miss with room. Made RVT in a session on run
+top-25's extraction, the port buffer took the hold from 5.6 to 10.7 ps
+(about +2.4 ps at sign-off by the same difference) and the error
+counters' setup from rsp_ready from 22.6 to 3.0 ps at SS. Every other cell
+of the path is RVT already.
+
+Run top-26
+----------
+
+Run top-26 (build folder ``t29``; a worktree at commit 6df9c32, 10
+threads) is run top-25's ``eco_vt.odb`` through the new hold-fix stage
+(``flow/eco_fix.tcl``, record of the stage in Kyllini-DCMP back end, ECO),
+then fill and GDS. Its listing sessions time each mode at FF with the clock
+gates' arcs unconditioned, as sign-off does, and read the miss as sign-off
+had::
+
+  fix: u_rsp_merge/rsp_valid$_SDFF_PN0_/D at -2.7 ps in shift at FF
+  fix: shift: 20 register pins under 8 ps at FF
+  fix: func: 0 register pins under 8 ps at FF
+  fix: u_rsp_merge/rsp_valid$_SDFF_PN0_/D: 2 buffers (setup 273.6 ps at SS)
+  fix: 21 hold buffers at 20 pins
+
+The other 19 pins are D pins of ``u_req_intake`` behind the req_* ports
+and two SI pins, all between +2.4 and +7.9 ps, each with 62.7 ps or more of
+setup at SS. The detailed route among the other wires went from 378
+violations to none in six iterations (about 25 minutes, 26 GB), with no
+DRT-1231 stop and no antenna left.
+
+Sign-off (``signoff run`` from the project root at commit 747fa3c, build
+paths pointed at ``t29``, the partition's report linked from run chan-21)
+ran twice. The first, with ``--record``, wrote the run's figures to
+``runs/signoff.csv`` (28 checks passed, the record check not compared).
+The second, without it, into ``t29/signoff_final``, with the pending rows
+of the commit that records this run: **SIGNOFF OPEN**, 29 checks passed
+(the record check among them), open only on the ``tool:`` row of the
+ch_clk pin edge (1,030 endpoints, as in runs top-22 to top-25; tried again
+with version 1.6d of the command)::
+
+  OPEN  slack        39 of 42 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF OPEN dcmp_top (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` on the same top, into ``t29/signoff_release``:
+**SIGNOFF FAIL**, 29 checks passed, failed slack, on the same row, since
+the release bars admit no open item. The partition's release verdict is
+the release run's (chan-21, PASS), whose inputs did not change.
+
+=============================== ============================ ============================
+item                            run top-25                   run top-26
+=============================== ============================ ============================
+setup, func, SS / TT / FF       +5.1 / +193.4 / +279.9 ps    +5.1 / +193.8 / +280.5 ps
+output setup, func, SS          +5.1 ps (scan_out[15])       +5.1 ps (scan_out[15])
+hold, shift, SS / TT / FF       +18.9 / +6.5 / -2.7 ps       +18.9 / +14.6 / +5.1 ps
+output hold, func, FF           +5.7 ps                      +5.8 ps
+hold, func (ch_clk data, tool:) -134.6 / -106.4 / -88.6 ps   -134.6 / -106.4 / -88.6 ps
+clock-pin slew, TT              56.2 ps                      56.2 ps
+data slew, SS / FF              278.0 / 286.8 ps             278.0 / 286.8 ps
+port skew, core_clk, SS         30.2 ps                      30.1 ps
+IR drop, VDD / VSS              2.03% / 1.78%                2.03% / 1.78%
+cells, top                      46,888                       46,909
+hold buffers (own shares)       8.01% (7,536 cells)          8.03% (7,557 cells)
+SLVT, top (own shares)          0.74%                        0.74%
+flat, func SS setup / hold      +5.1 / +15.9 ps              +5.1 / +16.4 ps
+flat, func FF hold              +4.1 ps                      +4.7 ps
+flat, shift SS / FF hold        +25.7 / +5.6 ps (1)          +16.4 / +4.7 ps
+clock schedule, latest pin SS   591.4 ps                     592.4 ps
+core_clk skew, SS / FF          93.3 / 54.8 ps               93.4 / 55.8 ps
+scan shift, top                 20 of 20                     20 of 20
+DRC, LVS, routing               pass                         pass
+=============================== ============================ ============================
+
+(1) Before commit 747fa3c, with the clock gates' arcs conditioned, so the
+registers behind them were untimed in shift.
+
+Run top-26 is the top of record. Every own check passes on it, and the
+hold buffers of the fix count in the shares from commit that records this
+run on (the shares script counted only hold repair's ``hold<N>`` names
+before, and read 8.01%). ``signoff run --release`` on its top and the
+hand-off are recorded here.
+
+Run top-26's hand-off: ``make views BUILD=build/t29 RUN_CHAN=chan-21
+RUN_TOP=top-26`` from the project root at commit 747fa3c (the manifest
+says "with local changes": the documents and pending rows of this record
+were not yet committed; no file that the views read had changed) wrote the
+33 files from run top-26's final database and run chan-21's, with the skew
+schedule of run top-26's own clock check (30,124 clock pins). The hand-off
+check passed, and the six user sessions timed the top from its own views
+in both modes at SS, TT and FF (func at SS: setup -292.3 ps and hold
+-416.2 ps on the views' own figures, since port delays count from the pin
+edge there; not a sign-off). The manifest lists 33 files and 484,740,484
+bytes.
 

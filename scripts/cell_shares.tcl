@@ -66,8 +66,9 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 
-  # Hold repair names each buffer it inserts hold<N>
-  if { [regexp {^hold\d+$} [$inst getName]] } {
+  # Hold repair names each buffer it inserts hold<N>, and the top's hold
+  # fix holdfix_<N>
+  if { [regexp {^hold(fix_)?\d+$} [$inst getName]] } {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }
