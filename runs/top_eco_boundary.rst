@@ -407,14 +407,13 @@ before, and read 8.01%). ``signoff run --release`` on its top and the
 hand-off are recorded here.
 
 Run top-26's hand-off: ``make views BUILD=build/t29 RUN_CHAN=chan-21
-RUN_TOP=top-26`` from the project root at commit 747fa3c (the manifest
-says "with local changes": the documents and pending rows of this record
-were not yet committed; no file that the views read had changed) wrote the
-33 files from run top-26's final database and run chan-21's, with the skew
+RUN_TOP=top-26`` from the project root at commit 747fa3c (its manifest
+said "with local changes", since this record was not yet committed), and
+again at commit 586d445, which left every view as it was and wrote the
+manifest with that commit alone. It holds 33 files (484,740,484 bytes),
+written from run top-26's final database and run chan-21's, with the skew
 schedule of run top-26's own clock check (30,124 clock pins). The hand-off
-check passed, and the six user sessions timed the top from its own views
-in both modes at SS, TT and FF (func at SS: setup -292.3 ps and hold
--416.2 ps on the views' own figures, since port delays count from the pin
-edge there; not a sign-off). The manifest lists 33 files and 484,740,484
-bytes.
-
+check passed both times, and the six user sessions timed the top from its
+own views in both modes at SS, TT and FF (func at SS: setup -292.3 ps and
+hold -416.2 ps on the views' own figures, since port delays count from the
+pin edge there; not a sign-off).
