@@ -70,6 +70,9 @@ top-23   dcmp_top  top-22 route, ECO cdd98d9 GDS       +4.3       0          -13
 top-24   dcmp_top  top-23, 2 trial changes   GDS       -0.9       -0.9       -134.6     0       0      65,316       ``top_eco_boundary.rst``
 top-25   dcmp_top  top-22 route, ECO 9e0fd10 GDS       +5.1       0          -134.6     0       0      65,305       ``top_eco_boundary.rst``
 top-26   dcmp_top  top-25 ECO, hold fix      GDS       +5.1       0          -134.6     0       0      65,306       ``top_eco_boundary.rst``
+top-26r  dcmp_top  top-26 by make, cb472bd   GDS       +5.1       0          -134.6     0       0      65,306       ``make_signoff.rst``
+chan-22  dcmp_chan clean checkout, cb472bd   views     +23.6      0          +4.2       0       0      6,330        ``make_signoff.rst``
+top-27   dcmp_top  clean checkout, chan-22   droute    n/a        n/a        n/a        n/a     n/a    n/a          ``make_signoff.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -116,6 +119,14 @@ VT database through the hold fix of commit 6df9c32; both give sign-off's
 figures, and top-26's hold column is the ch_clk read data like top-23's
 (top-25's worst design item was hold in shift at FF, -2.7 ps). Run top-26
 is the top of record.
+Run top-26r is run top-26 rebuilt by one ``make signoff`` at commit
+cb472bd in the release run's build folder, signed off and checked by the
+own scripts. Its databases equal run top-26's byte for byte, and its row
+gives its own sign-off's figures, which equal run top-26's. Rows chan-22
+and top-27 are the run from an empty build folder at the same commit. Run
+chan-22's databases and views equal run chan-21's byte for byte, so its
+row repeats chan-21's sign-off figures, and sign-off has not run on it.
+Run top-27 is described in its record, with the stage that it reached.
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.
@@ -124,6 +135,151 @@ The RTL changed between most partition runs, as its units were still
 landing. Runs chan-5, chan-6, top-3 and top-4 include ``repair_timing`` after
 placement. ``check_bad_input.rst`` records the floorplan and scan check
 failing on bad inputs.
+
+How the levels closed
+---------------------
+
+The RTL was frozen at commit dc031b8 and changed once since, for a reason
+from a report: run top-13 missed setup at SS by 175.3 ps on 1,091 endpoints
+from a partition's ``cmd_ready`` through 150 to 300 um of wire into stage
+3's wait, the withdrawal logic and the error queue. Commit fbd918f makes
+every wire between the top and a partition register to register. The top
+has an output and a skid command register for each partition, stage 3
+waits only on the skid register, ``line_valid`` goes straight into a
+register, and the held line registers load only while their slot is empty
+(Kyllini-DCMP specification, Boundary between the top and the partitions).
+The plan was reviewed before the RTL, and the findings (rows B1 to B6 of
+the design review) each have a test or a run. The bench passes its twelve
+runs with the hit path unchanged at 7 cycles and 57.606 GB/s. The error
+counters' saturation at 0xFFFFFFFF is tested from a preload in a bench of
+its own on the RTL (``make own-saturation``), since the sign-off bench may
+not reach inside the design. The partition's
+RTL did not change.
+
+On the new RTL the top meets setup at SS after placement (0.0 ps, TNS 0,
+run top-16, where run top-13 read -50.0 ps). The held lines are placed as
+groups over their partitions' line pins, the clock nets are routed first
+(``flow/clock_first.tcl``), and global placement holds the band between
+the partition row and the metadata macros to 35% density. Without that
+last step the response merge's line select filled the band, and run
+top-18's detailed route stalled at about 12,000 violations, four fifths of
+them in the band. Run top-20 routed clean in twelve iterations and 50
+minutes (``runs/top_route_band.rst``).
+
+The top's ECO opens with a session that brings the clock tree to its plan
+on the routed wires (``flow/eco_tree.tcl``). After it (runs top-21 and
+top-22) the project's clock schedule passes: the latest clock pin is
+593.9 ps at SS and core_clk skew 93.5 ps at SS and 57.4 ps at FF, and the
+partitions' clock pins stand at 266.9 to 272.4 ps against their 270 +- 15
+ps plan (run top-20: 601.6 ps, 103.3 ps and 240.3 to 245.2 ps). Flat
+timing of the held lines, which sign-off at the top cannot see on the
+partitions' views, went from -38.0 to +3.8 ps at SS and from -19.0 to
+-8.6 ps at FF (``runs/top_eco_tree.rst``).
+
+Run top-23 (``runs/top_eco_boundary.rst``) adds three things to the ECO,
+each at the cause read on run top-22. The tree session moves the drivers of
+the command registers' clock leaves, which the global router had routed
+67 um on M2, 0.3 of the way to their registers (clock-pin slew 74.2 ps at
+TT on 10 pins, now 55.8 ps and none over), and puts a repeater on each long
+single-load wire (21 of them; run top-22's 363.2 ps pin is gone). A
+session of its own (``flow/eco_boundary.tcl``) repairs hold at FF into the
+2,108 top registers that a partition output feeds, with the partitions'
+arcs read early: their timing views hold the late delay alone, which read
+26.3 ps later than flat timing on the worst held line (flat hold at FF
+-8.6 ps, now -0.3 ps on one register). The VT sessions (``flow/eco_vt.tcl``)
+are in the default finish (setup at SS -5.3 ps, now +4.3 ps). IR drop,
+port skew, DRC and LVS pass.
+
+Runs top-25 and top-26 (same record) close what run top-23 left. The tree
+session makes the drivers of the long wires that cross a partition from
+edge to edge BUFx16f (data slew 334.3 ps at SS, now 278.0 ps) and the
+drivers of slow clock-gate enables stronger (rsp_ready into a gate's enable
+missed setup by 0.9 ps in trial run top-24, now +36.7 ps). The boundary
+session repairs at 14 ps (flat hold at FF -0.3 ps, now +4.7 ps), and a
+last stage (``flow/eco_fix.tcl``) buffers the register pins that miss the
+level's hold margin at FF on the routed wires, timed with the clock gates'
+arcs as sign-off times them (21 buffers at 20 pins in run top-26).
+
+The scan ports have a budget in shift only. In func they are timed against
+the outside edge (``doc/constraints.rst``). The test enables are built as
+buffer trees at placement, the tree stage and global route. The tag macros'
+grid reaches every supply pin, and run top-26 drops 2.03% on VDD and 1.78%
+on VSS (2.83% on VSS in run top-13). ``make views`` writes and checks the
+hand-off with a manifest and requires the skew schedule (record
+``runs/release.rst`` for runs chan-21 and top-22; the hand-offs of runs
+top-23 and top-26 in ``runs/top_eco_boundary.rst``).
+
+Runs named in the README
+------------------------
+
+Runs chan-21 and top-22 are the release run: both levels rebuilt from a
+clean checkout with an empty build folder, make resuming on newer commits
+of the same history where the stages' content stamps changed (commits
+1dd30ea to 8b91645, record ``runs/release.rst``), at the Makefile's thread
+counts. Run top-23 is run top-22's routed database through the ECO of
+commit cdd98d9 in the same build folder, at the same thread counts, signed
+off at commit 2205783, whose pending rows name it (the flow's scripts are
+cdd98d9's), and checked by the own scripts (record
+``runs/top_eco_boundary.rst``). Run top-25 is run top-22's routed database
+through the ECO of commit 9e0fd10, and run top-26 run top-25's VT database
+through the hold fix of commit 6df9c32, fill and GDS, each built by make in
+a build folder of its own whose earlier databases were linked from the
+release run's and top-25's, at the same thread counts; run top-26 was
+signed off at commit 747fa3c with the pending rows of the commit that
+records it, and checked by the own scripts of that commit. Run top-26r is run top-26 rebuilt and
+signed off by one ``make signoff`` at commit cb472bd (record
+``make_signoff.rst``). Run chan-21's databases equal run chan-20's up to its ECO, and run
+top-22's equal run top-21's up to its final database. Run top-21 is run
+top-20's routed database through the ECO of commit c8ef296 (tree session
+first), fill and GDS on run chan-20's views, signed off and checked by the
+own scripts; figures that name it stand for run top-22's identical layout
+where run top-22's own figure was not read. Run top-21v is run top-21's ECO
+database through the first VT sessions (commit 1d37e8a), timed by sign-off
+alone, and run top-21w the same through their final form (commit 1a7d81a),
+signed off in full. The top route to the partition pins was read with
+OpenSTA on sign-off's SS extraction in a session of its own, outside the
+flow's scripts, as the mean of the early and late arrivals at the
+partitions' first clock buffer; it was not read again on runs top-23 to top-26, whose
+tree session adds the same single pad on that branch (291.2 to 295.8 ps
+late on the global route, against 291.3 to 296.1 ps in run top-21). In the hold row, ch_clk data is the
+controllers' read data into the partitions, which sign-off times from the
+ch_clk pin edge (see Tools below). Run top-20 and the earlier runs are
+described in the run table and their records.
+
+The bench, mutant and coverage figures come from the RTL of commit fbd918f
+and the testbench of commit 81d31e1 (the top's sign-off groups), and from
+run chan-21's sign-off for the partition's own mutant and coverage figures.
+Run chan-20 is the partition from synthesis through the ECO, GDS and views
+with the scripts of commit e80c95e (the ECO reworked after its route), and
+it was signed off and recorded from the project root at commit 7a8a70c.
+Run top-16 is the top of commit fbd918f through global route on run
+chan-19's views, and run top-15 the same with the groups of commit 9a1d935
+on the scripts then in progress (its record gives the details). Run ir-15
+is run top-13's database with the grid of commit 7393930 rebuilt. Run chan-11 ran on that RTL with
+the scripts of commit 12cf45b, runs chan-12 and chan-13 on its placed
+database with the scripts of commit 0dc77af and the partition settings of
+the commit that records them. Run chan-14 is run chan-12's routed database
+through the ECO scripts of commit c046ebf; run top-10 is the top through the
+tree and global route with the scripts of commit fedda28, detailed routing
+and finish with those of commit 154643a, on run chan-12's views, and its GDS
+and sign-off on run chan-14's. Run chan-16 is run chan-11's placed database
+through the back end of commit 987167e, and run chan-17 its routed database
+through the ECO of commit 49ca75a. Run top-12 is run top-10's routed
+database through the clock and hold sessions of commit ae4408f and the
+functional session of commit f1442a7, on run chan-14's views and GDS; its IR
+figures rest on the bump sources of commit 4e6dad7. Run chan-18 is the
+partition from the floorplan through the ECO, GDS and views with the
+scripts of commit 77737eb, and run chan-19 its routed database through
+the ECO with the scripts of commit ecc76c6. Run top-13 is the top from the floorplan through
+detailed routing, finish, GDS and views with the scripts of commit 6d162e5,
+on run chan-17's views through routing and run chan-18's views and GDS from
+finish on; its IR figures rest on the bump sources of that commit. The run
+table in ``runs/README.rst`` names the netlist behind each flow run.
+The macros have typical views only, so every figure that rests on them is an
+estimate.
+
+Pictures
+--------
 
 The placed levels of runs chan-6 and top-20 (scan flops orange, other cells
 grey, macros blue, partitions light blue):

@@ -7,14 +7,14 @@ dcmp_chan,core_area_um2,11190.4
 dcmp_chan,die_area_um2,11661.6
 dcmp_chan,excepted_endpoints,42
 dcmp_chan,exceptions,14
-dcmp_chan,hold_slack_ns,0.00325
+dcmp_chan,hold_slack_ns,0.004175
 dcmp_chan,max_delays_ns,1
 dcmp_chan,period_ns,1.111
 dcmp_chan,power_mw,36.5083
 dcmp_chan,setup_slack_ns,0.023559
 dcmp_chan,synth_cells,36410
 dcmp_chan,timed_endpoints,23825
-dcmp_chan,wire_length_um,249278
+dcmp_chan,wire_length_um,249281
 dcmp_top,bench_cycles,1834
 dcmp_top,bench_hit_issue_cycles,7
 dcmp_top,bench_host_gbps,57.606
