@@ -60,7 +60,10 @@ rebuild):
   +23.6 ps; hold in func +28.2 / +16.3 / +10.7 ps at SS / TT / FF; hold in
   shift at FF +4.2 ps; core_clk and ch_clk means 258.3 and 247.7 ps at SS;
   clock-pin slew 37.8 ps; IR 0.381%; DRC 0 judged markers; die
-  11,662 um2.
+  11,662 um2. The release run's record gives hold in func at SS and TT
+  as +30.6 and +17.7 ps for the same databases. Its report was not kept,
+  so the difference was not traced, and this run's +28.2 and +16.3 ps
+  stand.
 * dcmp_top: **SIGNOFF OPEN** (not signed off), 29 checks passed, open on
   slack alone. Every failing item is on the ``tool:`` row of
   ``signoff/pending``: hold in func on the controllers' read data,
