@@ -72,7 +72,7 @@ top-25   dcmp_top  top-22 route, ECO 9e0fd10 GDS       +5.1       0          -13
 top-26   dcmp_top  top-25 ECO, hold fix      GDS       +5.1       0          -134.6     0       0      65,306       ``top_eco_boundary.rst``
 top-26r  dcmp_top  top-26 by make, cb472bd   GDS       +5.1       0          -134.6     0       0      65,306       ``make_signoff.rst``
 chan-22  dcmp_chan clean checkout, cb472bd   views     +23.6      0          +4.2       0       0      6,330        ``make_signoff.rst``
-top-27   dcmp_top  clean checkout, chan-22   droute    n/a        n/a        n/a        n/a     n/a    n/a          ``make_signoff.rst``
+top-27   dcmp_top  clean checkout, chan-22   routed    n/a        n/a        n/a        0       n/a    n/a          ``make_signoff.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are

@@ -39,6 +39,7 @@ chan-22: floorplan to ``grt``              run chan-21                         e
 chan-22: ``eco``, ``final``, LEF, Liberty  run chan-21                         equal
 top-27: floorplan to ``cts``               run top-22                          equal
 top-27: ``grt``                            run top-22                          DEF and guides equal
+top-27: ``routed``                         run top-22                          equal
 ========================================== =================================== ==================
 
 Run chan-22's synthesized netlist differs from run chan-21's in its text
@@ -144,8 +145,9 @@ database:
 The same ``make signoff`` was started again at 07:44 at the same commit,
 with the route's process first in line for the killer, and resumed at the
 detailed route, since every earlier stage's stamp matched its inputs.
-When this record was written, the route was in its first optimization
-iteration, and sign-off had not run on this run.
+The route ended clean at 09:00 after 13 iterations, with a database equal
+to run top-22's byte for byte, and make went on into the ECO's tree
+session. Sign-off had not run on this run when this record was written.
 
 What is still to run: the rest of the top's ECO, fill and GDS, sign-off of
 both levels, the own checks, then ``make views`` and ``signoff run
