@@ -18,7 +18,12 @@ top-22 were rebuilt from a clean checkout (the release run); run top-26 is
 run top-22's routed database through the ECO of commits 9e0fd10 and
 6df9c32. One ``make signoff`` at commit cb472bd rebuilt that ECO in the
 release run's build folder (run top-26r), with databases equal to run
-top-26's byte for byte and the same sign-off figures. Every measured
+top-26's byte for byte and the same sign-off figures. The run of record,
+runs chan-22 and top-27, is one ``make signoff`` at the same commit from a
+clean checkout with an empty build folder. It rebuilt both levels equal to
+runs chan-21 and top-26 byte for byte, with the same sign-off figures, and
+the hand-off views come from it, so every figure below that names runs
+chan-21 or top-26 holds for it. Every measured
 figure below names the run that produced it;
 figures of runs top-21 to top-23 are quoted where they were not read again
 on run top-26. The block is not signed off, and the open items are listed
@@ -506,10 +511,9 @@ mean from the level's own registers alone. Flat timing over both levels
 stands in for those ports, and reads the ch_clk groups met (hold +36.4 ps
 at SS and +12.1 ps at FF, setup +27.3 ps or more at SS in func; in shift
 hold +16.4 ps at SS and +4.7 ps at FF, run top-26). No item of the
-design's own is left open in run top-26. The block is still not signed
-off, since that row keeps the top at SIGNOFF OPEN and no single ``make
-signoff`` from an empty build folder has reached sign-off on the current
-flow (runs chan-22 and top-27 were under way at release 1.0).
+design's own is left open in run top-26, nor in run top-27, which repeats
+it from an empty build folder. The block is still not signed off, since
+that row keeps the top at SIGNOFF OPEN and fails its release bars.
 
 The clock items no longer touch your side of the interfaces: the block's
 latest clock pin stands at 592.4 ps, inside its side of the 600 ps balance

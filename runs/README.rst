@@ -71,8 +71,8 @@ top-24   dcmp_top  top-23, 2 trial changes   GDS       -0.9       -0.9       -13
 top-25   dcmp_top  top-22 route, ECO 9e0fd10 GDS       +5.1       0          -134.6     0       0      65,305       ``top_eco_boundary.rst``
 top-26   dcmp_top  top-25 ECO, hold fix      GDS       +5.1       0          -134.6     0       0      65,306       ``top_eco_boundary.rst``
 top-26r  dcmp_top  top-26 by make, cb472bd   GDS       +5.1       0          -134.6     0       0      65,306       ``make_signoff.rst``
-chan-22  dcmp_chan clean checkout, cb472bd   views     +23.6      0          +4.2       0       0      6,330        ``make_signoff.rst``
-top-27   dcmp_top  clean checkout, chan-22   routed    n/a        n/a        n/a        0       n/a    n/a          ``make_signoff.rst``
+chan-22  dcmp_chan clean checkout, cb472bd   GDS       +23.6      0          +4.2       0       0      6,330        ``make_signoff.rst``
+top-27   dcmp_top  clean checkout, chan-22   GDS       +5.1       0          -134.6     0       0      65,306       ``make_signoff.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -117,16 +117,16 @@ flow (the record gives them); it is not a run of record. Run top-25 is the
 same routed database through the ECO of commit 9e0fd10, and run top-26 its
 VT database through the hold fix of commit 6df9c32; both give sign-off's
 figures, and top-26's hold column is the ch_clk read data like top-23's
-(top-25's worst design item was hold in shift at FF, -2.7 ps). Run top-26
-is the top of record.
+(top-25's worst design item was hold in shift at FF, -2.7 ps). Run top-27
+repeats run top-26 from an empty build folder and is the top of record.
 Run top-26r is run top-26 rebuilt by one ``make signoff`` at commit
 cb472bd in the release run's build folder, signed off and checked by the
 own scripts. Its databases equal run top-26's byte for byte, and its row
 gives its own sign-off's figures, which equal run top-26's. Rows chan-22
-and top-27 are the run from an empty build folder at the same commit. Run
-chan-22's databases and views equal run chan-21's byte for byte, so its
-row repeats chan-21's sign-off figures, and sign-off has not run on it.
-Run top-27 is described in its record, with the stage that it reached.
+and top-27 are the run from an empty build folder at the same commit, the
+run of record, and give their own sign-off's figures. Their databases and
+views equal runs chan-21 and top-26's byte for byte, and so do their
+sign-off figures (record ``make_signoff.rst``).
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.
@@ -212,6 +212,14 @@ top-23 and top-26 in ``runs/top_eco_boundary.rst``).
 Runs named in the README
 ------------------------
 
+Runs chan-22 and top-27 are the run of record: one ``make signoff`` at
+commit cb472bd from a clean checkout with an empty build folder, started
+three times in that folder, each start resuming at the stage that had not
+finished, at the Makefile's thread counts, signed off and checked by the
+own scripts inside the same make (record ``make_signoff.rst``). Their
+databases equal runs chan-21 and top-26's, so the README's figures that
+name those runs hold for them too.
+
 Runs chan-21 and top-22 are the release run: both levels rebuilt from a
 clean checkout with an empty build folder, make resuming on newer commits
 of the same history where the stages' content stamps changed (commits
@@ -292,8 +300,9 @@ The routed partition of run chan-7, with fill:
 
 .. image:: dcmp_chan_route.png
 
-The routed partition of run chan-20 and the routed top of run top-26 (the
-run of record), M2 to M7 of their GDS:
+The routed partition of run chan-22 and the routed top of run top-27 (the
+run of record), M2 to M7 of their GDS. The top's picture drawn from run
+top-26's GDS is the same file byte for byte:
 
 .. image:: dcmp_chan_gds.png
 

@@ -40,6 +40,7 @@ chan-22: ``eco``, ``final``, LEF, Liberty  run chan-21                         e
 top-27: floorplan to ``cts``               run top-22                          equal
 top-27: ``grt``                            run top-22                          DEF and guides equal
 top-27: ``routed``                         run top-22                          equal
+top-27: ``eco_clock`` to ``final``         run top-26r                         equal
 ========================================== =================================== ==================
 
 Run chan-22's synthesized netlist differs from run chan-21's in its text
@@ -131,9 +132,9 @@ synthesis through its global route by 06:35.
 
 At 07:27 the kernel's out-of-memory killer stopped the top's detailed route
 21 minutes in, at 80% of its first iteration (openroad, 25.8 GB resident).
-Three other jobs of this session shared the machine's 47 GB with it then:
-the own checks of run top-26r and two sign-off runs, the top's release bars
-and the partition's record. Make stopped with error 137 and left no routed
+Three other jobs shared the machine's 47 GB with it then: the own checks of
+run top-26r and two sign-off runs, the top's release bars and the
+partition's record. Make stopped with error 137 and left no routed
 database:
 
 .. code-block:: text
@@ -144,22 +145,104 @@ database:
 
 The same ``make signoff`` was started again at 07:44 at the same commit,
 with the route's process first in line for the killer, and resumed at the
-detailed route, since every earlier stage's stamp matched its inputs.
-The route ended clean at 09:00 after 13 iterations, with a database equal
-to run top-22's byte for byte, and make went on into the ECO's tree
-session. Sign-off had not run on this run when this record was written.
+detailed route, since every earlier stage's stamp matched its inputs. The
+route ended clean at 09:00 after 13 iterations, with a database equal to
+run top-22's byte for byte. Make went on into the ECO's tree session and
+was stopped there at 09:04 with the working session, before the stage wrote
+its database. It was started a third time at 09:23, again in the same
+folder at the same commit, and resumed at the tree session. From there it
+ran alone on the machine through the ECO, fill, GDS, sign-off of both levels
+and the own checks, and ended with exit status 0 at 14:36.
 
-What is still to run: the rest of the top's ECO, fill and GDS, sign-off of
-both levels, the own checks, then ``make views`` and ``signoff run
---release`` on this run. About four hours of it remain at the Makefile's
-thread counts.
+Every database that the third start wrote equals run top-26r's of the same
+stage byte for byte (``eco_clock``, the three hold sessions,
+``eco_boundary``, ``eco``, ``eco_vt``, ``eco_fix``, ``final``), and so do
+the VT swap lists and the hold fix's lists. Run top-27 is therefore run
+top-26 built from an empty build folder.
+
+Results of runs chan-22 and top-27
+----------------------------------
+
+Sign-off (signoff 1.6d, inside ``make signoff`` at commit cb472bd):
+
+* dcmp_chan, run chan-22: **SIGNOFF PASS**, 29 checks passed. Of the
+  report's 94 figures only the RTL simulation time differs from run
+  top-26r's sign-off of run chan-21 (5.7 against 7.2 s): setup in func
+  +23.6 / +161.9 / +229.2 ps at SS / TT / FF, hold in func
+  +28.2 / +16.3 / +10.7 ps, hold in shift +15.8 / +9.7 / +4.2 ps, IR
+  0.381%, core_clk mean 258.3 ps at SS, clock-pin slew 37.8 ps.
+* dcmp_top, run top-27: **SIGNOFF OPEN** (not signed off), 29 checks
+  passed, open on slack alone, on the items of the ``tool:`` row. Of the
+  report's 99 figures only the RTL simulation time differs from run
+  top-26r's (11.1 against 12.8 s). The tool's lines are those of run
+  top-26r above, and the items are open on the pending row:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.13456 ns (at least 0), mc2_rd_data[169] to u_chan2/mc_rd_data[169]; 1030 of 18708 endpoints miss, by 106.1 ns in all [open: tool: ...]
+   fail hold/func/FF: -0.088556 ns (at least 0), mc2_rd_data[169] to u_chan2/mc_rd_data[169]; 1030 of 18708 endpoints miss, by 77.88 ns in all [open: tool: ...]
+   SIGNOFF OPEN dcmp_top (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks (``make own-checks`` inside ``make signoff``), all **PASS**,
+with logs equal to run top-26r's but for times and paths:
+
+* flat timing of both levels on sign-off's netlists and extraction: func
+  at SS setup +5.1 ps and hold +16.4 ps, func at FF hold +4.7 ps, shift at
+  SS and FF hold +16.4 and +4.7 ps; the ch_clk groups meet hold by +36.4 ps
+  at SS and +12.1 ps at FF;
+* clock schedule: latest clock pin 592.4 ps at SS and 352.7 ps at FF,
+  core_clk skew 93.4 ps at SS and 55.8 ps at FF, ch_clk skew 33.5 ps at SS
+  and 27.9 ps at FF, cfg_clk 7.2 and 7.1 ps; the skew schedule equals the
+  hand-off's below byte for byte;
+* scan shift through 4 chains in the partition and 20 at the top (the
+  top's simulation took 1,658 s); four-state reset check at both levels;
+  counter saturation;
+* shares: hold buffers 3.94% (partition) and 8.03% (top), SLVT 0.10% and
+  0.74%, top utilization 69.6%, widest channel 10.81 um.
+
+Release bars (``signoff run --release`` at commit cb472bd, each level into
+a folder of its own, the partition's beside the top's ECO and the top's
+beside the own checks):
+
+* dcmp_chan: **SIGNOFF PASS**, 29 checks passed;
+* dcmp_top: **SIGNOFF FAIL**, 29 checks passed, failed slack alone (exit
+  1), on the items of the ``tool:`` row, which the release bars do not
+  admit as open. Its figures equal the sign-off run's but the simulation
+  time.
+
+Hand-off
+--------
+
+``make views RUN_CHAN=chan-22 RUN_TOP=top-27`` ran at commit 1480511
+(the commit that recorded the top's route; its flow scripts equal
+cb472bd's) in a second clone whose ``build/`` is the run's build folder.
+It read the skew schedule from a run of the own clock schedule
+(``make -f Makefile -f scripts/checks.mk own-clock``) into a folder of its
+own, started once the top's sign-off had written its netlists and
+extraction, while make's own checks ran beside it. That schedule equals run
+top-26r's byte for byte. The views wrote 33 files into ``build/handoff``
+(484,740,310 bytes), and the hand-off check passed:
+
+.. code-block:: text
+
+   handoff: dcmp_chan: LEF and func Liberty at ss, tt, ff equal the views in build/dcmp_chan that the top read
+   handoff: PASS
+   user check shift ff: PASS (figures above are the views' own, not a sign-off)
+   manifest: wrote build/handoff/MANIFEST: 33 files, 484740310 bytes, runs chan-22 and top-27, commit 1480511bbf8040091def91683bbadf89dcfd2581
+
+The six user sessions passed in func and shift at SS, TT and FF. The
+netlists, LEFs, Liberty views and skew schedule equal run top-26r's
+hand-off byte for byte. The GDS files have the same sizes and differ in
+their date fields, and the SPEF files differ in their ``*DATE`` line
+alone (two bytes shorter in the partition's).
 
 Release 1.0
 -----------
 
-Release 1.0 is declared on the flow of commit cb472bd, with partition run
-chan-21 and top run top-26 as run top-26r rebuilt them, and the hand-off of
-commit 4eb373a. The partition passes sign-off and its release bars. The
-top ends SIGNOFF OPEN on the ``tool:`` row alone and fails its release bars
-on that row, and no run from an empty build folder has yet reached
-sign-off, so the design is not signed off.
+Release 1.0 was first declared on runs chan-21 and top-26 (the build folder
+of the release run, with the top's ECO rebuilt as run top-26r) and is now
+declared on runs chan-22 and top-27, the run from an empty build folder,
+with the hand-off written from it. The layout, the views and the figures
+are the same. The partition passes sign-off and its release bars. The top
+ends SIGNOFF OPEN on the ``tool:`` row alone and fails its release bars on
+that row, so the design is not signed off.
