@@ -39,8 +39,10 @@ foreach lib_corner $corners {
   foreach master $macro_masters {
     read_liberty {*}$corner_option $platform_dir/lib/NLDM/$master.lib
   }
+  # Read each block's late view for setup and its early view for hold
   foreach block $block_masters {
-    read_liberty {*}$corner_option $build_dir/../$block/${block}_$lib_corner.lib
+    read_liberty {*}$corner_option -max $build_dir/../$block/${block}_$lib_corner.lib
+    read_liberty {*}$corner_option -min $build_dir/../$block/${block}_${lib_corner}_early.lib
   }
 }
 

@@ -684,8 +684,11 @@ module dcmp_decomp #(
     endcase
   end
 
+  // A head strobed before its header result was taken holds its waiters
+  // only in the next-block registers, so it keeps the partition busy
   assign idle = !cur_valid
              && !next_valid
+             && !next_strobed
              && !start
              && !f_valid
              && !d_valid

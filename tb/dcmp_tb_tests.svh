@@ -784,8 +784,20 @@ task automatic test_core_reset();
   drain();
 endtask
 
+// First OKAY one-sector block of a channel
+function automatic logic [38:0] one_sector_block(input int channel);
+  foreach (u_score.block_file[i])
+    if (u_score.block_file[i].present == 4'h1 && u_score.block_file[i].klass == CLASS_WORKLOAD
+        && u_score.block_file[i].status == 4'h0 && u_score.block_file[i].count == 4'h0
+        && u_score.block_file[i].address[9:8] == channel[1:0])
+      return u_score.block_file[i].address[38:0];
+  fail($sformatf("no one-sector block in channel %0d", channel));
+  return '0;
+endfunction
+
 // Channel and core resets swept over a sector landing and a block completing
 task automatic test_sweep();
+  localparam int SWEEP_LATENCY = 22;
   logic [38:0] block;
   int first;
 
@@ -819,6 +831,32 @@ task automatic test_sweep();
     send(u_score.find_block(CLASS_POOL, channel, step));
     drain();
   end
+
+  // Four waiters of a one-sector block, ch_rst_n swept in half cycles from
+  // 8 core cycles before its sector to 24 after. Near 4.5 to 8 cycles after
+  // the sector the block is strobed while its header is still decoded.
+  set_controllers(SWEEP_LATENCY, SWEEP_LATENCY, 0, 100);
+  for (int channel = 0; channel < 4; channel++)
+    send(one_sector_block(channel) | (39'(1) << 6));
+  drain();
+  for (int step = 0; step < 64; step++) begin
+    int channel = step % 4;
+    int answered = u_score.responded;
+    int unavailable = u_score.status_total[UNAVAIL];
+    block = one_sector_block(channel);
+    first = mc_accepted[channel];
+    for (int line = 0; line < 4; line++)
+      send(block | (39'(line) << 6));
+    while (mc_accepted[channel] == first)
+      @(posedge core_clk);
+    #((SWEEP_LATENCY - 8) * period_ns + step * period_ns / 2.0);
+    channel_reset(channel, CH_RESET_NS);
+    wait_channel(channel);
+    drain(400);
+    $display("sweep: ch_rst_n%0d %.1f cycles after the one-sector block's sector is due, %0d answered, %0d UNAVAIL", channel,
+             step / 2.0 - 8.0, u_score.responded - answered, u_score.status_total[UNAVAIL] - unavailable);
+  end
+  set_controllers(40, 40, 0, 100);
 
   for (int offset = 0; offset < 8; offset++) begin
     int channel = offset % 4;
