@@ -131,8 +131,9 @@ compressed blocks keeps both at one a cycle (57.6 GB/s), with the metadata
 of each new 16 KB region prefetched while the previous one is read.
 
 A request that hits in the metadata cache, with no other traffic, makes
-``mc_req_valid`` of its channel rise 7 core cycles after the edge at which
-the request was accepted, and never more than 8.
+``mc_req_valid`` of its channel rise at the sixth ``core_clk`` edge after the
+edge at which the request was accepted (cycle 7, counting the transfer cycle
+as cycle 0), and never later than cycle 8.
 
 Request outcomes
 ~~~~~~~~~~~~~~~~
@@ -151,7 +152,9 @@ The status is decided in this order: UNAVAIL, META, DECODE, OKAY.
   it are looked up again, where the rule above answers them.
 - A request already held by a partition when its ``ch_rst_n`` falls is
   answered UNAVAIL by that partition, unless its line is already in the
-  partition's line register, from which it leaves with its own status.
+  partition's line register or is one of the at most four lines whose last
+  step the partition began before ``sts_ch_reset`` rose. Those leave first,
+  with their own status.
 - A request accepted while none of this applies gets OKAY, META or DECODE
   as its block and metadata decide.
 
@@ -171,7 +174,9 @@ a lookup during a fill of its set                    it sees the old set or the 
 a miss to a metadata line already in flight          waits for that read; no second read of the line
 a miss with all eight miss registers busy            waits in the replay queue for a free register
 metadata line and data block with equal index        never coalesced: the scoreboard key includes the kind
-a channel reset or disable with requests in flight   outcomes above; other channels are not delayed
+a channel reset or disable with requests in flight   outcomes above; other channels go on, sharing the
+                                                     response port and the error queue with the UNAVAIL
+                                                     answers
 ==================================================== ==========================================================
 
 DRAM controller ports
@@ -221,9 +226,16 @@ offset  name         access contents
 0x018   ERR_UNAVAIL  RW     responses given with status UNAVAIL
 ======= ============ ====== ===========================================================
 
+Bits [31:5] of CTRL and STATUS read 0, and writes to them are ignored. While
+``core_rst_n`` is low, STATUS reads 0x1F. A CTRL write acts on every request
+accepted from the first ``core_clk`` edge after ``axil_bvalid`` rises. A
+request accepted earlier may see either value.
+
 The error counters are 32 bits wide, count in ``core_clk`` at the response
 port (at most one a cycle) and stop at 0xFFFFFFFF. A write of any value
-clears a counter. A count read back includes every response that left at
+clears a counter. The clear takes in every response that left up to the
+first ``cfg_clk`` edge after ``axil_bvalid`` rises, and later responses are
+counted. A count read back includes every response that left at
 least four core cycles before the read address was accepted. ``core_rst_n``
 clears the counters, and ``cfg_rst_n`` leaves them alone.
 
@@ -373,7 +385,8 @@ line_data        out   512     the decompressed line, or a metadata line's two s
 line_tag         out   12      the command's tag
 line_kind        out   1       the command's kind
 line_status      out   2       OKAY, DECODE or UNAVAIL, as for the host
-ctl_enable       in    1       CTRL.chan_enable bit; low: take no command
+ctl_enable       in    1       CTRL.chan_enable bit; low: take no command. It may change
+                               in any cycle.
 sts_ch_reset     out   1       either reset, or the clear after ch_rst_n, in progress
 ================ ===== ======= ===============================================================
 

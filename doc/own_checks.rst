@@ -160,25 +160,34 @@ routed.
 Clock schedule
 --------------
 
-``clock_schedule.py`` loads the flat hierarchy in the same way at each corner
-and reads the rise latency of every register clock pin and SRAM clock pin
-from the top's clock pins. The planned latency is 540 ps for every
-``core_clk`` and ``cfg_clk`` endpoint, at either level, plus the endpoint's
-scheduled offset, and 240 ps for the channel clocks, the partition's
-ch_clk tree. An offset is read
-from the variable ``clock_offsets`` of ``flow/LEVEL/settings.tcl``, a list of
-pin patterns and offsets in ps (relative to the level, so a partition's
-patterns apply to all four copies). Without that variable no endpoint carries
-an offset.
+``clock_schedule.py`` loads the flat hierarchy in the same way as flat
+timing, in four sessions: mode func and mode shift, each at SS and FF. Each
+session reads the early and late rise latency of every register clock pin
+and SRAM clock pin from the top's clock pins. The planned latency is 540 ps
+for every ``core_clk`` and ``cfg_clk`` endpoint, at either level, plus the
+endpoint's scheduled offset, and 240 ps for the channel clocks, the
+partition's ch_clk tree. An offset is read from the variable
+``clock_offsets`` of ``flow/LEVEL/settings.tcl``, a list of pin patterns and
+offsets in ps (relative to the level, so a partition's patterns apply to all
+four copies). Without that variable no endpoint carries an offset.
 
-=================================== =========================================
-quantity                            limit
-=================================== =========================================
-latest clock pin, offsets included  600 ps
-core_clk skew over the hierarchy    100 ps beyond scheduled offsets
-cfg_clk and each ch_clkN skew       80 ps beyond scheduled offsets
-each scheduled offset               within 15 ps of its planned latency
-=================================== =========================================
+In func every pin must be reached by exactly one functional clock. In shift
+the root muxes and each partition's ch_clk mux pass ``scan_clk`` into the
+core_clk route, and every pin must be reached by ``scan_clk`` alone. Shift
+has no planned latency of its own, so only the cap and the skew are checked
+there.
+
+=================================== ===== ======= ===========================================
+quantity                            mode  corners limit
+=================================== ===== ======= ===========================================
+latest clock pin, offsets included  func  SS, FF  600 ps
+core_clk skew over the hierarchy    func  SS, FF  100 ps beyond scheduled offsets
+cfg_clk and each ch_clkN skew       func  SS, FF  80 ps beyond scheduled offsets
+each scheduled offset               func  SS, FF  within 15 ps of its planned latency
+port registers                      func  SS, FF  no offset, within 30 ps of their clock's mean
+latest clock pin, offsets included  shift SS, FF  600 ps
+scan_clk skew over the hierarchy    shift SS, FF  80 ps beyond scheduled offsets
+=================================== ===== ======= ===========================================
 
 Skew is taken from the late latencies of one corner, less each endpoint's
 offset. The late latencies carry the SDC's 5% OCV derate, so every figure
@@ -187,18 +196,78 @@ nominal: on run top-18's global route the top's registers average 577.1 ps
 here and 543.3 ps in the flow (about 6% apart), and their latest pin reads
 624.9 ps here and 587.6 ps in the flow. Note that a nominal mean of 540 ps
 therefore leaves less room under the 600 ps cap in this check than the
-specification's budget (Why 540 ps) assumes. The script also prints the mean latency of each clock at the top and
-in each partition. It writes the skew schedule to
-``OWN_DIR/dcmp_top.skew_schedule.csv``, one row for every register and SRAM
-clock pin, each listed once, with the columns clock, level, kind (register
-or SRAM), pin, planned latency, offset, tolerance (15 ps where an offset is
-scheduled) and the latencies at SS and FF. ``--threads`` sets the timer's
-thread count.
+specification's budget (Why 540 ps) assumes. The script also prints the
+mean latency of each clock at the top and in each partition.
+
+Port registers
+~~~~~~~~~~~~~~
+
+A port register captures from an input port of ``dcmp_top``, or launches
+to one of its output ports, through combinational logic only. The func
+sessions find them as sign-off does: the endpoints of the timed paths from
+every input that is not a clock, and the startpoints in the fan-in of every
+output that has an output delay. Paths under ``set_max_delay`` (the reset
+pins) are left out. In the flat hierarchy the partition registers behind the
+top's pass-through wires are port registers as well. These are the
+controller request registers and the first and last flops of each scan
+chain, and on ``ch_clkN`` the landing registers behind ``mcN_rd_valid`` and
+``mcN_rd_data``. The top budgets those ports at its own pins
+(specification, Port budgets), so they count here. The script prints how
+many each clock has, and a functional clock with none fails.
+
+The mean is the one that the port budgets count from: the mean arrival of
+the clock over all of its register clock pins in the flat hierarchy, at the
+top and in the four partitions. SRAM clock pins are left out of it, as they
+are from sign-off's mean arrival. A ``ch_clkN`` mean is therefore that of
+partition N's ch_clk registers. For this check each latency is taken midway
+between the early and the late figure, as sign-off takes it, and not from
+the late figure that the skew uses. Sign-off's own bar for these registers
+on ASAP7 is 5% of the period (55.6 ps on ``core_clk``), so this check is the
+one that holds them to the specification's 30 ps.
+
+Outputs and failures
+~~~~~~~~~~~~~~~~~~~~
+
+The script writes the skew schedule to ``OWN_DIR/dcmp_top.skew_schedule.csv``,
+one row for every register and SRAM clock pin, each listed once, with the
+columns clock, level, kind (register or SRAM), pin, planned latency, offset,
+tolerance (15 ps where an offset is scheduled) and the late latencies at SS
+and FF. The schedule covers mode func only, because ``scan_clk`` has no
+planned latency and the hand-off check reads exactly these columns and the
+functional clocks. Two more tables go to ``OWN_DIR/clock``:
+
+======================= =====================================================
+file                    contents
+======================= =====================================================
+``port_registers.csv``  each port register at each corner, with its latency,
+                        its clock's mean and the distance, farthest first
+``shift_latency.csv``   the ``scan_clk`` latency of every pin at SS and FF
+======================= =====================================================
+
+Each item that misses prints a line ``schedule: pending KEY FIGURE``, once
+for each key, with one of these keys:
+
+============================================== ===============================================
+key                                            cause
+============================================== ===============================================
+``clock_schedule/insertion/CORNER``            latest pin in func over 600 ps
+``clock_schedule/insertion/shift/CORNER``      latest pin in shift over 600 ps
+``clock_schedule/skew/CLOCK/CORNER``           skew of a functional clock or of ``scan_clk``
+``clock_schedule/offsets/CORNER``              an offset more than 15 ps from its plan
+``clock_schedule/port_registers/CLOCK/CORNER`` a port register more than 30 ps from the mean,
+                                               or no port register found
+``clock_schedule/port_offset/CLOCK``           a port register with a scheduled offset
+``clock_schedule/clocks``                      a pin without exactly one functional clock
+``clock_schedule/clocks/shift``                a pin not reached by ``scan_clk`` alone
+``clock_schedule/tree/CORNER``                 no clock tree (``--without-tree``)
+============================================== ===============================================
 
 It fails at once on a design without a clock tree, which it recognizes by
 the absence of ``clkbuf_*`` cells. ``--without-tree`` measures such a design
-anyway and keeps the verdict at FAIL. A clock pin reached by no clock or by
-two fails too.
+anyway and keeps the verdict at FAIL. A session that cannot run, or a table
+or log line that is missing, fails the whole check. ``--threads`` sets the
+timer's thread count, and ``--reuse`` judges the tables and logs that an
+earlier run left in ``OWN_DIR/clock`` without starting ``sta``.
 
 Cell shares
 -----------
@@ -245,6 +314,14 @@ flat timing               ``FLAT_TOP_NETLIST`` naming a missing file            
 flat timing               ``FLOW_HOME`` at a copy of the platform whose SLVT FF  FAIL before linking
                           sequential library lacks the clock-gate condition
 clock schedule            placed netlists without a clock tree                   FAIL, no clock tree
+clock schedule            tables read by ``--reuse`` with a ``core_clk`` port    FAIL, port_registers/core_clk/ss
+                          register 31 ps from the mean at SS                     31.0 ps
+clock schedule            tables read by ``--reuse`` with a ``scan_clk`` skew    FAIL, skew/scan_clk/ff 81.0 ps
+                          of 81 ps at FF
+clock schedule            tables read by ``--reuse`` without the shift table at  FAIL before judging
+                          SS
+clock schedule            a small test netlist whose partition ch_clk mux never  FAIL, 12 pins without
+                          selects the core_clk pin                               ``scan_clk`` in shift
 cell shares               top database with ``u_chan3`` moved 5 um east          widest channel 15.79 um
 ========================= ====================================================== ===============================
 

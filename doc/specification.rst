@@ -149,7 +149,8 @@ Prefetch
 
 With ``prefetch_enable`` set, a lookup in stage 2 of entry 0 and line 0 of a
 metadata line, and every miss, queue the next line of the same channel
-(``{address[38:14] + 1, channel}``) as a prefetch candidate. Two candidates
+(``{address[38:14] + 1, channel}``, where the line after 2^25 - 1 is line 0)
+as a prefetch candidate. A lookup answered UNAVAIL queues no candidate. Two candidates
 are held; a new one is dropped when both are taken. A probe reads the
 candidate's tag set in an idle cycle of its bank. If the line is absent,
 matches no miss register and a register is free, a register is allocated with
@@ -240,8 +241,9 @@ clock gates stand beside their partition, since their only logic is the
 response merge's selects and they have one gated tree each.
 
 Neither change costs a cycle on the hit path: the output register loads in
-stage 3 as the single command register did, and mc_req_valid still rises 7
-cycles after an uncontended hit is accepted. A partition still takes a
+stage 3 as the single command register did, and mc_req_valid still rises at
+the sixth edge after the edge that accepts an uncontended hit (cycle 7 of
+the Lookup pipeline). A partition still takes a
 command a cycle and hands over a line every two cycles.
 
 Partition
@@ -273,8 +275,9 @@ not started, fewer than four waiters) and either appends the command's line
 and tag as a waiter or allocates a free entry. At most one open entry has a
 given key, because a new entry is allocated only when the old one is closed.
 ``cmd_ready`` is a register output. It is high when the entries in use,
-counting the command being allocated, are at most 14, the partition is
-enabled and no reset or clear is in progress. An entry is freed at its start
+counting a command in the command register, whether it allocates an entry or
+joins one, are at most 14, the partition is enabled and no reset or clear is
+in progress. An entry is freed at its start
 strobe, because its waiters are copied into the decompressor then.
 
 The decompressor asserts a start strobe for the entry whose waiter list it
@@ -349,9 +352,12 @@ and stays reset until the core side says that its clear is done; that release
 goes through a reset synchronizer in ``ch_clk``.
 
 ``ch_rst_n`` reaches the core side through a synchronizer. When the core side
-sees it, it sets ``sts_ch_reset``, withdraws ``mc_req_valid``, stops issue,
-abandons the line being expanded, and answers every waiter of every entry with
-UNAVAIL through the line register. Then it clears the scoreboard, the slot
+sees it, it sets ``sts_ch_reset``, withdraws ``mc_req_valid`` and stops issue.
+The operations already in the decompressor's step pipeline finish, so the
+lines whose last step began before ``sts_ch_reset`` rose, at most four, enter
+the line register with their own status. The line being expanded is
+abandoned, and every other waiter of every entry is answered UNAVAIL through
+the line register after those lines, in no set order. Then it clears the scoreboard, the slot
 pointers and the synchronized write pointer, and signals the clear to the ch
 side. The ch side leaves reset when ``ch_rst_n`` is high and the clear has
 been seen, with its write pointer at 0. The core side waits until it sees the
@@ -572,9 +578,9 @@ to the top          cmd_ready, line_*,           core_clk  top         285 ps   
                     sts_ch_reset (out)
 test (shift)        scan_in, scan_en, test_mode  scan_clk  tester      345 ps   2.5 ns    top's 2.0 ns plus 0.5 ns of
                     (in), scan_out (out)                                                  wire from the west edge
-test (func)         scan_in (in), scan_out (out) chain's   top         345 ps,  250 ps    top's none plus 250 ps of
-                                                 clock                 600 ps on          wire from the west edge
-                                                                       ch_clk
+test (func)         scan_in (in), scan_out (out) chain's   top         345 ps;  250 ps    top's none plus 250 ps of
+                                                 clock                 ch_clk             wire from the west edge
+                                                                       600 ps
 =================== ============================ ========= =========== ======== ========= ============================
 
 The outside clock is 600 ps less the 255 ps shortest route for the controller
@@ -634,8 +640,8 @@ cfg_rst_n   the AXI4-Lite slave, and CTRL to every   no response to an AXI4-Lite
             channel enabled with prefetch on         in progress                              error counters
 ch_rst_nn   partition n's scoreboard, slot           every waiter in partition n and every    the other partitions and
             pointers, synchronized write pointer     command waiting in the top for it, with  the metadata cache
-            and ch side, and the top's command       UNAVAIL
-            registers for partition n
+            and ch side, and the top's command       UNAVAIL, after the at most four lines
+            registers for partition n                that finish with their own status
 =========== ======================================== ======================================== ==========================
 
 On ch_rst_nn the partition withdraws mc_req_valid within four core cycles
@@ -644,8 +650,9 @@ case where a valid falls without a transfer. A metadata read withdrawn from
 the top's command registers, or answered UNAVAIL by the partition, fails its
 miss register, and the requests that waited for it are answered UNAVAIL when
 they are looked up again. A line that is already in the partition's line
-register when the reset is seen keeps its status and leaves normally, since
-line_valid is never withdrawn. Until STATUS.chan_reset bit n clears, requests
+register when the reset is seen, or whose last step has begun (Resets in the
+partition), keeps its status and leaves normally, since line_valid is never
+withdrawn. Until STATUS.chan_reset bit n clears, requests
 to channel n and to channel (n+3) mod 4 are answered UNAVAIL at lookup.
 
 Power grid and IR drop
@@ -802,6 +809,6 @@ Because a bank is never busy for more than four cycles in a row, a fill
 never reaches the 8-cycle wait that would give it priority over the
 lookup, and the stream keeps one request a cycle.
 
-An uncontended hit raises mc_req_valid 7 core cycles after the request is
-accepted (cycle by cycle in Lookup pipeline), one cycle inside the limit
-of 8.
+An uncontended hit raises mc_req_valid at the sixth core_clk edge after the
+edge that accepts it, in cycle 7 of the Lookup pipeline (the transfer cycle
+is cycle 0), one cycle inside the limit of cycle 8.

@@ -1,5 +1,5 @@
 Partition runs chan-8 to chan-10: clock split, ch_clk padding and outside clocks
-===============================================================================
+================================================================================
 
 These runs took the partition through the revised clock plan (core_clk tree
 at 270 ps, ch_clk padded below its mux to 240 ps) and the corner-scaled

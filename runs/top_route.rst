@@ -392,7 +392,7 @@ ones: ``repair_design`` and ``repair_timing`` reported EST-0027 (no
 estimated parasitics, wire load models used) for them. The scan output
 port buffers stand beside their west-edge pins, so partition 3's scan
 outputs now drive a wire across the die to them, which the session saw
-with no load and left unbuffered: 1.82 ns of slew at portbuf_scan_out_14_
+with no load and left unbuffered: 1.82 ns of slew at ``portbuf_scan_out_14_``
 and -553.6 ps on scan_out[14]. The 2,736 hold buffers of the earlier
 sessions, placed on the partitions' command and line outputs, were timed
 the same way, and setup inside the top fell from -76.8 ps to -141.7 ps.

@@ -86,7 +86,7 @@ own-flat: $(OWN_FLAT_DEPS)
 	  done; \
 	done; exit $${status:-0}
 
-# Insertion delay, skew, offsets and the skew schedule
+# Insertion delay and skew in func and shift, offsets, port registers and the skew schedule
 own-clock: $(OWN_FLAT_DEPS)
 	mkdir -p $(OWN_DIR)
 	FLOW_HOME=$(FLOW_HOME) FLAT_LIBERTY_DIR=$(OWN_DIR)/liberty $(PYTHON) scripts/clock_schedule.py --out $(OWN_DIR)/clock \

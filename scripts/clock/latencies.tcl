@@ -36,11 +36,43 @@ foreach macro $macros {
 }
 puts "schedule: [dict size $endpoints] clock pins, [llength $macros] macros"
 
+# Mark the port registers in func, those that capture from an input port or
+# launch to an output port through logic alone. The reset ports are bounded
+# by set_max_delay and are left out, as sign-off leaves them out.
+sta::worst_slack_cmd max
+set port_pins [dict create]
+if { $mode == "func" } {
+  set inputs [all_inputs -no_clocks]
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 10000000] {
+    if { [$end is_path_delay] || !([$end is_check] || [$end is_latch_check]) } {
+      continue
+    }
+    dict set port_pins [get_full_name [[$end target_clk_path] pin]] 1
+  }
+  set outputs {}
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000000] {
+    if { [$end is_output_delay] } {
+      lappend outputs [$end pin]
+    }
+  }
+  if { [llength $outputs] > 0 } {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+      dict set port_pins [get_full_name $pin] 1
+    }
+  }
+  set marked 0
+  foreach name [dict keys $port_pins] {
+    if { [dict exists $endpoints $name] } {
+      incr marked
+    }
+  }
+  puts "schedule: $marked port registers, from [llength $inputs] inputs and [llength $outputs] outputs"
+}
+
 # Write each pin's rise latency. A pin reached by no clock or by two keeps
 # its clocks, and the schedule fails it.
-sta::worst_slack_cmd max
 set handle [open $table w]
-puts $handle "pin,kind,clocks,min_ps,max_ps"
+puts $handle "pin,kind,clocks,min_ps,max_ps,port"
 set unclocked 0
 dict for {name endpoint} $endpoints {
   lassign $endpoint pin kind
@@ -53,7 +85,8 @@ dict for {name endpoint} $endpoints {
   }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  puts $handle [format "%s,%s,%s,%.1f,%.1f" $name $kind [join $names " "] $early $late]
+  set port [dict exists $port_pins $name]
+  puts $handle [format "%s,%s,%s,%.1f,%.1f,%d" $name $kind [join $names " "] $early $late $port]
 }
 close $handle
 puts "schedule: $unclocked pins reached by no clock"
