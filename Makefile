@@ -100,9 +100,12 @@ $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lef \
 	  SDC_FILE=$(BUILD)/$(1)/views.sdc $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(BUILD)/$(1)/view_lef.log
 
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+# One session writes a corner's late view and its early view (hold arcs
+# from the earliest paths)
+$(BUILD)/$(1)/$(1)_%.lib $(BUILD)/$(1)/$(1)_%_early.lib: $(BUILD)/$(1)/views.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lib CORNER=$$* \
 	  SDC_FILE=$(BUILD)/$(1)/views.sdc $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(BUILD)/$(1)/view_$$*.log
+	test -s $(BUILD)/$(1)/$(1)_$$*.lib -a -s $(BUILD)/$(1)/$(1)_$$*_early.lib
 endef
 
 # Partition
@@ -150,10 +153,10 @@ route-chan: $(CHAN)/routed.odb
 eco-chan: $(CHAN)/eco.odb
 final-chan: $(CHAN)/final.gds
 
-# Partition views of the final database: an abstract and one timing view per
-# corner, each corner in a session of its own. The views' SDC drops
-# set_driving_cell, which would otherwise be counted into every arc.
-CHAN_VIEWS := $(CHAN)/dcmp_chan.lef $(CHAN)/dcmp_chan_ss.lib $(CHAN)/dcmp_chan_tt.lib $(CHAN)/dcmp_chan_ff.lib
+# Partition views of the final database: an abstract and a late and an early
+# timing view per corner, each corner in a session of its own. The views'
+# SDC drops set_driving_cell, which would otherwise be counted into every arc.
+CHAN_VIEWS := $(CHAN)/dcmp_chan.lef $(foreach corner,ss tt ff,$(CHAN)/dcmp_chan_$(corner).lib $(CHAN)/dcmp_chan_$(corner)_early.lib)
 $(eval $(call views,dcmp_chan,$(CHAN_SDC)))
 views-chan: $(CHAN_VIEWS)
 
@@ -237,7 +240,7 @@ $(TOP)/eco_fix.list: $(TOP)/eco_fix_check.stamp
 $(eval $(call stage,dcmp_top,eco_fix,eco_fix,$(TOP)/eco_vt.odb $(TOP)/eco_fix.list,CORNER=ss FIX_MODE=apply,$(BACKEND_TCL) flow/backend/dcmp_top.tcl flow/eco_nets.tcl))
 $(eval $(call stage,dcmp_top,finish,final,$(TOP)/$(TOP_ROUTED).odb $(TOP_SDC),$(CORNERS_ENV) ROUTED_STAGE=$(TOP_ROUTED),$(BACKEND_TCL) flow/backend/dcmp_top.tcl))
 $(eval $(call stream,dcmp_top,$(TOP_BLOCK_LEFS),$(CHAN)/final.gds))
-TOP_VIEWS := $(TOP)/dcmp_top.lef $(TOP)/dcmp_top_ss.lib $(TOP)/dcmp_top_tt.lib $(TOP)/dcmp_top_ff.lib
+TOP_VIEWS := $(TOP)/dcmp_top.lef $(foreach corner,ss tt ff,$(TOP)/dcmp_top_$(corner).lib $(TOP)/dcmp_top_$(corner)_early.lib)
 $(eval $(call views,dcmp_top,$(TOP_SDC)))
 
 .PHONY: cts-top grt-top route-top eco-top final-top views-top
@@ -282,17 +285,19 @@ $(HANDOFF)/$(1).lef: $(HANDOFF_WORK)/$(1).stamp
 	  $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_lef.log
 	test -s $$@
 
-$(HANDOFF)/$(1)_func_%.lib: $(HANDOFF_WORK)/$(1).stamp $(HANDOFF_WORK)/$(1).func.sdc
-	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lib CORNER=$$* VIEW_OUT=$$@ \
-	  SDC_FILE=$(HANDOFF_WORK)/$(1).func.sdc $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | \
-	  tee $(HANDOFF_WORK)/$(1)_func_$$*.log
-	test -s $$@
+# Each session writes the late view and the early one beside it, so VIEW_OUT
+# names the late file whichever of the two is asked for
+$(HANDOFF)/$(1)_func_%.lib $(HANDOFF)/$(1)_func_%_early.lib: $(HANDOFF_WORK)/$(1).stamp $(HANDOFF_WORK)/$(1).func.sdc
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lib CORNER=$$* \
+	  VIEW_OUT=$(HANDOFF)/$(1)_func_$$*.lib SDC_FILE=$(HANDOFF_WORK)/$(1).func.sdc \
+	  $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_func_$$*.log
+	test -s $(HANDOFF)/$(1)_func_$$*.lib -a -s $(HANDOFF)/$(1)_func_$$*_early.lib
 
-$(HANDOFF)/$(1)_shift_%.lib: $(HANDOFF_WORK)/$(1).stamp $(HANDOFF_WORK)/$(1).shift.sdc
-	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lib CORNER=$$* VIEW_OUT=$$@ \
-	  SDC_FILE=$(HANDOFF_WORK)/$(1).shift.sdc $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | \
-	  tee $(HANDOFF_WORK)/$(1)_shift_$$*.log
-	test -s $$@
+$(HANDOFF)/$(1)_shift_%.lib $(HANDOFF)/$(1)_shift_%_early.lib: $(HANDOFF_WORK)/$(1).stamp $(HANDOFF_WORK)/$(1).shift.sdc
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lib CORNER=$$* \
+	  VIEW_OUT=$(HANDOFF)/$(1)_shift_$$*.lib SDC_FILE=$(HANDOFF_WORK)/$(1).shift.sdc \
+	  $$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_shift_$$*.log
+	test -s $(HANDOFF)/$(1)_shift_$$*.lib -a -s $(HANDOFF)/$(1)_shift_$$*_early.lib
 
 $(HANDOFF)/$(1).gds: $(HANDOFF_WORK)/$(1).stamp
 	cp $(BUILD)/$(1)/final.gds $$@
@@ -308,12 +313,12 @@ $(HANDOFF)/constraints/$(1).%.sdc: $(HANDOFF_WORK)/$(1).stamp
 	cp constraints/$(1).$$*.sdc $$@
 
 HANDOFF_FILES += $(foreach ext,gds lef v spef,$(HANDOFF)/$(1).$(ext)) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(mode)_$(corner).lib)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(mode)_$(corner).lib $(HANDOFF)/$(1)_$(mode)_$(corner)_early.lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/constraints/$(1).$(mode).sdc)
 endef
 
 $(eval $(call handoff,dcmp_chan,))
-$(eval $(call handoff,dcmp_top,$(CHAN)/dcmp_chan.lef $(foreach corner,$(HANDOFF_CORNERS),$(CHAN)/dcmp_chan_$(corner).lib)))
+$(eval $(call handoff,dcmp_top,$(CHAN)/dcmp_chan.lef $(foreach corner,$(HANDOFF_CORNERS),$(CHAN)/dcmp_chan_$(corner).lib $(CHAN)/dcmp_chan_$(corner)_early.lib)))
 
 $(HANDOFF)/constraints/outside_clock.tcl: $(HANDOFF_WORK)/dcmp_top.stamp
 	cp constraints/outside_clock.tcl $@

@@ -23,7 +23,8 @@ target              result
                     route of its changes, and a detailed route (``eco.odb``), which
                     ``final-chan`` builds on (``CHAN_ROUTED=routed`` skips it)
 ``final-chan``      fill, ``final.odb``, DEF, netlist, SPEF and ``final.gds``
-``views-chan``      abstract LEF and Liberty at SS, TT and FF of the final partition
+``views-chan``      abstract LEF, and late and early Liberty at SS, TT and FF of the
+                    final partition
 ``cts-top`` and on  the same stages for the top, ending in ``final-top``; its ECO
                     opens with the tree session, has a boundary hold session
                     before the last one and ends in the VT sessions
@@ -38,6 +39,21 @@ the earlier stages. The tree and the repair stages load the SS and FF
 libraries together (``CORNERS="ss ff"``), while each timing view is written
 in a session that holds its own corner alone, because with several corners
 loaded every view gets the slow corner's clock-to-output.
+
+Each corner has two timing views, both written by ``flow/views.tcl`` in the
+same session. OpenSTA's ``write_timing_model`` builds every clock-to-output
+arc from the output's latest path and sets the SDC's derates aside, so its
+file (``dcmp_chan_ff.lib``) is the late view and serves setup alone. The
+early view (``dcmp_chan_ff_early.lib``) is a copy of it in which each
+clock-to-output delay table is moved by the output's earliest less its
+latest arrival from that clock edge. Both arrivals are timed as the writer
+times them, from registers only and with neither derate nor port load. The
+top's sessions read the late view with ``read_liberty -max`` and the early
+view with ``-min`` at each corner (``flow/common.tcl``), so a hold path from
+a partition starts on the partition's shortest path and takes the top SDC's
+early derate as flat timing does. The input checks and the clock pin's arcs
+are the same in both files. A view with an arc from an input to an output
+has no early figure, and the session stops on it.
 
 You can build into another folder with ``BUILD=build/NAME``. The ``signoff``
 target then reads copies of ``signoff/*.toml`` whose build paths point into
@@ -367,23 +383,28 @@ repairs. Each mode needs a session of its own, since the sign-off SDC
 helpers refuse a second mode's port delays in one session.
 
 At the top a session of its own follows (``flow/eco_boundary.tcl``,
-``eco_boundary.odb``), in func at FF. A partition's timing view is written
-with the partition SDC's derates in force, so each output arc holds its late
-delay (x1.05), to which the top applies its early derate (x0.95) for hold.
-In run top-22 the held line ``u_rsp_merge/gen_held[3].data_q[140]`` met
-hold at FF by 17.7 ps on the view and missed it by 8.6 ps in flat timing
-(the partition's arc 209.1 ps against 182.5 ps through its registers; the
-two derates make about 20 ps of the 26.3 ps, and the rest was not traced). The
-session finds the 2,108 top registers whose D pin a partition output
-reaches through buffers and inverters, derates the partitions' early cell
-delays by a further 0.95/1.05, leaves the output ports out (the ch_clk
-ports are timed from the pin edge, and flat timing checks them) and repairs
-hold at a margin of 14 ps, again on the new cells' global route. On run
-top-22's hold sessions it added 171 hold buffers at the level's 8 ps, and
-flat timing of run top-23 then read -0.3 ps at FF on one held line
-register; at 14 ps it read +1.6 ps (run top-24). In its first form a hold
-uncertainty of 24 ps more on the registers' clock pins asked for 2,547, at
-the scan inputs of the held lines as well.
+``eco_boundary.odb``), in func at FF. It finds the 2,108 top registers whose
+D pin a partition output reaches through buffers and inverters, leaves the
+output ports out (the ch_clk ports are timed from the pin edge, and flat
+timing checks them) and repairs hold at a margin of 14 ps, again on the new
+cells' global route. On a partition's late view alone, such a hold path
+starts on the partition's longest path and the top's early derate (x0.95)
+scales that arc, so the view reads 0.95 of the spread between the
+partition's longest and shortest path late. In run top-22 the held line
+``u_rsp_merge/gen_held[3].data_q[140]`` met hold at FF by 17.7 ps on the
+view and missed it by 8.6 ps in flat timing. The partition's arc read
+209.1 ps against 182.5 ps through its registers, which are 0.95 of 220.1 ps
+and 192.1 ps, so the whole difference is the derated spread of 28.0 ps. The
+early views give the shortest path, which the SDC's early derate scales as
+flat timing scales the partition's cells and nets, so the session adds no
+derate of its own. The margin of 14 ps was set on runs in which this
+session derated the late arcs by a further 0.95/1.05, which left 6.7 ps of
+that spread (189.2 ps against 182.5 ps): at the level's 8 ps, flat timing of run top-23 read
+-0.3 ps at FF on one held line register, and at 14 ps it read +1.6 ps (run
+top-24). The margin stays until flat timing has been read on a run built
+with the early views. In its first form a hold uncertainty of 24 ps more on
+the registers' clock pins asked for 2,547 hold buffers, at the scan inputs
+of the held lines as well.
 
 The last session (``flow/eco.tcl``, ``eco.odb``) reads the functional SDC
 at SS. It gives every port that meets logic a buffer of its own where the
@@ -536,17 +557,18 @@ Hand-off
 --------
 
 ``make views BUILD=... RUN_CHAN=chan-N RUN_TOP=top-N`` writes, for each
-level, the GDS as built, an abstract LEF and Liberty views for func and
-shift at SS, TT and FF (each in a session of its own) from the final
-database, the netlist (``final.v``), one SPEF (ASAP7 has one set of
+level, the GDS as built, an abstract LEF and late and early Liberty views
+for func and shift at SS, TT and FF (each pair in a session of its own) from
+the final database, the netlist (``final.v``), one SPEF (ASAP7 has one set of
 extraction rules), and both SDCs with ``constraints/outside_clock.tcl``
 into ``BUILD/handoff``, with the skew schedule that ``own-clock`` wrote. A
 missing input, the schedule included, stops the target. It reads the run's
 files as they stand and never starts a flow stage.
 ``scripts/check_handoff.py`` then compares the schedule's pins with the
 netlists' clock pins, the netlists' ports with the LEFs, the partition's
-views with those the top read and the partition cell inside the top's GDS
-with the partition's GDS, and ``scripts/check_views.tcl`` times the top
-from its own LEF and Liberty with the partition's views in a fresh session
-for each mode and corner. ``scripts/manifest.py`` writes ``MANIFEST`` last,
+views with those the top read, each early view with its late view and the
+partition cell inside the top's GDS with the partition's GDS, and
+``scripts/check_views.tcl`` times the top from its own LEF and Liberty with
+the partition's views in a fresh session for each mode and corner, hold on
+the early views. ``scripts/manifest.py`` writes ``MANIFEST`` last,
 naming each file with its size, checksum, run and commit.

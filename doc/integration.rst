@@ -403,7 +403,8 @@ file                           levels       contents
 ============================== ============ ================================================
 LEVEL.gds                      both         final layout, the top with the partition merged
 LEVEL.lef                      both         abstract with pins, obstructions and supply pins
-LEVEL_MODE_CORNER.lib          both         timing of mode func or shift at SS, TT and FF
+LEVEL_MODE_CORNER.lib          both         late timing of mode func or shift at SS, TT and FF
+LEVEL_MODE_CORNER_early.lib    both         the same with clock-to-output from the earliest paths
 LEVEL.v                        both         final Verilog netlist with scan
 LEVEL.spef                     both         extracted parasitics, one set for every corner
 constraints/LEVEL.MODE.sdc     both         SDC of mode func and mode shift
@@ -413,13 +414,34 @@ checks/\*.log                  both         the checks below, as run
 MANIFEST                       both         every file with its size, SHA-256, run and commit
 ============================== ============ ================================================
 
-Each Liberty file is written in a session of its own, from the final
-database and its SPEF under that mode's SDC. The top's sessions read the
-partition views that the top was built on. ASAP7 has one set of extraction
-rules, so one SPEF serves every corner. The SRAM macros have typical views
-only. Their timing is derated by 10% in sign-off, so every figure that rests
-on them, including the Liberty arcs through them, is an estimate. Note that
-the timing views list VDD and VSS as plain input pins without arcs.
+Each pair of Liberty files is written in a session of its own, from the
+final database and its SPEF under that mode's SDC. The top's sessions read
+the partition views that the top was built on. ASAP7 has one set of
+extraction rules, so one SPEF serves every corner. The SRAM macros have
+typical views only. Their timing is derated by 10% in sign-off, so every
+figure that rests on them, including the Liberty arcs through them, is an
+estimate. Note that the timing views list VDD and VSS as plain input pins
+without arcs.
+
+Each clock-to-output arc of ``LEVEL_MODE_CORNER.lib`` comes from the
+output's latest path, without derate, and you use that file for setup. Hold
+at your registers that take a block output must be timed on
+``LEVEL_MODE_CORNER_early.lib``, whose clock-to-output arcs come from the
+output's earliest path, again without derate. The two files differ in
+nothing else, and both hold the same input setup and hold checks. In
+OpenSTA or OpenROAD you read both for each corner, here FF after
+``define_corners``:
+
+.. code-block:: tcl
+
+   read_liberty -corner ff -max dcmp_top_func_ff.lib
+   read_liberty -corner ff -min dcmp_top_func_ff_early.lib
+
+Your own early derate then applies to the early arcs as it would to the
+block's cells. A hold check on the late file alone sees every output change
+later than the block makes it, by your early derate times the spread
+between the output's longest and shortest path. Between the top and a
+partition view this was 26.3 ps at one output in run top-22.
 
 Every SDC sources ``/opt/signoff/sdc.tcl``, which comes with the sign-off
 tool and is not part of the hand-off. The SDC uses two of its procedures:
@@ -471,7 +493,11 @@ Checks
 - every row of the skew schedule is complete, and its pins are exactly the
   register and SRAM clock pins of the hand-off netlists,
 - each netlist's ports equal its LEF pins, and each LEF has VDD and VSS,
-- the partition's LEF and func Liberty equal the views that the top read,
+- the partition's LEF and func Liberty, late and early, equal the views that
+  the top read,
+- each early view equals its late view but for the library name and its
+  clock-to-output delay tables, of which it moves at least one and makes
+  none later,
 - the ``dcmp_chan`` cell inside ``dcmp_top.gds`` has the same instances and
   shapes on every layer as ``dcmp_chan.gds``. This fails when the top was
   built on another partition run.
@@ -479,7 +505,8 @@ Checks
 ``scripts/check_views.tcl`` is the user check, run once for each mode and
 corner. It reads the tech LEF, both abstracts, the platform's INVBUF cells
 (for the SDC's driving cell), the two metadata macro libraries (for the SDC's
-derates) and both levels' Liberty into a fresh OpenROAD session. It reads no
+derates) and both levels' late Liberty for setup and early Liberty for hold
+into a fresh OpenROAD session. It reads no
 netlist, SPEF or GDS. It compares each abstract's signal pins with its
 Liberty pins, wraps the top's timing view in a netlist with the same ports,
 reads the mode's SDC from the hand-off and times setup and hold. It fails on

@@ -2,27 +2,26 @@
 # the hold sessions (flow/eco_hold.tcl) and before the functional session
 # (flow/eco.tcl)
 #
-# A partition's timing view is written with the partition SDC's derates in
-# force, and each output arc holds the late delay (x1.05) alone. The top's
-# early derate (x0.95) then takes a hold path that starts in a partition
-# from that late figure, where flat timing takes the partition's registers
-# early. In run top-22 the held line u_rsp_merge/gen_held[3].data_q[140]
-# met hold at FF by 17.7 ps on the view (u_chan3/line_data[140] at 357.5 ps)
-# and missed it by 8.6 ps in flat timing (331.7 ps through
-# u_chan3/u_line_out/line_data[140]): 26.3 ps apart, of which the two
-# derates make about 20 ps (0.1 of the arc); the other 6 ps were not traced
-# to a cause. The top's hold sessions repair on the view, so the
-# held lines of entry 3 were left short in flat timing (own check
-# flat_timing).
+# The model writer builds each clock-to-output arc of a partition's view
+# from the output's latest path and sets the SDC's derates aside. On that
+# view alone a hold path from a partition starts as late as setup does and
+# then takes the top's early derate (x0.95), where flat timing starts it on
+# the partition's shortest path, so the view reads 0.95 of the spread
+# between the two paths late. In run top-22 the held line
+# u_rsp_merge/gen_held[3].data_q[140] met hold at FF by 17.7 ps on the view
+# (u_chan3/line_data[140] at 357.5 ps) and missed it by 8.6 ps in flat
+# timing (331.7 ps through u_chan3/u_line_out/line_data[140]), 26.3 ps
+# apart. The top's sessions therefore read each partition's early view for
+# hold, whose arcs come from the shortest paths without derate. The SDC's
+# early derate scales them as flat timing scales the partition's cells and
+# nets, so this session adds no derate of its own.
 #
-# This session takes the partitions' early cell delays down by 0.95/1.05
-# more (set_timing_derate on the partition instances), so that their
-# output arcs read early at FF, and repairs hold at FF in func with the
-# level's margin, keeping setup whole. It places the new cells, routes the
-# changed nets globally and repairs again on that route. The output ports
-# are left out: the ch_clk ports are timed from the pin edge (Tools in the
-# README), and flat timing checks them. SS is left as it is: flat hold at
-# SS met by 3.8 ps in run top-22 with the view's larger arcs.
+# The session repairs hold at FF in func at a margin wider than the
+# level's, keeping setup whole. It places the new cells, routes the changed
+# nets globally and repairs again on that route. The output ports are left
+# out: the ch_clk ports are timed from the pin edge (Tools in the README),
+# and flat timing checks them. SS hold is repaired by the functional
+# session, which reads the early views as well.
 source flow/common.tcl
 source flow/backend/$design.tcl
 source flow/report.tcl
@@ -33,13 +32,14 @@ set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 # Settings of this session
-# Early derate of the partitions' cell delays: the SDC's early derate times
-# the ratio of the partition SDC's early and late derates (0.95 / 1.05)
-set view_early_derate [expr {0.95 * 0.95 / 1.05}]
 # Margin of this session's hold repair, in ps. With the level's 8 ps, run
 # top-23's flat timing still read -0.3 ps at FF on
 # u_rsp_merge/gen_held[2].data_q[188] after the last detailed route, and
-# with 14 ps run top-24's read +1.6 ps, for 2,043 more hold cells.
+# with 14 ps run top-24's read +1.6 ps, for 2,043 more hold cells. In those
+# runs this session derated the late arcs by 0.95 / 1.05 more, which at
+# line_data[140] still left 6.7 ps of the spread uncovered. The early
+# views remove that part, but the margin stays at 14 ps until flat timing
+# after the detailed route has been read on a run built with them.
 set boundary_hold_margin 14
 
 # Time the nets of the earlier sessions on their global route and the rest
@@ -132,18 +132,10 @@ proc report_boundary { label } {
   puts [format "boundary: %s: %d endpoints, worst hold slack %.1f ps, %d below zero (FF, func)" \
     $label [llength $endpoint_pins] $worst $misses]
 }
-report_boundary "the views' arcs"
-set partitions {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [lsearch -exact $block_masters [[$inst getMaster] getName]] >= 0 } {
-    lappend partitions [get_cells [$inst getName]]
-  }
-}
-set_timing_derate -early -cell_delay $view_early_derate $partitions
 foreach port [all_outputs] {
   set_false_path -hold -to $port
 }
-report_boundary [format "the partitions' arcs derated early by %.3f" $view_early_derate]
+report_boundary "the early views' arcs"
 
 # Repair hold, keeping setup whole, then again on the new cells' global route
 set masters [inst_masters]

@@ -13,6 +13,7 @@ CLOCKS = {"core_clk", "cfg_clk", "ch_clk0", "ch_clk1", "ch_clk2", "ch_clk3"}
 LEVELS = {"top", "u_chan0", "u_chan1", "u_chan2", "u_chan3"}
 PARTITIONS = ["u_chan0", "u_chan1", "u_chan2", "u_chan3"]
 CORNERS = ["ss", "tt", "ff"]
+MODES = ["func", "shift"]
 
 # Clock pins of the sequential cells that all_registers lists, and of the SRAMs
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
@@ -138,12 +139,43 @@ def check_partition_views(handoff, build):
         raise CheckError(f"dcmp_chan.lef differs from {built / 'dcmp_chan.lef'}, which the top was built on")
     library = re.compile(rb"^library\s*\([^)]*\)", re.M)
     for corner in CORNERS:
-        ours = library.sub(b"library ()", (handoff / f"dcmp_chan_func_{corner}.lib").read_bytes(), count=1)
-        theirs = library.sub(b"library ()", (built / f"dcmp_chan_{corner}.lib").read_bytes(), count=1)
-        if ours != theirs:
-            raise CheckError(f"dcmp_chan_func_{corner}.lib differs from {built}/dcmp_chan_{corner}.lib, "
-                             f"which the top was built on")
-    say(f"dcmp_chan: LEF and func Liberty at {', '.join(CORNERS)} equal the views in {built} that the top read")
+        for suffix in ["", "_early"]:
+            ours = library.sub(b"library ()", (handoff / f"dcmp_chan_func_{corner}{suffix}.lib").read_bytes(), count=1)
+            theirs = library.sub(b"library ()", (built / f"dcmp_chan_{corner}{suffix}.lib").read_bytes(), count=1)
+            if ours != theirs:
+                raise CheckError(f"dcmp_chan_func_{corner}{suffix}.lib differs from {built}/dcmp_chan_{corner}{suffix}.lib, "
+                                 f"which the top was built on")
+    say(f"dcmp_chan: LEF and func Liberty, late and early, at {', '.join(CORNERS)} equal the views in {built} "
+        f"that the top read")
+
+
+def check_early_views(handoff):
+    values = re.compile(r'^(\s*values\(")(.*)("\);)$')
+    for level in ["dcmp_chan", "dcmp_top"]:
+        moved = 0
+        for mode in MODES:
+            for corner in CORNERS:
+                late_name = f"{level}_{mode}_{corner}.lib"
+                early_name = f"{level}_{mode}_{corner}_early.lib"
+                late = (handoff / late_name).read_text().splitlines()
+                early = (handoff / early_name).read_text().splitlines()
+                if len(late) != len(early) or early[:1] != [f"library ({level}_{mode}_{corner}_early) {{"]:
+                    raise CheckError(f"{early_name} is not an early copy of {late_name}")
+                tables = 0
+                for number, (ours, theirs) in enumerate(zip(early[1:], late[1:]), start=2):
+                    if ours == theirs:
+                        continue
+                    found, base = values.match(ours), values.match(theirs)
+                    if not found or not base or found.group(1) != base.group(1):
+                        raise CheckError(f"{early_name} line {number} differs from {late_name} outside a table")
+                    if any(float(a) > float(b) + 1e-4 for a, b in zip(found.group(2).split(","), base.group(2).split(","))):
+                        raise CheckError(f"{early_name} line {number} is later than {late_name}")
+                    tables += 1
+                if tables == 0:
+                    raise CheckError(f"{early_name} moves no clock-to-output arc of {late_name}")
+                moved += tables
+        say(f"{level}: early views at {', '.join(MODES)} and {', '.join(CORNERS)} differ from the late views "
+            f"in {moved} delay tables, none later")
 
 
 def cell_digest(layout, cell):
@@ -196,6 +228,7 @@ def main():
         check_schedule(handoff / "dcmp_top.skew_schedule.csv", handoff)
         check_ports(handoff)
         check_partition_views(handoff, build)
+        check_early_views(handoff)
         check_partition_layout(handoff)
     except (CheckError, OSError, StopIteration) as error:
         say(f"error: {error}")

@@ -34,11 +34,18 @@ foreach lef $lefs {
 set libraries [list \
   [lindex [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner_tag}_nldm_*.lib.gz] 0] \
   $platform_dir/lib/NLDM/fakeram_256x128.lib \
-  $platform_dir/lib/NLDM/fakeram7_64x21.lib \
-  $handoff/dcmp_chan_${mode}_$corner.lib \
-  $handoff/dcmp_top_${mode}_$corner.lib]
+  $platform_dir/lib/NLDM/fakeram7_64x21.lib]
 foreach library $libraries {
   read_liberty [need $library]
+}
+
+# Read each level's late view for setup and its early view for hold
+foreach level {dcmp_chan dcmp_top} {
+  set late $handoff/${level}_${mode}_$corner.lib
+  set early $handoff/${level}_${mode}_${corner}_early.lib
+  read_liberty -max [need $late]
+  read_liberty -min [need $early]
+  lappend libraries "$late (setup)" "$early (hold)"
 }
 puts "$tag: read [join [concat $lefs $libraries] {, }]"
 puts "$tag: not read: the netlists, SPEF, GDS, the platform's other cell libraries and LEFs"

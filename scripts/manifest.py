@@ -28,6 +28,7 @@ def expected_files(level):
     for mode in MODES:
         for corner in CORNERS:
             files[f"{level}_{mode}_{corner}.lib"] = (f"final.odb and SPEF, {mode} SDC at {corner.upper()}", "run")
+            files[f"{level}_{mode}_{corner}_early.lib"] = ("the same session, clock-to-output from the earliest paths", "run")
         files[f"constraints/{level}.{mode}.sdc"] = (f"constraints/{level}.{mode}.sdc", "commit")
     return files
 
