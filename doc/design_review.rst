@@ -7,9 +7,10 @@ changed to fix it. Rows R1 to R12 are the faults of that review. Rows L1 to
 L5 are later cases against the specification, rows D1 to D7 are changes
 that the design made to the plan, reviewed the same way, and rows M1 and M2
 are faults that the protocol models found in the specification. Rows P1 to
-P6 are the faults of the first full layout of both levels, and rows B1 on
+P6 are the faults of the first full layout of both levels, rows B1 to B6
 come from the review of the changed boundary between the top and the
-partitions.
+partitions, and rows F1 to F4 are faults found at the ports and in the
+hand-off after the first release.
 
 The last column names the testbench run or the check that covers each row,
 and says whether it has been run. Testbench runs are those of
@@ -531,6 +532,57 @@ in ``runs/chan_signoff.rst``.
      - run, passes: on the new RTL the top draws 221.0 mW in sign-off's
        power check and drops 2.03% on VDD and 1.78% on VSS (limit 2.5%,
        run top-26)
+   * - F1
+     - ch_rst_n falls 4.5 to 8 core cycles after the sector of a one-sector
+       block lands. The block is strobed while its header is still decoded,
+       so its four waiters sit only in the decompressor's next-block
+       registers, which the drain did not count. The clear reset them, and
+       the four requests were never answered (24 of 256 at the top).
+     - breaks function (host hang)
+     - The decompressor counts as busy while a strobed head waits for its
+       header, so the drain ends only after the flush has answered its
+       waiters.
+     - run, passes: testbench ``sweep``, ch_rst_n swept in half cycles
+       from 8 cycles before to 24 after a one-sector block's sector (64
+       resets, 256 requests), which fails on the earlier RTL
+   * - F2
+     - Nine metadata lines of one set (a 512 KB stride in one channel),
+       three requests each. A replay was bound to its miss register by
+       number. The register filled the replay's line, was freed and taken
+       by another line, so the replay was released by that line's fill,
+       while its own line had been evicted by a later fill of the set. It
+       missed again, and 9 of 27 requests were never answered while the
+       block read the same lines over and over.
+     - breaks function (host hang)
+     - A miss register stays allocated until the replays bound to it have
+       been looked up, and its line is kept from later fills of the set
+       meanwhile. A fill that finds every way kept fails like a refused
+       read, and an unbound replay head also goes when a register is held
+       for replays.
+     - run, passes: testbench ``misses``, the nine-line case and 12 random
+       rounds of 5 to 12 lines of one set, which fail on the earlier RTL;
+       lookup pipeline model with the new rules and invariants
+   * - F3
+     - The clock schedule timed mode func only, so the scan_clk skew
+       (80 ps) and the latest pin in shift were measured by nothing, and
+       the core_clk port registers were held to sign-off's 55.6 ps bar
+       instead of the specification's 30 ps.
+     - unchecked target
+     - The clock schedule times shift at SS and FF and holds every port
+       register within 30 ps of its clock's mean.
+     - own check ``clock_schedule``, shown failing on prepared bad tables;
+       its figures on a layout are in the run that names them
+   * - F4
+     - The timing views' only clock-to-output arc comes from each output's
+       latest path without derate, so a hold check on them sees every
+       output change late, by the early derate times the spread between
+       the longest and shortest path (26.3 ps at one output in run top-22).
+     - hides hold misses at integration
+     - Each view has an early file beside it whose clock-to-output arcs
+       come from the earliest paths. The top's sessions and the hand-off
+       read it for min analysis.
+     - hand-off check (early views present, equal to the late ones but for
+       moved clock-to-output tables); flat timing of the top
 
 Fixes not taken
 ---------------

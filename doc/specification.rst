@@ -117,13 +117,13 @@ Miss registers and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each of the eight miss registers holds a key and moves through these states:
-waiting to send its metadata read, read sent, filling, and a hold of two
-cycles after the fill's tag write. It matches lookups of its key in every
-state, so a lookup never sees part of a fill and never starts a second read of
-a line in flight. A metadata read goes to the output command register of
-partition ``(channel + 1) mod 4`` when that register is empty and stage 3
-does not load it in the same cycle. The command carries the miss register's
-number in ``cmd_tag[2:0]``.
+waiting to send its metadata read, read sent, filling, a hold of two cycles
+after the fill's tag write, and held for replays. It matches lookups of its
+key in every state but the last, so a lookup never sees part of a fill and
+never starts a second read of a line in flight. A metadata read goes to the
+output command register of partition ``(channel + 1) mod 4`` when that
+register is empty and stage 3 does not load it in the same cycle. The command
+carries the miss register's number in ``cmd_tag[2:0]``.
 
 A miss register allocated by stage 3 or by a probe after a lookup's cycle-2
 compare is forwarded to that lookup, so stage 3 joins it instead of
@@ -133,16 +133,36 @@ register to stage 3 keeps its candidate and tries again.
 
 A replay entry holds the request and, if bound, its miss register. The head of
 the queue is eligible from its register's tag write (or its failure, as
-below), or, when unbound, once some miss register is free. It does not wait
-for the two-cycle hold, which serves only new lookups: a replay that waited
-through the hold could lose its line to the next fill of the set and read it
-again, which the lookup pipeline model showed as a livelock. Replays go through
-stages 1 to 3 again and may miss again.
+below), or, when unbound, once some miss register is free or held for
+replays. It does not wait for the two-cycle hold, which serves only new
+lookups: a replay that waited through the hold could lose its line to the
+next fill of the set and read it again, which the lookup pipeline model
+showed as a livelock. Replays go through stages 1 to 3 again and may miss
+again.
 
-A metadata read fails when its line comes back with status UNAVAIL, or when
-the top withdraws it from its command register. The miss register is then
-freed without a fill, and its replays are looked up again, where the disable
-and reset check answers them.
+Each register counts the replays bound to it, from the stage 3 push until
+the replay leaves stage 1. The count runs to the end of stage 1 because a
+wait in stage 3 makes stage 1 read the bank again. When its hold ends, or
+when its read fails, a register with a count above zero, or with a lookup in
+stage 2 or 3 about to bind to it, is held for replays, and it is freed in the
+cycle after the count reaches zero. A binding therefore always names the
+register of the request's own line, and a register is never allocated to
+another line while a replay waits for it. A register in its hold, or held for
+replays after its own fill, keeps its line in the cache (Fill, below), so its
+replays hit. The rule for an unbound head lets the replays of held registers,
+which may stand behind that head, reach it when every register is taken.
+
+A metadata read fails when its line comes back with status UNAVAIL, when the
+top withdraws it from its command register, or when its fill finds every way
+of the set kept. The miss register then completes without a fill, and its
+replays are looked up again, where the disable and reset check answers them
+or a miss makes a new read.
+
+Every wait of a miss therefore ends. A bound replay waits only for its own
+register's read to complete or fail. A fill is refused only while all four
+ways of its set are kept, and a way is kept only for the two cycles of a hold
+and until the replays bound to its register, which the in-order queue brings
+to the head, have been looked up.
 
 Prefetch
 ~~~~~~~~
@@ -167,9 +187,17 @@ set's pseudo-LRU way and writes, in this order: the victim's tag with valid
 0, the four data rows, and the new tag with valid 1. Invalidating first keeps
 a lookup from hitting the old tag while its rows are rewritten. The miss
 register then holds for two more cycles and completes. The tree pseudo-LRU is
-updated on every fill and hit, through one update port: when a fill and a hit
-of one set update in the same cycle, the fill wins and the hit's update is
-lost, which changes only the victim order.
+updated on every fill that writes and on every hit, through one update port:
+when a fill and a hit of one set update in the same cycle, the fill wins and
+the hit's update is lost, which changes only the victim order.
+
+Each miss register records the way that its fill wrote. A way is kept while
+the register that filled it is in its hold or held for replays. The fill
+takes the first way that is not kept in the order victim, victim XOR 1,
+victim XOR 2 and victim XOR 3, comparing its bank and set with the eight
+registers in the cycle before its first write, apart from the lookup's tag
+compare. When all four ways are kept, the fill writes nothing, leaves the fill
+queue and fails its miss register (Miss registers and replay, above).
 
 After ``core_rst_n`` the tag sweep writes valid 0 to every set of every tag
 macro, one set a cycle in all eight tag macros at once, over 64 cycles.

@@ -10,7 +10,7 @@ MODELS := meta_protocol lookup_pipeline
 
 # Each variant breaks one rule of a model, which must then fail with the message given
 VARIANTS := plan_allocation plan_replay strobe tag_first pipeline_credit \
-            protocol_credit line_twice fill_lost
+            protocol_credit line_twice fill_lost hold_replays
 
 plan_allocation_MODEL := lookup_pipeline
 plan_allocation_EDIT := s/StageThreeRecheck: true;/StageThreeRecheck: false;/
@@ -43,6 +43,10 @@ line_twice_EXPECT := line return for a miss register without a read in flight
 fill_lost_MODEL := meta_protocol
 fill_lost_EDIT := /case Okay:/,/case Unavail:/{/fillStep := FillInvalidate;/d}
 fill_lost_EXPECT := liveness property "every request answered" violated
+
+hold_replays_MODEL := lookup_pipeline
+hold_replays_EDIT := s/HoldForReplays: true;/HoldForReplays: false;/
+hold_replays_EXPECT := invariant "a replay in stage 1 keeps its register" failed
 
 RUMURFLAGS := --threads $(THREADS) --pack-state off --deadlock-detection stuck
 

@@ -21,6 +21,7 @@ const
   ReplayAtTagWrite: true;
   StrobeClosesEntry: true;
   TagAfterRows: true;
+  HoldForReplays: true;
 
 type
   RequestId: 0..RequestCount-1;
@@ -44,7 +45,7 @@ type
   RowContent: 0..KeyCount;
 
   Outcome: enum { OutcomeHit, OutcomeOwned, OutcomeMiss };
-  MissState: enum { Free, Waiting, Sent, Filling, Holding };
+  MissState: enum { Free, Waiting, Sent, Filling, Holding, Bound };
   FillStep: enum { FillIdle, FillInvalidate, FillRow0, FillRow1, FillTag };
   Grant: enum { GrantNone, GrantFill, GrantMain, GrantProbe };
   Source: enum { SourceNone, SourceReread, SourceReplay, SourceIntake };
@@ -58,6 +59,8 @@ type
   StageOne: record
     valid: boolean;
     id: RequestId;
+    bound: boolean;
+    miss: MissId;
     read: boolean;
     tagValid: boolean;
     tagKey: Key;
@@ -71,10 +74,12 @@ type
     miss: MissId;
   end;
 
+  -- kept is defined in Bound only: the register's own fill wrote the line
   MissRegister: record
     state: MissState;
     key: Key;
     hold: HoldCount;
+    kept: boolean;
   end;
 
   ReplayEntry: record
@@ -148,9 +153,23 @@ begin
   end;
   if replay[0].bound then
     return misses[replay[0].miss].state = Free
-           | (ReplayAtTagWrite & misses[replay[0].miss].state = Holding);
+           | (ReplayAtTagWrite & (misses[replay[0].miss].state = Holding | misses[replay[0].miss].state = Bound));
   end;
-  return FreeMiss();
+  return FreeMiss() | exists m: MissId do misses[m].state = Bound endexists;
+end;
+
+-- Replays bound to a register, queued, in stage 1 or about to be pushed by stage 3
+function Bindings(m: MissId): boolean;
+begin
+  return (exists i: ReplayIndex do i < replayCount & replay[i].bound & replay[i].miss = m endexists)
+         | (stageOne.valid & stageOne.bound & stageOne.miss = m)
+         | (stageTwo.valid & stageTwo.outcome = OutcomeOwned & stageTwo.miss = m);
+end;
+
+-- A register holding after its fill, or held for replays with its line written
+function Keeps(m: MissId): boolean;
+begin
+  return misses[m].state = Holding | (misses[m].state = Bound & misses[m].kept);
 end;
 
 function StageCount(): 0..3;
@@ -167,6 +186,8 @@ procedure ClearStageOne();
 begin
   stageOne.valid := false;
   undefine stageOne.id;
+  stageOne.bound := false;
+  undefine stageOne.miss;
   stageOne.read := false;
   undefine stageOne.tagValid;
   undefine stageOne.tagKey;
@@ -186,6 +207,19 @@ begin
   misses[m].state := Free;
   undefine misses[m].key;
   undefine misses[m].hold;
+  undefine misses[m].kept;
+end;
+
+-- Free a completed register, or keep it for the replays bound to it
+procedure CompleteMiss(m: MissId; kept: boolean);
+begin
+  if HoldForReplays & Bindings(m) then
+    misses[m].state := Bound;
+    undefine misses[m].hold;
+    misses[m].kept := kept;
+  else
+    ReleaseMiss(m);
+  end;
 end;
 
 procedure Allocate(m: MissId; key: Key);
@@ -254,7 +288,7 @@ end;
 function Owner(key: Key; view: array[MissId] of MissRegister): MissFill;
 begin
   for m: MissId do
-    if view[m].state != Free & view[m].key = key then
+    if view[m].state != Free & view[m].state != Bound & view[m].key = key then
       return m;
     end;
   end;
@@ -474,6 +508,10 @@ begin
     switch source
     case SourceReplay:
       stageOne.id := replay[0].id;
+      stageOne.bound := replay[0].bound;
+      if replay[0].bound then
+        stageOne.miss := replay[0].miss;
+      end;
       PopReplay();
     case SourceIntake:
       stageOne.id := intake;
@@ -490,14 +528,17 @@ begin
     stageOne.content := rows[requests[stageOne.id].row];
   end;
 
-  -- Count down the hold after each tag write
+  -- Count down the hold after each tag write, then keep the register while
+  -- replays are bound to it
   for m: MissId do
     if misses[m].state = Holding then
       if misses[m].hold <= 1 then
-        ReleaseMiss(m);
+        CompleteMiss(m, true);
       else
         misses[m].hold := misses[m].hold - 1;
       end;
+    elsif misses[m].state = Bound & !Bindings(m) then
+      ReleaseMiss(m);
     end;
   end;
 
@@ -535,7 +576,7 @@ begin
     end;
     if fillStep = FillIdle then
       if HoldCycles = 0 then
-        ReleaseMiss(fillMiss);
+        CompleteMiss(fillMiss, true);
       else
         misses[fillMiss].state := Holding;
         misses[fillMiss].hold := HoldCycles;
@@ -560,12 +601,17 @@ begin
   end;
 
   -- Take a returned metadata line into the fill path
+  -- With the only way kept for replays the fill ends as a failed read would.
   if lineReturns & homeCount > 0 & !fillWants then
     assert misses[homeQueue[0]].state = Sent "line return for a register without a read";
-    fillMiss := homeQueue[0];
-    misses[fillMiss].state := Filling;
-    fillStep := FillInvalidate;
-    fillAge := 0;
+    if HoldForReplays & exists m: MissId do Keeps(m) endexists then
+      CompleteMiss(homeQueue[0], false);
+    else
+      fillMiss := homeQueue[0];
+      misses[fillMiss].state := Filling;
+      fillStep := FillInvalidate;
+      fillAge := 0;
+    end;
     for i: MissId do
       if i + 1 < homeCount then
         homeQueue[i] := homeQueue[i + 1];
@@ -779,5 +825,21 @@ end;
 
 invariant "one miss register per line"
   forall a: MissId do forall b: MissId do
-    a = b | misses[a].state = Free | misses[b].state = Free | misses[a].key != misses[b].key
+    a = b | misses[a].state = Free | misses[b].state = Free | misses[a].state = Bound | misses[b].state = Bound
+    | misses[a].key != misses[b].key
   endforall endforall;
+
+invariant "a queued replay names the register of its own line"
+  forall i: ReplayIndex do
+    i >= replayCount | !replay[i].bound
+    | (misses[replay[i].miss].state != Free & misses[replay[i].miss].key = requests[replay[i].id].key)
+  endforall;
+
+invariant "a replay in stage 1 keeps its register"
+  !stageOne.valid | !stageOne.bound
+  | (misses[stageOne.miss].state != Free & misses[stageOne.miss].key = requests[stageOne.id].key);
+
+invariant "a kept line stays in the way"
+  forall m: MissId do
+    !Keeps(m) | (tagValid & tagKey = misses[m].key)
+  endforall;

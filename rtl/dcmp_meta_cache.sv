@@ -14,6 +14,7 @@ module dcmp_meta_cache (
   input  logic [3:0]       channel_down,
   input  logic             stall,
   output logic [26:0]      s1_key,
+  output logic             s1_advance,
   input  logic             s1_match_valid,
   input  logic [2:0]       s1_match_index,
   output logic             s2_valid,
@@ -31,10 +32,12 @@ module dcmp_meta_cache (
   input  logic             fill_valid,
   input  logic [2:0]       fill_miss,
   input  logic [26:0]      miss_key [8],
+  input  logic [7:0]       keep,
   output logic [1:0]       fill_row,
   input  logic [127:0]     fill_row_data,
   output logic             fill_release,
   output logic             fill_done,
+  output logic             fill_abort,
   output logic [2:0]       fill_done_index,
   output logic             sweep_busy
 );
@@ -65,7 +68,6 @@ module dcmp_meta_cache (
   logic        s1_unavail;
   logic [38:6] s1_address;
   logic [11:0] s1_tag;
-  logic        s1_advance;
   logic        s1_free;
   logic        s1_load;
 
@@ -97,6 +99,10 @@ module dcmp_meta_cache (
   logic        fill_grant;
   logic        fill_tag_step;
   logic [1:0]  victim;
+  logic [1:0]  kept_way [8];
+  logic [3:0]  fill_protected;
+  logic        fill_blocked;
+  logic [1:0]  fill_choice;
 
   logic [5:0]  sweep_set;
   logic [1:0]  main_on;
@@ -237,10 +243,42 @@ module dcmp_meta_cache (
     .hit_valid  (s2_valid & !stall & s2_hit & !s2_unavail),
     .hit_index  ({s2_address[8], s2_address[18:14], s2_address[9]}),
     .hit_way    (s2_way),
-    .fill_valid (fill_state == FILL_PICK),
+    .fill_valid ((fill_state == FILL_PICK) & !fill_blocked),
     .fill_index ({fill_key[0], fill_key[6:1]}),
+    .fill_way   (fill_choice),
     .victim     (victim)
   );
+
+  // Spare the ways of held registers
+  // A register that has filled its line keeps it until the replays bound to
+  // it have looked it up. The fill takes the first way in victim order that
+  // no such register holds in its set, and with none left it ends as a failed
+  // read, so the protected lines' replays can drain first.
+  always_ff @(posedge clk) begin
+    if (fill_done) begin
+      kept_way[fill_index] <= fill_way;
+    end
+  end
+
+  always_comb begin
+    fill_protected = 4'd0;
+    for (int index = 0; index < 8; index++) begin
+      if (keep[index] & (miss_key[index][6:0] == fill_key[6:0])) begin
+        fill_protected[kept_way[index]] = 1'b1;
+      end
+    end
+  end
+
+  assign fill_blocked = &fill_protected;
+
+  always_comb begin
+    fill_choice = victim;
+    for (int step = 3; step >= 0; step--) begin
+      if (!fill_protected[victim ^ 2'(step)]) begin
+        fill_choice = victim ^ 2'(step);
+      end
+    end
+  end
 
   // Probe result
   always_ff @(posedge clk) begin
@@ -259,7 +297,8 @@ module dcmp_meta_cache (
   // Fill sequence
   // The victim's tag is invalidated before its rows are rewritten, and the new
   // tag is written last, so a lookup never hits a partly written line.
-  assign fill_release = (fill_state == FILL_ROWS) & fill_grant & (fill_row == 2'd3);
+  assign fill_abort = (fill_state == FILL_PICK) & fill_blocked;
+  assign fill_release = ((fill_state == FILL_ROWS) & fill_grant & (fill_row == 2'd3)) | fill_abort;
   assign fill_done = (fill_state == FILL_VALIDATE) & fill_grant;
   assign fill_done_index = fill_index;
 
@@ -274,7 +313,7 @@ module dcmp_meta_cache (
           end
         end
         FILL_PICK: begin
-          fill_state <= FILL_INVALIDATE;
+          fill_state <= fill_blocked ? FILL_IDLE : FILL_INVALIDATE;
         end
         FILL_INVALIDATE: begin
           if (fill_grant) begin
@@ -304,7 +343,7 @@ module dcmp_meta_cache (
 
   always_ff @(posedge clk) begin
     if (fill_state == FILL_PICK) begin
-      fill_way <= victim;
+      fill_way <= fill_choice;
     end
   end
 

@@ -8,6 +8,7 @@ module dcmp_meta_miss (
   input  logic [26:0]      s1_key,
   output logic             s1_match_valid,
   output logic [2:0]       s1_match_index,
+  input  logic             s1_advance,
   input  logic             s2_valid,
   input  logic             stall,
   input  logic             s2_unavail,
@@ -31,16 +32,21 @@ module dcmp_meta_miss (
   output logic [1:0]       meta_home,
   input  logic [7:0]       fail,
   input  logic             fill_done,
+  input  logic             fill_abort,
   input  logic [2:0]       fill_done_index,
-  output logic [26:0]      miss_key [8]
+  output logic [26:0]      miss_key [8],
+  output logic [7:0]       keep
 );
 
   // Bit 2 is set only while the line is still outstanding, so a replay head
-  // tests one bit of its register on the path to the macro address.
+  // tests one bit of its register on the path to the macro address. A
+  // register in MISS_BOUND has completed and stays allocated only for the
+  // replays bound to it.
   typedef enum logic [2:0] {
     MISS_FREE  = 3'b000,
     MISS_HOLD1 = 3'b001,
     MISS_HOLD2 = 3'b010,
+    MISS_BOUND = 3'b011,
     MISS_WAIT  = 3'b100,
     MISS_SENT  = 3'b101
   } miss_state_t;
@@ -48,7 +54,10 @@ module dcmp_meta_miss (
   miss_state_t       state [8];
   logic [7:0]        free;
   logic [7:0]        settled;
+  logic [7:0]        bound;
+  logic [7:0]        matching;
   logic              any_free;
+  logic              any_bound;
   logic              two_free;
   logic [2:0]        alloc_index;
   logic [2:0]        second_index;
@@ -85,6 +94,15 @@ module dcmp_meta_miss (
 
   logic [7:0]        sendable;
 
+  logic [4:0]        bound_count [8];
+  logic [7:0]        bind_now;
+  logic [7:0]        unbind_now;
+  logic [7:0]        s2_pending;
+  logic [7:0]        releasable;
+  logic [7:0]        filled;
+  logic              s1_replay_bound;
+  logic [2:0]        s1_replay_index;
+
   // Find the two lowest free registers
   always_comb begin
     alloc_index = 3'd0;
@@ -93,6 +111,8 @@ module dcmp_meta_miss (
     two_free = 1'b0;
     for (int index = 0; index < 8; index++) begin
       free[index] = state[index] == MISS_FREE;
+      bound[index] = state[index] == MISS_BOUND;
+      matching[index] = !free[index] & !bound[index];
       settled[index] = !state[index][2];
       if (free[index] & any_free & !two_free) begin
         second_index = 3'(index);
@@ -110,6 +130,7 @@ module dcmp_meta_miss (
   assign s2_miss = s2_advance & !s2_unavail & !s2_hit;
   assign s2_key = {s2_address[38:14], s2_address[9:8]};
   assign stage3_alloc = s2_miss & !s2_match_valid & any_free;
+  assign any_bound = |bound;
 
   // Compare the stage 1 key with the registers
   // Registers allocated at the edge that loads stage 2 are not yet in the
@@ -119,7 +140,7 @@ module dcmp_meta_miss (
   always_comb begin
     s1_reg_index = 3'd0;
     for (int index = 0; index < 8; index++) begin
-      s1_reg_match[index] = !free[index] & (miss_key[index] == s1_key);
+      s1_reg_match[index] = matching[index] & (miss_key[index] == s1_key);
       if (s1_reg_match[index]) begin
         s1_reg_index = s1_reg_index | 3'(index);
       end
@@ -160,8 +181,71 @@ module dcmp_meta_miss (
 
   // Release a bound head at its register's tag write
   // The hold keeps matching new lookups, but a replay that waited through it
-  // could lose its line to the next fill of the set.
-  assign head_valid = head_present & (head_bound ? settled[head_index] : any_free);
+  // could lose its line to the next fill of the set. An unbound head also
+  // goes when every register is taken but some wait only for replays behind
+  // it, so that those replays reach the head.
+  assign head_valid = head_present & (head_bound ? settled[head_index] : (any_free | any_bound));
+
+  // Count the replays bound to each register
+  // A replay counts until it leaves stage 1, since a stage 3 wait makes it
+  // read the bank again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_replay_bound <= 1'b0;
+    end else if (head_take) begin
+      s1_replay_bound <= head_bound;
+    end else if (s1_advance) begin
+      s1_replay_bound <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      s1_replay_index <= head_index;
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      bind_now[index] = s2_miss & (s2_match_valid ? (s2_match_index == 3'(index)) : (stage3_alloc & (alloc_index == 3'(index))));
+      unbind_now[index] = s1_advance & s1_replay_bound & (s1_replay_index == 3'(index));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 8; index++) begin
+      if (!rst_n) begin
+        bound_count[index] <= 5'd0;
+      end else if (bind_now[index] != unbind_now[index]) begin
+        bound_count[index] <= bind_now[index] ? bound_count[index] + 5'd1 : bound_count[index] - 5'd1;
+      end
+    end
+  end
+
+  // Free a completed register only with no replay bound or about to bind
+  // Lookups compared in stage 2 and those in stage 3 push their binding a
+  // cycle or two later.
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      s2_pending[index] = s2_valid & s2_match_valid & (s2_match_index == 3'(index));
+      releasable[index] = (bound_count[index] == 5'd0) & !s2_pending[index] & !s1_reg_match[index];
+    end
+  end
+
+  // Protect the lines of filled registers that are still held
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 8; index++) begin
+      if (!rst_n) begin
+        filled[index] <= 1'b0;
+      end else if (fill_done & (fill_done_index == 3'(index))) begin
+        filled[index] <= 1'b1;
+      end else if (fail[index] | (fill_abort & (fill_done_index == 3'(index)))) begin
+        filled[index] <= 1'b0;
+      end
+    end
+  end
+
+  assign keep = filled & settled & ~free;
 
   // Queue prefetch candidates
   assign candidate_new = s2_advance & !s2_unavail & prefetch_enable & (!s2_hit | ((s2_address[13:10] == 4'd0) & (s2_address[7:6] == 2'd0)));
@@ -222,7 +306,7 @@ module dcmp_meta_miss (
   // tried again.
   always_comb begin
     for (int index = 0; index < 8; index++) begin
-      probe_reg_match[index] = !free[index] & (miss_key[index] == probe_key_q);
+      probe_reg_match[index] = matching[index] & (miss_key[index] == probe_key_q);
     end
   end
 
@@ -258,14 +342,14 @@ module dcmp_meta_miss (
         state[index] <= MISS_WAIT;
       end else if (meta_valid & (meta_index == 3'(index))) begin
         state[index] <= MISS_SENT;
-      end else if (fail[index]) begin
-        state[index] <= MISS_FREE;
+      end else if (fail[index] | (fill_abort & (fill_done_index == 3'(index)))) begin
+        state[index] <= releasable[index] ? MISS_FREE : MISS_BOUND;
       end else if (fill_done & (fill_done_index == 3'(index))) begin
         state[index] <= MISS_HOLD1;
       end else if (state[index] == MISS_HOLD1) begin
         state[index] <= MISS_HOLD2;
-      end else if (state[index] == MISS_HOLD2) begin
-        state[index] <= MISS_FREE;
+      end else if ((state[index] == MISS_HOLD2) | bound[index]) begin
+        state[index] <= releasable[index] ? MISS_FREE : MISS_BOUND;
       end
     end
   end

@@ -8,6 +8,7 @@ module dcmp_plru (
   input  logic [1:0] hit_way,
   input  logic       fill_valid,
   input  logic [6:0] fill_index,
+  input  logic [1:0] fill_way,
   output logic [1:0] victim
 );
 
@@ -27,7 +28,7 @@ module dcmp_plru (
   // only changes the replacement order.
   assign write = fill_valid | hit_valid;
   assign write_index = fill_valid ? fill_index : hit_index;
-  assign write_way = fill_valid ? victim : hit_way;
+  assign write_way = fill_valid ? fill_way : hit_way;
 
   // Point every level away from the accessed way
   always_ff @(posedge clk) begin

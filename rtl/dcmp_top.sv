@@ -93,6 +93,7 @@ module dcmp_top (
   logic [11:0]            head_tag;
   logic                   head_take;
   logic [26:0]            s1_key;
+  logic                   s1_advance;
   logic                   s1_match_valid;
   logic [2:0]             s1_match_index;
   logic                   s2_valid;
@@ -112,10 +113,12 @@ module dcmp_top (
   logic                   fill_valid;
   logic [2:0]             fill_miss;
   logic [26:0]            miss_key [8];
+  logic [7:0]             keep;
   logic [1:0]             fill_row;
   logic [127:0]           fill_row_data;
   logic                   fill_release;
   logic                   fill_done;
+  logic                   fill_abort;
   logic [2:0]             fill_done_index;
   logic [7:0]             dispatch_fail;
   logic [7:0]             merge_fail;
@@ -218,6 +221,7 @@ module dcmp_top (
     .channel_down    (channel_down),
     .stall           (stall),
     .s1_key          (s1_key),
+    .s1_advance      (s1_advance),
     .s1_match_valid  (s1_match_valid),
     .s1_match_index  (s1_match_index),
     .s2_valid        (s2_valid),
@@ -235,10 +239,12 @@ module dcmp_top (
     .fill_valid      (fill_valid),
     .fill_miss       (fill_miss),
     .miss_key        (miss_key),
+    .keep            (keep),
     .fill_row        (fill_row),
     .fill_row_data   (fill_row_data),
     .fill_release    (fill_release),
     .fill_done       (fill_done),
+    .fill_abort      (fill_abort),
     .fill_done_index (fill_done_index),
     .sweep_busy      (sweep_busy)
   );
@@ -250,6 +256,7 @@ module dcmp_top (
     .test_enable     (test_enable),
     .prefetch_enable (prefetch_enable),
     .s1_key          (s1_key),
+    .s1_advance      (s1_advance),
     .s1_match_valid  (s1_match_valid),
     .s1_match_index  (s1_match_index),
     .s2_valid        (s2_valid),
@@ -275,8 +282,10 @@ module dcmp_top (
     .meta_home       (meta_home),
     .fail            (dispatch_fail | merge_fail),
     .fill_done       (fill_done),
+    .fill_abort      (fill_abort),
     .fill_done_index (fill_done_index),
-    .miss_key        (miss_key)
+    .miss_key        (miss_key),
+    .keep            (keep)
   );
 
   // Partition commands

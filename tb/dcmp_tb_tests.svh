@@ -1005,11 +1005,14 @@ task automatic test_misses();
   localparam int SECOND_LINE = 96;
   localparam int LAST_OFFSET = 40;
   localparam int FILL_LATENCY = 40;
+  localparam int MIX_ROUNDS = 12;
   int other_lines [4] = '{224, 256, 288, 320};
   bit tried [longint];
   int hit_offset;
   int shift;
 
+  // Allow for the cases of many lines in one set
+  cycle_limit = 90000;
   set_controllers(FILL_LATENCY, FILL_LATENCY, 0, 100);
   u_host.ready_percent = 100;
 
@@ -1241,6 +1244,69 @@ task automatic test_misses();
       fail($sformatf("cold burst: %0d of %0d requests accepted", u_score.accept_edges.size() - first, BURST));
     if (reads_of(2, meta_sector(POOL_LINE + 3)) - previous != 1)
       fail($sformatf("cold burst: line %0d of channel 1 read %0d times", POOL_LINE + 3, reads_of(2, meta_sector(POOL_LINE + 3)) - previous));
+  end
+
+  // Nine lines of one set, three requests each in round-robin order
+  // A stride of 512 KB in channel 0 keeps address bits [18:14] at 0x10, so
+  // the set holds more lines in flight than it has ways. The controllers
+  // answer about 34 ch_clk cycles after taking a read.
+  begin
+    localparam int STRIDE_LINES = 9;
+    localparam int STRIDE_FIRST = 'h810;
+    localparam int STRIDE_STEP = 'h60;
+    int previous [STRIDE_LINES];
+    int reads;
+
+    $display("misses: three requests to each of %0d lines of one set, prefetch off", STRIDE_LINES);
+    set_enables(4'hF, 0);
+    set_controllers(38, 38, 0, 100);
+    cold_cache();
+    foreach (previous[k])
+      previous[k] = reads_of(1, meta_sector(STRIDE_FIRST + STRIDE_STEP * k));
+    for (int round = 0; round < 3; round++)
+      for (int k = 0; k < STRIDE_LINES; k++)
+        send(line_address(0, STRIDE_FIRST + STRIDE_STEP * k, round, round));
+    drain();
+    reads = 0;
+    foreach (previous[k])
+      reads += reads_of(1, meta_sector(STRIDE_FIRST + STRIDE_STEP * k)) - previous[k];
+    $display("misses: %0d metadata reads for %0d lines of one set", reads, STRIDE_LINES);
+  end
+
+  // Random mixes of lines in one set
+  // Every other round takes the set of a line with blocks in the case files,
+  // so that some answers carry data.
+  for (int round = 0; round < MIX_ROUNDS; round++) begin
+    int channel = $urandom_range(0, 3);
+    int low = (round % 2 == 0) ? $urandom_range(16, 22) : $urandom_range(0, 31);
+    int line_count = $urandom_range(5, 12);
+    int latency = $urandom_range(10, 80);
+    int spread = $urandom_range(0, 40);
+    bit prefetch = $urandom_range(0, 2) == 0;
+    int lines [$];
+    logic [38:0] addresses [$];
+
+    lines.push_back(low);
+    while (lines.size() < line_count) begin
+      int line = low + 32 * $urandom_range(1, (1 << 20) - 1);
+      if (!(line inside {lines}))
+        lines.push_back(line);
+    end
+    foreach (lines[k]) begin
+      int count = $urandom_range(1, 4);
+      for (int n = 0; n < count; n++)
+        addresses.push_back(line_address(channel, lines[k], $urandom_range(0, 15), $urandom_range(0, 3)));
+    end
+    addresses.shuffle();
+
+    $display("misses: mix %0d, %0d requests to %0d lines of set %0d of channel %0d, latency %0d to %0d, prefetch %0d", round,
+             addresses.size(), line_count, low, channel, latency, latency + spread, prefetch);
+    set_enables(4'hF, prefetch);
+    set_controllers(latency, latency + spread, 0, 100);
+    cold_cache();
+    foreach (addresses[k])
+      send(addresses[k]);
+    drain();
   end
   set_enables(4'hF, 1);
 endtask
