@@ -26,13 +26,14 @@ limit and on a log without ``No error found``. The models are not part of CI.
 =================== ========= ============ ======== ==========
 model               states    rules fired  time     result
 =================== ========= ============ ======== ==========
-meta_protocol       2,392,016 17,131,728   38 s     no error
-lookup_pipeline     1,452,974 58,118,960   139 s    no error
+meta_protocol       2,392,016 17,131,728   45 s     no error
+lookup_pipeline     1,493,922 59,756,880   223 s    no error
 =================== ========= ============ ======== ==========
 
-Times are with two threads of this machine. The pipeline model passes only
-with the two changes of the Findings section, which it carries as the
-constants ``StageThreeRecheck`` and ``ReplayAtTagWrite``.
+The figures are from ``make model`` at commit 9290556, with two threads of
+this machine. The pipeline model passes only with the three rules of the
+Findings section, which it carries as the constants ``StageThreeRecheck``,
+``ReplayAtTagWrite`` and ``HoldForReplays``.
 
 Message model
 -------------
@@ -81,6 +82,19 @@ and the partition's command register to a scoreboard that matches or
 allocates, latches the oldest complete entry's waiters on the start strobe
 and answers one waiter a cycle.
 
+A miss register is free, waiting to send its read, sent, filling, holding or
+held for replays. A replay counts as bound to its register while it waits in
+the queue or stands in stage 1, and so does a lookup that has matched the
+register in stage 2 and is not yet queued. When its hold ends, a register
+with a bound replay is held for replays. It then matches no lookup or probe,
+and it is freed in the cycle after its last bound replay leaves stage 1. A
+register that holds, or is held for replays after its own fill, keeps its
+line in the way. A line that returns while the only way is kept is not
+written, and its register completes as if its read had failed, held for its
+own replays if it has any. The head of the replay queue is eligible when its
+register holds or is held for replays, or, if it is unbound, when some
+register is free or held for replays.
+
 =========================== ============== =================================
 item                        design         model
 =========================== ============== =================================
@@ -110,11 +124,19 @@ What the models check
 ================= ====================================================================
 property          how it is checked
 ================= ====================================================================
-ownership         no two busy miss registers hold one line (invariant, both models);
-                  a line return, fill write or withdrawal must find its register in
-                  the state that expects it (message model)
+ownership         no two busy miss registers that match lookups hold one line
+                  (invariant, both models); a line return, fill write or withdrawal
+                  must find its register in the state that expects it (message
+                  model)
+replay binding    a bound replay names a busy register of its own line, both in the
+                  queue and in stage 1 (invariants ``a queued replay names the
+                  register of its own line`` and ``a replay in stage 1 keeps its
+                  register``, pipeline model)
 data              a hit must read rows written for its own line, never rows of the
-                  evicted line or of a fill in progress (assertion at stage 2)
+                  evicted line or of a fill in progress (assertion at stage 2); a
+                  register that holds, or is held for replays after its own fill,
+                  finds its line in the way with a valid tag (invariant ``a kept
+                  line stays in the way``)
 order             a request is answered only while it is outstanding, so a second
                   answer stops the run; a replay never overflows its queue; the
                   scoreboard never takes a waiter after its start strobe
@@ -134,7 +156,9 @@ What the models leave out
 -------------------------
 
 - Pseudo-LRU, the second bank and the other sets. With one way, every fill
-  evicts the other line, which is the case of a full set.
+  evicts the other line, which is the case of a full set, and a kept line
+  refuses every fill, which is the case of four kept ways. The order in which
+  a fill tries the other ways of its set is not modelled.
 - The error queue and the META outcome. Channel disable and reset are only in
   the message model.
 - The skid buffer and the registered ``req_ready``. The model decides
@@ -147,7 +171,14 @@ What the models leave out
 - A metadata read and a data command competing for one dispatch register,
   because both modelled lines are on channel 0 and their home is channel 1.
 - Replay entries without a register. Two lines never need more than the two
-  registers, so this case is not reached.
+  registers, so the model never queues an unbound replay. The rule that lets
+  an unbound head go while a register is held for replays is checked only by
+  the testbench (misses run).
+- A replay that loses its line for good. That needs more lines of one set in
+  flight than the set has ways, and at two lines and one way the pipeline
+  model drains even with ``HoldForReplays`` false (see Replays bound to a
+  freed register, below). The testbench's misses run holds the case, with
+  nine lines of one set and three requests to each.
 - The landing buffer and decompressor, which are reduced to the block
   complete input and one answer a cycle.
 - Core reset, the tag sweep and the ``sts_ch_reset`` synchronizer delay.
@@ -160,9 +191,14 @@ The specification leaves the following open. Each model follows the choice
 given here, and the RTL must do the same or show that its choice is also safe.
 
 - A replay entry bound to a register becomes eligible from the register's
-  state (free, or holding after the tag write), not from a completion event.
-  A replay bound in the cycle its register completes is then never lost, and
-  a register that is reallocated first only delays it.
+  state (holding after the tag write, or held for replays), not from a
+  completion event. A replay bound in the cycle its register completes is
+  then never lost. The register is never reallocated while a replay is bound
+  to it, because it stays held for replays until the last one has left
+  stage 1.
+- A fill decides whether its way is kept once, when it takes the returned
+  line, and does not look again before its first write. No way can become
+  kept in between, because only a fill starts a hold.
 - The miss-register compare in stage 2 uses the registers as they stand at
   the start of the cycle. A probe compares and allocates in the cycle after
   its tag read. When stage 3 and a probe allocate in one cycle, stage 3 takes
@@ -182,9 +218,12 @@ Findings
 --------
 
 The message model found no fault in the specification. The pipeline model
-found two, in the specification as written. The specification has not been
-changed. Both fixes below are in the pipeline model and must go into the
-specification and the RTL.
+found the first two faults below in the rules of the plan, and their fixes
+are rules of the specification (section Lookup pipeline) and of the RTL.
+The section Replays bound to a freed register covers the third rule, which
+the model checks but cannot show to be needed at its size. The figures below
+come from copies of the pipeline model at commit 9290556 with the constants
+and invariants named, built and run as ``make model`` does.
 
 Second miss register for one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,8 +257,10 @@ Replays lose their line during the hold
 A replay waits until its register is free, which is two cycles after the tag
 write. The bank is idle in those cycles, so the next fill of the same set
 writes its invalidation first and the replay misses again. With
-``ReplayAtTagWrite`` false the pipeline model never drains. Requests A (line
-L0) and B (line L1) of one set both miss, and their lines return at once:
+``ReplayAtTagWrite`` and ``HoldForReplays`` both false (and the three
+invariants that depend on the second removed), the pipeline model never
+drains. Requests A (line L0) and B (line L1) of one set both miss, and their
+lines return at once:
 
 ====== =================================================================
 cycle  event
@@ -236,16 +277,45 @@ The pattern then repeats every 12 cycles. At the model's size of one way this
 is a livelock. With four ways and pseudo-LRU the next fill chooses another
 way, so the hold alone cannot lose a line, but a replay head that waits for
 another register lets four more fills of the set pass and has the same
-effect. The smallest fix is to make a bound replay eligible from its
-register's tag write. The register keeps matching new lookups for its two
-hold cycles, which is what the hold is for. With this fix the model drains
-from every state. It does not remove the waiting behind the replay head,
-which the workload run must measure.
+effect, which the kept ways of the next section prevent. The fix is to make a
+bound replay eligible from its register's tag write. The register keeps
+matching new lookups for its two hold cycles, which is what the hold is for.
+With this fix the model drains from every state. It does not remove the
+waiting behind the replay head, which the workload run must measure. With
+``ReplayAtTagWrite`` false alone, the register is held for the replay that
+waits for it to be free, so the queue stops (variant ``plan_replay``).
+
+Replays bound to a freed register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A replay is bound to its register by number. With ``HoldForReplays`` false,
+a register is freed when its hold ends even while a replay bound to it waits
+in the queue behind another replay. The register can then be allocated to
+another line, and the waiting replay becomes eligible from that line's fill
+instead of its own. The verifier stops on ``a replay in stage 1 keeps its
+register`` (variant ``hold_replays``). With that invariant also removed, it
+stops on ``a queued replay names the register of its own line`` after 19
+steps (108,833 states). In that trace, request 1 (line 0) waits at the head
+for register 0, request 2 (line 1) waits behind it for register 1, and
+register 1 is freed two cycles after its tag write.
+
+At two lines and one way, a replay released by the wrong fill only misses
+again and the model drains, even with the three invariants removed
+(1,524,798 states, 193 s). With more lines of one set in flight than the set
+has ways, the replay's own line can be evicted each time before the replay
+looks it up, and its request is never answered. The rule is therefore that a
+register is held for replays, matching no lookup, until its last bound replay
+has left stage 1, and that a register in its hold, or held for replays after
+its own fill, keeps its way. A fill that finds every way of its set kept
+writes nothing and fails its register like a refused read, so the kept
+lines' replays go first. A binding then always names the register of the
+request's own line, and that line is still in the cache when the replay
+looks it up.
 
 Miss register hold
 ~~~~~~~~~~~~~~~~~~
 
-The pipeline model also passes with ``HoldCycles`` at 0 (1,140,694 states),
+The pipeline model also passes with ``HoldCycles`` at 0 (1,330,802 states),
 because the miss-register compare is made exactly one cycle after the bank
 read that it pairs with. The hold of two cycles is therefore margin for
 timing that the model does not have, such as a compare moved to stage 3. It
@@ -256,8 +326,9 @@ Checks shown to fail
 --------------------
 
 ``make -C model variants`` edits one rule of a model and requires the run to
-stop with the message given. The first two variants are the specification
-as written.
+stop with the message given. The variants ``plan_allocation``,
+``plan_replay`` and ``hold_replays`` each turn off one of the three rules of
+the Findings section.
 
 ================ ================= ================================================= =====
 variant          model             rule broken                                       steps
@@ -270,6 +341,7 @@ pipeline_credit  lookup_pipeline   acceptance with one credit fewer             
 protocol_credit  meta_protocol     acceptance without a replay credit                6
 line_twice       meta_protocol     scoreboard entry kept after its line left         14
 fill_lost        meta_protocol     a returned line never starts its fill             9
+hold_replays     lookup_pipeline   register freed while a replay bound to it waits   18
 ================ ================= ================================================= =====
 
 The step count is the length of the trace that the verifier prints. With two
@@ -302,6 +374,11 @@ replay against the next fill  the four ways of one set hold other lines. Misses 
                               ``address[18:14]``, different ``address[38:19]``) with the
                               second line returned 0 to 8 cycles after the first. Every
                               request answered OKAY, and no third read of either line.
+more lines of one set than    cold cache, controllers answering after 38 cycles. Three     misses
+ways                          requests to each of nine lines of one set of channel 0
+                              (equal ``address[18:14]``) in round-robin order, then 12
+                              random rounds of 5 to 12 lines of one set. Every request
+                              answered.
 join in the strobe cycle      two requests to one block whose commands reach the           codes
                               scoreboard in consecutive cycles, with the block's last
                               sector landing so that the start strobe is asserted in the
@@ -316,8 +393,9 @@ credits                       for 100 cycles. No request is lost and all are ans
                               OKAY after the return.
 ============================= ============================================================ =========
 
-The last three cases repeat design review cases R3, R4 and R7, which the
-variants ``strobe``, ``tag_first`` and ``pipeline_credit`` reproduce. The
-codes run already held the strobe case in full, and the fill run the cold
-burst with the read delayed in the controller. The misses run adds the burst
-with the read held at the controller's request port.
+The case of more lines than ways repeats design review case F2, which the
+model cannot reach. The last three cases repeat design review cases R3, R4
+and R7, which the variants ``strobe``, ``tag_first`` and ``pipeline_credit``
+reproduce. The codes run already held the strobe case in full, and the fill
+run the cold burst with the read delayed in the controller. The misses run
+adds the burst with the read held at the controller's request port.

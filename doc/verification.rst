@@ -171,7 +171,9 @@ test=isolation      channel 0 disabled and channel 2 held in reset during stream
 test=corereset      ``core_rst_n`` alone in traffic, all resets together from a
                     random point three times, ``cfg_rst_n`` alone
 test=sweep          ``ch_rst_n`` swept over the landing of a seven-sector block and
-                    over its completion, ``core_rst_n`` over the landing
+                    over its completion, and in half cycles over the sector of a
+                    one-sector block with four waiters; ``core_rst_n`` over the
+                    landing
 test=fill           lookups during a fill, an eviction under lookups, replay queue
                     overflow, all miss registers busy, prefetch disabled, a replay
                     queue of bound and unbound entries behind a held prefetch
@@ -180,7 +182,9 @@ test=misses         the counterexamples of the protocol models, each step from a
                     miss behind a probe of its line, two fills into a full set,
                     lookups in each cycle of a fill, a cold burst with its
                     metadata read held, prefetch of an absent line and none of a
-                    present one, the pseudo-LRU victim after hits
+                    present one, the pseudo-LRU victim after hits; nine lines of
+                    one set with three requests each, and 12 random rounds of 5
+                    to 12 lines of one set
 test=random +seed=1 2,400 random requests with back-pressure on both sides, random
                     disables and prefetch changes
 test=rate           channel 0 alone with back-to-back seven-sector blocks, then
@@ -369,6 +373,15 @@ key there, so a probe that compared with a free register would
 drop the prefetch
 Fills of A, B, C and D into one set, then hits on A, C and B:    misses
 the fifth line evicts A, where an exact LRU would evict D
+Nine lines of one set (prefetch off, controllers at 38 cycles),  misses
+three requests each in round-robin order, then 12 rounds of 5
+to 12 lines of one set with 1 to 4 requests each in random
+order, random latency and prefetch on in some rounds: every
+request is answered. The metadata reads of the nine-line case
+are printed, not bounded
+ch_rst_n falls at every half cycle from 8 cycles before to 24    sweep
+after the sector of a one-sector block with four waiters is
+due (64 resets): every request is answered
 A prefetch is held in partition 1, seven misses take the other   fill
 registers and 13 more queue unbound. Every request is answered
 within 1,500 cycles while partition 1 is stalled, and the held
