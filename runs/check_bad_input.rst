@@ -41,3 +41,40 @@ A database path that does not exist:
 
 Each run exited with status 1. The open VDD pin is not a target of the
 floorplan check, and the CI checks found it.
+
+Clock schedule on prepared tables
+---------------------------------
+
+``tests/cases/clock_schedule_cases.py`` writes latency tables of a small
+flat hierarchy (a top with four partition copies) for func and shift at SS
+and FF, one folder per case, and runs ``scripts/clock_schedule.py --reuse``
+on each, which judges the tables without starting the timer. It was run at
+commit 476ed7a into a scratch folder, and all ten cases came out as
+expected (exit status 0 of the generator):
+
+.. code-block:: text
+
+   ok   good: exit 0, schedule: PASS (0 s)
+   ok   port_31: exit 1, schedule: FAIL: 1 items (0 s)
+          schedule: pending clock_schedule/port_registers/core_clk/ss 31.0 ps
+   ok   port_ch: exit 1, schedule: FAIL: 1 items (0 s)
+          schedule: pending clock_schedule/port_registers/ch_clk2/ff 31.0 ps
+   ok   scan_81: exit 1, schedule: FAIL: 1 items (0 s)
+          schedule: pending clock_schedule/skew/scan_clk/ff 81.0 ps
+   ok   shift_601: exit 1, schedule: FAIL: 1 items (0 s)
+          schedule: pending clock_schedule/insertion/shift/ss 601.0 ps
+   ok   no_shift: exit 1, schedule: FAIL
+          schedule: error: no latency_shift_ss.log or latency_shift_ss.csv in ...
+   ok   shift_clocks: exit 1, schedule: FAIL: 2 items (0 s)
+   ok   func_clock: exit 1, schedule: FAIL: 1 items (0 s)
+   ok   no_port: exit 1, schedule: FAIL: 2 items (0 s)
+   ok   port_offset: exit 1, schedule: FAIL: 6 items (0 s)
+
+The good case has its port registers 29 ps from the mean and a scan_clk
+skew of exactly 80 ps. The port_offset case also fails the offsets at FF
+(191.0 ps), since the check compares FF latencies with the SS plan, which
+is wrong once an offset is scheduled. No offset is scheduled in the design
+today, so this does not act, and it is listed as a weakness of the check.
+The timer sessions themselves (``scripts/clock/latencies.tcl`` in func and
+shift) were run only on a small linked test netlist in a scratch folder,
+not on a layout.
