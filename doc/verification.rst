@@ -162,7 +162,8 @@ test=chreset        each ``ch_rst_nN`` alone in traffic, a sector read pending a
                     a 200 ns ``ch_rst_n2`` with the host stalled for about 1 us,
                     ``ch_rst_n1`` with both command registers of partition 1
                     loaded and the error queue full, and with a metadata read
-                    in its output register
+                    in its output register; each ``ch_rst_nN`` held 300 ns with
+                    requests in the first edges after its release
 test=isolation      channel 0 disabled and channel 2 held in reset during streams,
                     ``ch_rst_n1`` held low while partition 1 blocks the lookup,
                     channel 1 disabled with both of its command registers loaded
@@ -183,8 +184,9 @@ test=misses         the counterexamples of the protocol models, each step from a
                     lookups in each cycle of a fill, a cold burst with its
                     metadata read held, prefetch of an absent line and none of a
                     present one, the pseudo-LRU victim after hits; nine lines of
-                    one set with three requests each, and 12 random rounds of 5
-                    to 12 lines of one set
+                    one set with three requests each, 12 random rounds of 5 to
+                    12 lines of one set, and fills whose replays wait behind held
+                    reads while two registers of the set fail, twice
 test=random +seed=1 2,400 random requests with back-pressure on both sides, random
                     disables and prefetch changes
 test=rate           channel 0 alone with back-to-back seven-sector blocks, then
@@ -245,10 +247,11 @@ design file lists ten of the twelve runs:
 
 The fill and misses runs are left out because they test the metadata
 cache, the miss registers and the replay queue, which are all in the top.
-The misses run is also the longest, with 55 us of simulated time. In the
-partition's sign-off run of bench, mutants and coverage on the RTL of commit
-fbd918f, with the testbench described here, the ten runs took 5.2 s
-together and gave the figures below.
+The misses run is also the longest, with 63 us of simulated time. The
+partition's sign-off run of ``lock,design,bench,mutants,coverage``
+(``signoff run signoff/dcmp_chan.toml -j 4``), made from the same checkout
+as the top's run under Results, gave the figures below. Its ten runs took
+14.3 s together, four at a time on a loaded machine.
 
 =========================== ============ ==================================
 measure                     partition    bar
@@ -265,9 +268,10 @@ The testbench keeps ``test_mode`` and ``scan_en`` at 0 and the RTL has no
 scan chains, so only the scan shift simulation on the netlist reaches them.
 The fourth holds ``release_ch`` high, so the ch side leaves reset with
 ``ch_rst_n`` instead of after the clear. No read is issued until the clear
-has ended and the controller has dropped its reads, so no sector lands in
-between, much as for the ``ch_rst_n`` term listed under Behaviour that the
-ports cannot show. The fifth inverts bit 0 of an entry number where the
+has ended, and the controller holds ``mcN_rd_valid`` low while
+``ch_rst_nN`` is low, as the interface requires, so no sector lands in
+between. After a reset longer than the clear, the release is the same as
+with the clear. The fifth inverts bit 0 of an entry number where the
 scoreboard records a new entry's first line. A first line stored in the
 wrong entry fails the codes and random runs, so this survivor stays open
 until its effect at the ports is understood.
@@ -511,24 +515,39 @@ request stream shows as one empty cycle. With the controllers at a spread of
 40 to 80 cycles and 5% data gaps, seed 1 loses one to four cycles in the
 window.
 
-The sign-off run of ``lock,design,bench,mutants,coverage`` on the RTL of
-commit fbd918f, with the testbench described here, gave the figures below.
-Every survivor is one of the changes listed under Behaviour that the ports
-cannot show.
+The sign-off run of ``lock,design,bench,mutants,coverage`` (``signoff run
+signoff/dcmp_top.toml -j 4``) was made from a checkout of commit ec7b176,
+whose RTL is that of commit 9290556, with two cases added to the testbench
+of that commit: the kept-way case at the end of the misses run and the long
+``ch_rst_n`` case at the end of the chreset run. It gave the figures below,
+and the three survivors are listed under Behaviour that the ports cannot
+show.
 
 =========================== ============ ==================================
 measure                     top          bar
 =========================== ============ ==================================
 line coverage               99.5 %       90 %
-branch coverage             98.6 %       90 %
-mutants, all modules        26 of 30     26 of 30
+branch coverage             98.7 %       90 %
+mutants, all modules        28 of 30     26 of 30
 mutants, control logic      19 of 20     14 of 20
 =========================== ============ ==================================
 
-The 12 runs took 8.0 s together in that run, and 9.8 s in a run of the
-bench alone on a loaded machine. The same sign-off run, repeated on the same
-RTL after the saturation run was added to the testbench, gave the same four
-figures, and its 12 runs took 6.9 s. Each of the three changes below was applied
+Without the two cases, the same check on commit 9290556 caught 24 of 30
+mutants over all modules. The kept-way case catches four of the six that
+survived there and one of the control draw, which no earlier case fails: a
+failed miss register that keeps its old way, a fill of register 6 that
+marks register 4 filled, the replay count of register 6 held at 0, and the
+left bit of one pseudo-LRU set that ``core_rst_n`` does not clear. The last
+shows because the fill's fallback order (victim XOR 1, 2, 3) does not
+follow the tree, so the starting state decides which of two free ways a
+fill takes when both ways of the victim's half are kept. The long-reset case catches a partition
+whose ch side leaves reset with the clear alone, because ``sts_ch_reset``
+then falls at the third edge after ``ch_rst_n`` rises, where the two
+synchronizers and the status register need at least four.
+
+The 12 runs took 20.5 s together in that run, four at a time on a loaded
+machine: misses 4.3 s, codes 2.9 s and 1.0 to 1.5 s for each other run.
+Each of the three changes below was applied
 to a copy of the RTL and the 12 runs repeated. The first two passed every
 run before the withdrawal cases were added, and the third passed with a
 strict window that started 8 cycles after a reset or disable.
@@ -596,20 +615,17 @@ Behaviour that the ports cannot show
 The sign-off mutant check draws some changes that no port can ever show.
 They are listed here so that you do not write a test for them.
 
-* The pseudo-LRU state left over after ``core_rst_n``. The tag sweep
-  invalidates every way, and the victim rule treats the four ways alike, so
-  any starting state gives the same order of lines, only in other ways.
 * The stage-2 copy of the miss-register match while stage 1 does not
-  advance. Stage 2 then holds either no operation or one that stalls, and
-  stage 3 stalls only on a hit or an answer, which never use the match. A
+  advance. Stage 2 then holds either no operation or one that waits in
+  stage 3, and stage 3 waits only on a hit or an answer. Neither binds to a
+  miss register, so there the match only keeps a completed register from
+  being freed during the wait. A wrong copy frees that register a few
+  cycles early or late, which changes only the timing of later misses. A
   miss always leaves stage 2 in the cycle after it entered.
-* The ``ch_rst_n`` term of a partition's ch-side reset. Without it the ch
-  side still enters reset when the core side sees ``ch_rst_n`` and is held
-  there until the clear ends. In between the controller holds
-  ``mc_rd_valid`` low, as the interface requires, so nothing can land.
 * Which free miss register a probe takes when stage 3 allocates in the same
-  cycle. The choice shows only in the order of metadata reads, which the
-  interface leaves free.
+  cycle (the RTL gives it the second lowest). Register numbers reach only
+  ``cmd_tag`` toward the partition, so the choice shows only in the order of
+  metadata reads to one partition, which the interface leaves free.
 * The step plan's valid bit while the current block has no active line and
   no waiter left. The extra operation is a bubble with no read and no
   window load, and it is dropped before the extractors.

@@ -478,6 +478,47 @@ task automatic test_channel_reset();
 
   withdraw_full(1);
   withdraw_metadata(1);
+
+  // Requests from the release of a long ch_rst_n
+  // The clear has long ended, so the release passes only the ch side's two
+  // ch_clk stages (more than one core cycle), the core side's two stages, the
+  // sts_ch_reset register and the top's copy of it. A request accepted at one
+  // of the first four edges is therefore still looked up in reset.
+  set_controllers(40, 40, 0, 100);
+  u_host.ready_percent = 100;
+  for (int channel = 0; channel < 4; channel++) begin
+    longint release_edge;
+    int first;
+    bit fourth;
+
+    $display("chreset: ch_rst_n%0d held 300 ns, requests from its release", channel);
+    drain();
+    permit_reset[channel] = 1;
+    blocked_reset[channel] = 1;
+    ch_rst_n[channel] = 0;
+    #(300.0 + 0.3 * channel);
+    ch_rst_n[channel] = 1;
+    blocked_reset[channel] = 0;
+    release_edge = cycle;
+    first = u_score.answers.size();
+    for (int k = 0; k < 12; k++)
+      send(line_address(channel, POOL_LINE, k, k % 4));
+    wait_channel(channel);
+    drain();
+
+    fourth = 0;
+    for (int i = first; i < u_score.answers.size(); i++)
+      if (u_score.answers[i].accept_edge - release_edge <= 4) begin
+        fourth |= u_score.answers[i].accept_edge - release_edge == 4;
+        if (u_score.answers[i].status != UNAVAIL)
+          fail($sformatf("request to channel %0d accepted %0d edges after ch_rst_n%0d rose answered with status %0d", channel,
+                         u_score.answers[i].accept_edge - release_edge, channel, u_score.answers[i].status));
+      end
+    if (u_score.answers.size() - first != 12)
+      fail($sformatf("%0d of 12 requests answered after ch_rst_n%0d", u_score.answers.size() - first, channel));
+    if (!fourth)
+      fail($sformatf("no request accepted at the fourth edge after ch_rst_n%0d rose", channel));
+  end
 endtask
 
 // Other channels keep going while one is disabled or held in reset
@@ -998,6 +1039,130 @@ task automatic fill_conflict_set(input int lines [4]);
       fail($sformatf("line %0d of channel %0d left a set of four lines", lines[k], CONFLICT_CHANNEL));
 endtask
 
+// Wait until a channel's controller has returned a read that it took after an edge
+task automatic wait_returned(input int channel, input logic [27:0] sector, input longint since, input int limit = 400);
+  longint start = cycle;
+  while (returned_at(channel, sector) < since && cycle - start < limit)
+    @(negedge core_clk);
+  if (returned_at(channel, sector) < since)
+    fail($sformatf("read of %h on channel %0d not returned in %0d cycles", sector, channel, limit));
+endtask
+
+// Ways kept for replays behind held reads, and failed registers that keep none
+// From a cleared tree, P1 to P4 fill set 13 of channel 3 into ways 0, 2, 1
+// and 3. N1 then takes way 0 and, after a hit on P2, N2 takes way 1. Their
+// replays wait behind S1, whose read partition 2 holds, so when N3 fills
+// after a hit on P4, ways 0 and 1 are kept and N3 must take way 2 (victim XOR
+// 2), which evicts P2 and leaves P4. F1 and F4 fail at ch_rst_n0 while their
+// replays wait too. Their registers, 1 and 4, last wrote way 2, so a failed
+// register that kept its old way would push N3 onto P4.
+task automatic held_ways_pass(input int pass);
+  localparam int CHANNEL = 3;
+  localparam int HOME = (CHANNEL + 1) % 4;
+  localparam int SLOW_CHANNEL = 1;
+  localparam int SLOW_HOME = (SLOW_CHANNEL + 1) % 4;
+  int filled [4] = '{77, 109, 141, 173};
+  int failed [2] = '{205, 237};
+  int held [3] = '{269, 301, 333};
+  int slow [3] = '{600, 601, 602};
+  int set14 [2] = '{78, 110};
+  int others [4] = '{79, 80, 81, 82};
+  int hits [3] = '{1, 3, 3};
+  int previous [4];
+  int previous_failed [2];
+  int previous_held [3];
+  int previous_slow [3];
+  longint start;
+
+  $display("misses: pass %0d, ways of set 13 of channel 3 kept for replays behind held reads", pass);
+  cold_cache();
+  foreach (filled[k])
+    previous[k] = reads_of(HOME, meta_sector(filled[k]));
+  foreach (failed[k])
+    previous_failed[k] = reads_of(HOME, meta_sector(failed[k]));
+  foreach (held[k])
+    previous_held[k] = reads_of(HOME, meta_sector(held[k]));
+  foreach (slow[k])
+    previous_slow[k] = reads_of(SLOW_HOME, meta_sector(slow[k]));
+
+  // Fill the set in order
+  // P2 follows line 78, so register 1 fills it. Line 110 follows 78 into way 2
+  // of set 14 and four lines of other sets, so register 4 fills it.
+  send(line_address(CHANNEL, filled[0], 0, 0));
+  drain();
+  send(line_address(CHANNEL, set14[0], 0, 0));
+  send(line_address(CHANNEL, filled[1], 0, 0));
+  drain();
+  foreach (others[n])
+    send(line_address(CHANNEL, others[n], 0, 0));
+  send(line_address(CHANNEL, set14[1], 0, 0));
+  drain();
+  send(line_address(CHANNEL, filled[2], 0, 0));
+  drain();
+  send(line_address(CHANNEL, filled[3], 0, 0));
+  drain();
+
+  // Hold S1 to S3 in partition 2, with F1 and F4 in registers 1 and 4
+  stall[SLOW_HOME] = 1;
+  latency_min[HOME] = 1000;
+  latency_max[HOME] = 1000;
+  send(line_address(SLOW_CHANNEL, slow[0], 0, 0));
+  send(line_address(CHANNEL, failed[0], 0, 0));
+  send(line_address(SLOW_CHANNEL, slow[1], 0, 0));
+  send(line_address(SLOW_CHANNEL, slow[2], 0, 0));
+  send(line_address(CHANNEL, failed[1], 0, 0));
+  start = cycle;
+  while (reads_of(HOME, meta_sector(failed[1])) == previous_failed[1] && cycle - start < 200)
+    @(negedge core_clk);
+  if (!mc_req_valid[SLOW_HOME] || reads_of(HOME, meta_sector(failed[0])) == previous_failed[0])
+    fail($sformatf("pass %0d: reads of S1 and F1 not held in partitions %0d and %0d", pass, SLOW_HOME, HOME));
+  latency_min[HOME] = 40;
+  latency_max[HOME] = 40;
+
+  // Fail F1 and F4
+  cycles(4);
+  channel_reset(HOME, CH_RESET_NS);
+  wait_channel(HOME);
+
+  // Fill N1, N2 and N3, each followed by a hit on P2 or P4
+  foreach (held[k]) begin
+    start = cycle;
+    send(line_address(CHANNEL, held[k], 0, 0));
+    wait_returned(HOME, meta_sector(held[k]), start);
+    cycles(40);
+    send(line_address(CHANNEL, filled[hits[k]], 1 + k, 0));
+    cycles(20);
+  end
+
+  // Release S1 and every replay behind it
+  stall[SLOW_HOME] = 0;
+  drain();
+  $display("misses: pass %0d, reads of P4 %0d, N1 to N3 %0d %0d %0d, F1 and F4 %0d %0d", pass,
+           reads_of(HOME, meta_sector(filled[3])) - previous[3], reads_of(HOME, meta_sector(held[0])) - previous_held[0],
+           reads_of(HOME, meta_sector(held[1])) - previous_held[1], reads_of(HOME, meta_sector(held[2])) - previous_held[2],
+           reads_of(HOME, meta_sector(failed[0])) - previous_failed[0], reads_of(HOME, meta_sector(failed[1])) - previous_failed[1]);
+  foreach (held[k])
+    if (reads_of(HOME, meta_sector(held[k])) - previous_held[k] != 1)
+      fail($sformatf("pass %0d: line %0d of channel %0d read %0d times while its replays waited", pass, held[k], CHANNEL,
+                     reads_of(HOME, meta_sector(held[k])) - previous_held[k]));
+  foreach (failed[k])
+    if (reads_of(HOME, meta_sector(failed[k])) - previous_failed[k] != 2)
+      fail($sformatf("pass %0d: line %0d of channel %0d read %0d times, expected a failed read and one more", pass, failed[k],
+                     CHANNEL, reads_of(HOME, meta_sector(failed[k])) - previous_failed[k]));
+  foreach (slow[k])
+    if (reads_of(SLOW_HOME, meta_sector(slow[k])) - previous_slow[k] != 1)
+      fail($sformatf("pass %0d: held line %0d of channel %0d read %0d times", pass, slow[k], SLOW_CHANNEL,
+                     reads_of(SLOW_HOME, meta_sector(slow[k])) - previous_slow[k]));
+  if (reads_of(HOME, meta_sector(filled[3])) - previous[3] != 1)
+    fail($sformatf("pass %0d: N3 evicted line %0d, expected line %0d", pass, filled[3], filled[1]));
+
+  // Leave the left half of the tree pointing at way 1 for the next core reset
+  send(line_address(CHANNEL, failed[1], 1, 0));
+  drain();
+  send(line_address(CHANNEL, failed[0], 1, 0));
+  drain();
+endtask
+
 // Metadata misses that meet in the lookup pipeline
 task automatic test_misses();
   localparam int HOME = (CONFLICT_CHANNEL + 1) % 4;
@@ -1308,6 +1473,14 @@ task automatic test_misses();
       send(addresses[k]);
     drain();
   end
+
+  // Run the kept-way case twice
+  // The first pass leaves the tree of its set in a state other than the
+  // cleared one, which the core reset before the second pass must clear.
+  set_enables(4'hF, 0);
+  set_controllers(FILL_LATENCY, FILL_LATENCY, 0, 100);
+  for (int pass = 0; pass < 2; pass++)
+    held_ways_pass(pass);
   set_enables(4'hF, 1);
 endtask
 
