@@ -73,6 +73,8 @@ top-26   dcmp_top  top-25 ECO, hold fix      GDS       +5.1       0          -13
 top-26r  dcmp_top  top-26 by make, cb472bd   GDS       +5.1       0          -134.6     0       0      65,306       ``make_signoff.rst``
 chan-22  dcmp_chan clean checkout, cb472bd   GDS       +23.6      0          +4.2       0       0      6,330        ``make_signoff.rst``
 top-27   dcmp_top  clean checkout, chan-22   GDS       +5.1       0          -134.6     0       0      65,306       ``make_signoff.rst``
+chan-23  dcmp_chan repaired RTL, 8c014a4     GDS       +18.7      0          +3.4       0       0      6,401        ``repair_run.rst``
+top-28   dcmp_top  repaired RTL, on chan-23  placed    0.0        0          -6.7       n/a     n/a    64,470       ``repair_run.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -127,6 +129,8 @@ and top-27 are the run from an empty build folder at the same commit, the
 run of record, and give their own sign-off's figures. Their databases and
 views equal runs chan-21 and top-26's byte for byte, and so do their
 sign-off figures (record ``make_signoff.rst``).
+Rows chan-23 and top-28 are the layout of the repaired RTL from a clean
+checkout with an empty build folder (record ``repair_run.rst``).
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.
@@ -300,9 +304,8 @@ The routed partition of run chan-7, with fill:
 
 .. image:: dcmp_chan_route.png
 
-The routed partition of run chan-22 and the routed top of run top-27 (the
-run of record), M2 to M7 of their GDS. The top's picture drawn from run
-top-26's GDS is the same file byte for byte:
+The routed partition of run chan-23 (the repaired RTL) and the routed top
+of run top-27 (release 1.0, the earlier RTL), M2 to M7 of their GDS:
 
 .. image:: dcmp_chan_gds.png
 
