@@ -75,6 +75,7 @@ chan-22  dcmp_chan clean checkout, cb472bd   GDS       +23.6      0          +4.
 top-27   dcmp_top  clean checkout, chan-22   GDS       +5.1       0          -134.6     0       0      65,306       ``make_signoff.rst``
 chan-23  dcmp_chan repaired RTL, 8c014a4     GDS       +18.7      0          +3.4       0       0      6,401        ``repair_run.rst``
 top-28   dcmp_top  repaired RTL, on chan-23  placed    0.0        0          -6.7       n/a     n/a    64,470       ``repair_run.rst``
+top-28   dcmp_top  repaired RTL, on chan-23  tree      +5.9       0          +7.8       n/a     n/a    n/a          ``repair_run.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are

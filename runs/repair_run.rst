@@ -100,8 +100,9 @@ The top (run top-28) was synthesized at commit 9290556 in a second clone
 on the same build folder (32,088 cells) and is built by the ``make
 signoff`` of commit 37521c4 on run chan-23's views. It was placed at 02:00
 with setup met at SS (WNS 0.0 ps, TNS 0) and hold at -6.7 ps before the
-clock tree, like run top-17, and was in its clock tree stage when this
-record was written. Its route, ECO, sign-off and the own checks of both
+clock tree, like run top-17. After the clock tree the flow's own figures
+read setup +5.9 ps and hold +7.8 ps (SS and FF in one session), and the
+top was in its global route when this record was written. Its route, ECO, sign-off and the own checks of both
 levels are still to come in that make, which resumes at the first stage
 that has not finished.
 
