@@ -101,18 +101,90 @@ on the same build folder (32,088 cells) and is built by the ``make
 signoff`` of commit 37521c4 on run chan-23's views. It was placed at 02:00
 with setup met at SS (WNS 0.0 ps, TNS 0) and hold at -6.7 ps before the
 clock tree, like run top-17. After the clock tree the flow's own figures
-read setup +5.9 ps and hold +7.8 ps (SS and FF in one session), and the
-top was in its global route when this record was written. Its route, ECO, sign-off and the own checks of both
-levels are still to come in that make, which resumes at the first stage
-that has not finished.
+read setup +5.9 ps and hold +7.8 ps (SS and FF in one session).
+
+The same ``make signoff`` was started again at 03:11 in that clone, at
+commit 6cdf4ae (flow unchanged), and took up the detailed route, the first
+stage without a finished stamp. Its figures so far:
+
+.. code-block:: text
+
+   grt: worst slack max -72.8        (scan_out[15], ch_clk3, func)
+   grt: worst slack min 8.0
+   Total          6295586       1432050           22.75%             0 /  0 /  0
+   [INFO DRT-0267] cpu time = 23:28:34, elapsed time = 02:40:15, memory = 21165.13 (MB), peak = 25879.82 (MB)
+   route: 0 antenna violations after 0 repair rounds
+   tree: routed: partition core_clk pins 261.1 to 265.1 ps, mean 263.1 ps (late, SS)
+   tree: routed: latest clock pin 597.3 ps (u_meta_miss/u_replay_queue/gen_entry[8].tag_q[11]$_DFF_P_/CLK), ...
+   tree: partition branch at 263.1 ps, goal 290.0 ps: 1 pads added
+   boundary: the early views' arcs: 2108 endpoints, worst hold slack 21.0 ps, 0 below zero (FF, func)
+   eco_groute: worst slack max -61.2  (scan_out[15] again; met by the VT sessions in run top-27)
+
+The global route has no overflow, and its two setup misses are the
+``scan_out[15]`` path in func (-72.8 ps), which the VT sessions met in run
+top-27, and one path into ``u_meta_cache/s2_entry[31]`` (-23.2 ps). The
+detailed route took 2 h 40 min on 11 threads and ended with no violation
+and no antenna violation. The ECO's tree session padded the partition
+branch by one stage, the three hold sessions added 22, 16 and 191 hold
+buffers (shift SS, shift FF, func FF), and the boundary session found the
+2,108 top registers that take a partition output at +21.0 ps of hold on
+the early views, above its 14 ps margin before any repair. Its repair
+still added 1,650 and 24 hold buffers, which can only have gone to other
+endpoints between the level's 8 ps margin and 14 ps, because
+``repair_timing -hold`` works on the whole design. On this layout the
+early views alone hold the boundary, and the session's margin costs hold
+buffers elsewhere; whether flat timing needs any of them is to be read
+after the route. The functional ECO then destroyed
+the wires of 45,920 nets, kept their guides and started its detailed
+route at 06:54.
+
+Clock schedule on estimates
+---------------------------
+
+While the top was routed, the clock schedule was run on its global-route
+database with estimated parasitics (``make own-clock OWN_PARASITICS=estimate``
+on a build folder whose top database was ``grt.odb`` and whose partition
+was run chan-23's final one). In func it read a latest pin of 664.7 ps and
+a core_clk skew of 133.1 ps at SS, which the ECO's tree session exists to
+bring down, as it did from 636.7 and 106.7 ps in run top-20. Mode shift
+is another matter, since no stage of the flow looks at it:
+
+.. code-block:: text
+
+   schedule: FAIL  shift ss: latest clock pin 940.9 ps (u_meta_cache/u_data_b0_w0/u_macro/clk), limit 600
+   schedule: shift ss: scan_clk top mean 855.7 ps over 8076 pins
+   schedule: FAIL  shift ss: scan_clk skew 307.1 ps over 30192 pins, limit 80
+   schedule: ok    shift ff: latest clock pin 592.3 ps (u_meta_cache/u_data_b0_w0/u_macro/clk), limit 600
+   schedule: FAIL  shift ff: scan_clk skew 270.8 ps over 30192 pins, limit 80
+
+Pin by pin, shift against func at SS, the core_clk pins are 276.2 ps
+later, the cfg_clk pins 62.3 ps later, and the partitions' ch_clk pins
+526 ps later (their ch_clk mux takes the partition's core_clk pin in
+shift). The cause is the path from the ``scan_clk`` pin on the west edge
+to the core_clk mux at the middle of the north edge: two repeaters
+(``u_core_clock_mux/wire4587`` and ``wire16788``) carry it 190 um east to
+the mux's AND2, which the placer left at (189.2, 149.6), and the AND2
+itself drives the last 93 um up to the mux's AO21 beside the core_clk pin.
+The cfg_clk mux stands beside the west pins, so the two clocks reach their
+muxes 214 ps apart. A repeated clock route with the mux's AND2 kept beside
+its AO21 would take about 80 to 100 ps (estimate), so the latest pin in
+shift would still be about 50 ps over 600 ps. The register tree behind
+the mux already reaches 590 ps in func, so any wire from a west-edge pin
+adds to it. Meeting 600 ps in shift needs the ``scan_clk`` pin beside
+``core_clk`` at the north edge, against the floorplan's west test pins,
+and a pad on the cfg_clk mux's scan input to balance the two muxes. The
+scan_clk skew would then be the flat skew of the core_clk tree over
+every register, which was 93.4 ps at SS in run top-27, so 80 ps needs the
+tree itself tightened. Neither change was made in this run, whose layout
+is the one of record, and both items stand in ``signoff/pending``.
 
 What was not run
 ----------------
 
-The top has not been laid out, signed off or checked by the own scripts
-on the repaired RTL. The clock schedule, flat timing and the hand-off of
-both levels have not run on this layout, so the scan_clk skew, the port
-registers and the early views' effect on the top's hold (and whether the
-boundary ECO's 14 ps margin is still needed) are not yet known. The
-clock-schedule figures of the README that name run top-27 belong to the
-earlier RTL.
+At the time of writing the top's functional ECO was in its detailed route,
+so the top has not been finished, signed off or checked by the own scripts
+on the repaired RTL, and the hand-off has not been written. The clock
+schedule's func figures on the routed top, flat timing and the port
+registers are therefore not known; the estimates above are not sign-off
+figures. The clock-schedule figures of the README that name run top-27
+belong to the earlier RTL.
