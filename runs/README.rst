@@ -78,6 +78,7 @@ top-28   dcmp_top  repaired RTL, on chan-23  placed    0.0        0          -6.
 top-28   dcmp_top  repaired RTL, on chan-23  tree      +5.9       0          +7.8       n/a     n/a    n/a          ``repair_run.rst``
 top-28   dcmp_top  repaired RTL, on chan-23  grt       -72.8      -96.0      +8.0       0       n/a    65,052       ``repair_run.rst``
 top-28   dcmp_top  repaired RTL, on chan-23  droute    n/a        n/a        n/a        0       0      n/a          ``repair_run.rst``
+top-28   dcmp_top  repaired RTL, on chan-23  ECO, VT   -32.2      -32.2      n/a        0       0      n/a          ``repair_run.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are

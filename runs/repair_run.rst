@@ -135,8 +135,24 @@ endpoints between the level's 8 ps margin and 14 ps, because
 early views alone hold the boundary, and the session's margin costs hold
 buffers elsewhere; whether flat timing needs any of them is to be read
 after the route. The functional ECO then destroyed
-the wires of 45,920 nets, kept their guides and started its detailed
-route at 06:54.
+the wires of 45,920 nets, kept their guides and detailed-routed them from
+06:54 to 09:07 (2 h 31 min on 11 threads) to no violation and no antenna
+violation. The func VT session swapped 135 cells to SLVT and put one back,
+and left one setup miss at SS:
+
+.. code-block:: text
+
+   vt: func: 135 cells swapped to SLVT, 1 put back
+   Startpoint: u_chan3 (rising edge-triggered flip-flop clocked by ch_clk3)
+   Endpoint: scan_out[15] (output port clocked by ch_clk3)
+                                -32.2   slack (VIOLATED)
+
+``scan_out[15]`` is timed in func against the ch_clk3 edge (Kyllini-DCMP
+timing constraints, Port budgets), and its path runs from the east partition
+through six repeaters to the west edge. In run top-27 the stronger drivers
+of the tree session met it; here they leave 32.2 ps. The hold misses in
+the same report are the ``mc*_rd_*`` inputs timed from the ch_clk pin edge
+(Tools in the README).
 
 Clock schedule on estimates
 ---------------------------
@@ -181,8 +197,8 @@ is the one of record, and both items stand in ``signoff/pending``.
 What was not run
 ----------------
 
-At the time of writing the top's functional ECO was in its detailed route,
-so the top has not been finished, signed off or checked by the own scripts
+At the time of writing the top's VT sessions had written ``eco_vt.odb``
+and the hold fix was running, so the top has not been finished, signed off or checked by the own scripts
 on the repaired RTL, and the hand-off has not been written. The clock
 schedule's func figures on the routed top, flat timing and the port
 registers are therefore not known; the estimates above are not sign-off
