@@ -98,12 +98,14 @@ in the band, although its global route had no overflow. With the blockage
 the line select stands in the open core above, and run top-20 routed clean
 in twelve iterations (record ``top_route_band.rst``).
 
-At the top, the gate that each clock port drives (the root clock mux) is
-moved beside its port once the tree is built (``clock_gates_at_port``). The
-placer had put the core_clk mux 80 um below its port, and the tree builder
-moved it 80 um further west, toward the scan_clk pin, so that the port's
-wire took 86 ps and the branch to the partitions reached 334 ps in the first
-tree of run top-9; beside the port, 281 ps.
+At the top, the cells of the root clock muxes are placed beside their ports
+ahead of global placement, and every gate that a clock port drives is moved
+beside its port again once the tree is built (``clock_gates_at_port``,
+which includes scan_clk). The placer had put the core_clk mux 80 um below
+its port, and the tree builder moved it 80 um further west, toward the
+scan_clk pin of that floorplan, so that the port's wire took 86 ps and the
+branch to the partitions reached 334 ps in the first tree of run top-9;
+beside the port, 281 ps.
 
 The mean register arrival is then brought to its target at the slow corner
 by buffers in series at the root (``clkpad_*`` cells). Each buffer is put

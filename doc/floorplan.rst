@@ -223,12 +223,24 @@ Pins
 ports                                                           edge   stretch
 =============================================================== ====== ==============
 ``req_*``, ``rsp_*``                                            north  30% to 70%
-``core_clk``                                                    north  middle
+``core_clk``, ``cfg_clk``, ``scan_clk``                         north  49% to 51%
 ``core_rst_n``                                                  north  45% to 55%
-``axil_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_*``,              west   the band, less
-``test_mode``                                                          1 um each end
+``axil_*``, ``cfg_rst_n``, ``scan_en``, ``scan_in``,             west   the band, less
+``scan_out``, ``test_mode``                                            1 um each end
 ``mc<c>_*``, ``ch_clk<c>``, ``ch_rst_n<c>``                     south  under partition c
 =============================================================== ====== ==============
+
+The three clock pins stand side by side at the middle of the north edge,
+and the cells of both root clock muxes are placed beside them before global
+placement (``clock_mux_cells``). In mode shift scan_clk therefore reaches
+each mux over a few um, as core_clk and cfg_clk do in func, and every clock
+pin in shift is later than in func only by the mux's AND2 on its scan
+input. With scan_clk on the west edge, its wire to the core_clk mux at the
+north edge took two repeaters and 93 um from the mux's AND2, which the
+placer had left far from the rest of the mux, and the latest clock pin in
+shift read 940.9 ps at SS on run top-28's global route (design review
+row F5). cfg_clk comes from the same generator as core_clk and stays
+beside it, so that its tree starts where the core_clk tree does.
 
 Power grid
 ~~~~~~~~~~

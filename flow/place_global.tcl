@@ -123,6 +123,34 @@ if { [info exists register_groups] } {
   }
 }
 
+# Hold the root clock muxes FIRM beside their ports during global placement
+set clock_muxes {}
+if { [info exists clock_mux_cells] } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach entry $clock_mux_cells {
+    lassign $entry pattern port
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+    set members 0
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [string map {\\ {}} [$inst getName]]] } {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight]}]
+        $inst setPlacementStatus FIRM
+        lappend grouped $inst
+        lappend clock_muxes $inst
+        incr members
+      }
+    }
+    if { $members == 0 } {
+      error "place: clock mux $pattern matches no cells"
+    }
+    puts [format "place: %d cells of %s beside port %s" $members $pattern $port]
+  }
+}
+
 # Screen the band between the partition row and the metadata macros, which
 # carries the line wires from every partition, so that the placer leaves
 # room there and puts the merge logic into the open core above it
@@ -164,7 +192,14 @@ foreach inst $grouped {
 
 # Stitch chains on the placed flops, then legalize
 source flow/scan_stitch.tcl
-detailed_placement
+set legalize_args [expr {[info exists place_max_displacement] ? [list -max_displacement $place_max_displacement] : {}}]
+detailed_placement {*}$legalize_args
 check_placement
+
+# Keep the clock muxes where they stand, since the tree builder moves a
+# PLACED gate toward its registers
+foreach inst $clock_muxes {
+  $inst setPlacementStatus FIRM
+}
 
 write_db $build_dir/place_global.odb

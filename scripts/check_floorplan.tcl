@@ -43,8 +43,9 @@ proc microns { value } {
 set pin_sides [dict create \
   dcmp_chan {{line_* top} {cmd_* top} {ctl_enable top} {sts_ch_reset top} {core_clk top}
              {mc_req_* bottom} {mc_rd_* bottom} {ch_clk bottom}} \
-  dcmp_top  {{req_* top} {rsp_* top} {core_clk top} {core_rst_n top} {axil_* left} {cfg_* left}
-             {scan_* left} {test_mode left} {mc?_* bottom} {ch_clk? bottom} {ch_rst_n? bottom}}]
+  dcmp_top  {{req_* top} {rsp_* top} {core_clk top} {cfg_clk top} {scan_clk top} {core_rst_n top}
+             {axil_* left} {cfg_rst_n left} {scan_en left} {scan_in* left} {scan_out* left} {test_mode left}
+             {mc?_* bottom} {ch_clk? bottom} {ch_rst_n? bottom}}]
 set chain_domains [dict create \
   dcmp_chan {0 core_clk 1 core_clk 2 core_clk 3 ch_clk} \
   dcmp_top  {16 core_clk 17 core_clk 18 core_clk 19 cfg_clk}]

@@ -39,17 +39,24 @@ proc derive_core_size { } {
 # row. The west pins stand in the band: beside partition 0 their wires had only
 # the strip at the die edge (run top-7), and beside bank 0 they had to cross
 # four data macros on M6 (run top-8).
+#
+# The three clock pins stand together at the middle of the north edge, so
+# that scan_clk reaches both root clock muxes over a few um. From the west
+# pins it took two repeaters and a 93 um wire to the core_clk mux, and shift
+# reached 940.9 ps at SS on run top-28's global route. core_clk and cfg_clk
+# come from one generator and stay side by side.
 set pin_groups {
   {top    0.30 0.70 {req_* rsp_*}}
-  {top    0.49 0.51 {core_clk}}
+  {top    0.49 0.51 {core_clk cfg_clk scan_clk}}
   {top    0.45 0.55 {core_rst_n}}
-  {left   band band {axil_* cfg_clk cfg_rst_n scan_* test_mode}}
+  {left   band band {axil_* cfg_rst_n scan_en scan_in* scan_out* test_mode}}
   {bottom 0.02 0.22 {mc0_* ch_clk0 ch_rst_n0}}
   {bottom 0.27 0.47 {mc1_* ch_clk1 ch_rst_n1}}
   {bottom 0.53 0.73 {mc2_* ch_clk2 ch_rst_n2}}
   {bottom 0.78 0.98 {mc3_* ch_clk3 ch_rst_n3}}
 }
 set pin_layers {M4 M5}
+
 
 # Port buffers of this cell at placement, beside each output that a
 # partition drives and each port that meets logic (flow/port_buffers.tcl),
@@ -117,6 +124,21 @@ for {set bit 0} {$bit < 16} {incr bit} {
 
 # Placement
 set place_density 0.60
+
+# Cells of the root clock muxes as {pattern port}, held FIRM beside their
+# port from global placement on. Left to the placer, the core_clk mux's AND2
+# on the scan_clk input stood 93 um from the rest of the mux (run top-28),
+# and the tree builder moves a mux that is only PLACED toward its
+# registers: 170 um west for cfg_clk in a trial tree.
+set clock_mux_cells {{u_core_clock_mux/* core_clk} {u_cfg_clock_mux/* cfg_clk}}
+
+# Reach of the legalizer after global placement, in um across and up. The
+# timing-driven placer puts buffers for the data macros' top write-data pins
+# in the top row, which the macros leave open only in their pin channels,
+# and in a trial placement 19 of them found no site within the default
+# reach.
+set place_max_displacement {100 30}
+
 
 # Register groups placed beside each partition ahead of global placement, as
 # {name pins rows width rows_below patterns}. A group is centred on the
