@@ -99,13 +99,18 @@ the line select stands in the open core above, and run top-20 routed clean
 in twelve iterations (record ``top_route_band.rst``).
 
 At the top, the cells of the root clock muxes are placed beside their ports
-ahead of global placement, and every gate that a clock port drives is moved
-beside its port again once the tree is built (``clock_gates_at_port``,
-which includes scan_clk). The placer had put the core_clk mux 80 um below
-its port, and the tree builder moved it 80 um further west, toward the
-scan_clk pin of that floorplan, so that the port's wire took 86 ps and the
-branch to the partitions reached 334 ps in the first tree of run top-9;
-beside the port, 281 ps.
+ahead of global placement and held FIRM from then on (``clock_mux_cells``),
+because the tree builder moves a gate that is only PLACED toward its
+registers. In a trial tree it took the cfg_clk mux 170 um west, and
+scan_clk, which enters that mux through its AND2 at the port, then reached
+the cfg_clk registers 103.9 ps later than cfg_clk did at SS (trial
+top-29a). Before the muxes were held, the tree stage moved the gate that
+each clock port drives back beside its port once the tree was built
+(``clock_gates_at_port``, now empty at both levels). The placer had put the
+core_clk mux 80 um below its port, and the tree builder moved it 80 um
+further west, so that the port's wire took 86 ps and the branch to the
+partitions reached 334 ps in the first tree of run top-9; beside the port,
+281 ps.
 
 The mean register arrival is then brought to its target at the slow corner
 by buffers in series at the root (``clkpad_*`` cells). Each buffer is put

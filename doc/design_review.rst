@@ -10,7 +10,8 @@ are faults that the protocol models found in the specification. Rows P1 to
 P6 are the faults of the first full layout of both levels, rows B1 to B6
 come from the review of the changed boundary between the top and the
 partitions, and rows F1 to F4 are faults found at the ports and in the
-hand-off after the first release.
+hand-off after the first release. Row F5 is the change to the clock pins
+that the first measurement of mode shift called for.
 
 The last column names the testbench run or the check that covers each row,
 and says whether it has been run. Testbench runs are those of
@@ -583,6 +584,24 @@ in ``runs/chan_signoff.rst``.
        read it for min analysis.
      - hand-off check (early views present, equal to the late ones but for
        moved clock-to-output tables); flat timing of the top
+
+   * - F5
+     - In shift, scan_clk entered on the west edge and reached the core_clk
+       mux at the middle of the north edge through two repeaters and the
+       mux's own AND2, which the placer had left 93 um from the rest of the
+       mux. On run top-28's global route (estimated parasitics) every
+       core_clk pin came 276.2 ps later in shift than in func, the latest
+       pin read 940.9 ps at SS and the scan_clk skew 307.1 ps.
+     - misses the 600 ps insertion and 80 ps skew targets in shift
+     - The three clock pins stand side by side at the middle of the north
+       edge, and the cells of both root clock muxes are held beside their
+       ports from global placement on. cfg_clk stays beside core_clk, since
+       both come from one generator. This moves cfg_clk and scan_clk off
+       the west edge that the plan gave the AXI4-Lite and test pins.
+     - own check ``clock_schedule`` in shift at SS and FF. On trial top-29b
+       (estimated partition views) every core_clk and cfg_clk pin is
+       later in shift than in func by the mux's AND2 alone; the routed
+       figures belong to the next top run
 
 Fixes not taken
 ---------------

@@ -232,7 +232,7 @@ ports                                                           edge   stretch
 
 The three clock pins stand side by side at the middle of the north edge,
 and the cells of both root clock muxes are placed beside them before global
-placement (``clock_mux_cells``). In mode shift scan_clk therefore reaches
+placement and held there (``clock_mux_cells``). In mode shift scan_clk therefore reaches
 each mux over a few um, as core_clk and cfg_clk do in func, and every clock
 pin in shift is later than in func only by the mux's AND2 on its scan
 input. With scan_clk on the west edge, its wire to the core_clk mux at the

@@ -478,7 +478,10 @@ modes passed them, and in shift the ch_clk registers were clocked about
 In mode shift, scan_clk enters through the clock muxes at the top's core_clk
 and cfg_clk roots, and each partition's ch_clk mux selects the partition's
 core_clk pin. Every register is then clocked through the balanced core_clk
-route, and shift needs no tree of its own.
+route, and shift needs no tree of its own. The scan_clk pin stands beside
+the core_clk and cfg_clk pins at the middle of the north edge, with both
+muxes beside it, so that a pin in shift is later than in func only by the
+mux's gate on its scan input.
 
 Why 540 ps
 ~~~~~~~~~~

@@ -22,11 +22,11 @@ set clock_strong_cell BUFx16f_ASAP7_75t_L
 # held-line groups (flow/dcmp_top/settings.tcl).
 set clock_tree_options {-sink_clustering_size 16 -sink_clustering_max_diameter 20}
 
-# The root clock muxes stand beside their ports, and the pads beside the
-# tree's root buffer. In the first tree of run top-9 the core_clk mux stood
-# 143 um from its port (86 ps on the port's wire), and the pad beside the mux
-# drove the wire to the tree's root, a step of 88 ps.
-set clock_gates_at_port {core_clk cfg_clk}
+# The pads stand beside the tree's root buffer. In the first tree of run
+# top-9 the pad beside the core_clk mux drove the wire to the tree's root, a
+# step of 88 ps. The root clock muxes are held FIRM beside their ports from
+# global placement on (flow/dcmp_top/settings.tcl), so no gate is moved here.
+set clock_gates_at_port {}
 set clock_pad_at_load 1
 
 # Metadata macro clock pins farther than this from their leaf driver, in um,
