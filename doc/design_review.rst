@@ -599,9 +599,11 @@ in ``runs/chan_signoff.rst``.
        both come from one generator. This moves cfg_clk and scan_clk off
        the west edge that the plan gave the AXI4-Lite and test pins.
      - own check ``clock_schedule`` in shift at SS and FF. On trial top-29b
-       (estimated partition views) every core_clk and cfg_clk pin is
-       later in shift than in func by the mux's AND2 alone; the routed
-       figures belong to the next top run
+       (global route, estimated parasitics) every core_clk and cfg_clk pin
+       is later in shift than in func by the mux's AND2 alone (19.8 and
+       18.9 ps at SS), against 276.2 and 62.3 ps before; the targets are
+       still missed there (``signoff/pending``), and the routed figures
+       belong to run top-29, not yet routed
 
 Fixes not taken
 ---------------

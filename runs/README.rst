@@ -79,6 +79,8 @@ top-28   dcmp_top  repaired RTL, on chan-23  tree      +5.9       0          +7.
 top-28   dcmp_top  repaired RTL, on chan-23  grt       -72.8      -96.0      +8.0       0       n/a    65,052       ``repair_run.rst``
 top-28   dcmp_top  repaired RTL, on chan-23  droute    n/a        n/a        n/a        0       0      n/a          ``repair_run.rst``
 top-28   dcmp_top  repaired RTL, on chan-23  ECO, VT   -32.2      -32.2      n/a        0       0      n/a          ``repair_run.rst``
+top-29a  dcmp_top  clock pins north, trial   grt       -58.1      n/a        +7.5       n/a     n/a    n/a          ``clock_pins.rst``
+top-29b  dcmp_top  muxes held, trial         grt       -46.5      n/a        +7.9       n/a     n/a    n/a          ``clock_pins.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -134,7 +136,13 @@ run of record, and give their own sign-off's figures. Their databases and
 views equal runs chan-21 and top-26's byte for byte, and so do their
 sign-off figures (record ``make_signoff.rst``).
 Rows chan-23 and top-28 are the layout of the repaired RTL from a clean
-checkout with an empty build folder (record ``repair_run.rst``).
+checkout with an empty build folder (record ``repair_run.rst``). Run
+top-28's build folder was lost with its machine before the top was
+finished, and run chan-23 was rebuilt on the next machine with the same
+final figures. Rows top-29a and top-29b are trials of the clock pins at the
+north edge, built by the stage scripts outside ``make`` on partition views
+with estimated parasitics; they give the flow's global-route figures
+(record ``clock_pins.rst``).
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.
