@@ -44,6 +44,10 @@ the pin centres in um from the south-west corner of the block, along x on
 the north and south edges and along y on the west edge. The east edge has
 no pins. Runs top-20 to top-26 were built with run top-13's floorplan and
 pin settings, and their abstracts have not been read against this table.
+From run top-29 on, cfg_clk and scan_clk stand beside core_clk at the
+north edge (cfg_clk 194.172, core_clk 194.268, scan_clk 194.364, read from
+run top-29's floorplan database). The west pin range in the table is still
+run top-13's and was not read again after the two pins left it.
 
 ============ ================================================ ===== ======================= =====
 edge         ports                                            pins  position (um)           layer
@@ -51,11 +55,11 @@ edge         ports                                            pins  position (um
 north        rsp_valid, rsp_ready, rsp_data, rsp_tag,         528   159.228 to 214.524      M5
              rsp_status
 north        req_valid, req_ready, req_data                   66    190.812 to 272.124      M5
-north        core_clk                                         1     194.364                 M5
+north        cfg_clk, core_clk, scan_clk                      3     194.172 to 194.364      M5
 north        core_rst_n                                       1     213.756                 M5
 south        controller ports of channels 0 to 3, table below 1,168 7.836 to 359.580        M5
 west         axil_*                                           106   138.876 to 158.364      M4
-west         cfg_clk, cfg_rst_n, scan_clk, scan_en, test_mode 5     145.980 to 149.820      M4
+west         cfg_rst_n, scan_en, test_mode                    3     145.980 to 149.820      M4
 west         scan_in, scan_out                                40    146.364 to 155.388      M4
 ============ ================================================ ===== ======================= =====
 
