@@ -45,22 +45,22 @@ Outline
 The partition is 1.5:1, height to width, at 54% starting utilization. The
 floorplan stage sums the synthesized cell area, adds the growth of the scan
 swap (an SDFH flop is 0.27 um2 larger than the DFFHQN it replaces) and the
-four landing macros, and sizes the core from that sum. From the current
-netlist:
+four landing macros, and sizes the core from that sum. From the floorplan
+stage of run chan-23:
 
 ============================== ==============
 item                           area (um2)
 ============================== ==============
-standard cells after synthesis 4,473.3
-scan swap growth (5,501 flops) 401.0
+standard cells after synthesis 4,502.4
+scan swap growth (5,497 flops) 400.7
 four fakeregfile_128x64        1,123.6
-total                          5,997.9
-core at 54%                    11,107.2
+total                          6,026.7
+core at 54%                    11,160.6
 ============================== ==============
 
-A core of 11,107.2 um2 at 1.5:1 is 86.05 um wide, rounded up to 86.076 um
-(the 0.054 um site) and 129.330 um high (the 0.27 um row), which gives 53.9%.
-A margin of 1.08 um on each side makes the outline 88.236 x 131.490 um
+A core of 11,160.6 um2 at 1.5:1 is 86.26 um wide, rounded up to 86.292 um
+(the 0.054 um site) and 129.600 um high (the 0.27 um row), which gives 53.9%.
+A margin of 1.08 um on each side makes the outline 88.452 x 131.760 um
 (1.49:1). The
 outline is derived again at each synthesis until RTL freeze, when you fix it
 with ``core_size`` in the settings, because the top is built around it.
@@ -166,15 +166,15 @@ by utilization:
 =============================== ===================================================
 item                            figure (um)
 =============================== ===================================================
-core width                      4 x 88.506 + 3 x 10.8 channels + 0.2 = 386.624,
-                                386.640 on the site grid
+core width                      4 x 88.452 + 3 x 10.8 channels + 0.2 = 386.408,
+                                386.424 on the site grid
 core height                     4.86 strip + 131.760 partition + 21.6 band + 84.0
                                 data macro + 0.2 = 242.420, 242.460 in rows
-outline                         388.800 x 244.620
+outline                         388.584 x 244.620
 =============================== ===================================================
 
-The figures are those of the floorplan stage of run top-9, on the partition
-outline of run chan-11.
+The figures are those of the floorplan stage of run top-29, on the partition
+outline of run chan-23.
 
 The 0.2 um in each direction leaves room for ``place_macro``, which moves a
 macro by up to half a track to put its pins on the routing tracks. The

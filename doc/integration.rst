@@ -1,7 +1,7 @@
 Kyllini-DCMP integration notes
 ==============================
 
-``dcmp_top`` is one hard block of 388.80 x 244.62 um that serves host line
+``dcmp_top`` is one hard block of 388.58 x 244.62 um that serves host line
 reads for a four-channel CXL memory expander. Four channel partitions
 (``dcmp_chan``) stand in a row along its south edge, each over the pins of
 its own DRAM controller, and the metadata cache macros and the host logic
@@ -38,29 +38,26 @@ top-13, it has not been read again on run top-26.
 Outline and pins
 ----------------
 
-The outline and every pin position below are read from run top-13's
-abstract (``dcmp_top.lef``) and agree with its ``final.def``. Positions are
-the pin centres in um from the south-west corner of the block, along x on
-the north and south edges and along y on the west edge. The east edge has
-no pins. Runs top-20 to top-26 were built with run top-13's floorplan and
-pin settings, and their abstracts have not been read against this table.
-From run top-29 on, cfg_clk and scan_clk stand beside core_clk at the
-north edge (cfg_clk 194.172, core_clk 194.268, scan_clk 194.364, read from
-run top-29's floorplan database). The west pin range in the table is still
-run top-13's and was not read again after the two pins left it.
+The outline and every pin position below are read from run top-29's
+floorplan database, whose pins no later stage moves. Positions are the pin
+centres in um from the south-west corner of the block, along x on the north
+and south edges and along y on the west edge. The east edge has no pins.
+Against run top-13's abstract, which this table gave before, cfg_clk and
+scan_clk have left the west edge for the middle of the north edge, and the
+other north and south pins stand up to 0.384 um further west.
 
 ============ ================================================ ===== ======================= =====
 edge         ports                                            pins  position (um)           layer
 ============ ================================================ ===== ======================= =====
-north        rsp_valid, rsp_ready, rsp_data, rsp_tag,         528   159.228 to 214.524      M5
+north        rsp_valid, rsp_ready, rsp_data, rsp_tag,         528   158.844 to 214.332      M5
              rsp_status
-north        req_valid, req_ready, req_data                   66    190.812 to 272.124      M5
+north        req_valid, req_ready, req_data                   66    190.428 to 271.932      M5
 north        cfg_clk, core_clk, scan_clk                      3     194.172 to 194.364      M5
-north        core_rst_n                                       1     213.756                 M5
-south        controller ports of channels 0 to 3, table below 1,168 7.836 to 359.580        M5
+north        core_rst_n                                       1     213.660                 M5
+south        controller ports of channels 0 to 3, table below 1,168 7.836 to 359.388        M5
 west         axil_*                                           106   138.876 to 158.364      M4
-west         cfg_rst_n, scan_en, test_mode                    3     145.980 to 149.820      M4
-west         scan_in, scan_out                                40    146.364 to 155.388      M4
+west         cfg_rst_n, scan_en, test_mode                    3     145.980 to 149.628      M4
+west         scan_in, scan_out                                40    146.172 to 155.388      M4
 ============ ================================================ ===== ======================= =====
 
 Each channel's pins lie under its own partition, channels 0 to 3 from west
@@ -70,9 +67,9 @@ to east:
 channel ch_rst_nn    mcn_req_* (33 pins)       mcn_rd_* (257 pins)       ch_clkn
 ======= ============ ========================= ========================= ============
 0       7.836        17.532 to 20.604          36.924 to 61.692          45.372
-1       104.988      116.892 to 119.964        136.284 to 160.956        144.732
-2       206.076      216.156 to 219.228        235.548 to 260.316        243.996
-3       303.324      315.516 to 318.588        334.908 to 359.580        343.356
+1       104.988      116.796 to 119.868        136.188 to 160.956        144.732
+2       205.980      216.060 to 219.132        235.452 to 260.220        243.900
+3       303.132      315.324 to 318.396        334.716 to 359.388        343.164
 ======= ============ ========================= ========================= ============
 
 The 1,915 signal pins are 0.024 um wide, reach 0.084 um into the block and

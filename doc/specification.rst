@@ -758,7 +758,7 @@ three 12 um channels span 332 um, so the die is about 336 um wide. Its
 height is the 6 um pin strip, the 111 um partitions and about 103 um above
 them for the 84 um metadata macros and the north pin band, about 220 um.
 Both outlines are recomputed from the first synthesis. The floorplan
-document gives the built outlines: the top is 388.8 x 244.6 um, with a band
+document gives the built outlines: the top is 388.6 x 244.6 um, with a band
 of 21.6 um between the partition row and the data macros that carries each
 partition's line and command wires toward the middle and the west pins.
 
