@@ -214,6 +214,27 @@ stayed unrepaired. The stage also repeats every wire over 100 um
 (``max_wire_length``) and legalizes the repeaters before setup repair
 (records ``top_placement.rst``).
 
+That rule misses on the partitions' side pins, which is a known weakness
+of the flow as it stands. ``buffer_block_outputs`` (``flow/port_buffers.tcl``)
+takes a pin for a side pin only when its centre lies on or outside the
+partition's outline, while a side pin's centre lies 0.042 um inside it, so
+every such buffer is sent to the end below the partition. On the placed
+database of run top-29 all 16 partition scan outputs, whose pins stand at
+y = 71.6 to 72.2 um on the partitions' west edges, have their buffer in the
+strip under the partition (y = 2.7 to 3.5 um), while their ports stand on
+the west edge at y = 146 to 155 um. Each scan output's wire thus runs about
+68 um down and back up again: ``scan_out[15]`` goes from partition 3's pin
+down to (299.4, 3.5), west along the strip to (172.6, 3.5) and up to the
+band at (153.6, 140.4), about 514 um from pin to port through its five
+cells, where 376 um would reach. This is the
+route behind the ECO's long-wire rules for the scan outputs (see ECO) and
+behind the ch_clk scan outputs' setup misses at the
+route stage (``scan_out[15]`` -67.8 ps at SS on run top-29's global route).
+The fix, a side pin known by its distance to the outline's edge, changes a
+script that the partition's place stage also reads, so it waits for the
+next layout of both levels; run top-29 is built with the rule as it
+stands.
+
 At the top, the ch_clk ports (``mcn_rd_*`` and the scan bits 3, 7, 11 and
 15) stay out of hold repair in the flow sessions. The top has no ch_clk
 register of its own, and sign-off leaves hardened partitions out when it
