@@ -1,5 +1,5 @@
-Layout of the repaired RTL (runs chan-23 and top-28)
-====================================================
+Layout of the repaired RTL (runs chan-23, top-28 and top-29)
+============================================================
 
 What changed
 ------------
@@ -193,6 +193,71 @@ scan_clk skew would then be the flat skew of the core_clk tree over
 every register, which was 93.4 ps at SS in run top-27, so 80 ps needs the
 tree itself tightened. Neither change was made in this run, whose layout
 is the one of record, and both items stand in ``signoff/pending``.
+
+Run top-29
+----------
+
+Run top-29 is the top of record for the repaired RTL: the same netlist as
+run top-28 (32,088 cells), on run chan-23's views as rebuilt, with the
+three clock pins at the middle of the north edge and both root clock muxes
+held beside them (record ``clock_pins.rst``, commits 5b7dbc0 and ed34dd8).
+It is built by ``make`` in the run clone on the rebuilt build folder: the
+floorplan to the tree stage by the ``make signoff`` of commit ed34dd8, and
+from the global route on by ``make final-top`` at commit 2683ed7, which
+runs the top's two detailed routes on 14 threads instead of 11 and 10 and
+changes no other input of any stage. The flow's own figures:
+
+.. code-block:: text
+
+   place: wns max 0.0, tns max 0.0, worst slack min -6.3
+   tree:  worst slack max 1.3, worst slack min 7.8          (SS and FF)
+   grt:   worst slack max -67.8 (scan_out[15]), tns max -76.0, worst slack min 7.9
+   grt:   core_clk ss 7979 pins, mean 548.7 ps, min 514.2, max 591.7
+   grt:   cfg_clk ss 81 pins, mean 552.5 ps, min 549.2, max 556.2
+   Total          6295393       1427886           22.68%             0 /  0 /  0
+   [INFO DRT-0267] cpu time = 22:14:13, elapsed time = 01:57:58, memory = 20248.61 (MB), peak = 26994.89 (MB)
+   route: 0 antenna violations after 0 repair rounds
+
+The global route has no overflow. Its setup misses are ``scan_out[15]``
+(-67.8 ps) and one path into ``u_meta_cache/s2_entry[5]`` (-8.2 ps). The
+detailed route took 1 h 58 min on 14 threads, against 2 h 40 min on 11 for
+run top-28, and ended with no violation and no antenna violation.
+
+The ECO's sessions, on the routed wires:
+
+.. code-block:: text
+
+   tree: routed: partition core_clk pins 282.2 to 290.4 ps, mean 286.2 ps (late, SS)
+   tree: routed: latest clock pin 597.4 ps (u_error_queue/entry_tag[74]$_DFFE_PP_/CLK), worst clock-pin slew 104.0 ps
+   tree: partition branch at 286.2 ps, goal 290.0 ps: 0 pads added
+   tree: repaired, changed nets on the global route: latest clock pin 599.1 ps (u_error_queue/entry_tag[74]$_DFFE_PP_/CLK)
+   boundary: the early views' arcs: 2108 endpoints, worst hold slack 25.1 ps, 0 below zero (FF, func)
+   boundary: repaired, on the global route: 2108 endpoints, worst hold slack 25.2 ps, 0 below zero (FF, func)
+   eco: eco_groute: worst slack max -95.0, worst slack min 16.0
+   eco: wires of 45835 nets destroyed, guides kept
+
+Unlike run top-28, the partition branch already met its goal on the routed
+wires, and the tree session padded nothing. It made the four held-line
+gates ICGx2, made one BUFx8 stage BUFx12 (above
+``u_dispatch/cmd_valid[0]``, at 595.9 ps against the session's 590 ps), gave 26
+long single-load wires a repeater or a stronger driver, and repaired slew
+and setup. The hold sessions added 0, 19 and 54 hold buffers (shift SS,
+shift FF, func FF). The boundary session found the 2,108 top registers
+that take a partition output at +25.1 ps of hold on the early views,
+above its 14 ps margin, and still added 419 hold buffers elsewhere (1,674
+in run top-28), as ``repair_timing -hold`` works on the whole design.
+
+The setup miss that the ECO carries to its detailed route is
+``scan_out[15]`` in func, -105.4 ps on the routed wires and -95.0 ps on the
+ECO's global route. Its wire leaves partition 3's west pin at y = 71.6 um
+for a port buffer in the strip under the partition and then runs west and
+up to the port on the west edge, about 514 um where 376 um would reach
+(back-end document, Ports: the side-pin rule misses). The port's budget is
+counted from the ch_clk3 pin edge, since sign-off finds no ch_clk register
+at the top, while the partition's registers are clocked about 250 ps after
+it (README, Tools). The miss is therefore carried to sign-off as it comes
+out of the VT sessions; flat timing, which counts the budget from the
+partitions' registers, reads the same path.
 
 What was not run
 ----------------
