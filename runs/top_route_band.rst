@@ -238,22 +238,22 @@ inputs, timed from the ch_clk pin edge; the design's own are
 The project's own checks on the same run (sign-off's netlists and
 extraction):
 
-==================================== ========================== =====================
-own check, run top-20                result                     limit
-==================================== ========================== =====================
+==================================== ============================ =====================
+own check, run top-20                result                       limit
+==================================== ============================ =====================
 scan shift                           20 of 20 chains (top)
-hold-buffer share                    6.35% (5,814 cells)        under 10%
-SLVT share                           0.53%                      at most 35%
-utilization, widest channel          69.4%, 10.81 um            12 um
+hold-buffer share                    6.35% (5,814 cells)          under 10%
+SLVT share                           0.53%                        at most 35%
+utilization, widest channel          69.4%, 10.81 um              12 um
 flat timing, func SS                 setup -9.0, hold -38.0 ps
 flat timing, func FF                 setup +275.0, hold -19.0 ps
 flat timing, shift SS / FF           hold +7.9 / -6.8 ps
 flat ch_clk groups, func SS / FF     hold +36.4 / +12.1 ps
-latest clock pin, SS (late)          601.6 ps                   600 ps
-core_clk skew, SS / FF               103.3 / 58.4 ps            100 ps
-ch_clk skew, SS / FF                 33.5 / 27.9 ps             80 ps
-top route to partition core_clk      240.3 to 245.2 ps          270 +- 15 ps
-==================================== ========================== =====================
+latest clock pin, SS (late)          601.6 ps                     600 ps
+core_clk skew, SS / FF               103.3 / 58.4 ps              100 ps
+ch_clk skew, SS / FF                 33.5 / 27.9 ps               80 ps
+top route to partition core_clk      240.3 to 245.2 ps            270 +- 15 ps
+==================================== ============================ =====================
 
 The flat hold misses in func are the held lines, fed straight from the
 partitions' ``u_line_out`` registers, which sign-off at the top finds met on
