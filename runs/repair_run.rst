@@ -259,13 +259,31 @@ it (README, Tools). The miss is therefore carried to sign-off as it comes
 out of the VT sessions; flat timing, which counts the budget from the
 partitions' registers, reads the same path.
 
+The ECO's detailed route took 2 h 14 min on 14 threads (peak 29.9 GB) and
+ended with no violation and no antenna violation. The VT sessions swapped
+193 cells to SLVT in func and put 3 back, and 190 were applied. The hold
+fix found no register pin under 8 ps at FF in either mode and added no
+buffer. ``make final-top`` then wrote the final database and GDS at 03:07.
+The finish stage's own report (SS and FF in one session, partition late
+views) reads:
+
+.. code-block:: text
+
+   worst slack max -60.5     (scan_out[15], ch_clk3, func, SS)
+   tns max -60.5             (that endpoint alone)
+   worst slack min -136.8    (the controllers' read data, the class of the tool: row)
+
+So the one setup miss left is ``scan_out[15]``, and every other endpoint
+meets setup at SS.
+
 What was not run
 ----------------
 
-At the time of writing the top's VT sessions had written ``eco_vt.odb``
-and the hold fix was running, so the top has not been finished, signed off or checked by the own scripts
-on the repaired RTL, and the hand-off has not been written. The clock
-schedule's func figures on the routed top, flat timing and the port
-registers are therefore not known; the estimates above are not sign-off
-figures. The clock-schedule figures of the README that name run top-27
-belong to the earlier RTL.
+At the time of writing, run top-29's final database and GDS exist, and its
+sign-off (``signoff run signoff/dcmp_top.toml -j 10``) and the own checks
+had been started on them but had not finished. The top is therefore not
+signed off, flat timing and the clock schedule (shift, scan_clk skew, port
+registers) have not been read on the routed top, and the hand-off has not
+been written. The pending rows of the clock schedule still give trial
+top-29b's estimates. Run top-28's figures above were read before its build
+folder was lost and are not those of the top of record.
