@@ -84,7 +84,7 @@ top-29b  dcmp_top  muxes held, trial         grt       -46.5      n/a        +7.
 top-29   dcmp_top  clock pins north, chan-23 placed    0.0        0          -6.3       n/a     n/a    64,466       ``repair_run.rst``
 top-29   dcmp_top  clock pins north, chan-23 tree      +1.3       0          +7.8       n/a     n/a    64,945       ``repair_run.rst``
 top-29   dcmp_top  clock pins north, chan-23 grt       -67.8      -76.0      +7.9       0       n/a    65,020       ``repair_run.rst``
-top-29   dcmp_top  clock pins north, chan-23 GDS       -60.5      -60.5      n/a        0       0      n/a          ``repair_run.rst``
+top-29   dcmp_top  clock pins north, chan-23 GDS       -60.5      -60.5      n/a        0       0      65,217        ``repair_run.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
