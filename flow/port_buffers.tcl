@@ -118,9 +118,23 @@ proc buffer_block_outputs { cell } {
     set outline [[$source getInst] getBBox]
     set port [$bterm getBBox]
     set port_y [expr {([$port yMin] + [$port yMax]) / 2}]
-    if { $x <= [$outline xMin] || $x >= [$outline xMax] } {
+
+    # Find the pin's edge as the one nearest its centre. A side pin's centre
+    # lies 0.042 um inside the outline, and a test for a centre on or
+    # outside the edge sent every partition scan output's buffer under its
+    # partition (run top-29: scan_out[15] wire 514 um where 376 would reach).
+    set distances [list \
+      west [expr {$x - [$outline xMin]}] east [expr {[$outline xMax] - $x}] \
+      south [expr {$y - [$outline yMin]}] north [expr {[$outline yMax] - $y}]]
+    set edge west
+    foreach {side distance} $distances {
+      if { $distance < [dict get $distances $edge] } {
+        set edge $side
+      }
+    }
+    if { $edge == "west" || $edge == "east" } {
       set y [expr {$port_y > $y ? [$outline yMax] + $dbu : [$outline yMin] - $dbu}]
-    } elseif { $y >= [$outline yMax] } {
+    } elseif { $edge == "north" } {
       set y [expr {[$outline yMax] + $dbu}]
     } else {
       set y [expr {[$outline yMin] - $dbu}]
@@ -137,7 +151,7 @@ proc buffer_block_outputs { cell } {
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "place: output [$bterm getName] buffered beside [[$source getInst] getName]/[[$source getMTerm] getName] by $name"
+    puts "place: output [$bterm getName] buffered beside [[$source getInst] getName]/[[$source getMTerm] getName] by $name at the pin's $edge edge"
     incr count
   }
   return $count
