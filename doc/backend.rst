@@ -205,35 +205,19 @@ synchronizers, so these would otherwise have none.
 
 At the top, the place stage buffers the ports before its first repair
 (``placement_port_buffers``). An output that a partition drives gets a BUFx4
-past the end of the partition's edge nearer the port, since the partitions'
-side pins face channels without rows. Every other port that meets logic
-gets one beside the port. ``repair_design`` leaves alone a net that a port or
-a partition's pin drives, and checks slew at cell pins only, so without
-these buffers the scan wires between the west pins and the far partitions
-stayed unrepaired. The stage also repeats every wire over 100 um
-(``max_wire_length``) and legalizes the repeaters before setup repair
-(records ``top_placement.rst``).
-
-That rule misses on the partitions' side pins, which is a known weakness
-of the flow as it stands. ``buffer_block_outputs`` (``flow/port_buffers.tcl``)
-takes a pin for a side pin only when its centre lies on or outside the
-partition's outline, while a side pin's centre lies 0.042 um inside it, so
-every such buffer is sent to the end below the partition. On the placed
-database of run top-29 all 16 partition scan outputs, whose pins stand at
-y = 71.6 to 72.2 um on the partitions' west edges, have their buffer in the
-strip under the partition (y = 2.7 to 3.5 um), while their ports stand on
-the west edge at y = 146 to 155 um. Each scan output's wire thus runs about
-68 um down and back up again: ``scan_out[15]`` goes from partition 3's pin
-down to (299.4, 3.5), west along the strip to (172.6, 3.5) and up to the
-band at (153.6, 140.4), about 514 um from pin to port through its five
-cells, where 376 um would reach. This is the
-route behind the ECO's long-wire rules for the scan outputs (see ECO) and
-behind the ch_clk scan outputs' setup misses at the
-route stage (``scan_out[15]`` -67.8 ps at SS on run top-29's global route).
-The fix, a side pin known by its distance to the outline's edge, changes a
-script that the partition's place stage also reads, so it waits for the
-next layout of both levels; run top-29 is built with the rule as it
-stands.
+outside the partition. For a pin on the partition's north or south edge
+the buffer stands just beyond that edge. For a pin on a side edge, which
+faces a channel without rows, it stands at the corner of that edge nearer
+the port's height, so a partition's scan outputs, whose ports are on the
+west edge above the partitions, leave from the north-west or north-east
+corner. The pin's edge is taken as the outline edge nearest the pin's
+centre, because a side pin's centre lies 0.042 um inside the outline.
+Every other port that meets logic gets a buffer beside the port.
+``repair_design`` leaves alone a net that a port or a partition's pin
+drives, and checks slew at cell pins only, so without these buffers the
+scan wires between the west pins and the far partitions stay unrepaired.
+The stage also repeats every wire over 100 um (``max_wire_length``) and
+legalizes the repeaters before setup repair.
 
 At the top, the ch_clk ports (``mcn_rd_*`` and the scan bits 3, 7, 11 and
 15) stay out of hold repair in the flow sessions. The top has no ch_clk
