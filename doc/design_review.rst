@@ -11,7 +11,8 @@ P6 are the faults of the first full layout of both levels, rows B1 to B6
 come from the review of the changed boundary between the top and the
 partitions, and rows F1 to F4 are faults found at the ports and in the
 hand-off after the first release. Row F5 is the change to the clock pins
-that the first measurement of mode shift called for.
+that the first measurement of mode shift called for, and row F6 a fault of
+the top's port buffers found in the first top of the mended RTL.
 
 The last column names the testbench run or the check that covers each row,
 and says whether it has been run. Testbench runs are those of
@@ -601,9 +602,27 @@ in ``runs/chan_signoff.rst``.
      - own check ``clock_schedule`` in shift at SS and FF. On trial top-29b
        (global route, estimated parasitics) every core_clk and cfg_clk pin
        is later in shift than in func by the mux's AND2 alone (19.8 and
-       18.9 ps at SS), against 276.2 and 62.3 ps before; the targets are
-       still missed there (``signoff/pending``), and the routed figures
-       belong to run top-29, not yet routed
+       18.9 ps at SS), against 276.2 and 62.3 ps before. On run top-30's
+       global route (estimated parasitics, ahead of the ECO's tree
+       session) the targets are still missed (``signoff/pending``); the
+       routed run top-30 has not been measured
+   * - F6
+     - The top's place stage buffers each partition output beyond the
+       partition's edge. A pin counted as a side pin only when its centre
+       lay on or outside the outline, while a side pin's centre lies
+       0.042 um inside it, so the buffers of all 16 partition scan
+       outputs went to the strip under their partitions. In run top-29
+       ``scan_out[15]`` ran about 514 um from partition 3's west pin to
+       its port where 376 um would reach, and missed output setup in func
+       by 67.8 ps at SS on the global route and by 60.5 ps after the ECO.
+     - misses setup at a port
+     - The outline edge nearest the pin's centre is the pin's edge, so a
+       side pin's buffer stands past the end of its edge nearer the port
+       (back-end document, Ports).
+     - run: run top-30's place log puts every scan output's buffer at its
+       pin's west edge, above the partition, and its global route meets
+       ``scan_out[15]`` by +69.1 ps at SS; the routed figure awaits the
+       run's sign-off
 
 Fixes not taken
 ---------------

@@ -173,8 +173,8 @@ core height                     4.86 strip + 131.760 partition + 21.6 band + 84.
 outline                         388.584 x 244.620
 =============================== ===================================================
 
-The figures are those of the floorplan stage of run top-29, on the partition
-outline of run chan-23.
+The figures are those of the floorplan stage of run top-30 (equal to run
+top-29's), on the partition outline of run chan-23.
 
 The 0.2 um in each direction leaves room for ``place_macro``, which moves a
 macro by up to half a track to put its pins on the routing tracks. The

@@ -10,41 +10,36 @@ in the interface page (Kyllini-DCMP interface), and the design is in the
 specification (Kyllini-DCMP specification). This page gives what you must
 provide around the block and what you receive from it.
 
-The layout of record is that of Release 1.0 (Kyllini-DCMP README,
-Status): partition run chan-21, which ends SIGNOFF PASS with 29 checks
-passed, and top run top-26 on its views and GDS, which ends SIGNOFF OPEN
-with 29 checks passed, open only on a ``tool:`` row. Run chan-21 and run
-top-22 were rebuilt from a clean checkout (the release run); run top-26 is
-run top-22's routed database through the ECO of commits 9e0fd10 and
-6df9c32. One ``make signoff`` at commit cb472bd rebuilt that ECO in the
-release run's build folder (run top-26r), with databases equal to run
-top-26's byte for byte and the same sign-off figures. The run of record,
-runs chan-22 and top-27, is one ``make signoff`` at the same commit from a
-clean checkout with an empty build folder. It rebuilt both levels equal to
-runs chan-21 and top-26 byte for byte, with the same sign-off figures, and
-the hand-off views come from it, so every figure below that names runs
-chan-21 or top-26 holds for it. Every measured
-figure below names the run that produced it;
-figures of runs top-21 to top-23 are quoted where they were not read again
-on run top-26. The block is not signed off, and the open items are listed
-at the end of this page.
+The layout of the RTL that these notes describe is not finished, and the
+block is not signed off (Kyllini-DCMP README, Status). No hand-off of this
+RTL has been written. The one hand-off that exists is release 1.0's
+(commit 8bd3a06, runs chan-22 and top-27), which was laid out from RTL
+with two function faults that this RTL mends: a channel reset that could
+leave the waiters of a block unanswered, and a livelock when more lines of
+one metadata set miss than the set has ways. Do not build on release 1.0
+for function.
 
-Since run top-13 the RTL registers every wire between the top and the
-partitions (Kyllini-DCMP specification, Boundary between the top and the
-partitions). That change leaves the block's ports, their budgets and the
-7-cycle hit latency as they were. Where a section below still quotes run
-top-13, it has not been read again on run top-26.
+Figures that name runs chan-21, chan-22, top-26 or top-27 are of release
+1.0's layout; runs chan-22 and top-27 rebuilt runs chan-21 and top-26 byte
+for byte. Figures of this RTL's layout name partition run chan-23, which
+is signed off, or top run top-30, which is being laid out. Every measured
+figure below names its run, and the open items are listed at the end of
+this page, as they stand in ``signoff/pending``.
+
+Every wire between the top and the partitions is registered at both ends
+(Kyllini-DCMP specification, Boundary between the top and the
+partitions).
 
 Outline and pins
 ----------------
 
-The outline and every pin position below are read from run top-29's
+The outline and every pin position below are read from run top-30's
 floorplan database, whose pins no later stage moves. Positions are the pin
 centres in um from the south-west corner of the block, along x on the north
 and south edges and along y on the west edge. The east edge has no pins.
-Against run top-13's abstract, which this table gave before, cfg_clk and
-scan_clk have left the west edge for the middle of the north edge, and the
-other north and south pins stand up to 0.384 um further west.
+Against run top-13's abstract, cfg_clk and scan_clk have left the west
+edge for the middle of the north edge, and the other north and south pins
+stand up to 0.384 um further west.
 
 ============ ================================================ ===== ======================= =====
 edge         ports                                            pins  position (um)           layer
@@ -143,8 +138,9 @@ budgets below assume your 600 ps. If your clock comes earlier, the block's
 inputs lose hold margin and its outputs lose setup time. If it comes later,
 the block's inputs lose setup time and its outputs lose hold margin.
 
-The own clock schedule of run top-26 measured, from the block's pins over
-the flat hierarchy on sign-off's extraction (late-derated at SS):
+On release 1.0's layout (run top-26) the own clock schedule measured, in
+mode func, from the block's pins over the flat hierarchy on sign-off's
+extraction (late-derated at SS):
 
 =========== =============================== ============== ============== ==============
 clock       clock pins                      plan (SS)      SS             FF
@@ -158,15 +154,21 @@ cfg_clk     CSR registers, mean             540 ps         562.0 ps       296.0 
 ch_clkn     skew                            at most 80 ps  33.5 ps        27.9 ps
 =========== =============================== ============== ============== ==============
 
-Every item meets the plan. The partitions' core_clk pins stand at 266.9 to
-272.4 ps at SS (the mean of the early and late arrivals, run top-21; not
-read again on runs top-23 to top-26, whose tree session adds the same pad on that
-branch) against the 270 +- 15 ps of top route that the plan gives them. Earlier
-runs missed the latest pin and the skew, at u_rsp_merge's held-data
-registers in run top-13 (803.6 ps and 324.5 ps) and at u_meta_cache's
-pseudo-LRU registers in run top-20 (601.6 ps and 103.3 ps); the top's ECO now opens
-with a session that brings the tree to its plan on the routed wires
-(Kyllini-DCMP back end, ECO).
+Every item met the plan there. The partitions' core_clk pins stood at
+266.9 to 272.4 ps at SS (run top-21, the mean of the early and late
+arrivals) against the 270 +- 15 ps of top route that the plan gives them.
+Mode shift and the port registers were not timed by the schedule on that
+layout.
+
+The layout of this RTL has not been measured on routed wires. On run
+top-30's global route, with estimated parasitics and ahead of the ECO's
+session that brings the tree to its plan on the routed wires, the schedule
+misses the latest pin (671.8 ps in func and 691.5 ps in shift at SS), the
+core_clk skew (127.3 ps at SS, 124.4 ps at FF), the scan_clk skew
+(127.3 ps at SS, 124.3 ps at FF) and the core_clk port registers (52.5 ps
+at SS and 41.2 ps at FF from the mean), as the open items below list. A
+latest pin after 600 ps at the block means that some of the block's
+registers are clocked later than your side of the balance.
 
 Port budgets
 ------------
@@ -524,26 +526,27 @@ with its figure and run. The limits are the specification's.
 =============================================== ======================================================= ==========
 item                                            figure                                                  run
 =============================================== ======================================================= ==========
-``dcmp_top:slack:hold/func/*`` (``tool:``)      -134.6 ps at SS, -106.4 ps at TT, -88.6 ps at FF, all   top-26
+the layout of this RTL                          not finished: the top is being laid out, and its        top-30
+                                                sign-off, own checks and hand-off have not been run
+``dcmp_top:slack:hold/func/*`` (``tool:``)      -134.6 ps at SS, -106.4 ps at TT, -88.6 ps at FF, all   top-27
                                                 on the ch_clk read data and two ch_clk scan inputs,
                                                 timed from the pin edge
+latest clock pin, func, SS                      671.8 ps against 600 ps (estimate, global route)        top-30
+latest clock pin, shift, SS                     691.5 ps against 600 ps (estimate, global route)        top-30
+core_clk skew, SS and FF                        127.3 and 124.4 ps against 100 ps (estimate)            top-30
+scan_clk skew, SS and FF                        127.3 and 124.3 ps against 80 ps (estimate)             top-30
+core_clk port registers, SS and FF              52.5 and 41.2 ps from the mean against 30 ps            top-30
+                                                (estimate)
 =============================================== ======================================================= ==========
 
-The partition has no item left: run chan-21 passes every check, with a
-worst func hold of +10.7 ps at FF and an output hold in shift of +4.2 ps at
-FF.
+The partition of this RTL has no item left: run chan-23 passes every
+check, with a worst func hold of +10.5 ps at FF and a hold in shift of
++3.4 ps at FF.
 
 Sign-off times the ch_clk ports of the top from the ch_clk pin edge,
 because the top holds no ch_clk register and the command takes a clock's
 mean from the level's own registers alone. Flat timing over both levels
-stands in for those ports, and reads the ch_clk groups met (hold +36.4 ps
-at SS and +12.1 ps at FF, setup +27.3 ps or more at SS in func; in shift
-hold +16.4 ps at SS and +4.7 ps at FF, run top-26). No item of the
-design's own is left open in run top-26, nor in run top-27, which repeats
-it from an empty build folder. The block is still not signed off, since
-that row keeps the top at SIGNOFF OPEN and fails its release bars.
-
-The clock items no longer touch your side of the interfaces: the block's
-latest clock pin stands at 592.4 ps, inside its side of the 600 ps balance
-(late-derated at SS, run top-26), and output hold passes in run top-26 in
-both modes. Your clock must still not come later than the 600 ps balance.
+stands in for those ports. On release 1.0 it read the ch_clk groups met
+(hold +36.4 ps at SS and +12.1 ps at FF, setup +27.3 ps or more at SS in
+func; in shift hold +16.4 ps at SS and +4.7 ps at FF, run top-26); it has
+not been run on a top of this RTL.

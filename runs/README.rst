@@ -85,6 +85,9 @@ top-29   dcmp_top  clock pins north, chan-23 placed    0.0        0          -6.
 top-29   dcmp_top  clock pins north, chan-23 tree      +1.3       0          +7.8       n/a     n/a    64,945       ``repair_run.rst``
 top-29   dcmp_top  clock pins north, chan-23 grt       -67.8      -76.0      +7.9       0       n/a    65,020       ``repair_run.rst``
 top-29   dcmp_top  clock pins north, chan-23 GDS       -60.5      -60.5      n/a        0       0      65,217        ``repair_run.rst``
+top-30   dcmp_top  side-pin rule, chan-23    placed    0.0        0          -6.3       n/a     n/a    64,455       ``mended_run.rst``
+top-30   dcmp_top  side-pin rule, chan-23    tree      +1.3       0          +7.8       n/a     n/a    64,935       ``mended_run.rst``
+top-30   dcmp_top  side-pin rule, chan-23    grt       -4.8       -4.8       +7.7       0       n/a    65,007       ``mended_run.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -147,6 +150,11 @@ final figures. Rows top-29a and top-29b are trials of the clock pins at the
 north edge, built by the stage scripts outside ``make`` on partition views
 with estimated parasitics; they give the flow's global-route figures
 (record ``clock_pins.rst``).
+Run top-30 is the top of the same netlist on run chan-23's views with
+the side-pin rule of the port buffers (commit a2a30f2), built by ``make
+final-top`` at commit 17d5d9c on run chan-23 rebuilt at the same commit
+with equal figures and sign-off (record ``mended_run.rst``); its rows give
+the flow's own figures like run top-29's.
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.
@@ -231,6 +239,17 @@ top-23 and top-26 in ``runs/top_eco_boundary.rst``).
 
 Runs named in the README
 ------------------------
+
+Run chan-23 of the mended RTL was built by ``make final-chan views-chan``
+at commit 8c014a4 and signed off and checked by the own scripts at commit
+37521c4 (record ``repair_run.rst``); the README's figures of it were read
+again on its rebuild by the same make at commit 17d5d9c, from a clean clone
+with an empty build folder on a new machine, whose final figures and
+sign-off equal it (record ``mended_run.rst``). Run top-30 is built by
+``make final-top`` at commit 17d5d9c in that clone and build folder, on
+that rebuild's views, at the Makefile's thread counts; the README's
+figures of it are the flow's own and the clock schedule's on its global
+route (``OWN_PARASITICS=estimate``, record ``mended_run.rst``).
 
 Runs chan-22 and top-27 are the run of record: one ``make signoff`` at
 commit cb472bd from a clean checkout with an empty build folder, started

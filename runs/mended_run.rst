@@ -1,0 +1,127 @@
+Layout of the mended RTL with the side-pin rule (runs chan-23 and top-30)
+=========================================================================
+
+What changed
+------------
+
+Run top-29, the top of the mended RTL, missed output setup on
+``scan_out[15]`` in func at SS (-60.5 ps after its ECO, -67.8 ps at its
+global route). The port buffer of every partition scan output stood in the
+strip under its partition: ``buffer_block_outputs`` took a pin for a side
+pin only when its centre lay on or outside the partition's outline, while a
+side pin's centre lies 0.042 um inside it. Commit a2a30f2 takes the outline
+edge nearest the pin's centre as the pin's edge, so a side pin's buffer
+stands past the end of its edge nearer the port (back-end document, Ports).
+The partition's place stage does not call the procedure, so its layout
+does not change. Nothing else changed in the RTL or the flow; the top is
+synthesized from the same RTL (32,088 cells, ORFS).
+
+Both levels are built by ``make`` in a clean clone of the repository at
+commit 17d5d9c, with an empty build folder on a new machine and the
+locked limits beside it, at the Makefile's thread counts.
+
+Run chan-23, rebuilt
+--------------------
+
+``make final-chan views-chan`` ran from 01:22 to 03:43 (synthesis to GDS
+and the late and early views, 4 threads). The detailed route took 47 min
+51 s and the ECO's 52 min 18 s, both ending with no violation. The flow's
+final figures equal run chan-23's:
+
+.. code-block:: text
+
+   worst slack max 18.7
+   worst slack min 10.5
+   final: core_clk ss 5246 pins, mean 265.7 ps, min 252.7, max 281.0
+   final: ch_clk ss 275 pins, mean 252.2 ps, min 245.5, max 274.8
+   Design area 6401 um^2 57% utilization.
+   views: wrote build/dcmp_chan/dcmp_chan_ss_early.lib, 1132 clock-to-output tables moved to the earliest arrival, by up to 29.3 ps
+
+Sign-off (signoff 1.6d, ``signoff run signoff/dcmp_chan.toml -j 4 --out
+build/signoff/dcmp_chan``, 22 minutes with drc at 1,074 s):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 482 s
+   PASS  drc          3 of 3 items passed, 1074 s
+   PASS  mutants      2 of 2 items passed, 1224 s
+   SIGNOFF PASS dcmp_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are run chan-23's: setup +18.7, +201.4 and +281.8 ps at SS, TT
+and FF in func, hold +26.0, +17.0 and +10.5 ps in func and +16.8, +9.8 and
++3.4 ps in shift, IR drop 0.284%, die 11,654 um2. The own checks on its
+final database pass: the scan shift simulation (4 chains, 141 s) and the
+shares script (hold buffers 4.25% of cell area, 3,044 cells; SLVT 0.25%;
+utilization 56.8%). So the rebuild is run chan-23, and the row of the run
+table stands for both builds.
+
+Run top-30
+----------
+
+``make final-top`` was started at 03:44 in the same clone on the rebuilt
+run chan-23's views, at 10 threads a stage and 14 for the two detailed
+routes. The place stage now buffers every partition scan output at the
+pin's west edge, and the buffers stand just above the partitions' north
+edges (read from ``placed.odb``):
+
+.. code-block:: text
+
+   place: output scan_out[15] buffered beside u_chan3/scan_out[3] by blockbuf_scan_out_15_ at the pin's west edge
+   u_chan3: (298.9, 6.0) to (387.4, 137.7)
+   scan_out[15]: pin (298.99, 71.58), buffer at (299.4, 139.9), port at (0.0, 148.3)
+
+In run top-29 the same buffer stood at (299.4, 3.5), so the wire ran about
+68 um down to the strip and back up again (about 514 um from pin to port);
+it now runs 68 um up and 299 um west, about 376 um.
+
+The flow's own figures (SS and FF in one session):
+
+.. code-block:: text
+
+   place: wns max 0.0, tns max 0.0, worst slack min -6.3
+   tree:  worst slack max 1.3, worst slack min 7.8
+   grt:   worst slack max -4.8 (u_meta_cache/s2_entry[27]), tns max -4.8, worst slack min 7.7
+   grt:   scan_out[15] slack 69.1 ps (ch_clk3, func, SS)
+   grt:   core_clk ss 7979 pins, mean 548.8 ps, min 514.2, max 591.7
+   Total          6295413       1420309           22.56%             0 /  0 /  0
+
+=============================== ============= =============
+figure at the global route      top-29        top-30
+=============================== ============= =============
+``scan_out[15]`` setup, SS      -67.8 ps      +69.1 ps
+worst setup, SS (after repair)  -67.8 ps      -4.8 ps
+TNS, SS                         -76.0 ps      -4.8 ps
+worst hold                      +7.9 ps       +7.7 ps
+overflow                        0             0
+design area                     65,020 um2    65,007 um2
+=============================== ============= =============
+
+The one setup miss left at the global route is a path into
+``u_meta_cache/s2_entry[27]`` (-4.8 ps), of the class that run top-29's
+global route also carried (``s2_entry[5]``, -8.2 ps) and its ECO met.
+
+Clock schedule on the global route
+----------------------------------
+
+``make -f Makefile -f scripts/checks.mk own-clock OWN_PARASITICS=estimate
+OWN_STAGE=grt OWN_DIR=build/own_grt`` on run top-30's global-route database
+and the partition's global-route database (estimated parasitics, ahead of
+the ECO's tree session, 664 s) fails 8 items:
+
+.. code-block:: text
+
+   schedule: pending clock_schedule/insertion/ss 671.8 ps
+   schedule: pending clock_schedule/skew/core_clk/ss 127.3 ps
+   schedule: pending clock_schedule/port_registers/core_clk/ss 52.5 ps
+   schedule: pending clock_schedule/skew/core_clk/ff 124.4 ps
+   schedule: pending clock_schedule/port_registers/core_clk/ff 41.2 ps
+   schedule: pending clock_schedule/insertion/shift/ss 691.5 ps
+   schedule: pending clock_schedule/skew/scan_clk/ss 127.3 ps
+   schedule: pending clock_schedule/skew/scan_clk/ff 124.3 ps
+
+The latest pin in shift at FF reads 443.9 ps (met). These are the same
+kind of estimates as trial top-29b's (687.9 ps latest in shift, scan_clk
+skew 129.2 and 108.1 ps, port registers 43.0 and 43.8 ps), read before the
+ECO's tree session brings the tree to its plan on the routed wires; on
+run top-29 that session read the latest clock pin in func at 599.1 ps.
+They are not the run's figures of record.
