@@ -125,3 +125,31 @@ skew 129.2 and 108.1 ps, port registers 43.0 and 43.8 ps), read before the
 ECO's tree session brings the tree to its plan on the routed wires; on
 run top-29 that session read the latest clock pin in func at 599.1 ps.
 They are not the run's figures of record.
+
+The route and the ECO's sessions
+--------------------------------
+
+The detailed route took 58 min 21 s on 14 threads (peak 26.8 GB) and ended
+with no violation and no antenna violation. The ECO's sessions, on the
+routed wires:
+
+.. code-block:: text
+
+   tree: routed: partition core_clk pins 284.6 to 287.1 ps, mean 285.8 ps (late, SS)
+   tree: routed: latest clock pin 599.9 ps (u_error_queue/entry_tag[74]$_DFFE_PP_/CLK), worst clock-pin slew 104.8 ps
+   tree: partition branch at 285.8 ps, goal 290.0 ps: 0 pads added
+   tree: repaired, changed nets on the global route: latest clock pin 598.2 ps (u_error_queue/entry_tag[74]$_DFFE_PP_/CLK)
+   boundary: the early views' arcs: 2108 endpoints, worst hold slack 22.5 ps, 0 below zero (FF, func)
+   boundary: repaired, on the global route: 2108 endpoints, worst hold slack 22.5 ps, 0 below zero (FF, func)
+   eco: eco_groute: worst slack max 9.5, worst slack min 14.4
+   eco: wires of 45876 nets destroyed, guides kept
+
+As in run top-29, the tree session made the four held-line gates ICGx2
+and one BUFx8 stage BUFx12 (above ``u_dispatch/cmd_valid[0]``) and padded
+nothing on the partition branch. The hold sessions added 0, 19 and 62
+hold buffers (shift SS, shift FF, func FF), and the boundary session 102
+(419 in run top-29). The boundary session reads hold into the top from the
+partitions on their early views: the 2,108 top registers that take a
+partition output meet it by +22.5 ps at FF in func on the routed wires.
+The ECO carries no setup miss to its detailed route (+9.5 ps on its global
+route, where run top-29 carried -95.0 ps on ``scan_out[15]``).
