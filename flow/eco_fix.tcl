@@ -190,17 +190,41 @@ puts "fix: wires of [destroy_wires $changed] changed nets destroyed ([llength $c
 
 # Route in detail. A stop on a pin without an access point (DRT-1231) names
 # a pin of a net that was not changed: its wires are destroyed too, and the
-# route runs again.
+# route runs again. The error that detailed_route raises holds only the
+# message's code, so the pin is read from the router's own messages, which
+# are captured for that and printed when the attempt ends (run top-30
+# stopped on its first attempt when this read the raised error).
+proc route_attempt { route_args } {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  return [list $failed $message $output]
+}
+
+proc net_of_pin { block pin } {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if { $inst != "NULL" } {
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  error "fix: no net at pin $pin"
+}
+
 set route_args [list -output_drc $build_dir/eco_fix_drc.rpt -droute_end_iter 64 -verbose 1]
 if { $added > 0 } {
   for {set attempt 1} {$attempt <= $fix_route_attempts} {incr attempt} {
-    if { ![catch {detailed_route {*}$route_args} message] } {
+    lassign [route_attempt $route_args] failed message output
+    if { !$failed } {
       break
     }
-    if { ![regexp {Pin (\S+) does not have access point} $message -> pin] || $attempt == $fix_route_attempts } {
+    if { ![regexp {Pin (\S+) does not have access point} $output -> pin] || $attempt == $fix_route_attempts } {
       error "fix: detailed route stopped: $message"
     }
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    set net [net_of_pin $block $pin]
     puts "fix: attempt $attempt stopped at $pin: wires of [destroy_wires [list [$net getName]]] nets destroyed"
   }
 }
