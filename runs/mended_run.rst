@@ -150,6 +150,53 @@ nothing on the partition branch. The hold sessions added 0, 19 and 62
 hold buffers (shift SS, shift FF, func FF), and the boundary session 102
 (419 in run top-29). The boundary session reads hold into the top from the
 partitions on their early views: the 2,108 top registers that take a
-partition output meet it by +22.5 ps at FF in func on the routed wires.
+partition output meet it by +22.5 ps at FF in func, on the routed wires
+with the earlier sessions' changed nets on their global route.
 The ECO carries no setup miss to its detailed route (+9.5 ps on its global
 route, where run top-29 carried -95.0 ps on ``scan_out[15]``).
+
+The ECO's detailed route took 1 h 0 min 22 s on 14 threads (peak 28.5 GB)
+and ended with no violation and no antenna violation. The VT sessions
+swapped 226 cells to SLVT in func and put none back, and 226 were applied.
+
+The hold fix
+------------
+
+The hold fix's list sessions found two register pins under its 8 ps
+margin at FF, both in shift, and the check session kept both:
+
+.. code-block:: text
+
+   fix: u_meta_cache/u_plru/right[11]$_SDFFE_PN0P_/SI at 7.3 ps in shift at FF
+   fix: u_meta_cache/u_plru/right[91]$_SDFFE_PN0P_/SI at 7.4 ps in shift at FF
+   fix: 2 hold buffers at 2 pins
+
+Its detailed route then stopped in the second iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_meta_miss/u_replay_queue/gen_entry\[14\].address_q\[25\]$_DFF_P_/SE does not have access point
+   Error: eco_fix.tcl, 206 fix: detailed route stopped: DRT-1231
+
+The pin's net (scan enable) was not changed by the fix. The stage is
+written to destroy such a net's wires and route again, but it read the pin
+from the error that ``detailed_route`` raises, which holds only the code
+``DRT-1231``, so it stopped on the first attempt. A probe of the logger
+(``utl::error`` inside ``utl::redirectStringBegin``) gave the raised
+message ``DRT-1231`` and the full line in the captured text. Commit
+8113493 captures the router's messages for each attempt, prints them when
+the attempt ends, reads the pin from them and finds its net by the
+instance and pin names in the database (on run top-30's VT database the
+pin above gives net ``net16826``). Changing the script invalidates the
+hold fix's list, check and apply sessions, and ``make final-top`` was
+started again at 08:09 at that commit to run them.
+
+What was not run
+----------------
+
+At the time of writing, run top-30's hold fix is running again, and the
+top has no final database, GDS, views or sign-off. Flat timing, the
+clock schedule on the routed wires, the scan shift simulation and the
+shares script have not been run on it, and its hand-off has not been
+written. CI (``.ci/run`` from a clean clone with an empty HOME) passed 6
+of 6 steps at commit 394a8ae (bench 392 s, with 57.606 GB/s and 7 cycles).
