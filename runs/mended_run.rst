@@ -199,4 +199,5 @@ top has no final database, GDS, views or sign-off. Flat timing, the
 clock schedule on the routed wires, the scan shift simulation and the
 shares script have not been run on it, and its hand-off has not been
 written. CI (``.ci/run`` from a clean clone with an empty HOME) passed 6
-of 6 steps at commit 394a8ae (bench 392 s, with 57.606 GB/s and 7 cycles).
+of 6 steps at commit 394a8ae (bench 392 s, with 57.606 GB/s and 7 cycles)
+and again at commit c552dc2 (bench 324 s).
