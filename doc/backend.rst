@@ -212,7 +212,10 @@ the port's height, so a partition's scan outputs, whose ports are on the
 west edge above the partitions, leave from the north-west or north-east
 corner. The pin's edge is taken as the outline edge nearest the pin's
 centre, because a side pin's centre lies 0.042 um inside the outline.
-Every other port that meets logic gets a buffer beside the port.
+Every other port that meets logic gets a buffer beside the port. That
+includes scan_clk, which is no clock in the functional SDC that the flow
+reads, so its buffer feeds the scan inputs of both root clock muxes and
+adds one stage to every clock path in shift.
 ``repair_design`` leaves alone a net that a port or a partition's pin
 drives, and checks slew at cell pins only, so without these buffers the
 scan wires between the west pins and the far partitions stay unrepaired.
@@ -364,8 +367,13 @@ extracts the routed wires and then:
   AND3x1 that drove 9.8 fF at 113 ps of slew, missed setup at SS by 0.9 ps
   (36.7 ps of slack with an AND3x4 in run top-25, where 12 drivers were made
   stronger);
-* routes the changed nets globally, times them there, and repairs slew at
-  a margin of 20% (case analysis lifted) and setup at 20 ps, wider than the
+* routes the changed nets globally and times them there. Each register
+  clock pin that still reads more than 65 ps at SS then gets a BUFx4 (LVT)
+  beside it, fed from its leaf, so that the long branch ends in the
+  buffer's input and the register sees a short wire, one stage later.
+  Sign-off's limit is 60 ps at TT, where a pin at the end of a long leaf
+  wire reads about 0.9 of its slew at SS;
+* repairs slew at a margin of 20% (case analysis lifted) and setup at 20 ps, wider than the
   last session's 10% and 5 ps, since the last session's detailed route of
   run top-20 left three data pins up to 365.4 ps of slew and setup at
   -9.0 ps.
@@ -420,8 +428,8 @@ of the held lines as well.
 
 The last session (``flow/eco.tcl``, ``eco.odb``) reads the functional SDC
 at SS. It gives every port that meets logic a buffer of its own where the
-level names a cell for it (``port_buffer_cell``, less the ports in
-``port_buffer_exempt``; the top only; ``flow/port_buffers.tcl``), repairs
+level names a cell for it (``port_buffer_cell``, the top only;
+``flow/port_buffers.tcl``), repairs
 slew and capacitance with the SDC's case analysis lifted, since a port held
 constant in both modes, such as test_mode, is otherwise left out of repair,
 then repairs setup with the level's ``eco_setup_margin`` (25 ps at the

@@ -233,9 +233,9 @@ ports                                                           edge   stretch
 The three clock pins stand side by side at the middle of the north edge,
 and the cells of both root clock muxes are placed beside them before global
 placement and held there (``clock_mux_cells``). In mode shift scan_clk therefore reaches
-each mux over a few um, as core_clk and cfg_clk do in func, and every clock
-pin in shift is later than in func only by the mux's AND2 on its scan
-input. With scan_clk on the west edge, its wire to the core_clk mux at the
+each mux over a few um through its port buffer, as core_clk and cfg_clk do
+in func, and every clock pin in shift is later than in func only by that
+buffer and the mux's AND2 on its scan input. With scan_clk on the west edge, its wire to the core_clk mux at the
 north edge took two repeaters and 93 um from the mux's AND2, which the
 placer had left far from the rest of the mux, and the latest clock pin in
 shift read 940.9 ps at SS on run top-28's global route (design review

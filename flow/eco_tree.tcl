@@ -69,6 +69,12 @@ set long_wire_driver BUFx16f_ASAP7_75t_SL
 # driver made stronger (see below)
 set enable_slew_ps 60
 set enable_slack_ps 60
+# Register clock pins that still read more than far_pin_slew_ps at SS once
+# the edits are routed globally get a far_pin_cell beside them (see below).
+# Sign-off's limit is 60 ps at TT, where a pin at the end of a long leaf
+# wire reads about 0.9 of its slew at SS.
+set far_pin_slew_ps 65
+set far_pin_cell BUFx4_ASAP7_75t_L
 # Margins of the slew (%) and setup (ps) repair that follows the edits
 set tree_slew_margin 20
 set tree_setup_margin 20
@@ -554,6 +560,34 @@ dict for {name loads} $moved_loads {
 # of slew at SS (limit 320) and setup at -9.0 ps on 7 endpoints.
 set masters [inst_masters]
 global_route -start_incremental
+
+# Slow register clock pins: a buffer beside each, fed from its leaf, so that
+# the long branch ends in the buffer's input and the register sees a short
+# wire. The pin is then clocked one stage later, which the setup repair
+# below and the hold sessions after this one see.
+set far_pins 0
+foreach pin [register_clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if { $slew <= $far_pin_slew_ps } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set net [$iterm getNet]
+  set driver [tree_driver $net]
+  set from [expr {$driver == "NULL" ? "no driver" : [[$driver getInst] getName]}]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $far_pin_cell -net [$net getName] -load_pins [list [get_full_name $pin]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkpin_
+  incr far_pins
+  puts [format "tree: clock pin %s (%.1f ps at SS, leaf %s from %s): %s beside it" [get_full_name $pin] $slew \
+    [$net getName] $from $far_pin_cell]
+}
+puts "tree: $far_pins clock pins over $far_pin_slew_ps ps given a buffer"
+
 set lifted [lift_case_analysis $::env(SDC_FILE)]
 repair_design -slew_margin $tree_slew_margin -cap_margin 10
 restore_case_analysis $lifted

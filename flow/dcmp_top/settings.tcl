@@ -59,12 +59,13 @@ set pin_layers {M4 M5}
 
 
 # Port buffers of this cell at placement, beside each output that a
-# partition drives and each port that meets logic (flow/port_buffers.tcl),
-# but for scan_clk, which is a clock in shift only and enters the clock
-# muxes. The ECO buffers any port left bare after them.
+# partition drives and each port that meets logic (flow/port_buffers.tcl).
+# scan_clk is no clock in the functional SDC, so it gets one too, which
+# feeds the scan inputs of both root clock muxes. The ECO buffers any port
+# left bare after them.
 set placement_port_buffers 1
 set port_buffer_cell BUFx4_ASAP7_75t_R
-set port_buffer_exempt {scan_clk}
+set port_buffer_exempt {}
 
 # Routing
 set min_routing_layer M2
