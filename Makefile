@@ -8,14 +8,15 @@ NUM_CORES ?= 4
 
 # Threads of each back-end stage. OpenROAD repeats a result exactly only at
 # the same thread count, so these are the counts of the runs of record
-# (partition run chan-23, top run top-29): LEVEL_STAGE_CORES for one stage,
-# else LEVEL_CORES, else NUM_CORES. The top's two detailed routes (the route
-# stage and the ECO's) take 14, which with nothing else running left the
-# machine one core and about 20 GB.
+# (partition run chan-23, top run top-31): LEVEL_STAGE_CORES for one stage,
+# else LEVEL_CORES, else NUM_CORES. The top's three detailed routes (the
+# route stage, the ECO's and the hold fix's) take 14, which with nothing else
+# running left the machine one core and about 20 GB.
 dcmp_chan_CORES ?= 4
 dcmp_top_CORES ?= 10
 dcmp_top_routed_CORES ?= 14
 dcmp_top_eco_CORES ?= 14
+dcmp_top_eco_fix_CORES ?= 14
 stage_cores = $(or $($(1)_$(2)_CORES),$($(1)_CORES),$(NUM_CORES))
 PYTHON    ?= python3
 OPENROAD  ?= openroad

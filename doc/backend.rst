@@ -476,10 +476,11 @@ puts that many BUFx2 (RVT, about 10 ps each at FF) ahead of each kept pin,
 legalizes them with every other cell held, routes their nets globally and
 in detail among the other wires, and writes its database without an
 extraction. A detailed route that stops on a pin without an access point
-(DRT-1231) gets that pin's net unrouted and runs again, up to three times.
-The pin is read from the router's messages, which the session captures for
-each attempt and prints when it ends, since the error that
-``detailed_route`` raises holds only the code.
+(DRT-1231) gets the net of every pin that the stop names unrouted and runs
+again, up to four attempts in all; a stop that names only nets already
+unrouted ends the stage. The pins are read from the router's messages,
+which the session captures for each attempt and prints when it ends, since
+the error that ``detailed_route`` raises holds only the code.
 In run top-26 it listed 20 pins in shift and none in func, and added 21
 buffers, which routed clean in one detailed route.
 

@@ -480,8 +480,8 @@ and cfg_clk roots, and each partition's ch_clk mux selects the partition's
 core_clk pin. Every register is then clocked through the balanced core_clk
 route, and shift needs no tree of its own. The scan_clk pin stands beside
 the core_clk and cfg_clk pins at the middle of the north edge, with both
-muxes beside it, so that a pin in shift is later than in func only by the
-mux's gate on its scan input.
+muxes beside it, so that a pin in shift is later than in func only by
+scan_clk's port buffer and the mux's gate on its scan input.
 
 Why 540 ps
 ~~~~~~~~~~

@@ -34,7 +34,7 @@ set fix_cell_ps 10
 set fix_setup_ps 40
 # Detailed-route attempts, each after the wires of the nets named in a
 # DRT-1231 stop are destroyed
-set fix_route_attempts 3
+set fix_route_attempts 4
 
 # Read the clock gates' Liberty without the condition on their clock arc, in
 # run-time copies of the sequential libraries
@@ -189,11 +189,12 @@ set changed [changed_nets $before]
 puts "fix: wires of [destroy_wires $changed] changed nets destroyed ([llength $changed] nets)"
 
 # Route in detail. A stop on a pin without an access point (DRT-1231) names
-# a pin of a net that was not changed: its wires are destroyed too, and the
-# route runs again. The error that detailed_route raises holds only the
-# message's code, so the pin is read from the router's own messages, which
-# are captured for that and printed when the attempt ends (run top-30
-# stopped on its first attempt when this read the raised error).
+# a pin of a net that was not changed, and one stop can name several: the
+# wires of every named pin's net are destroyed too, and the route runs
+# again. The error that detailed_route raises holds only the message's code,
+# so the pins are read from the router's own messages, which are captured
+# for that and printed when the attempt ends. A stop that names only nets
+# whose wires were destroyed already ends the stage.
 proc route_attempt { route_args } {
   utl::redirectStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
@@ -215,17 +216,29 @@ proc net_of_pin { block pin } {
 }
 
 set route_args [list -output_drc $build_dir/eco_fix_drc.rpt -droute_end_iter 64 -verbose 1]
+set destroyed {}
 if { $added > 0 } {
   for {set attempt 1} {$attempt <= $fix_route_attempts} {incr attempt} {
     lassign [route_attempt $route_args] failed message output
     if { !$failed } {
       break
     }
-    if { ![regexp {Pin (\S+) does not have access point} $output -> pin] || $attempt == $fix_route_attempts } {
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]]
+    if { $pins == {} || $attempt == $fix_route_attempts } {
       error "fix: detailed route stopped: $message"
     }
-    set net [net_of_pin $block $pin]
-    puts "fix: attempt $attempt stopped at $pin: wires of [destroy_wires [list [$net getName]]] nets destroyed"
+    set nets {}
+    foreach pin $pins {
+      set name [[net_of_pin $block $pin] getName]
+      if { [lsearch -exact $destroyed $name] < 0 && [lsearch -exact $nets $name] < 0 } {
+        lappend nets $name
+      }
+    }
+    if { $nets == {} } {
+      error "fix: attempt $attempt stopped again at [join $pins {, }], whose nets' wires were destroyed already"
+    }
+    lappend destroyed {*}$nets
+    puts "fix: attempt $attempt stopped at [join $pins {, }]: wires of [destroy_wires $nets] nets destroyed"
   }
 }
 finish_eco_route $route_args
