@@ -11,8 +11,9 @@ P6 are the faults of the first full layout of both levels, rows B1 to B6
 come from the review of the changed boundary between the top and the
 partitions, and rows F1 to F4 are faults found at the ports and in the
 hand-off after the first release. Row F5 is the change to the clock pins
-that the first measurement of mode shift called for, and row F6 a fault of
-the top's port buffers found in the first top of the mended RTL.
+that the first measurement of mode shift called for, row F6 a fault of
+the top's port buffers found in the first top of the mended RTL, and rows
+F7 and F8 faults that sign-off found in a top built by ``make signoff``.
 
 The last column names the testbench run or the check that covers each row,
 and says whether it has been run. Testbench runs are those of
@@ -584,7 +585,11 @@ in ``runs/chan_signoff.rst``.
        come from the earliest paths. The top's sessions and the hand-off
        read it for min analysis.
      - hand-off check (early views present, equal to the late ones but for
-       moved clock-to-output tables); flat timing of the top
+       moved clock-to-output tables); flat timing of the top. In run top-31
+       the early view read ``u_chan1/line_data[194]`` into the held line
+       at +8.7 ps of hold at FF and flat timing at -9.5 ps: the early arcs
+       are still about 18 ps late there, and the miss is open
+       (``signoff/pending``)
 
    * - F5
      - In shift, scan_clk entered on the west edge and reached the core_clk
@@ -602,10 +607,11 @@ in ``runs/chan_signoff.rst``.
      - own check ``clock_schedule`` in shift at SS and FF. On trial top-29b
        (global route, estimated parasitics) every core_clk and cfg_clk pin
        is later in shift than in func by the mux's AND2 alone (19.8 and
-       18.9 ps at SS), against 276.2 and 62.3 ps before. On run top-30's
-       global route (estimated parasitics, ahead of the ECO's tree
-       session) the targets are still missed (``signoff/pending``); the
-       routed run top-30 has not been measured
+       18.9 ps at SS), against 276.2 and 62.3 ps before. On run top-31's
+       routed wires, with scan_clk's port buffer, every pin in shift is
+       later than in func by that buffer and the AND2 (53.8 ps at the
+       latest pin at SS), and the latest pin (679.3 ps) and the scan_clk
+       skew (119.0 ps at SS) still miss (``signoff/pending``)
    * - F6
      - The top's place stage buffers each partition output beyond the
        partition's edge. A pin counted as a side pin only when its centre
@@ -621,8 +627,30 @@ in ``runs/chan_signoff.rst``.
        (back-end document, Ports).
      - run: run top-30's place log puts every scan output's buffer at its
        pin's west edge, above the partition, and its global route meets
-       ``scan_out[15]`` by +69.1 ps at SS; the routed figure awaits the
-       run's sign-off
+       ``scan_out[15]`` by +69.1 ps at SS; run top-31's sign-off meets it
+       by +46.9 ps at SS
+   * - F7
+     - scan_clk is no clock in the functional SDC, and the top's settings
+       exempted it from the port buffers. Once the root clock muxes were
+       held beside the clock pins, nothing buffered it, and sign-off's port
+       check found it meeting logic bare.
+     - breaks the specification's port rule (a buffer at every port)
+     - No port is exempt: scan_clk gets its port buffer at placement like
+       every other port that meets logic.
+     - run, passes: run top-31's place log (``port scan_clk buffered by
+       portbuf_scan_clk``) and sign-off's ``electrical:port_buffers``
+   * - F8
+     - A register at the far end of a clock leaf, 17.1 um from the centre
+       of the leaf's loads, read 98.9 ps of clock-pin slew at TT (limit
+       60 ps). The tree session moves a leaf's driver only when the centre
+       lies over 20 um away.
+     - misses the clock-pin slew limit
+     - After its repairs the tree session puts a BUFx4 beside every
+       register clock pin still over 65 ps at SS on the edits' global
+       route, fed from its leaf.
+     - run, passes: run top-31's tree session buffered
+       ``u_dispatch/chan_reset[1]`` (103.1 ps at SS), and sign-off reads
+       the worst clock-pin slew at TT at 42.7 ps
 
 Fixes not taken
 ---------------

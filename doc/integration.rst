@@ -10,21 +10,21 @@ in the interface page (Kyllini-DCMP interface), and the design is in the
 specification (Kyllini-DCMP specification). This page gives what you must
 provide around the block and what you receive from it.
 
-The layout of the RTL that these notes describe is not finished, and the
-block is not signed off (Kyllini-DCMP README, Status). No hand-off of this
-RTL has been written. The one hand-off that exists is release 1.0's
-(commit 8bd3a06, runs chan-22 and top-27), which was laid out from RTL
-with two function faults that this RTL mends: a channel reset that could
-leave the waiters of a block unanswered, and a livelock when more lines of
-one metadata set miss than the set has ways. Do not build on release 1.0
-for function.
+The layout of the RTL that these notes describe is finished, and the
+hand-off is written from it: partition run chan-23 and top run top-31
+(Kyllini-DCMP README, Status). The partition is signed off. The top is not:
+sign-off leaves one check open on a limit of the command itself, and the
+project's own checks read a hold miss into the top from one partition and
+misses of the clock schedule. Each is listed at the end of this page as it
+stands in ``signoff/pending``. Release 1.0 (commit 8bd3a06, runs chan-22
+and top-27) was laid out from RTL with two function faults that this RTL
+mends: a channel reset that could leave the waiters of a block unanswered,
+and a livelock when more lines of one metadata set miss than the set has
+ways. Do not build on release 1.0 for function.
 
-Figures that name runs chan-21, chan-22, top-26 or top-27 are of release
-1.0's layout; runs chan-22 and top-27 rebuilt runs chan-21 and top-26 byte
-for byte. Figures of this RTL's layout name partition run chan-23, which
-is signed off, or top run top-30, which is being laid out. Every measured
-figure below names its run, and the open items are listed at the end of
-this page, as they stand in ``signoff/pending``.
+Every measured figure below names its run. Figures that name runs
+chan-21, chan-22, top-26 or top-27 are of release 1.0's layout, kept where
+this layout was not measured in the same way.
 
 Every wire between the top and the partitions is registered at both ends
 (Kyllini-DCMP specification, Boundary between the top and the
@@ -33,7 +33,7 @@ partitions).
 Outline and pins
 ----------------
 
-The outline and every pin position below are read from run top-30's
+The outline and every pin position below are read from run top-31's
 floorplan database, whose pins no later stage moves. Positions are the pin
 centres in um from the south-west corner of the block, along x on the north
 and south edges and along y on the west edge. The east edge has no pins.
@@ -138,37 +138,31 @@ budgets below assume your 600 ps. If your clock comes earlier, the block's
 inputs lose hold margin and its outputs lose setup time. If it comes later,
 the block's inputs lose setup time and its outputs lose hold margin.
 
-On release 1.0's layout (run top-26) the own clock schedule measured, in
-mode func, from the block's pins over the flat hierarchy on sign-off's
-extraction (late-derated at SS):
+On run top-31 the own clock schedule measured, in mode func, from the
+block's pins over the flat hierarchy on sign-off's extraction
+(late-derated at SS):
 
 =========== =============================== ============== ============== ==============
 clock       clock pins                      plan (SS)      SS             FF
 =========== =============================== ============== ============== ==============
-core_clk    top's registers, mean           540 ps         554.0 ps       317.5 ps
-core_clk    each partition's, mean          540 ps         565.3 to       328.9 to
-                                                           569.6 ps       332.5 ps
-core_clk    latest pin                      at most 600 ps 592.4 ps       352.7 ps
-core_clk    skew over the hierarchy         at most 100 ps 93.4 ps        55.8 ps
-cfg_clk     CSR registers, mean             540 ps         562.0 ps       296.0 ps
-ch_clkn     skew                            at most 80 ps  33.5 ps        27.9 ps
+core_clk    top's registers and SRAMs, mean 540 ps         559.1 ps       320.1 ps
+core_clk    each partition's, mean          540 ps         571.2 to       339.0 to
+                                                           574.7 ps       341.8 ps
+core_clk    latest pin                      at most 600 ps 625.5 ps       401.6 ps
+core_clk    skew over the hierarchy         at most 100 ps 113.8 ps       110.7 ps
+cfg_clk     CSR registers, mean             540 ps         555.2 ps       319.6 ps
+ch_clkn     skew                            at most 80 ps  38.4 ps        31.8 ps
 =========== =============================== ============== ============== ==============
 
-Every item met the plan there. The partitions' core_clk pins stood at
-266.9 to 272.4 ps at SS (run top-21, the mean of the early and late
-arrivals) against the 270 +- 15 ps of top route that the plan gives them.
-Mode shift and the port registers were not timed by the schedule on that
-layout.
-
-The layout of this RTL has not been measured on routed wires. On run
-top-30's global route, with estimated parasitics and ahead of the ECO's
-session that brings the tree to its plan on the routed wires, the schedule
-misses the latest pin (671.8 ps in func and 691.5 ps in shift at SS), the
-core_clk skew (127.3 ps at SS, 124.4 ps at FF), the scan_clk skew
-(127.3 ps at SS, 124.3 ps at FF) and the core_clk port registers (52.5 ps
-at SS and 41.2 ps at FF from the mean), as the open items below list. A
-latest pin after 600 ps at the block means that some of the block's
-registers are clocked later than your side of the balance.
+The latest pin is the metadata macro ``u_meta_cache/u_data_b0_w0/u_macro``;
+the partitions' landing macros follow at 606.5 to 610.1 ps, and the latest
+register is at 597.0 ps at SS. So some SRAMs are clocked up to 25.5 ps later
+than your side of the balance, and the skew misses its limit by those pins.
+In mode shift every pin is later than in func by scan_clk's port buffer and
+the root mux's AND2: the latest pin reads 679.3 ps at SS and 430.1 ps at FF,
+and the scan_clk skew 119.0 ps and 110.7 ps against 80 ps. The core_clk
+port registers lie within 31.2 ps of their mean at SS (13 of 930 over the
+30 ps of the specification) and 29.7 ps at FF.
 
 Port budgets
 ------------
@@ -446,6 +440,15 @@ later than the block makes it, by your early derate times the spread
 between the output's longest and shortest path. Between the top and a
 partition view this was 26.3 ps at one output in run top-22.
 
+The early file is not exact either. In run top-31 the partition's early
+view read the path from ``u_chan1/line_data[194]`` into the top's held line
+at +8.7 ps of hold at FF, where flat timing of the same wires read -9.5 ps:
+the view's clock-to-output arc lies about 18 ps after the flat path from
+the partition's clock pin to that output. The block's own early views come
+from the same writer, and the size of that error at the block's outputs
+has not been measured, so time hold at your registers with margin, or
+flat on the hand-off netlists and SPEF.
+
 Every SDC sources ``/opt/signoff/sdc.tcl``, which comes with the sign-off
 tool and is not part of the hand-off. The SDC uses two of its procedures:
 ``at_mean_arrival CLOCK`` gives the options that reference a port delay to
@@ -526,17 +529,16 @@ with its figure and run. The limits are the specification's.
 =============================================== ======================================================= ==========
 item                                            figure                                                  run
 =============================================== ======================================================= ==========
-the layout of this RTL                          not finished: the top is being laid out, and its        top-30
-                                                sign-off, own checks and hand-off have not been run
-``dcmp_top:slack:hold/func/*`` (``tool:``)      -134.6 ps at SS, -106.4 ps at TT, -88.6 ps at FF, all   top-27
+``dcmp_top:slack:hold/func/*`` (``tool:``)      -136.8 ps at SS, -106.1 ps at TT, -92.1 ps at FF, all   top-31
                                                 on the ch_clk read data and two ch_clk scan inputs,
                                                 timed from the pin edge
-latest clock pin, func, SS                      671.8 ps against 600 ps (estimate, global route)        top-30
-latest clock pin, shift, SS                     691.5 ps against 600 ps (estimate, global route)        top-30
-core_clk skew, SS and FF                        127.3 and 124.4 ps against 100 ps (estimate)            top-30
-scan_clk skew, SS and FF                        127.3 and 124.3 ps against 80 ps (estimate)             top-30
-core_clk port registers, SS and FF              52.5 and 41.2 ps from the mean against 30 ps            top-30
-                                                (estimate)
+flat hold, func and shift, FF                   -9.5 ps (TNS -297 ps) on 104 D pins of the held line    top-31
+                                                ``u_rsp_merge/gen_held[1].data_q`` from ``u_chan1``
+latest clock pin, func, SS                      625.5 ps against 600 ps (metadata macro clock pin)      top-31
+latest clock pin, shift, SS                     679.3 ps against 600 ps (same pin)                      top-31
+core_clk skew, SS and FF                        113.8 and 110.7 ps against 100 ps                       top-31
+scan_clk skew, SS and FF                        119.0 and 110.7 ps against 80 ps                        top-31
+core_clk port registers, SS                     31.2 ps from the mean against 30 ps (29.7 ps at FF)     top-31
 =============================================== ======================================================= ==========
 
 The partition of this RTL has no item left: run chan-23 passes every
@@ -546,7 +548,7 @@ check, with a worst func hold of +10.5 ps at FF and a hold in shift of
 Sign-off times the ch_clk ports of the top from the ch_clk pin edge,
 because the top holds no ch_clk register and the command takes a clock's
 mean from the level's own registers alone. Flat timing over both levels
-stands in for those ports. On release 1.0 it read the ch_clk groups met
-(hold +36.4 ps at SS and +12.1 ps at FF, setup +27.3 ps or more at SS in
-func; in shift hold +16.4 ps at SS and +4.7 ps at FF, run top-26); it has
-not been run on a top of this RTL.
+stands in for those ports. On run top-31 it reads the ch_clk groups met
+(hold +34.5 ps at SS and +12.0 ps at FF, setup +29.3 ps or more at SS in
+func); in shift every path is a scan_clk path, and the scan_clk group
+holds +4.7 ps at SS and misses by 9.5 ps at FF on the held line above.

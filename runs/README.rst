@@ -88,6 +88,9 @@ top-29   dcmp_top  clock pins north, chan-23 GDS       -60.5      -60.5      n/a
 top-30   dcmp_top  side-pin rule, chan-23    placed    0.0        0          -6.3       n/a     n/a    64,455       ``mended_run.rst``
 top-30   dcmp_top  side-pin rule, chan-23    tree      +1.3       0          +7.8       n/a     n/a    64,935       ``mended_run.rst``
 top-30   dcmp_top  side-pin rule, chan-23    grt       -4.8       -4.8       +7.7       0       n/a    65,007       ``mended_run.rst``
+top-31   dcmp_top  scan_clk buffer, chan-23  placed    0.0        0          -6.3       n/a     n/a    64,455       ``top31_run.rst``
+top-31   dcmp_top  scan_clk buffer, chan-23  grt       -4.8       -4.8       +7.7       0       n/a    65,007       ``top31_run.rst``
+top-31   dcmp_top  scan_clk buffer, chan-23  GDS       +7.6       0          -136.8     0       0      65,197       ``top31_run.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -155,6 +158,14 @@ the side-pin rule of the port buffers (commit a2a30f2), built by ``make
 final-top`` at commit 17d5d9c on run chan-23 rebuilt at the same commit
 with equal figures and sign-off (record ``mended_run.rst``); its rows give
 the flow's own figures like run top-29's.
+Run top-31 is the top of the same netlist with scan_clk's port buffer
+and the tree session's clock-pin buffers (commit 25a35c3), built by
+``make`` from an empty build folder on run chan-23 rebuilt in the same
+folder (record ``top31_run.rst``); its placed and grt rows give the flow's
+own figures like run top-30's, and its GDS row sign-off's (setup in func
+at SS, hold as the worst of every mode and corner, which is the ch_clk
+read data that sign-off times from the pin edge, DRC as judged markers,
+and the flow's final design area).
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.
@@ -239,6 +250,17 @@ top-23 and top-26 in ``runs/top_eco_boundary.rst``).
 
 Runs named in the README
 ------------------------
+
+Runs chan-23 and top-31 are the layout of record of the RTL at this
+commit. Both were built by ``make`` from an empty build folder on a new
+machine in a checkout at commit 25a35c3 (``make final-chan views-chan``,
+then ``make final-top``), at the Makefile's thread counts; the top's hold
+fix stopped there and ``make final-top`` resumed it with the retry of
+commit 41da16d, the earlier stages unchanged by their content stamps.
+Both were signed off with signoff 1.6d and ``--record``, checked by the own
+scripts, and handed off by ``make views RUN_CHAN=chan-23 RUN_TOP=top-31``
+in the same build folder (record ``top31_run.rst``). The rebuilt run
+chan-23's final figures and sign-off equal run chan-23's.
 
 Run chan-23 of the mended RTL was built by ``make final-chan views-chan``
 at commit 8c014a4 and signed off and checked by the own scripts at commit
@@ -339,8 +361,8 @@ The routed partition of run chan-7, with fill:
 
 .. image:: dcmp_chan_route.png
 
-The routed partition of run chan-23 (the repaired RTL) and the routed top
-of run top-27 (release 1.0, the earlier RTL), M2 to M7 of their GDS:
+The routed partition of run chan-23 and the routed top of run top-31 (the
+mended RTL), M2 to M7 of their GDS:
 
 .. image:: dcmp_chan_gds.png
 
