@@ -482,7 +482,13 @@ unrouted ends the stage. The pins are read from the router's messages,
 which the session captures for each attempt and prints when it ends, since
 the error that ``detailed_route`` raises holds only the code.
 In run top-26 it listed 20 pins in shift and none in func, and added 21
-buffers, which routed clean in one detailed route.
+buffers, which routed clean in one detailed route. In run top-31 it
+listed six scan inputs in shift; the first attempt stopped on two pins of
+unchanged nets, and the second ended after 64 iterations with 326 markers
+of the router's own spacing checks on M1 and M2, each between a clock net
+that carries the tree's non-default rule and a rail or a neighbouring pin.
+The stage does not stop on router markers; sign-off's deck, which judges
+the GDS, found no violation there.
 
 Timing in the sessions
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -223,13 +223,15 @@ own, with the late and early view of each.
 
    handoff: PASS
    user check func ss: PASS (figures above are the views' own, not a sign-off)
-   manifest: wrote build/handoff/MANIFEST: 45 files, 493489539 bytes, runs chan-23 and top-31
+   manifest: wrote build/handoff/MANIFEST: 45 files, 493489539 bytes, runs chan-23 and top-31, commit aab4754d19a06e6ee537fe2a519edd8b621f5224
 
 The user check passes in both modes at SS, TT and FF. The top's early
 views move 1,430 clock-to-output tables in func, by up to 30.2 ps at SS
 and 16.7 ps at FF, and 366 in shift, by up to 32.4 ps at SS; the
 partition's move 1,132 in func, by up to 29.3 ps at SS and 17.4 ps at FF. The hand-off is in the build folder and is not
-committed.
+committed. Its files were written while this record was being landed; the
+manifest was written again, with the same checks passing, at commit
+aab4754, which changes no file that the views are made from.
 
 What was not run
 ----------------
@@ -239,3 +241,8 @@ tried on the flat misses. The partition's sign-off was run again with
 ``--record`` into a folder of its own; the own checks read the earlier
 sign-off folder of the same database.
 
+CI (``.ci/run`` in a fresh clone of commit aab4754 with an empty HOME)
+passed 6 of 6 steps: bench 329 s (57.606 GB/s, 7 cycles from hit to
+sector read, mutants 28 of 30 and 19 of 20 on control, lines 99.5% and
+branches 98.7%), saturation 133 s, the partition's flow 323 s, both
+levels' early sign-off and the top's synthesis.
