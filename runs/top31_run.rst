@@ -236,8 +236,19 @@ aab4754, which changes no file that the views are made from.
 What was not run
 ----------------
 
-The release bars (``signoff run --release``) were not run. No hold ECO was
-tried on the flat misses. The partition's sign-off was run again with
+The release bars (``signoff run --release``) were not run.
+
+One mend of the flat misses was tried outside the repository, on a copy of
+this run's VT database (trial top-32, not a run of record): the hold fix's
+list sessions also timed the same wires flat, with the partitions' routed
+netlists and their own extraction, and listed 532 top register pins under
+8 ps at FF (6 of them from the views' timing). The hold fix put 597 BUFx2
+ahead of them. Flat timing of its final database, on the flow's own
+extraction, then met hold by +6.9 ps at FF in func and shift and +14.5 ps
+at SS, and setup by +8.0 ps at SS. Its detailed route, though, ended with
+668 markers of the router's own checks, 358 of them at no clock net and
+172 of them shorts, so the trial's layout is not clean and the mend is not
+in the flow. The partition's sign-off was run again with
 ``--record`` into a folder of its own; the own checks read the earlier
 sign-off folder of the same database.
 
