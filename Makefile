@@ -92,10 +92,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(3)
 	mv $(BUILD)/$(1)/final.tmp.gds $$@
 endef
 
-# Views of a final level: $(1) level, $(2) its functional SDC
+# Views of a final level: $(1) level, $(2) its functional SDC. The SDC's
+# copy is replaced only when its text changes.
 define views
-$(BUILD)/$(1)/views.sdc: $(2)
-	grep -v set_driving_cell $$< > $$@
+$(BUILD)/$(1)/views.sdc: $(2) FORCE
+	grep -v -e set_driving_cell -e set_load $$< > $$@.tmp
+	cmp -s $$@.tmp $$@ && rm $$@.tmp || mv $$@.tmp $$@
 
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views.sdc FORCE
 	@$$(STAMP) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views.sdc constraints/outside_clock.tcl flow/views.tcl flow/common.tcl
@@ -159,7 +161,10 @@ final-chan: $(CHAN)/final.gds
 
 # Partition views of the final database: an abstract and a late and an early
 # timing view per corner, each corner in a session of its own. The views'
-# SDC drops set_driving_cell, which would otherwise be counted into every arc.
+# SDC drops set_driving_cell and set_load, since the model writer adds the
+# driver and the load into every arc. With the 10 fF port load, the
+# clock-to-output arcs of the partition's outputs at FF came out 25 ps late
+# at the top's loads, and hold into the top read that much too well.
 CHAN_VIEWS := $(CHAN)/dcmp_chan.lef $(foreach corner,ss tt ff,$(CHAN)/dcmp_chan_$(corner).lib $(CHAN)/dcmp_chan_$(corner)_early.lib)
 $(eval $(call views,dcmp_chan,$(CHAN_SDC)))
 views-chan: $(CHAN_VIEWS)
@@ -282,7 +287,7 @@ $(HANDOFF_WORK)/$(1).stamp: FORCE
 	  flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl $(2)
 
 $(HANDOFF_WORK)/$(1).%.sdc: $(HANDOFF_WORK)/$(1).stamp
-	grep -v set_driving_cell constraints/$(1).$$*.sdc > $$@
+	grep -v -e set_driving_cell -e set_load constraints/$(1).$$*.sdc > $$@
 
 $(HANDOFF)/$(1).lef: $(HANDOFF_WORK)/$(1).stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_CORES=$$(NUM_CORES) FLOW_HOME=$$(FLOW_HOME) VIEW=lef VIEW_OUT=$$@ \

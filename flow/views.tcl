@@ -33,7 +33,6 @@ puts "views: wrote $out from $::env(SDC_FILE) at $corner"
 # derate applies to the early view as it does to flat cells.
 set early_out "[file rootname $out]_early.lib"
 unset_timing_derate
-set_load 0 [all_outputs]
 sta::find_timing -full_update
 
 # Collect each output's earliest and latest arrival by clock edge
