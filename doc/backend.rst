@@ -47,7 +47,11 @@ file (``dcmp_chan_ff.lib``) is the late view and serves setup alone. The
 early view (``dcmp_chan_ff_early.lib``) is a copy of it in which each
 clock-to-output delay table is moved by the output's earliest less its
 latest arrival from that clock edge. Both arrivals are timed as the writer
-times them, from registers only and with neither derate nor port load. The
+times them, from registers only and with neither derate nor port load.
+Both files come from a copy of the SDC without ``set_driving_cell`` and
+``set_load``, because the writer counts the input driver and the output
+load into every arc. With the 10 fF load left in, the partition's arcs at
+FF were about 25 ps late at the top's loads of 1 to 3 fF (run top-31). The
 top's sessions read the late view with ``read_liberty -max`` and the early
 view with ``-min`` at each corner (``flow/common.tcl``), so a hold path from
 a partition starts on the partition's shortest path and takes the top SDC's
@@ -421,8 +425,9 @@ derate of its own. The margin of 14 ps was set on runs in which this
 session derated the late arcs by a further 0.95/1.05, which left 6.7 ps of
 that spread (189.2 ps against 182.5 ps): at the level's 8 ps, flat timing of run top-23 read
 -0.3 ps at FF on one held line register, and at 14 ps it read +1.6 ps (run
-top-24). The margin stays until flat timing has been read on a run built
-with the early views. In its first form a hold uncertainty of 24 ps more on
+top-24). Flat timing of run top-33, the first top built on early views
+written without the port load, reads +8.7 ps at FF into the held lines,
+and the margin is kept. In its first form a hold uncertainty of 24 ps more on
 the registers' clock pins asked for 2,547 hold buffers, at the scan inputs
 of the held lines as well.
 
@@ -487,6 +492,9 @@ listed six scan inputs in shift; the first attempt stopped on two pins of
 unchanged nets, and the second ended after 64 iterations with 326 markers
 of the router's own spacing checks on M1 and M2, each between a clock net
 that carries the tree's non-default rule and a rail or a neighbouring pin.
+In run top-33 it listed four pins of ``u_rsp_merge/second_data`` in each
+mode; the first attempt stopped on one pin of an unchanged net, and the
+second ended with the same 326 markers.
 The stage does not stop on router markers; sign-off's deck, which judges
 the GDS, found no violation there.
 

@@ -76,8 +76,11 @@ output carries 10 fF. Every cell and net is derated by 5%, early and late,
 on clock and data paths. The fakeram_256x128, fakeram7_64x21 and
 fakeregfile_128x64 macros have a typical view only, so their cell delays are
 derated by 10% each way. The partition's timing views are written from a
-copy of its func SDC without set_driving_cell, because write_timing_model
-would add the clock driver's delay to every arc.
+copy of its func SDC without set_driving_cell and set_load, because
+write_timing_model would add the clock driver's delay and the 10 fF output
+load to every arc. With the load left in, the partition's clock-to-output
+arcs at FF were 25 ps late at the top's loads of 1 to 3 fF, so that hold
+into the top read 25 ps too well.
 
 Port budgets
 ------------

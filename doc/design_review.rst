@@ -12,8 +12,9 @@ come from the review of the changed boundary between the top and the
 partitions, and rows F1 to F4 are faults found at the ports and in the
 hand-off after the first release. Row F5 is the change to the clock pins
 that the first measurement of mode shift called for, row F6 a fault of
-the top's port buffers found in the first top of the mended RTL, and rows
-F7 and F8 faults that sign-off found in a top built by ``make signoff``.
+the top's port buffers found in the first top of the mended RTL, rows
+F7 and F8 faults that sign-off found in a top built by ``make signoff``,
+and row F9 a fault of the timing views that flat timing found.
 
 The last column names the testbench run or the check that covers each row,
 and says whether it has been run. Testbench runs are those of
@@ -585,11 +586,8 @@ in ``runs/chan_signoff.rst``.
        come from the earliest paths. The top's sessions and the hand-off
        read it for min analysis.
      - hand-off check (early views present, equal to the late ones but for
-       moved clock-to-output tables); flat timing of the top. In run top-31
-       the early view read ``u_chan1/line_data[194]`` into the held line
-       at +8.7 ps of hold at FF and flat timing at -9.5 ps: the early arcs
-       are still about 18 ps late there, and the miss is open
-       (``signoff/pending``)
+       moved clock-to-output tables); flat timing of the top (run top-33,
+       after the mend of row F9)
 
    * - F5
      - In shift, scan_clk entered on the west edge and reached the core_clk
@@ -651,6 +649,22 @@ in ``runs/chan_signoff.rst``.
      - run, passes: run top-31's tree session buffered
        ``u_dispatch/chan_reset[1]`` (103.1 ps at SS), and sign-off reads
        the worst clock-pin slew at TT at 42.7 ps
+   * - F9
+     - The timing views were written from the func SDC without its
+       driving cell but with its 10 fF output load, which the model writer
+       adds into every clock-to-output arc. At the top's loads of 1 to
+       3 fF the partition's arcs at FF were about 25 ps late, so the top's
+       sessions read hold into the held lines too well. Flat timing of
+       run top-31 found partition 1's held line at -9.5 ps at FF, where
+       the early view read +8.7 ps.
+     - hides hold misses at the top and at integration
+     - The views' SDC drops ``set_load`` as well, at both levels and in
+       the hand-off.
+     - run, passes: run top-33, built on views so written. Its flat
+       timing meets hold at FF by +8.7 ps in func and +7.4 ps in shift,
+       and on run top-31's wires the early view reads the held-line path
+       at -15.2 ps against flat timing's -9.5 ps (record
+       ``runs/top33_run.rst``)
 
 Fixes not taken
 ---------------

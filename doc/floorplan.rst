@@ -334,8 +334,9 @@ Partition views
 ``views-chan`` writes the abstract LEF of the final, routed partition and
 one Liberty view for each of the SS, TT and FF corners, each in a session of
 its own, on the extracted parasitics. The views are written from the
-partition's functional SDC without its ``set_driving_cell``, which would
-otherwise be counted into every arc. The top is therefore placed only after
+partition's functional SDC without its ``set_driving_cell`` and
+``set_load``, since the model writer would count the input driver and the
+10 fF output load into every arc. The top is therefore placed only after
 the partition has been routed, as the Kyllini-DCMP back end guide describes.
 
 Checks

@@ -11,11 +11,11 @@ specification (Kyllini-DCMP specification). This page gives what you must
 provide around the block and what you receive from it.
 
 The layout of the RTL that these notes describe is finished, and the
-hand-off is written from it: partition run chan-23 and top run top-31
+hand-off is written from it: partition run chan-23 and top run top-33
 (Kyllini-DCMP README, Status). The partition is signed off. The top is not:
 sign-off leaves one check open on a limit of the command itself, and the
-project's own checks read a hold miss into the top from one partition and
-misses of the clock schedule. Each is listed at the end of this page as it
+project's own clock schedule reads misses of the latest clock pin and of
+skew. Each is listed at the end of this page as it
 stands in ``signoff/pending``. Release 1.0 (commit 8bd3a06, runs chan-22
 and top-27) was laid out from RTL with two function faults that this RTL
 mends: a channel reset that could leave the waiters of a block unanswered,
@@ -33,7 +33,7 @@ partitions).
 Outline and pins
 ----------------
 
-The outline and every pin position below are read from run top-31's
+The outline and every pin position below are read from run top-33's
 floorplan database, whose pins no later stage moves. Positions are the pin
 centres in um from the south-west corner of the block, along x on the north
 and south edges and along y on the west edge. The east edge has no pins.
@@ -138,30 +138,30 @@ budgets below assume your 600 ps. If your clock comes earlier, the block's
 inputs lose hold margin and its outputs lose setup time. If it comes later,
 the block's inputs lose setup time and its outputs lose hold margin.
 
-On run top-31 the own clock schedule measured, in mode func, from the
+On run top-33 the own clock schedule measured, in mode func, from the
 block's pins over the flat hierarchy on sign-off's extraction
 (late-derated at SS):
 
 =========== =============================== ============== ============== ==============
 clock       clock pins                      plan (SS)      SS             FF
 =========== =============================== ============== ============== ==============
-core_clk    top's registers and SRAMs, mean 540 ps         559.1 ps       320.1 ps
-core_clk    each partition's, mean          540 ps         571.2 to       339.0 to
-                                                           574.7 ps       341.8 ps
-core_clk    latest pin                      at most 600 ps 625.5 ps       401.6 ps
-core_clk    skew over the hierarchy         at most 100 ps 113.8 ps       110.7 ps
-cfg_clk     CSR registers, mean             540 ps         555.2 ps       319.6 ps
-ch_clkn     skew                            at most 80 ps  38.4 ps        31.8 ps
+core_clk    top's registers and SRAMs, mean 540 ps         558.8 ps       319.9 ps
+core_clk    each partition's, mean          540 ps         569.2 to       337.6 to
+                                                           575.2 ps       342.3 ps
+core_clk    latest pin                      at most 600 ps 627.0 ps       402.9 ps
+core_clk    skew over the hierarchy         at most 100 ps 117.2 ps       112.5 ps
+cfg_clk     CSR registers, mean             540 ps         556.8 ps       320.1 ps
+ch_clkn     skew                            at most 80 ps  38.4 ps        31.7 ps
 =========== =============================== ============== ============== ==============
 
 The latest pin is the metadata macro ``u_meta_cache/u_data_b0_w0/u_macro``;
-the partitions' landing macros follow at 606.5 to 610.1 ps, and the latest
-register is at 597.0 ps at SS. So some SRAMs are clocked up to 25.5 ps later
+the partitions' landing macros follow at 604.6 to 610.5 ps, and the latest
+register is at 595.0 ps at SS. So some SRAMs are clocked up to 27.0 ps later
 than your side of the balance, and the skew misses its limit by those pins.
 In mode shift every pin is later than in func by scan_clk's port buffer and
-the root mux's AND2: the latest pin reads 679.3 ps at SS and 430.1 ps at FF,
-and the scan_clk skew 119.0 ps and 110.7 ps against 80 ps. The core_clk
-port registers lie within 31.2 ps of their mean at SS (13 of 930 over the
+the root mux's AND2: the latest pin reads 680.7 ps at SS and 431.3 ps at FF,
+and the scan_clk skew 122.4 ps and 112.4 ps against 80 ps. The core_clk
+port registers lie within 31.0 ps of their mean at SS (12 of 930 over the
 30 ps of the specification) and 29.7 ps at FF.
 
 Port budgets
@@ -440,14 +440,17 @@ later than the block makes it, by your early derate times the spread
 between the output's longest and shortest path. Between the top and a
 partition view this was 26.3 ps at one output in run top-22.
 
-The early file is not exact either. In run top-31 the partition's early
-view read the path from ``u_chan1/line_data[194]`` into the top's held line
-at +8.7 ps of hold at FF, where flat timing of the same wires read -9.5 ps:
-the view's clock-to-output arc lies about 18 ps after the flat path from
-the partition's clock pin to that output. The block's own early views come
-from the same writer, and the size of that error at the block's outputs
-has not been measured, so time hold at your registers with margin, or
-flat on the hand-off netlists and SPEF.
+Both files are written without the SDC's input driver and output load,
+which the model writer would otherwise count into every arc. Their
+clock-to-output tables are indexed by output load alone and assume a clock
+edge without slew at the block's clock pin. A real edge makes the block's
+clock port buffer slower, so an output changes later than the view says,
+by about 5 ps for 22 ps of slew at FF. Hold read on the early file is then
+pessimistic by that much, and setup on the late file optimistic. On run
+top-31's wires with run chan-23's early FF view as the flow now writes it,
+the path from
+``u_chan1/line_data[194]`` into the top's held line read -15.2 ps of hold,
+where flat timing of the same wires read -9.5 ps.
 
 Every SDC sources ``/opt/signoff/sdc.tcl``, which comes with the sign-off
 tool and is not part of the hand-off. The SDC uses two of its procedures:
@@ -529,16 +532,14 @@ with its figure and run. The limits are the specification's.
 =============================================== ======================================================= ==========
 item                                            figure                                                  run
 =============================================== ======================================================= ==========
-``dcmp_top:slack:hold/func/*`` (``tool:``)      -136.8 ps at SS, -106.1 ps at TT, -92.1 ps at FF, all   top-31
+``dcmp_top:slack:hold/func/*`` (``tool:``)      -136.8 ps at SS, -106.1 ps at TT, -92.1 ps at FF, all   top-33
                                                 on the ch_clk read data and two ch_clk scan inputs,
                                                 timed from the pin edge
-flat hold, func and shift, FF                   -9.5 ps (TNS -297 ps) on 104 D pins of the held line    top-31
-                                                ``u_rsp_merge/gen_held[1].data_q`` from ``u_chan1``
-latest clock pin, func, SS                      625.5 ps against 600 ps (metadata macro clock pin)      top-31
-latest clock pin, shift, SS                     679.3 ps against 600 ps (same pin)                      top-31
-core_clk skew, SS and FF                        113.8 and 110.7 ps against 100 ps                       top-31
-scan_clk skew, SS and FF                        119.0 and 110.7 ps against 80 ps                        top-31
-core_clk port registers, SS                     31.2 ps from the mean against 30 ps (29.7 ps at FF)     top-31
+latest clock pin, func, SS                      627.0 ps against 600 ps (metadata macro clock pin)      top-33
+latest clock pin, shift, SS                     680.7 ps against 600 ps (same pin)                      top-33
+core_clk skew, SS and FF                        117.2 and 112.5 ps against 100 ps                       top-33
+scan_clk skew, SS and FF                        122.4 and 112.4 ps against 80 ps                        top-33
+core_clk port registers, SS                     31.0 ps from the mean against 30 ps (29.7 ps at FF)     top-33
 =============================================== ======================================================= ==========
 
 The partition of this RTL has no item left: run chan-23 passes every
@@ -548,7 +549,7 @@ check, with a worst func hold of +10.5 ps at FF and a hold in shift of
 Sign-off times the ch_clk ports of the top from the ch_clk pin edge,
 because the top holds no ch_clk register and the command takes a clock's
 mean from the level's own registers alone. Flat timing over both levels
-stands in for those ports. On run top-31 it reads the ch_clk groups met
+stands in for those ports. On run top-33 it reads the ch_clk groups met
 (hold +34.5 ps at SS and +12.0 ps at FF, setup +29.3 ps or more at SS in
 func); in shift every path is a scan_clk path, and the scan_clk group
-holds +4.7 ps at SS and misses by 9.5 ps at FF on the held line above.
+holds +9.1 ps at SS and +7.4 ps at FF.

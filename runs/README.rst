@@ -91,6 +91,9 @@ top-30   dcmp_top  side-pin rule, chan-23    grt       -4.8       -4.8       +7.
 top-31   dcmp_top  scan_clk buffer, chan-23  placed    0.0        0          -6.3       n/a     n/a    64,455       ``top31_run.rst``
 top-31   dcmp_top  scan_clk buffer, chan-23  grt       -4.8       -4.8       +7.7       0       n/a    65,007       ``top31_run.rst``
 top-31   dcmp_top  scan_clk buffer, chan-23  GDS       +7.6       0          -136.8     0       0      65,197       ``top31_run.rst``
+top-33   dcmp_top  views without load        placed    0.0        0          -6.3       n/a     n/a    64,455       ``top33_run.rst``
+top-33   dcmp_top  views without load        grt       -4.1       -4.1       +8.0       0       n/a    65,252       ``top33_run.rst``
+top-33   dcmp_top  views without load        GDS       +6.5       0          -136.8     0       0      65,429       ``top33_run.rst``
 ======== ========= ========================= ========= ========== ========== ========== ======= ====== ============ ===========================
 
 Rows chan-7 to chan-17 and top-5 to top-12 come from the back end and are
@@ -166,6 +169,10 @@ own figures like run top-30's, and its GDS row sign-off's (setup in func
 at SS, hold as the worst of every mode and corner, which is the ch_clk
 read data that sign-off times from the pin edge, DRC as judged markers,
 and the flow's final design area).
+Run top-33 is the top of the same netlist on run chan-23's views written
+again without the SDC's port load (commit 6652ff0), built by ``make
+final-top`` in a build folder that held run chan-23 (record
+``top33_run.rst``); its rows are read like run top-31's.
 Row chan-20r is run chan-20 rebuilt from a clean checkout. Its databases
 equal chan-20's byte for byte, so the row repeats chan-20's sign-off
 figures; sign-off was not run on the rebuild.
@@ -251,16 +258,17 @@ top-23 and top-26 in ``runs/top_eco_boundary.rst``).
 Runs named in the README
 ------------------------
 
-Runs chan-23 and top-31 are the layout of record of the RTL at this
-commit. Both were built by ``make`` from an empty build folder on a new
-machine in a checkout at commit 25a35c3 (``make final-chan views-chan``,
-then ``make final-top``), at the Makefile's thread counts; the top's hold
-fix stopped there and ``make final-top`` resumed it with the retry of
-commit 41da16d, the earlier stages unchanged by their content stamps.
-Both were signed off with signoff 1.6d and ``--record``, checked by the own
-scripts, and handed off by ``make views RUN_CHAN=chan-23 RUN_TOP=top-31``
-in the same build folder (record ``top31_run.rst``). The rebuilt run
-chan-23's final figures and sign-off equal run chan-23's.
+Runs chan-23 and top-33 are the layout of record of the RTL at this
+commit. Run top-33 was built by ``make final-top`` at commit 6652ff0 in a
+clone whose build folder held run chan-23's final stages and views from
+the build of run top-31 (commit 25a35c3, ``make final-chan views-chan``
+from an empty build folder); make wrote the partition's views again and
+built every top stage, at the Makefile's thread counts. Both levels were
+signed off with signoff 1.6d in that build folder (the top with
+``--record``), checked by the own scripts, and handed off by ``make views
+RUN_CHAN=chan-23 RUN_TOP=top-33`` there (record ``top33_run.rst``). Run
+top-31, built the same way at commit 25a35c3 on the views with the port
+load, is the previous layout (record ``top31_run.rst``).
 
 Run chan-23 of the mended RTL was built by ``make final-chan views-chan``
 at commit 8c014a4 and signed off and checked by the own scripts at commit
@@ -361,7 +369,7 @@ The routed partition of run chan-7, with fill:
 
 .. image:: dcmp_chan_route.png
 
-The routed partition of run chan-23 and the routed top of run top-31 (the
+The routed partition of run chan-23 and the routed top of run top-33 (the
 mended RTL), M2 to M7 of their GDS:
 
 .. image:: dcmp_chan_gds.png
