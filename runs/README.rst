@@ -255,6 +255,13 @@ hand-off with a manifest and requires the skew schedule (record
 ``runs/release.rst`` for runs chan-21 and top-22; the hand-offs of runs
 top-23 and top-26 in ``runs/top_eco_boundary.rst``).
 
+Run top-33 (``runs/top33_run.rst``) is the mended RTL's top on views
+written without the SDC's port load. With the 10 fF load in the views, the
+partition's clock-to-output arcs at FF were about 25 ps late at the top's
+loads, and flat timing of run top-31 missed hold into partition 1's held
+line by 9.5 ps at FF. On the new views the top's sessions buffer those
+paths, and flat timing reads +8.7 ps at FF in func and +7.4 ps in shift.
+
 Runs named in the README
 ------------------------
 

@@ -33,9 +33,9 @@ pessimistic there, because its arcs assume a clock edge without slew at
 the partition's clock pin, while the top's tree delivers about 22 ps at
 FF, which slows the partition's clock port buffer by about 5 ps.
 
-The retry of the ``tool:`` row, as the sign-off notes ask, was run first
-on run top-31 (``signoff run signoff/dcmp_top.toml --only slack``,
-signoff 1.6d): the same 1,030 endpoints at -136.8 ps at SS.
+The ``tool:`` row was tried again first, on run top-31 (``signoff run
+signoff/dcmp_top.toml --only slack``, signoff 1.6d): the same 1,030
+endpoints at -136.8 ps at SS.
 
 How the run was built
 ---------------------
@@ -182,7 +182,20 @@ Own checks
   595.0 ps at SS. These misses are of the same kind as run top-31's
   (record ``top31_run.rst``) and stand in ``signoff/pending``.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit a97835d with an empty HOME passed 6
+of 6 steps: bench 290 s (57.606 GB/s, 7 cycles from hit to sector read,
+mutants and coverage passing), saturation 130 s, the partition's flow
+296 s, both levels' early sign-off and the top's synthesis. The hand-off
+manifest was written again at that commit, with its checks passing and no
+view written anew.
+
 What was not run
 ----------------
 
-The release bars (``signoff run --release``) were not run.
+The release bars (``signoff run --release``) were not run. The clock
+schedule's misses were not worked on in this run: the metadata and landing
+macros' clock pins, which the tree session does not time, and the
+core_clk and scan_clk skew that they set.
